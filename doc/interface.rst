@@ -1,0 +1,485 @@
+=====================================
+Trigger Engine Interface Specification
+=====================================
+
+1. Function
+===========
+
+The trigger engine counts completions and launches chained puts. The command
+processor writes descriptors, counter values and chain links over the command
+port and arms the head of each chain. The transmit and receive engines report
+completions on two event ports, and each event adds its increment to one of
+1,024 completion counters. An armed descriptor fires when its send counter and
+its receive counter have both reached their thresholds. The fire sends the
+descriptor's put to the transmit engine on the launch port, and the descriptor
+named by its next link is armed in its place.
+
+This document states what is seen at the ports and registers. Every rule that
+a testbench needs is given here once. Cycle counts are in rising edges of
+``clk`` unless another clock is named.
+
+2. Ports
+========
+
+Every data and valid input is registered before it drives logic, and every
+output is driven by a register, with one exception: ``launch_ready`` drives
+the load enable of the launch FIFO head directly. The ports are listed below.
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ==========================================
+``clk``                in     1      core clock, 850 MHz
+``rst_n``              in     1      core reset, active low, asynchronous
+``cmd_valid``          in     1      command valid
+``cmd_ready``          out    1      command ready
+``cmd_data``           in     144    command word (section 4)
+``tx_event_valid``     in     1      transmit event valid
+``tx_event_ready``     out    1      transmit event ready
+``tx_event_data``      in     32     transmit event word (section 5)
+``rx_event_valid``     in     1      receive event valid
+``rx_event_ready``     out    1      receive event ready
+``rx_event_data``      in     32     receive event word (section 5)
+``launch_valid``       out    1      put valid
+``launch_ready``       in     1      put ready
+``launch_data``        out    144    put word (section 6)
+``ring_clk``           in     1      register ring clock, 100 MHz
+``ring_rst_n``         in     1      register ring reset, active low
+``ring_in_valid``      in     1      ring word valid, from the previous node
+``ring_in_data``       in     64     ring word, from the previous node
+``ring_out_valid``     out    1      ring word valid, to the next node
+``ring_out_data``      out    64     ring word, to the next node
+``scan_en``            in     1      scan shift enable, 0 in functional mode
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ==========================================
+
+The command, event and launch ports follow the valid/ready rule: a word
+moves at a rising edge of ``clk`` at which both valid and ready are high. A
+sender must hold valid and the word stable until the transfer. The block
+drops ready without a transfer only for the reasons given in this document,
+and the sender may drop valid at any time before a transfer. The block keeps
+``launch_valid`` and ``launch_data`` stable until the transfer.
+
+The ring ports have no ready. The ring words, ``ring_in_*`` and
+``ring_out_*``, are on ``ring_clk``. The scan ports are used only in shift
+mode (section 12).
+
+3. Clocks and Resets
+====================
+
+3.1 Clocks
+----------
+
+``clk`` runs at 1176.47 ps and ``ring_clk`` at 10 ns. The two clocks are
+asynchronous. Every register of the ring node is on ``ring_clk``, and every
+other register is on ``clk``. In shift mode both clocks run at 10 ns.
+
+3.2 Reset sequence
+------------------
+
+Each reset is asynchronous at its pin and is synchronized into both clock
+domains. Both clocks must run while either reset is asserted.
+
+=================================  ============================================
+Item                               Rule
+=================================  ============================================
+``rst_n`` minimum low time         8 rising edges of ``ring_clk``
+``ring_rst_n`` minimum low time    8 rising edges of ``ring_clk``
+Port ready after ``rst_n`` falls   ``cmd_ready``, ``tx_event_ready`` and
+                                   ``rx_event_ready`` are low within 4 edges
+Sweep after ``rst_n`` rises        every counter is written to zero, 128 cycles
+Ports ready after ``rst_n`` rises  after the sweep, at most 140 edges after
+                                   ``rst_n`` rises
+Ring after ``ring_rst_n`` rises    requests are answered from the 5th rising
+                                   edge of ``ring_clk`` after the rise
+=================================  ============================================
+
+The minimum low time covers the four stages of the synchronizer into the ring
+domain, the four-stage acknowledge synchronizer and the crossing handshake, so
+each domain has seen the other's reset before either leaves it.
+
+3.3 Core reset
+--------------
+
+A core reset (``rst_n`` low) clears every counter, every armed-trigger entry,
+the walker, the launch FIFO, the command and event skid buffers and the status
+registers. The command and event readies fall before the logic behind them
+enters reset, so every word accepted before ready falls has entered the
+pipeline before the reset clears it. No word is accepted while ready is low.
+``launch_valid`` is low from the 5th edge after ``rst_n`` falls until a new
+put. SRAM contents (descriptors and put fields) are not cleared by a reset and
+keep their values across it. A put picked before the reset may be lost.
+
+The ring node keeps running. A ring request that arrives while the core is in
+reset, and a request that is waiting for the core when the core reset
+arrives, is answered with status ``CORE_RESET``. The register values of the
+core are their reset values after the reset.
+
+3.4 Ring reset
+--------------
+
+A ring reset (``ring_rst_n`` low) resets the ring node and the crossing. The
+ring node forwards every word from ``ring_in`` to ``ring_out`` unchanged, one
+``ring_clk`` cycle later, and answers none. A response that was waiting to be
+sent is lost. The core is not reset. A register write that was in flight when
+the ring reset arrived either takes effect or not (free). The status and
+configuration registers keep their values.
+
+4. Command Port
+===============
+
+4.1 Command word
+----------------
+
+A command holds an opcode, an index and a 128-bit payload. The fields are
+listed below.
+
+==============  =====  ========================================================
+Field           Bits   Use
+==============  =====  ========================================================
+opcode          143:140 operation (table below)
+index           139:128 descriptor (10:0) or counter (9:0); higher bits zero
+payload         127:0  operation data
+==============  =====  ========================================================
+
+The opcodes are listed below. An opcode not in the table, or an index with a
+bit set above the range of its operation, is a bad command: it has no effect
+except that ``BAD_COMMANDS`` counts it.
+
+======  =================  =====================================================
+Code    Name               Action
+======  =================  =====================================================
+0x1     ``WRITE_TRIGGER``  descriptor ``index[10:0]`` gets trigger word payload
+0x2     ``WRITE_PUT``      descriptor ``index[10:0]`` gets put fields payload
+0x3     ``WRITE_COUNTER``  counter ``index[9:0]`` is set to ``payload[47:0]``
+0x4     ``WRITE_LINK``     next link of descriptor ``index[10:0]`` is set to
+                           ``payload[11:0]``; the rest of its trigger word stays
+0x5     ``ARM``            descriptor ``index[10:0]`` is armed as a chain head
+0x6     ``DISARM``         every entry of descriptor ``index[10:0]`` is freed
+======  =================  =====================================================
+
+The payload bits that an operation does not name are ignored.
+
+4.2 Trigger word
+----------------
+
+Each of the 2,048 descriptors has a 128-bit trigger word and 128 bits of put
+fields. The trigger word is laid out as below.
+
+=============  =========  ====================================================
+Field          Bits       Meaning
+=============  =========  ====================================================
+next valid     127        1 if the chain goes on
+next           126:116    successor descriptor
+send counter   115:106    counter number
+recv counter   105:96     counter number
+send limit     95:48      send threshold
+recv limit     47:0       receive threshold
+=============  =========  ====================================================
+
+A ``WRITE_LINK`` payload holds next valid in bit 11 and next in bits 10:0.
+
+4.3 Command order
+-----------------
+
+Commands take effect in the order of their transfer. The port accepts a new
+command only when the previous one has been handed to its unit, and the
+reasons for which ``cmd_ready`` stays low are listed below.
+
+* A descriptor write waits for a cycle in which its SRAM is not read. It waits
+  at most 16 cycles, after which it takes the SRAM for one cycle and the read
+  waits instead.
+* A ``WRITE_LINK`` is a read and a write of the trigger word in two
+  consecutive cycles of the SRAM, and holds the port for both.
+* A ``WRITE_COUNTER`` waits for a cycle of its bank that no transmit event
+  wants. It waits at most 16 cycles, after which it takes the bank and the
+  transmit port's slot for one cycle.
+* An ``ARM`` waits until the walker takes it. The walker takes it when its
+  queue of fired entries is empty.
+* A ``DISARM`` takes effect in the cycle after its transfer.
+
+An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
+the ``TABLE_FULL`` flag is set, and the next command is accepted. A full
+table therefore never blocks a later command.
+
+5. Event Ports
+==============
+
+An event word holds a counter number, an increment and flags.
+
+=========  =====  ============================================================
+Field      Bits   Meaning
+=========  =====  ============================================================
+counter    31:22  counter number, 0 to 1,023
+increment  21:6   unsigned amount added to the counter
+flags      5:0    completion flags, collected in ``EVENT_FLAGS``
+=========  =====  ============================================================
+
+Each event adds its increment to its counter. Counters are 48 bits and wrap
+modulo 2^48. Counter ``n`` lives in bank ``n[2:0]``. Each bank takes one
+operation a cycle, in this order of priority:
+
+1. events from the two ports; two events that want one bank alternate, the
+   transmit port first after reset,
+2. a counter write, which borrows the transmit port's slot,
+3. probes from the walker.
+
+A port whose event loses its bank holds ready low for that cycle, and this is
+a bank conflict. ``BANK_CONFLICTS`` counts the cycles in which an event port
+waits, two in a cycle in which both ports wait. Two events to one counter in consecutive cycles, or in the same cycle
+from both ports, are both added (same-counter bypass).
+
+The ``flags`` of every accepted event are ORed into ``EVENT_FLAGS``, the
+transmit port's into bits 5:0 and the receive port's into bits 13:8.
+
+6. Launch Port
+==============
+
+A put is 144 bits: ``launch_data[138:128]`` holds the descriptor and
+``launch_data[127:0]`` its put fields, as they stand in the put-field SRAM
+when the fire is picked. Bits 143:139 are zero. The block holds up to four
+puts for the port, and picks a fire only when a place is free for it.
+``launch_ready`` may stay low for any time: fired entries then wait, and no
+put is lost, repeated or reordered against the order of picking.
+
+7. Trigger Table
+================
+
+7.1 Entries
+-----------
+
+The armed-trigger table has ``ENTRIES`` entries (24). Each entry is free,
+armed, fired or walking. An armed entry holds a descriptor, its two counters
+and thresholds, its next link, and a reached flag for each counter.
+
+A counter has reached its threshold when an unsigned value of it at or above
+the threshold has been seen since the install. A value is seen when it passes
+on an update bus (every counter update of a bank, events and counter writes
+alike, carries the counter's full new value), when the install compares the
+word with the three cycles of bus updates before it, or when a probe returns
+it. A reached flag is held until the entry fires. A threshold of zero is
+therefore reached at the first probe.
+
+7.2 Install
+-----------
+
+An install loads a descriptor's trigger word into an entry, which is armed
+from that edge. The walker then owes one probe for each counter whose flag is
+not set. A probe reads the counter through its bank, and its value includes
+every earlier update. A probe waits for a cycle in which its bank is idle. It
+issues anyway after ``PROBE_WAIT`` cycles (64 after reset), which counts as
+a bank conflict for the events it delays, and it is dropped when an update of
+its counter passes on a bus first. A probe's value applies only to the
+install that it was issued for: a value that returns after its entry was
+freed, disarmed, fired or installed again is discarded.
+
+7.3 Fire and chain
+------------------
+
+An armed entry fires when both its reached flags are set. It leaves the armed
+state at the edge of its fire, so later updates cannot fire it again. One
+fired entry is picked each cycle, round-robin, when the launch path has room.
+The pick issues the put of the entry's descriptor and starts the walk: if the
+next link is valid, the successor's trigger word is read and installed in the
+same entry, otherwise the entry is freed. A chain that loops runs until it is
+disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
+port.
+
+7.4 Arm
+-------
+
+An ``ARM`` installs its descriptor into the lowest-numbered free entry. A
+descriptor may be armed in several entries at once, and each fires on its
+own.
+
+7.5 Disarm
+----------
+
+A ``DISARM`` of descriptor D frees, in the cycle after its transfer:
+
+* every entry that is armed or fired with D, and every walking entry whose
+  successor is D; such an entry's waiting probes are cancelled, and no
+  successor is installed,
+* in an entry that is fired with D's predecessor (next link D), the link: the
+  predecessor's put still leaves, and the entry is freed instead of installing
+  D.
+
+A fire of D that was picked before the disarm still leaves the port. A
+disarm that matches no entry has no effect.
+
+8. Performance
+==============
+
+The figures below hold in functional mode with ``launch_ready`` high.
+
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+Event rate                      two events a cycle, to different banks
+Launch rate                     one put a cycle
+Event to put                    at most 8 cycles (below)
+Head arm to install             at most 6 cycles after the transfer
+==============================  ================================================
+
+The event-to-put latency counts from the edge at which the event port accepts
+the event that completes an entry's second threshold, to the edge at which
+the put stands on the port with ``launch_valid`` high. It holds for an event
+that meets no bank conflict and whose fire has at most two fires ahead of it
+in the pick. An install compares with the last three cycles of bus updates,
+so the bound also holds when the completing event arrives while the entry's
+predecessor is being walked.
+
+9. Register Ring
+================
+
+9.1 Ring word
+-------------
+
+The ring carries one word per ``ring_clk`` cycle in which ``ring_in_valid`` is
+high. A word is laid out as below.
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+response    63     0 for a request, 1 for a response
+write       62     1 for a write, 0 for a read
+node        61:56  node number; this block is node ``RING_NODE`` (1)
+tag         55:48  returned unchanged in the response
+address     47:40  register address
+status      39:32  0 in a request; the outcome in a response
+data        31:0   write data, or read data in a response
+==========  =====  ============================================================
+
+The response status codes are listed below.
+
+====  ==============  ========================================================
+Code  Name            Meaning
+====  ==============  ========================================================
+0     ``OK``          done
+1     ``CORE_RESET``  the core was in reset; nothing was done
+2     ``BUSY``        another request to this node was in progress
+3     ``BAD_ADDRESS`` no register at the address; nothing was done
+====  ==============  ========================================================
+
+9.2 Node
+--------
+
+Every word that is not a request to this node is forwarded unchanged, one
+cycle later. A request to this node is taken off the ring, and the slot goes
+out empty (``ring_out_valid`` low). The node serves one request at a time
+through the crossing to the core. Its response keeps the request's node,
+tag, write and address fields, sets bit 63 and the status, and holds the read
+data (zero for a write). It goes out in the first empty slot after the access
+completes: a cycle whose ``ring_in_valid`` is low. A request to this node
+that arrives while another is in progress is answered in its own slot, one
+cycle later, with status ``BUSY``. A request that arrives while the core is
+in reset is answered the same way with ``CORE_RESET``.
+
+9.3 Registers
+-------------
+
+The registers are 32 bits and are listed below. Counters wrap and are cleared
+by a write of any value.
+
+=======  =================  ====  =============================================
+Address  Name               Type  Content
+=======  =================  ====  =============================================
+0x00     ``ID``             RO    0x54524745
+0x01     ``CONFIG``         RW    6:0 ``PROBE_WAIT`` (64); 12:8
+                                  ``WRITE_WAIT`` (16), the wait bound of
+                                  section 4.3; 0 in a field means 128 or 32
+0x02     ``STATUS``         RO    0 sweep done; 1 ``TABLE_FULL`` (sticky,
+                                  cleared by a write to ``REFUSED_ARMS``);
+                                  13:8 entries in use
+0x03     ``REFUSED_ARMS``   CNT   arms refused on a full table
+0x04     ``BAD_COMMANDS``   CNT   bad commands
+0x05     ``FIRES``          CNT   fires picked
+0x06     ``LAUNCHES``       CNT   puts transferred on the launch port
+0x07     ``BANK_CONFLICTS`` CNT   event port cycles lost to bank conflicts
+0x08     ``EVENT_FLAGS``    W1C   5:0 transmit flags, 13:8 receive flags
+=======  =================  ====  =============================================
+
+A write to an RO register is done with status ``OK`` and changes nothing.
+
+10. Ordering Rules
+==================
+
+Where requests meet on one address or resource, the outcome is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Back-to-back events to one counter
+     - Both increments are added; each bus update carries the running sum.
+   * - Events from both ports to one counter in one cycle
+     - They alternate in the bank; both are added.
+   * - Counter write and event to one counter
+     - They apply in the order in which they win the bank. The final value is
+       the written value plus the increments of the events that won the bank
+       after the write.
+   * - Update in the cycle of an install
+     - The install compares with the last three cycles of bus updates and the
+       entry snoops the bus from the install edge, so the update is seen.
+   * - Probe that finds the threshold already met
+     - The reached flag is set when the probe returns.
+   * - Both counters of an entry in one bank
+     - The two probes take two cycles of that bank.
+   * - One counter watched by several entries
+     - Every entry sees every update and may fire in the same cycle; the pick
+       takes them one a cycle, round-robin.
+   * - Update of a fired entry's counters before its successor's install
+     - The fired entry does not fire again. The successor sees the update
+       only if it falls in the three cycles before its install or after it;
+       otherwise its probe reads the value.
+   * - Late probe (issued after ``PROBE_WAIT``)
+     - Its value is used; it delays an event by one cycle.
+   * - Dropped probe (its counter passed on a bus first)
+     - Its value is not needed; no probe issues.
+   * - Probe of a disarmed or reinstalled entry
+     - Discarded; the new descriptor's flags are set only by its own probes
+       and updates.
+   * - ``WRITE_TRIGGER`` or ``WRITE_LINK`` to an armed descriptor
+     - The armed entry keeps its copy. The new word applies at the next
+       install of that descriptor.
+   * - ``WRITE_LINK`` against a walker read of the same descriptor
+     - The walker's read comes wholly before or wholly after the read and
+       write of the link; it never sees a partial word.
+   * - ``WRITE_PUT`` to a descriptor being launched
+     - A put picked before the write reaches the SRAM carries the old fields,
+       one picked after it the new ones. The write reaches the SRAM within 18
+       cycles of its transfer.
+   * - ``ARM`` on a full table
+     - Refused and counted; ``TABLE_FULL`` is set; the port goes on.
+   * - ``DISARM`` of an armed, fired or walking entry
+     - Section 7.5.
+   * - Fires due in one cycle
+     - Leave in consecutive cycles, in round-robin order of entries.
+   * - Ring request during a core reset, or pending when it arrives
+     - Answered with ``CORE_RESET``.
+   * - Ring reset during a request
+     - No response; a write may or may not take effect.
+
+11. Reset and Crossing Hazards
+==============================
+
+The ring node reaches the core's registers by a request and acknowledge
+handshake. The request toggle passes two stages into the core. The
+acknowledge toggle passes four stages into the ring domain, one more than the
+core reset's synchronizer there, so the node always sees a core reset before
+it can see an acknowledge that the reset cleared. Both toggles and the core's
+seen register are held in reset while either domain is in reset, so neither
+reset alone starts a transfer. The held request and response words have no
+reset.
+
+12. Scan
+========
+
+Every flop is a scan flop, in 16 chains. Chains 0 to 14 are on ``clk`` and
+chain 15 on ``ring_clk``. In shift mode ``scan_en`` is 1, both clocks run at
+10 ns, and chain ``i`` shifts from ``scan_in[i]`` to ``scan_out[i]``. The
+chains invert where the scan flop has only an inverted output, so a shift
+test compares a known pattern with its image. In functional mode ``scan_en``
+is 0 and ``scan_out`` has no meaning.
