@@ -80,23 +80,37 @@ other register is on ``clk``. In shift mode both clocks run at 10 ns.
 Each reset is asynchronous at its pin and is synchronized into both clock
 domains. Both clocks must run while either reset is asserted.
 
+Edge counts after an asynchronous pin change are given as a range, because
+the first synchronizer stage may take one edge more to resolve.
+
 =================================  ============================================
 Item                               Rule
 =================================  ============================================
 ``rst_n`` minimum low time         8 rising edges of ``ring_clk``
 ``ring_rst_n`` minimum low time    8 rising edges of ``ring_clk``
 Port ready after ``rst_n`` falls   ``cmd_ready``, ``tx_event_ready`` and
-                                   ``rx_event_ready`` are low within 4 edges
+                                   ``rx_event_ready`` are low from the 4th or
+                                   5th edge of ``clk``
+``launch_valid`` after ``rst_n``   low from the 5th or 6th edge of ``clk``
+falls
 Sweep after ``rst_n`` rises        every counter is written to zero, 128 cycles
 Ports ready after ``rst_n`` rises  after the sweep, at most 140 edges after
                                    ``rst_n`` rises
-Ring after ``ring_rst_n`` rises    requests are answered from the 5th rising
-                                   edge of ``ring_clk`` after the rise
+``CORE_RESET`` window              requests taken from the 4th or 5th edge of
+                                   ``ring_clk`` after ``rst_n`` falls to the 4th
+                                   or 5th edge after it rises
+Ring after ``ring_rst_n`` rises    requests are served from the 5th or 6th
+                                   rising edge of ``ring_clk`` after the rise
 =================================  ============================================
 
-The minimum low time covers the four stages of the synchronizer into the ring
-domain, the four-stage acknowledge synchronizer and the crossing handshake, so
-each domain has seen the other's reset before either leaves it.
+The minimum low time is set by the crossing. Each domain must clear its half
+of the handshake while the other domain still holds its own half in reset.
+The ring side clears its request toggle at most 5 ring edges after the pin
+falls, and the core sees the cleared toggle about 4 ns later, while the core
+is still in reset until at least 4 core edges after the pin rises. The
+slowest step is the ring domain's, so the bound is given in ring edges: 5
+edges to clear the toggle, 1 for the synchronizer into the core, and 2 of
+margin.
 
 3.3 Core reset
 --------------
@@ -106,22 +120,23 @@ the walker, the launch FIFO, the command and event skid buffers and the status
 registers. The command and event readies fall before the logic behind them
 enters reset, so every word accepted before ready falls has entered the
 pipeline before the reset clears it. No word is accepted while ready is low.
-``launch_valid`` is low from the 5th edge after ``rst_n`` falls until a new
-put. SRAM contents (descriptors and put fields) are not cleared by a reset and
+``launch_valid`` is low from the time given in section 3.2 until a new put. SRAM contents (descriptors and put fields) are not cleared by a reset and
 keep their values across it. A put picked before the reset may be lost.
 
 The ring node keeps running. A ring request that arrives while the core is in
 reset, and a request that is waiting for the core when the core reset
 arrives, is answered with status ``CORE_RESET``. The register values of the
-core are their reset values after the reset.
+core are their reset values after the reset. Before a reset has acted after
+power-up, ``ring_out`` can carry words from the random start state.
 
 3.4 Ring reset
 --------------
 
-A ring reset (``ring_rst_n`` low) resets the ring node and the crossing. The
-ring node forwards every word from ``ring_in`` to ``ring_out`` unchanged, one
-``ring_clk`` cycle later, and answers none. A response that was waiting to be
-sent is lost. The core is not reset. A register write that was in flight when
+A ring reset (``ring_rst_n`` low) resets the ring node and the crossing. From
+the 4th or 5th ring edge after the pin falls, the ring node forwards every
+word from ``ring_in`` to ``ring_out`` unchanged, one ``ring_clk`` cycle later,
+and answers none. A request taken before that edge, and a response that was
+waiting to be sent, are lost. The core is not reset. A register write that was in flight when
 the ring reset arrived either takes effect or not (free). The status and
 configuration registers keep their values.
 
@@ -184,21 +199,28 @@ A ``WRITE_LINK`` payload holds next valid in bit 11 and next in bits 10:0.
 
 Commands take effect in the order of their transfer. The port accepts a new
 command only when the previous one has been handed to its unit, and the
-reasons for which ``cmd_ready`` stays low are listed below.
+reasons for which ``cmd_ready`` stays low are listed below. ``WRITE_WAIT`` is
+the bound in the ``CONFIG`` register (16 after reset).
 
 * A descriptor write waits for a cycle in which its SRAM is not read. It waits
-  at most 16 cycles, after which it takes the SRAM for one cycle and the read
-  waits instead.
+  at most ``WRITE_WAIT`` cycles, after which it takes the SRAM and the fire
+  pick pauses for that cycle.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
-  consecutive cycles of the SRAM, and holds the port for both.
-* A ``WRITE_COUNTER`` waits for a cycle of its bank that no transmit event
-  wants. It waits at most 16 cycles, after which it takes the bank and the
-  transmit port's slot for one cycle.
-* An ``ARM`` waits until the walker takes it. The walker takes it when its
-  queue of fired entries is empty.
-* A ``DISARM`` takes effect in the cycle after its transfer.
+  consecutive cycles of the SRAM, and holds the port for both. When forced, it
+  takes both cycles, and the pick pauses for both.
+* A ``WRITE_COUNTER`` waits for a cycle in which the transmit port issues no
+  event and no receive event wants its bank. It waits at most ``WRITE_WAIT``
+  cycles, after which it takes its bank and the transmit port's slot for one
+  cycle. An event that it delays meets a bank conflict.
+* An ``ARM`` holds the port until its entry is installed or it is refused, so
+  a later ``DISARM`` of the same descriptor always finds it. The walker takes
+  the ``ARM`` in a cycle in which it reads no successor. It waits at most
+  ``WRITE_WAIT`` cycles, after which it takes the walker ahead of the queue of
+  fired entries, whose walk then waits one cycle.
+* A ``DISARM`` takes effect at the edge after its transfer.
 
-An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
+Whether an entry is free is decided at the edge at which the walker takes the
+``ARM``. An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
 the ``TABLE_FULL`` flag is set, and the next command is accepted. A full
 table therefore never blocks a later command.
 
@@ -216,16 +238,22 @@ flags      5:0    completion flags, collected in ``EVENT_FLAGS``
 =========  =====  ============================================================
 
 Each event adds its increment to its counter. Counters are 48 bits and wrap
-modulo 2^48. Counter ``n`` lives in bank ``n[2:0]``. Each bank takes one
+modulo 2^48. Thresholds are compared as unsigned numbers, so software must
+rewrite a counter (``WRITE_COUNTER``) before it comes within reach of 2^48.
+At 65,535 a cycle, the largest increment, a counter from zero wraps after
+about 5 seconds. Counter ``n`` lives in bank ``n[2:0]``. Each bank takes one
 operation a cycle, in this order of priority:
 
-1. events from the two ports; two events that want one bank alternate, the
-   transmit port first after reset,
+1. events from the two ports; two events that want one bank alternate, by a
+   pointer of each bank, the transmit port first after reset,
 2. a counter write, which borrows the transmit port's slot,
 3. probes from the walker.
 
-A port whose event loses its bank holds ready low for that cycle, and this is
-a bank conflict. ``BANK_CONFLICTS`` counts the cycles in which an event port
+A port whose event loses its bank holds the event, and its ready falls from
+the next cycle until its skid buffer has room again. This is a bank conflict,
+as is a cycle lost to a forced probe or a forced counter write. An event meets
+a bank conflict when its port's ready is low in any of the three cycles after
+its transfer. ``BANK_CONFLICTS`` counts the cycles in which an event port
 waits, two in a cycle in which both ports wait. Two events to one counter in consecutive cycles, or in the same cycle
 from both ports, are both added (same-counter bypass).
 
@@ -279,7 +307,10 @@ freed, disarmed, fired or installed again is discarded.
 An armed entry fires when both its reached flags are set. It leaves the armed
 state at the edge of its fire, so later updates cannot fire it again. One
 fired entry is picked each cycle, round-robin, when the launch path has room.
-The pick issues the put of the entry's descriptor and starts the walk: if the
+The round-robin pointer starts at entry 0 after reset and moves to one past
+the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. The pick
+pauses in a cycle taken by a forced descriptor write. The pick issues the put
+of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed. A chain that loops runs until it is
 disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
@@ -295,17 +326,21 @@ own.
 7.5 Disarm
 ----------
 
-A ``DISARM`` of descriptor D frees, in the cycle after its transfer:
+A ``DISARM`` of descriptor D acts at the edge after its transfer, on the state
+of the table at that edge:
 
-* every entry that is armed or fired with D, and every walking entry whose
-  successor is D; such an entry's waiting probes are cancelled, and no
-  successor is installed,
-* in an entry that is fired with D's predecessor (next link D), the link: the
-  predecessor's put still leaves, and the entry is freed instead of installing
-  D.
+* every entry that holds D, armed, fired or walking, is freed; its waiting
+  probes are cancelled, no successor is installed, and a fire of D not yet
+  picked is cancelled,
+* every walking entry whose successor is D is freed instead of installing D,
+* every armed or fired entry whose next link is D has its link cleared: its
+  own put still leaves when it fires, and the entry is then freed instead of
+  installing D.
 
-A fire of D that was picked before the disarm still leaves the port. A
-disarm that matches no entry has no effect.
+A fire of D that was picked before that edge still leaves the port. A
+successor installed before that edge is not affected, unless it is D. A disarm
+that matches no entry has no effect. A loop of any length therefore stops at
+the disarm of any one of its descriptors.
 
 8. Performance
 ==============
@@ -318,16 +353,27 @@ Item                            Value
 Event rate                      two events a cycle, to different banks
 Launch rate                     one put a cycle
 Event to put                    at most 8 cycles (below)
-Head arm to install             at most 6 cycles after the transfer
+Head arm to install             at most 6 cycles after the walker takes it
 ==============================  ================================================
 
+The rates hold for a workload in which every probe finds an idle cycle of its
+bank or is dropped within ``PROBE_WAIT`` cycles, and in which no counter or
+descriptor write is forced. Each forced probe or forced counter write costs
+one event slot, and each forced descriptor write one pick.
+
 The event-to-put latency counts from the edge at which the event port accepts
-the event that completes an entry's second threshold, to the edge at which
+the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
-that meets no bank conflict and whose fire has at most two fires ahead of it
-in the pick. An install compares with the last three cycles of bus updates,
-so the bound also holds when the completing event arrives while the entry's
-predecessor is being walked.
+that meets no bank conflict, whose fire has at most two fires picked between
+its fire and its pick, and that no forced descriptor write delays. A flag set
+by a probe is not counted.
+
+An install at edge i compares the trigger word with the bus updates loaded at
+edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
+bound therefore also holds when the completing event arrives while the entry's
+predecessor is being walked, provided the predecessor was picked at the edge
+after its fire flag, the walker was idle, and no other fire is picked ahead
+of the successor.
 
 9. Register Ring
 ================
@@ -371,9 +417,12 @@ through the crossing to the core. Its response keeps the request's node,
 tag, write and address fields, sets bit 63 and the status, and holds the read
 data (zero for a write). It goes out in the first empty slot after the access
 completes: a cycle whose ``ring_in_valid`` is low. A request to this node
-that arrives while another is in progress is answered in its own slot, one
-cycle later, with status ``BUSY``. A request that arrives while the core is
-in reset is answered the same way with ``CORE_RESET``.
+that arrives while another is in progress, up to the cycle in which that
+one's response is sent, is answered in its own slot, one cycle later, with
+status ``BUSY``. A request that arrives while the core is in reset is answered
+the same way with ``CORE_RESET``, which takes priority over ``BUSY``. The data
+field of every error response is zero. A response waits for an empty slot, so
+the ring must carry an empty slot at least once in every 64 cycles.
 
 9.3 Registers
 -------------
@@ -387,7 +436,9 @@ Address  Name               Type  Content
 0x00     ``ID``             RO    0x54524745
 0x01     ``CONFIG``         RW    6:0 ``PROBE_WAIT`` (64); 12:8
                                   ``WRITE_WAIT`` (16), the wait bound of
-                                  section 4.3; 0 in a field means 128 or 32
+                                  section 4.3; 0 in a field means 128 or 32;
+                                  a new value applies from the next cycle, to
+                                  the age that a wait has reached
 0x02     ``STATUS``         RO    0 sweep done; 1 ``TABLE_FULL`` (sticky,
                                   cleared by a write to ``REFUSED_ARMS``);
                                   13:8 entries in use
@@ -399,7 +450,11 @@ Address  Name               Type  Content
 0x08     ``EVENT_FLAGS``    W1C   5:0 transmit flags, 13:8 receive flags
 =======  =================  ====  =============================================
 
-A write to an RO register is done with status ``OK`` and changes nothing.
+A write to an RO register is done with status ``OK`` and changes nothing. When
+a write and an update meet on one register in one cycle, the write acts first
+and the update then: a counter cleared in the cycle of an increment reads 1, a
+flag set in the cycle of its clear stays set, and a refusal in the cycle of
+the write to ``REFUSED_ARMS`` leaves ``TABLE_FULL`` set.
 
 10. Ordering Rules
 ==================
@@ -419,7 +474,14 @@ Where requests meet on one address or resource, the outcome is given below.
    * - Counter write and event to one counter
      - They apply in the order in which they win the bank. The final value is
        the written value plus the increments of the events that won the bank
-       after the write.
+       after the write. The order is free for an event accepted between the
+       write's transfer and ``WRITE_WAIT`` + 4 cycles after it.
+   * - Counter write that lowers a watched counter
+     - A reached flag already set stays set. Whether an install in the three
+       cycles after the write's bus update counts the old value is free.
+   * - Forced probe and counter write on one bank
+     - The probe reads the value before or after the write (free); either
+       value is seen under the rule of section 7.1.
    * - Update in the cycle of an install
      - The install compares with the last three cycles of bus updates and the
        entry snoops the bus from the install edge, so the update is seen.
@@ -449,14 +511,22 @@ Where requests meet on one address or resource, the outcome is given below.
        write of the link; it never sees a partial word.
    * - ``WRITE_PUT`` to a descriptor being launched
      - A put picked before the write reaches the SRAM carries the old fields,
-       one picked after it the new ones. The write reaches the SRAM within 18
-       cycles of its transfer.
+       one picked after it the new ones. The write reaches the SRAM within
+       ``WRITE_WAIT`` + 2 cycles of its transfer, so a put picked in that
+       window may carry either.
    * - ``ARM`` on a full table
      - Refused and counted; ``TABLE_FULL`` is set; the port goes on.
    * - ``DISARM`` of an armed, fired or walking entry
      - Section 7.5.
    * - Fires due in one cycle
-     - Leave in consecutive cycles, in round-robin order of entries.
+     - Leave in round-robin order of entries, one a cycle; a fire that falls
+       due later can leave between them.
+   * - ``ARM`` and ``DISARM`` of one descriptor
+     - The ``ARM`` holds the port until its install, so the ``DISARM`` frees
+       the installed entry.
+   * - ``DISARM`` in the cycle of a pick of its descriptor
+     - Decided by the state at the edge after the transfer: a pick at or
+       before that edge leaves the port.
    * - Ring request during a core reset, or pending when it arrives
      - Answered with ``CORE_RESET``.
    * - Ring reset during a request
@@ -467,9 +537,12 @@ Where requests meet on one address or resource, the outcome is given below.
 
 The ring node reaches the core's registers by a request and acknowledge
 handshake. The request toggle passes two stages into the core. The
-acknowledge toggle passes four stages into the ring domain, one more than the
-core reset's synchronizer there, so the node always sees a core reset before
-it can see an acknowledge that the reset cleared. Both toggles and the core's
+acknowledge toggle passes four stages and a register into the ring domain,
+two more than the three stages of the core reset's synchronizer there, and a
+core reset seen in the same ring cycle as an acknowledge takes priority. The
+node therefore never answers ``OK`` with an acknowledge that the reset
+cleared, even when the first stage of either synchronizer takes an extra
+edge. Both toggles and the core's
 seen register are held in reset while either domain is in reset, so neither
 reset alone starts a transfer. The held request and response words have no
 reset.

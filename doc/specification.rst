@@ -1,0 +1,282 @@
+==============================
+Trigger Engine Specification
+==============================
+
+1. Design
+=========
+
+The trigger engine runs the steps of a ring collective without the host. At
+each ring step the completions of chunk k fire the put of chunk k+1. The
+command processor writes descriptors, counter values and chain links, and
+arms the head of a chain. The transmit and receive engines report
+completions on two event ports, and each event adds its increment to one of
+1,024 completion counters. Every updated counter value is broadcast to the
+armed-trigger table, and an entry fires when both of its counters have
+reached their thresholds. The fire sends the descriptor's put to the
+transmit engine on the launch port, and the chain walker arms the
+descriptor's successor in the same entry.
+
+The block is flat, in ASAP7, with a core clock of 850 MHz. It holds 8 counter
+SRAMs, 16 descriptor SRAMs and about 50,000 standard cells. The sign-off
+level is ``trigger_engine``, and the revised top's ECO is the level
+``trigger_engine_eco``. What is seen at the ports and registers is specified
+in the Trigger Engine Interface Specification, which this document does not
+repeat.
+
+2. Targets
+==========
+
+The targets are listed below with the section that derives or measures them.
+
+=================================  =========================================
+Target                             Value
+=================================  =========================================
+Core clock                         1176.47 ps (850 MHz)
+Ring clock                         10 ns, asynchronous to the core clock
+Scan shift clock                   10 ns on both clocks
+Setup corner                       SS, 0.63 V, 100 C, 5% OCV (10% on SRAMs)
+Hold corners                       SS and FF
+Uncertainty                        35 ps setup, 8 ps hold
+Command port budget                470 ps in and out
+Event port budget                  530 ps in (645 ps after the ECO)
+Event ready budget                 530 ps out
+Launch port budget                 470 ps out (590 ps after the ECO)
+``launch_ready`` budget            470 ps in
+Ring port budget                   4 ns in and out, on ``ring_clk``
+Vt mix                             SLVT at most 32% of cells, LVT free
+Static IR drop                     at most 3% per rail
+Outline                            1.6:1 rectangle, 52% starting utilization
+Routing layers                     M2 to M7, a third of M7 reserved
+Updates                            two a cycle to different banks
+Launches                           one a cycle
+Event to put                       at most 8 cycles
+=================================  =========================================
+
+All port budgets count from the mean clock arrival at the registers. The
+port driver is ``BUFx4_ASAP7_75t_L`` and the load is 5 fF.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+Two clocks run in the block. ``clk`` clocks every register except those of
+the ring node, which are on ``ring_clk``. The clock enters at the middle of
+the west edge. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. They gate the
+fields of each armed-trigger entry (loaded only at install), each counter
+bank's pipeline, each SRAM clock pin and the status registers. The SRAM clock
+pins join the register tree, so the SRAMs are not clocked ahead of the flops
+that feed them.
+
+3.2 Crossings
+-------------
+
+The ring node reaches the core's registers by a request and acknowledge
+handshake with held data (the qualified scheme). The request toggle passes a
+two-stage synchronizer into ``clk``, and the acknowledge toggle passes a
+four-stage synchronizer into ``ring_clk``. The held request word is captured
+two core cycles (2.35 ns) after its toggle can first be sampled, and the held
+response word four ring cycles after its toggle. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 1 ns, below the shorter of those
+windows, and by ``set_false_path -hold``.
+
+3.3 Resets
+----------
+
+Each reset is asynchronous at its pin and passes a three-stage synchronizer of
+each domain. The logic takes its reset one register after the third stage, and
+the port ready flops are held while the third stage or that register is
+asserted. A port therefore stops accepting one cycle before the logic behind
+it enters reset and accepts again one cycle after it has left. The extra
+register replaces the plan's tap on the second stage, because a synchronizer
+stage must feed nothing but the next stage. Inside, every register is reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+The minimum low time of each reset is 8 rising edges of ``ring_clk``. It is
+set by the crossing, whose two halves must both be cleared while each domain
+is still in reset. The binding path is the ring domain clearing its request
+toggle, listed below in ring edges after the pin falls.
+
+==========================================  =============================
+Step                                        ``ring_clk`` edges
+==========================================  =============================
+Reset passes the ring synchronizer          3 or 4
+Ring logic register clears the toggle       1
+Core sees the cleared toggle (2 stages)     under 1 (about 4 ns)
+Margin                                      2
+Minimum low time                            8
+==========================================  =============================
+
+The core side is far faster: it clears its acknowledge toggle about 6 ns
+after the pin falls. The acknowledge passes four stages and a register into
+the ring domain, two more than the core reset's three, so the ring node sees
+a core reset before any acknowledge that the reset cleared.
+
+After a core reset, a sweep writes zero to every counter in 128 cycles, all
+banks at once, and the command and event ports stay not ready until it ends.
+
+3.4 Modes
+---------
+
+There are two modes. In ``func``, ``scan_en`` is 0 by case analysis. In
+``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Every port has a
+4 ns budget in shift.
+
+4. Units
+========
+
+Each unit is one module in one file. The units are listed below in the order
+in which they were built.
+
+=================================  ==============================================
+Unit                               Function
+=================================  ==============================================
+``trigger_table``,                 ENTRIES entries: descriptor, two counter
+``trigger_entry``                  numbers and thresholds, next link, reached
+                                   and fire flags, four comparators
+``fire_picker``                    round-robin pick of one fired entry a cycle
+``counter_bank`` (x8)              read, accumulate with bypass, write back
+``event_intake``                   port skids, bank routing, arbitration
+``update_bus``                     two 58-bit buses registered at the table
+``chain_walker``                   successor reads, installs, probes, arms
+``command_intake``                 command skid, decode, write paths
+``descriptor_store``               16 descriptor SRAMs with their paths
+``launch_unit``                    put-field mux, four-entry FIFO, launch port
+``ring_node``, ``ring_bridge``,    ring protocol, crossing, configuration and
+``status_registers``               status
+Wrappers                           ``counter_ram``, ``descriptor_ram``,
+                                   ``clock_gate``, ``synchronizer``,
+                                   ``reset_synchronizer``
+=================================  ==============================================
+
+5. Pipeline
+===========
+
+The stages from an event to its put are listed below. Edge 0 is the edge at
+which the event port accepts the event.
+
+=====  ================================================  ==================
+Edge   Register                                          Estimate at SS
+=====  ================================================  ==================
+1      counter SRAM read address (routing, arbitration)  about 450 ps
+2      accumulate result                                 about 625 ps
+3      update bus at the table                           about 500 ps
+4      entry fire flag                                   about 555 ps
+5      fire pick and put-field SRAM read address         about 600 ps
+6      launch FIFO head, ``launch_valid`` high           about 560 ps
+=====  ================================================  ==================
+
+The accumulate starts at the SRAM clock-to-output (218 ps, 240 ps with the
+10% derate), matches the counter number against the two younger operations of
+its bank, selects one of three values and adds 48 bits. The stage budget is
+the period less 35 ps of uncertainty and about 30 ps of setup, 1,110 ps, so
+the worst estimate leaves 485 ps for wire and repair.
+
+A put therefore stands at the port 6 cycles after its event. Fires that fall
+due in one cycle leave in consecutive cycles, so a fire with two fires ahead
+of it leaves at cycle 8. When the completing event arrives while the entry's
+predecessor is being walked, the walker reads the successor's trigger word at
+the pick edge (edge 4 for a predecessor that fired at edge 3), installs it two
+edges later and compares it with the three bus updates that the entry
+missed, so the fire flag is set at edge 6 and the put leaves at edge 8. The
+bound of 8 cycles holds in both cases.
+
+6. Sizes
+========
+
+6.1 Cells and entries
+---------------------
+
+The plan estimates about 36,000 cells before buffering with 24 entries, at
+about 700 cells an entry, and 45,000 to 50,000 after repair and the clock
+tree. ``ENTRIES`` is 24.
+
+6.2 Floorplan
+-------------
+
+The core area is the floorplan netlist's standard cells and macros over 0.52.
+The macros take 24,720 um² (8 x 281 um² and 16 x 1,404.5 um²). With about
+5,700 um² of cells the core is about 58,500 um², or 306 um by 191 um at 1.6:1.
+The first synthesis sets the real figure.
+
+Two rows of 84 um SRAMs take 168 um of the 191 um core height. The macro halos
+are therefore 2 um, set in the macro script, and a strip of at least 10 um is
+kept along the south edge.
+
+The floorplan follows the data flow from north and west to east. Every macro
+has its pins on one side on M4, so macros stand in facing pairs (R0 and MY)
+around a pin channel, and no macro is rotated. The regions are listed below.
+
+=====================  =====================================================
+Region                 Contents
+=====================  =====================================================
+West column            8 trigger-word SRAMs, two rows of two facing pairs,
+                       with the command intake between them and the west pins
+Centre, north          8 counter banks in facing pairs under the event pins,
+                       with their pipelines and the event intake
+Centre                 update bus registers, trigger table, fire picker,
+                       walker
+East column            8 put-field SRAMs, two rows of two facing pairs, with
+                       the launch mux in their channels
+South-east corner      launch FIFO and output registers
+South edge, east half  free of macros, a routing channel for the ECO's pins
+=====================  =====================================================
+
+A third of the M7 tracks is reserved for the top level's buses, as two
+vertical bands of M7 routing blockage, each a sixth of the die wide, over the
+two SRAM columns. M7 is vertical, and the block's own north-south traffic
+runs in the centre column, so the bands cost it least there. Signals route on
+M2 to M7.
+
+6.3 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+=================================  ==========================================
+Interface                          Edge
+=================================  ==========================================
+Core clock and reset               west, middle
+Command port                       west, upper half
+Transmit events                    north, west of centre
+Receive events                     north, east of centre
+Launch port                        east, lower half (east half of the south
+                                   edge after the ECO)
+Register ring and scan             west, lower half
+=================================  ==========================================
+
+7. Power
+========
+
+The grid has M1 rails, M5 and M6 straps over the cells and across the SRAMs,
+whose supply pins run on M4, and M7 straps outside the reserved bands. The M7
+straps are the block's supply pins, with straps on both sides of each band.
+Sign-off adds 4 mW to each 256x128 SRAM and 2 mW to each 128x64 SRAM on top of
+its Liberty power, so the two SRAM columns under the bands carry 64 mW of
+that allowance alone, and their M6 straps are fed from M7 on both sides of
+each band. The limit of 3% per rail is 21 mV at 0.7 V.
+Each SRAM clock is gated by the SRAM's enable, because an ungated clock pin
+draws about 2.3 mW at 850 MHz.
+
+8. Test
+=======
+
+Every flop is a scan flop, in 16 chains. Chains 0 to 14 are on ``clk`` and
+chain 15 on ``ring_clk``, so no chain crosses a domain, and no chain ends on a
+synchronizer's first stage. ``SDFHx1`` has only an inverted output, so a
+chain inverts at every such flop. The synchronous resets need no test
+control, because the scan mux bypasses them in shift.
+
+9. ECO
+======
+
+After base sign-off, an ECO on the routed database moves the launch port to
+the east half of the south edge, and tightens the launch output budget to
+590 ps and the event input budget to 645 ps. The clock tree, macros, power
+grid and north and west pins stay fixed, at most 2,500 cells are added or
+moved, and the result is proved equivalent to the frozen RTL. The base is
+designed for it: the ports are registered, the launch output stage and the
+``launch_ready`` tree are in the south-east corner near both pin sets, the
+south strip is kept, and the base is timed against the revised budgets too.
