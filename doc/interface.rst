@@ -197,17 +197,19 @@ A ``WRITE_LINK`` payload holds next valid in bit 11 and next in bits 10:0.
 4.3 Command order
 -----------------
 
-Commands take effect in the order of their transfer. The port accepts a new
-command only when the previous one has been handed to its unit, and the
+Commands take effect in the order of their transfer. The port holds one
+command and accepts a new one only when the previous one has been handed to
+its unit, so it takes at most one command every two cycles, and the
 reasons for which ``cmd_ready`` stays low are listed below. ``WRITE_WAIT`` is
 the bound in the ``CONFIG`` register (16 after reset).
 
 * A descriptor write waits for a cycle in which its SRAM is not read. It waits
-  at most ``WRITE_WAIT`` cycles, after which it takes the SRAM and the fire
-  pick pauses for that cycle.
+  at most ``WRITE_WAIT`` cycles, after which it takes the SRAM for one cycle.
+  A forced put-field write pauses the fire pick for that cycle, and a forced
+  trigger-word write pauses the walker's reads.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
   consecutive cycles of the SRAM, and holds the port for both. When forced, it
-  takes both cycles, and the pick pauses for both.
+  takes both cycles, and the walker's reads pause for both.
 * A ``WRITE_COUNTER`` waits for a cycle in which the transmit port issues no
   event and no receive event wants its bank. It waits at most ``WRITE_WAIT``
   cycles, after which it takes its bank and the transmit port's slot for one
@@ -219,8 +221,8 @@ the bound in the ``CONFIG`` register (16 after reset).
   fired entries, whose walk then waits one cycle.
 * A ``DISARM`` takes effect at the edge after its transfer.
 
-Whether an entry is free is decided at the edge at which the walker takes the
-``ARM``. An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
+Whether an entry is free is decided at the edge at which the ``ARM``'s trigger
+word would be installed. An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
 the ``TABLE_FULL`` flag is set, and the next command is accepted. A full
 table therefore never blocks a later command.
 
@@ -244,8 +246,9 @@ At 65,535 a cycle, the largest increment, a counter from zero wraps after
 about 5 seconds. Counter ``n`` lives in bank ``n[2:0]``. Each bank takes one
 operation a cycle, in this order of priority:
 
-1. events from the two ports; two events that want one bank alternate, by a
-   pointer of each bank, the transmit port first after reset,
+1. events from the two ports; two events that want one bank alternate, by one
+   pointer for all banks that flips at each such contest, the transmit port
+   first after reset,
 2. a counter write, which borrows the transmit port's slot,
 3. probes from the walker.
 
@@ -309,7 +312,7 @@ state at the edge of its fire, so later updates cannot fire it again. One
 fired entry is picked each cycle, round-robin, when the launch path has room.
 The round-robin pointer starts at entry 0 after reset and moves to one past
 the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. The pick
-pauses in a cycle taken by a forced descriptor write. The pick issues the put
+pauses in a cycle taken by a forced put-field write. The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed. A chain that loops runs until it is
@@ -339,8 +342,13 @@ of the table at that edge:
 
 A fire of D that was picked before that edge still leaves the port. A
 successor installed before that edge is not affected, unless it is D. A disarm
-that matches no entry has no effect. A loop of any length therefore stops at
-the disarm of any one of its descriptors.
+that matches no entry has no effect. A loop of one or two descriptors
+therefore stops at the disarm of any one of them. A longer loop can pass a
+disarm of a descriptor that its entry neither holds nor links to at that
+edge. Such a loop is stopped by clearing one of its links first
+(``WRITE_LINK`` with next valid 0, which ends the chain at that descriptor's
+next fire) and then disarming that descriptor, or by disarming each of its
+descriptors.
 
 8. Performance
 ==============
@@ -359,7 +367,7 @@ Head arm to install             at most 6 cycles after the walker takes it
 The rates hold for a workload in which every probe finds an idle cycle of its
 bank or is dropped within ``PROBE_WAIT`` cycles, and in which no counter or
 descriptor write is forced. Each forced probe or forced counter write costs
-one event slot, and each forced descriptor write one pick.
+one event slot, and each forced put-field write one pick.
 
 The event-to-put latency counts from the edge at which the event port accepts
 the event that sets an entry's last missing reached flag, to the edge at which

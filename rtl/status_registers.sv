@@ -10,9 +10,7 @@ module status_registers (
   input  logic        access_write,
   input  logic [7:0]  access_address,
   // Only the CONFIG and EVENT_FLAGS fields of the write data are used.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] access_write_data,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        access_done,
   output logic [31:0] access_read_data,
   output logic        access_bad_address,
