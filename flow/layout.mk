@@ -1,0 +1,102 @@
+# =============================================================================
+# layout.mk    clock tree, routing, GDS and sign-off stages
+# =============================================================================
+
+FINAL_DIR   = $(BUILD)/final
+FINAL_GDS   = $(FINAL_DIR)/final.gds
+SIGNOFF_OUT = build/signoff
+
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_MAX_SKEW RING_BUFFER HOLD_MARGIN \
+       GRT_ADJUSTMENT GRT_ADJUSTMENT_M6 DRT_END_ITER FILL_CELLS
+export FLOW_FINAL = $(FINAL_DIR)
+
+.PHONY: cts groute route final gds layout-picture signoff signoff-slack signoff-ir
+
+# Every stage from the tree on repairs hold at the fast corner as well. The
+# settings are private, so that earlier stages rebuilt on the way keep one
+# corner and ideal clocks.
+LAYOUT_STAGES = 7_cts 8_groute 9_route 10_final
+$(foreach stage,$(LAYOUT_STAGES),$(RESULTS)/$(stage).odb): private export FLOW_LIBERTY_FAST = $(LIBERTY_FAST)
+$(foreach stage,$(filter-out 7_cts,$(LAYOUT_STAGES)),$(RESULTS)/$(stage).odb): private export CLOCK_TREE_BUILT = 1
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+INPUTS_cts       = $(RESULTS)/6_placed.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/clock_tree.tcl
+SETTINGS_cts     = $(LAYOUT_SETTINGS) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) \
+                   $(CTS_MAX_SKEW) $(RING_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+INPUTS_groute    = $(RESULTS)/7_cts.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/global_route.tcl
+SETTINGS_groute  = $(LAYOUT_SETTINGS) $(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M6) $(SETUP_MARGIN) $(HOLD_MARGIN)
+INPUTS_route     = $(RESULTS)/8_groute.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/detail_route.tcl $(ROUTE_HOOK)
+SETTINGS_route   = $(LAYOUT_SETTINGS) $(DRT_END_ITER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+INPUTS_final     = $(RESULTS)/9_route.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/finish.tcl
+SETTINGS_final   = $(LAYOUT_SETTINGS) $(FILL_CELLS)
+
+cts:    $(RESULTS)/7_cts.odb
+groute: $(RESULTS)/8_groute.odb
+route:  $(RESULTS)/9_route.odb
+final:  $(RESULTS)/10_final.odb
+gds:    $(FINAL_GDS)
+
+$(RESULTS)/7_cts.odb: $(STAMPS)/cts.inputs
+	$(call stage,7_cts,flow/clock_tree.tcl,$(RESULTS)/6_placed.odb)
+
+$(RESULTS)/8_groute.odb: $(STAMPS)/groute.inputs
+	$(call stage,8_groute,flow/global_route.tcl,$(RESULTS)/7_cts.odb)
+
+# Detailed routing starts only from a global route without overflow, unless
+# a run allows some on the command line (ROUTE_OVERFLOW_LIMIT=N).
+ROUTE_OVERFLOW_LIMIT ?= 0
+$(RESULTS)/9_route.odb: $(STAMPS)/route.inputs
+	@overflow=$$(cat $(REPORTS)/8_groute.overflow) && test "$$overflow" -le $(ROUTE_OVERFLOW_LIMIT) || \
+	  { echo "global route left $$overflow gcell edges over capacity"; exit 1; }
+	$(call stage,9_route,flow/detail_route.tcl,$(RESULTS)/8_groute.odb)
+
+$(RESULTS)/10_final.odb: $(STAMPS)/final.inputs
+	@mkdir -p $(FINAL_DIR)
+	$(call stage,10_final,flow/finish.tcl,$(RESULTS)/9_route.odb)
+
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(RESULTS)/10_final.odb
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+# The cells' layouts are merged into the routed DEF. The SRAMs have no
+# layout in the kit and stay black boxes.
+CELL_GDS      = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY     = fake.*
+
+$(FINAL_GDS): $(FINAL_DIR)/final.def scripts/stream_gds.py
+	klayout -zz -rd def_file=$(FINAL_DIR)/final.def -rd tech=$(GDS_TECH) -rd lef="$(LEF_FILES)" \
+	  -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd top=$(TOP) -rd output=$@ \
+	  -r scripts/stream_gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(LOGS)/gds.log
+
+layout-picture:
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=10_final
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# One whole run at a time: it needs up to about 36 GB at this size.
+SIGNOFF_ARGS = $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD)
+
+-include scripts/checks.mk
+-include tools/checks.mk
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Timing and limits only, between layouts
+signoff-slack: $(FINAL_DIR)/final.def
+	signoff run $(SIGNOFF_ARGS) --only slack,electrical --out $(SIGNOFF_OUT)/slack
+
+signoff-ir: $(FINAL_DIR)/final.def
+	signoff run $(SIGNOFF_ARGS) --only power,ir --out $(SIGNOFF_OUT)/ir

@@ -1,0 +1,18 @@
+# =============================================================================
+# pins.tcl    block pins at the places that the floorplan gives
+# =============================================================================
+
+set placed 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![dict exists $fp_pins $name]} {
+    error "pins.tcl: no place for port $name"
+  }
+  lassign [dict get $fp_pins $name] layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+if {$placed != [dict size $fp_pins]} {
+  error "pins.tcl: $placed ports for [dict size $fp_pins] places"
+}
+puts "pins: $placed placed"

@@ -1,0 +1,7 @@
+run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization,note
+standin_01,stand-in,6_placed,48.9,0.0,-8.0,0.10,,,5941,0.519,flow development on a stand-in top with the real ports and 24 SRAMs
+first_synthesis,ENTRIES=24 (first core RTL),1_synth,,,,,,32850,5011,,Liberty area before the scan swap; 32874 cells and 29228 um2 with the 24 macros; 7390 flops
+run_a,ENTRIES=32,6_placed,47.5,0.0,-0.8,0.099,,42661,7021.3,0.531,synthesis without a late derate
+run_b,ENTRIES=32,6_placed,47.4,0.0,2.3,0.099,,42759,7040.2,0.532,synthesis with a late derate of 1.10; kept as base_01
+base_02,working tree after d70b586,6_placed,51.4,0.0,5.6,0.10,,42771,7083.8,0.531,RTL under edit; synthesis 39519 cells; ECO margin events +170.7 ps launch +354.8 ps
+ci_01,d70b586 with working tree,3_global,,,,,,,,,make ci in 8 min 51 s: every flow step passed; the testbench failed test=chains
