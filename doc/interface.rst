@@ -279,7 +279,7 @@ put is lost, repeated or reordered against the order of picking.
 7.1 Entries
 -----------
 
-The armed-trigger table has ``ENTRIES`` entries (24). Each entry is free,
+The armed-trigger table has ``ENTRIES`` entries (32). Each entry is free,
 armed, fired or walking. An armed entry holds a descriptor, its two counters
 and thresholds, its next link, and a reached flag for each counter.
 

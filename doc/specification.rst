@@ -189,9 +189,47 @@ bound of 8 cycles holds in both cases.
 6.1 Cells and entries
 ---------------------
 
-The plan estimates about 36,000 cells before buffering with 24 entries, at
+The plan estimated about 36,000 cells before buffering with 24 entries, at
 about 700 cells an entry, and 45,000 to 50,000 after repair and the clock
-tree. ``ENTRIES`` is 24.
+tree. The first synthesis (flat, LVT at SS, run entries_sizing) counted fewer, listed
+below, so ``ENTRIES`` is set to 32, the value that comes nearest 50,000 cells
+once about a quarter is added for scan, repair and the tree.
+
+=========  ==========  ===========  ==================
+ENTRIES    Cells       Registers    With 25% added
+=========  ==========  ===========  ==================
+16         27,784      6,054        34,700
+24         33,487      7,572        41,900
+32         39,544      8,924        49,400
+=========  ==========  ===========  ==================
+
+An entry costs about 720 cells flat, against the plan's 700. The count of
+each unit, from a synthesis with the hierarchy kept at 24 entries (37,948
+cells, more than flat because nothing is optimized across unit borders), is
+listed below. The plan's estimates are given beside them.
+
+=============================  ==============  ==============
+Unit                           Cells           Plan
+=============================  ==============  ==============
+``trigger_entry`` (24)         19,008          17,500
+``counter_bank`` (8)           5,362           7,600
+``chain_walker``               4,774           1,500
+``launch_unit``                2,414           700
+``update_bus``                 1,405           700
+``event_intake``               1,253           1,200
+``status_registers``           1,084           2,000 (ring)
+``descriptor_store``           741             2,500
+``fire_picker``                522             600
+``command_intake``             508             1,500
+``ring_node``                  408             (ring)
+``ring_bridge``                368             (ring)
+Top and table                  about 100       200 (wrappers)
+=============================  ==============  ==============
+
+The walker is three times its estimate, because it keeps two probe age
+counters for every entry, and the launch unit holds the four-place output
+buffer in flops. The descriptor store is mostly wiring, since its SRAMs carry
+the storage.
 
 6.2 Floorplan
 -------------

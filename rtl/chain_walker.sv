@@ -22,7 +22,6 @@ module chain_walker #(
   input  logic [ENTRIES-1:0]        entry_send_forced,
   input  logic [ENTRIES-1:0]        entry_recv_forced,
 
-  input  logic                      pick_possible,
   input  logic                      pick_valid,
   input  logic [ENTRIES-1:0]        pick_select,
   input  logic                      pick_next_valid,
@@ -30,6 +29,7 @@ module chain_walker #(
 
   input  logic                      read_hold,
   input  logic                      arm_valid,
+  input  logic                      arm_forced,
   input  logic [10:0]               arm_descriptor,
   output logic                      arm_taken,
   input  logic                      disarm_valid,
@@ -87,6 +87,7 @@ module chain_walker #(
   logic [10:0]               pending_next;
   logic                      pending_read;
   logic                      direct_read;
+  logic                      arm_first;
   logic                      arm_read;
 
   logic                      stage_valid;
@@ -126,6 +127,7 @@ module chain_walker #(
   logic [1:0][ENTRIES-1:0]        probe_forced;
   logic [1:0][ENTRIES-1:0][9:0]   probe_counters;
   logic [1:0]                     probe_issued;
+  logic [1:0]                     probe_offered;
   logic [1:0]                     probe_valid;
   logic [1:0]                     probe_is_forced;
   logic [1:0][ENTRIES-1:0]        probe_select;
@@ -145,8 +147,9 @@ module chain_walker #(
   // ---------------------------------------------------------------------------
 
   // Walks queued behind a held cycle go first, then a pick's own successor,
-  // then a head arm. An arm waits while a pick can happen, so it never takes
-  // the SRAM from a successor read.
+  // then a head arm in a cycle with no successor read. An arm that has
+  // waited WRITE_WAIT cycles goes first instead, and the entry picked in its
+  // cycle joins the queue, so its walk waits one cycle.
   assign any_pending    = |entry_pending;
   assign pending_select = entry_pending & (~entry_pending + 1'b1);
 
@@ -157,9 +160,10 @@ module chain_walker #(
     end
   end
 
-  assign pending_read = any_pending & ~read_hold;
-  assign direct_read  = ~any_pending & ~read_hold & pick_valid & pick_next_valid;
-  assign arm_read     = ~any_pending & ~read_hold & ~pick_possible & arm_valid;
+  assign arm_first    = arm_valid & arm_forced;
+  assign pending_read = any_pending & ~read_hold & ~arm_first;
+  assign direct_read  = ~any_pending & ~read_hold & ~arm_first & pick_valid & pick_next_valid;
+  assign arm_read     = arm_valid & ~read_hold & (arm_first | (~any_pending & ~(pick_valid & pick_next_valid)));
 
   assign trigger_read_valid = pending_read | direct_read | arm_read;
 
@@ -333,13 +337,13 @@ module chain_walker #(
     always_ff @(posedge clk) begin
       if (reset) begin
         rotate_mask           <= '1;
-        probe_valid[side]     <= 1'b0;
+        probe_offered[side]   <= 1'b0;
         probe_is_forced[side] <= 1'b0;
       end else begin
         if (|owed) begin
           rotate_mask <= ~(choice | (choice - 1'b1));
         end
-        probe_valid[side]     <= |owed;
+        probe_offered[side]   <= |owed;
         probe_is_forced[side] <= |forced;
       end
     end
@@ -350,6 +354,10 @@ module chain_walker #(
       probe_entry[side]      <= choice_entry;
       probe_generation[side] <= choice_generation;
     end
+
+    // The offer is withdrawn when its entry no longer owes the probe, because
+    // a bus update of the counter came first or a disarm freed the entry.
+    assign probe_valid[side] = probe_offered[side] & |(probe_select[side] & probe_owed[side]);
   end
 
   assign send_probe_valid         = probe_valid[0];

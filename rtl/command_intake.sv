@@ -31,6 +31,7 @@ module command_intake (
   input  logic          write_issued,
 
   output logic          arm_valid,
+  output logic          arm_forced,
   output logic [10:0]   arm_descriptor,
   input  logic          arm_taken,
   output logic          disarm_valid,
@@ -52,14 +53,16 @@ module command_intake (
   logic          handoff;
   logic          main_valid_next;
   logic          link_phase;
+  logic          arm_phase;
+  logic          arm_done;
   logic [5:0]    wait_count;
+  logic [5:0]    wait_bound;
 
   logic [3:0]    opcode;
   logic [11:0]   index;
   logic          descriptor_opcode;
   logic          good;
-  logic          descriptor_forced;
-  logic          counter_forced;
+  logic          forced;
 
   // ---------------------------------------------------------------------------
   // Command register
@@ -112,7 +115,8 @@ module command_intake (
   assign write_valid         = main_valid & good & (opcode == WRITE_COUNTER);
   assign link_read_valid     = main_valid & good & (opcode == WRITE_LINK) & ~link_phase;
   assign link_write_valid    = main_valid & good & (opcode == WRITE_LINK) & link_phase;
-  assign arm_valid           = main_valid & good & (opcode == ARM);
+  assign arm_valid           = main_valid & good & (opcode == ARM) & ~arm_phase;
+  assign arm_done            = main_valid & good & (opcode == ARM) & arm_phase;
   assign disarm_valid        = main_valid & good & (opcode == DISARM);
 
   assign write_counter     = index[9:0];
@@ -124,15 +128,16 @@ module command_intake (
   // Bounded waits
   // ---------------------------------------------------------------------------
 
-  // A descriptor write waits 16 cycles for a cycle without a read, then the
-  // reader is held off. A counter write waits WRITE_WAIT cycles (zero means
-  // 32) for a cycle without a transmit event.
-  assign descriptor_forced = wait_count == 6'd16;
-  assign counter_forced    = wait_count == {write_wait == 5'd0, write_wait};
+  // Every command that waits for a resource is forced once its age reaches
+  // WRITE_WAIT (zero means 32). The compare is against the live register, so
+  // a lowered bound also forces a command that has already waited longer.
+  assign wait_bound = {write_wait == 5'd0, write_wait};
+  assign forced     = wait_count >= wait_bound;
 
-  assign write_forced = counter_forced;
-  assign trigger_hold = ((trigger_write_valid | link_read_valid) & descriptor_forced) | link_write_valid;
-  assign put_hold     = put_write_valid & descriptor_forced;
+  assign write_forced = forced;
+  assign arm_forced   = forced;
+  assign trigger_hold = ((trigger_write_valid | link_read_valid) & forced) | link_write_valid;
+  assign put_hold     = put_write_valid & forced;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -156,11 +161,21 @@ module command_intake (
     end
   end
 
+  // An arm keeps the register for the cycle after the walker takes it, which
+  // is the cycle of its install or refusal, so a later disarm finds the entry.
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      arm_phase <= 1'b0;
+    end else if (arm_valid && arm_taken) begin
+      arm_phase <= 1'b1;
+    end
+  end
+
   assign handoff = bad_command
                  | disarm_valid
                  | ((trigger_write_valid | link_write_valid) & trigger_granted)
                  | (put_write_valid & put_granted)
                  | (write_valid & write_issued)
-                 | (arm_valid & arm_taken);
+                 | arm_done;
 
 endmodule

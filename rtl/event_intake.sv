@@ -190,7 +190,7 @@ module event_intake (
   end
 
   // Counter write in a cycle with no transmit event
-  assign write_free = ~main_valid[0]
+  assign write_free = ~tx_issue
                     & ~(main_valid[1] & (rx_bank == write_bank))
                     & ~(send_force & (send_bank == write_bank))
                     & ~(recv_force & (recv_bank == write_bank));

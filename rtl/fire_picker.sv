@@ -15,7 +15,6 @@ module fire_picker #(
   input  logic                      credit_available,
   input  logic                      pick_blocked,
 
-  output logic                      pick_possible,
   output logic                      pick_valid,
   output logic [ENTRIES-1:0]        pick_select,
   output logic [10:0]               pick_descriptor,
@@ -26,6 +25,7 @@ module fire_picker #(
   output logic [10:0]               picked_descriptor
 );
 
+  logic               pick_possible;
   logic [ENTRIES-1:0] requests;
   logic [ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0] candidates;

@@ -31,6 +31,7 @@ module launch_unit (
   logic                take;
   logic                head_loads;
   logic [138:0]        head;
+  logic [138:0]        buffer_head;
 
   // ---------------------------------------------------------------------------
   // Credits
@@ -96,9 +97,19 @@ module launch_unit (
     end
   end
 
+  // The pointers count 0 to 2 only. Place 0 also answers code 3, so the read
+  // has no index past the buffer and the netlist compares without unknowns.
+  always_comb begin
+    case (read_pointer)
+      2'd1:    buffer_head = buffer[1];
+      2'd2:    buffer_head = buffer[2];
+      default: buffer_head = buffer[0];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      head <= buffered ? buffer[read_pointer] : incoming;
+      head <= buffered ? buffer_head : incoming;
     end
   end
 

@@ -93,6 +93,7 @@ module trigger_engine #(
   logic [47:0]               write_value;
   logic                      write_issued;
   logic                      arm_valid;
+  logic                      arm_forced;
   logic [10:0]               arm_descriptor;
   logic                      arm_taken;
   logic                      disarm_valid;
@@ -170,7 +171,6 @@ module trigger_engine #(
   logic [ENTRIES-1:0]        entry_send_forced;
   logic [ENTRIES-1:0]        entry_recv_forced;
 
-  logic                      pick_possible;
   logic                      pick_valid;
   logic [ENTRIES-1:0]        pick_select;
   logic [10:0]               pick_descriptor;
@@ -326,6 +326,7 @@ module trigger_engine #(
     .write_value         (write_value),
     .write_issued        (write_issued),
     .arm_valid           (arm_valid),
+    .arm_forced          (arm_forced),
     .arm_descriptor      (arm_descriptor),
     .arm_taken           (arm_taken),
     .disarm_valid        (disarm_valid),
@@ -504,7 +505,6 @@ module trigger_engine #(
     .entry_next_descriptor (entry_next_descriptor),
     .credit_available      (credit_available),
     .pick_blocked          (put_hold),
-    .pick_possible         (pick_possible),
     .pick_valid            (pick_valid),
     .pick_select           (pick_select),
     .pick_descriptor       (pick_descriptor),
@@ -532,13 +532,13 @@ module trigger_engine #(
     .entry_recv_owed          (entry_recv_owed),
     .entry_send_forced        (entry_send_forced),
     .entry_recv_forced        (entry_recv_forced),
-    .pick_possible            (pick_possible),
     .pick_valid               (pick_valid),
     .pick_select              (pick_select),
     .pick_next_valid          (pick_next_valid),
     .pick_next_descriptor     (pick_next_descriptor),
     .read_hold                (trigger_hold),
     .arm_valid                (arm_valid),
+    .arm_forced               (arm_forced),
     .arm_descriptor           (arm_descriptor),
     .arm_taken                (arm_taken),
     .disarm_valid             (disarm_valid),

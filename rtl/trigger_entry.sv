@@ -19,7 +19,7 @@ module trigger_entry (
   input  logic [127:0] install_word,
   input  logic         install_send_reached,
   input  logic         install_recv_reached,
-  input  logic [6:0]   probe_wait,
+  input  logic [6:0]   probe_limit,
 
   input  logic         picked,
   input  logic         picked_read,
@@ -139,7 +139,7 @@ module trigger_entry (
 
   assign descriptor_match = disarm_valid & (descriptor == disarm_descriptor);
   assign link_match       = disarm_valid & (next_descriptor == disarm_descriptor);
-  assign disarm_free      = ((armed | fired) & descriptor_match) | ((pending | reading) & link_match);
+  assign disarm_free      = (~free & descriptor_match) | ((pending | reading) & link_match);
   assign link_cut         = (armed | fired) & link_match;
 
   // ---------------------------------------------------------------------------
@@ -217,8 +217,9 @@ module trigger_entry (
   assign send_issued_here = send_probe_issued & (send_issue_generation == generation);
   assign recv_issued_here = recv_probe_issued & (recv_issue_generation == generation);
 
+  // A disarm cancels the owed probes, also in the cycle of an install.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || disarm_free) begin
       send_owed <= 1'b0;
       recv_owed <= 1'b0;
     end else if (install) begin
@@ -230,24 +231,25 @@ module trigger_entry (
     end
   end
 
-  // The age is loaded one short of the wait, so a probe is forced in the
-  // wait's last cycle and its read address is taken at the wait's end. A
-  // wait field of zero wraps to 127 and gives 128 cycles.
+  // The age counts up from the install and is compared with the live limit,
+  // one short of PROBE_WAIT, so a new wait applies to the age reached. The
+  // probe is forced in the wait's last cycle and its read address is taken
+  // at the wait's end.
   always_ff @(posedge clk) begin
     if (install) begin
-      send_age <= probe_wait - 7'd1;
-      recv_age <= probe_wait - 7'd1;
+      send_age <= 7'd0;
+      recv_age <= 7'd0;
     end else begin
-      if (send_owed && send_age != 7'd0) begin
-        send_age <= send_age - 7'd1;
+      if (send_owed && send_age != 7'd127) begin
+        send_age <= send_age + 7'd1;
       end
-      if (recv_owed && recv_age != 7'd0) begin
-        recv_age <= recv_age - 7'd1;
+      if (recv_owed && recv_age != 7'd127) begin
+        recv_age <= recv_age + 7'd1;
       end
     end
   end
 
-  assign send_forced = send_owed & (send_age == 7'd0);
-  assign recv_forced = recv_owed & (recv_age == 7'd0);
+  assign send_forced = send_owed & (send_age >= probe_limit);
+  assign recv_forced = recv_owed & (recv_age >= probe_limit);
 
 endmodule

@@ -59,7 +59,11 @@ module trigger_table #(
   output logic [5:0]                entries_in_use
 );
 
+  logic [6:0] probe_limit;
   logic [5:0] busy_count;
+
+  // A wait field of zero wraps to 127 and gives 128 cycles.
+  assign probe_limit = probe_wait - 7'd1;
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -81,7 +85,7 @@ module trigger_table #(
       .install_word          (install_word),
       .install_send_reached  (install_send_reached),
       .install_recv_reached  (install_recv_reached),
-      .probe_wait            (probe_wait),
+      .probe_limit           (probe_limit),
       .picked                (pick_select[entry]),
       .picked_read           (picked_read),
       .read_issued           (read_issued[entry]),
