@@ -533,8 +533,20 @@ Where requests meet on one address or resource, the outcome is given below.
      - The ``ARM`` holds the port until its install, so the ``DISARM`` frees
        the installed entry.
    * - ``DISARM`` in the cycle of a pick of its descriptor
-     - Decided by the state at the edge after the transfer: a pick at or
-       before that edge leaves the port.
+     - Decided by the state at the edge after the transfer: a pick before
+       that edge leaves the port, and a pick at that edge is cancelled.
+   * - ``DISARM`` of a descriptor whose ``ARM`` is taken but not installed
+     - The ``ARM`` still holds the port, so the ``DISARM`` is not yet
+       accepted and finds the installed entry.
+   * - Forced counter write and forced probe on one bank in one cycle
+     - The write goes first. Forced probes go one a cycle, oldest first, so
+       a probe issues at most ``PROBE_WAIT`` + 2 cycles after its install.
+   * - Waiting probes of an entry that fires
+     - Cancelled at the fire.
+   * - Drop and issue of a probe in one cycle
+     - The drop wins; no probe issues.
+   * - Probe result in the cycle of a new install of its entry
+     - Discarded.
    * - Ring request during a core reset, or pending when it arrives
      - Answered with ``CORE_RESET``.
    * - Ring reset during a request
