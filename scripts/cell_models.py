@@ -58,9 +58,9 @@ def write_clock_gate(handle, name, roles):
     handle.write(f"module {name} ({clock}, {enable}, {test}, {out});\n")
     handle.write(f"  input {clock}, {enable}, {test};\n")
     handle.write(f"  output {out};\n")
-    handle.write("  reg open;\n")
-    handle.write(f"  always @(*) if (!{clock}) open = {enable} | {test};\n")
-    handle.write(f"  assign {out} = {clock} & open;\n")
+    handle.write("  reg enabled;\n")
+    handle.write(f"  always @(*) if (!{clock}) enabled = {enable} | {test};\n")
+    handle.write(f"  assign {out} = {clock} & enabled;\n")
     handle.write("endmodule\n\n")
 
 

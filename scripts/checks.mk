@@ -53,6 +53,8 @@ check-vt-mix: $(FINAL_DEF)
 # Clock tree
 # =============================================================================
 
+# Sign-off holds register clock pins to 60 ps at the typical corner on ASAP7.
+# The project holds every pin of the tree to the same figure.
 CLOCK_CORNERS    = SS TT FF
 CLOCK_TYPICAL    = TT
 CLOCK_SLEW_TT_PS = 60
@@ -89,8 +91,9 @@ check-clock-tree: $(FINAL_DEF) $(if $(findstring {corner},$(CLOCK_SPEF)),,$(CLOC
 # Checks on bad inputs
 # =============================================================================
 
-# Each check must fail on its own bad input, with the expected message.
-CLOCK_TEST_DEF ?= $(FINAL_DEF)
+# Each check must fail on its own bad input, with the expected message. The
+# clock tree test needs a layout with a tree, and estimates its wires.
+CLOCK_TEST_DEF ?= $(RESULTS)/7_cts.def
 
 test-vt-mix:
 	@mkdir -p $(CHECKS)/test

@@ -15,8 +15,8 @@ foreach lef $::env(CLOCK_LEF) {
 }
 read_def $::env(CLOCK_DEF)
 
-# Each corner is a scene of its own. The first Liberty file of a corner sets
-# the time unit, so the cells go ahead of the macros, whose views are in ns.
+# Each corner is a scene of its own. The first Liberty file read sets the
+# time unit, so the cells go ahead of the macros, whose views are in ns.
 define_corners {*}$corners
 set corner_cells {}
 foreach corner $corners {
@@ -129,14 +129,14 @@ proc pin_kind {pin} {
   if {[get_property $inst is_macro] || ($master ne "NULL" && [$master isBlock])} {
     return macro
   }
-  if {[get_property $pin is_register_clock]} {
-    return register
-  }
   if {[get_property $inst is_clock_gate]} {
     return gate
   }
   if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
     return buffer
+  }
+  if {[get_property $pin is_register_clock]} {
+    return register
   }
   return logic
 }
@@ -172,43 +172,46 @@ proc driven_net {pin} {
   return [get_nets [[$bterm getNet] getName]]
 }
 
-# The tree is walked from each clock source through every pin that a clock
-# reaches, and stops at register and macro clock pins.
+# The tree is walked from each clock source through buffers, inverters and
+# clock gates, and stops at register and macro clock pins. The walk follows
+# the netlist rather than the timer's clock network, because asking the timer
+# which clocks reach a pin costs a delay calculation of the whole layout.
 set tree {}
 set seen {}
 set pending {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend tree [list $source port [get_name $clock]]
-    lappend pending $source
+    lappend pending [list $source [get_name $clock]]
   }
 }
 while {[llength $pending]} {
-  set driver [lindex $pending end]
+  lassign [lindex $pending end] driver name
   set pending [lrange $pending 0 end-1]
   set net [driven_net $driver]
   if {$net eq ""} {
     continue
   }
   foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    set clocks [get_property $load clocks]
-    if {$clocks eq "" || [dict exists $seen $load]} {
+    if {[dict exists $seen $load]} {
       continue
     }
     dict set seen $load 1
     set kind [pin_kind $load]
-    lappend tree [list $load $kind [join [lsort [lmap clock $clocks {get_name $clock}]] ,]]
+    lappend tree [list $load $kind $name]
     if {$kind in {register macro}} {
       continue
     }
     foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
-      set clocks [get_property $output clocks]
-      if {$clocks eq "" || [dict exists $seen $output]} {
+      if {[dict exists $seen $output]} {
+        continue
+      }
+      if {$kind eq "logic" && [get_property $output clocks] eq ""} {
         continue
       }
       dict set seen $output 1
-      lappend tree [list $output [pin_kind $output] [join [lsort [lmap clock $clocks {get_name $clock}]] ,]]
-      lappend pending $output
+      lappend tree [list $output $kind $name]
+      lappend pending [list $output $name]
     }
   }
 }
