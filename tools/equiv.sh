@@ -37,10 +37,7 @@ cp -r "$EQUIV_HINTS" "$work/in/stages"
   echo "verilog_design2_top: '$EQUIV_TOP'"
   echo "liberty_files: [$(printf "'%s', " "${liberty[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  # The launch buffer has three places behind a two-bit pointer, so the
-  # reference reads x at the fourth, which no netlist matches for every
-  # value. An x of the reference may therefore take any value.
-  echo "golden_x: dont_care"
+  echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: [clk, ring_clk]"
   # Two clocks: glitches and crossings are left to the crossing check.
