@@ -34,7 +34,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=samebank", "+test=stalls", "+test=banks",
+                 "+test=probes", "+test=table", "+test=chains", "+test=ring",
+                 "+test=resets", "+test=resets +seed=2", "+test=crossing", "+test=crossing +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/reference.py",

@@ -1,0 +1,270 @@
+=========================
+Trigger Engine Verification
+=========================
+
+1. Testbench
+============
+
+The top-level testbench ``trigger_engine_tb`` drives every port of
+``trigger_engine`` and checks what the block does at its ports and
+registers. It is written from the Trigger Engine Interface Specification
+alone. The stimulus of a run and most of its expected results come from a
+program that the reference model writes, and the testbench adds the checks
+that depend on the cycle at which the block acts.
+
+``clk`` runs at the period given by ``+period_ns`` (1.17647 ns), and
+``ring_clk`` at 10 ns with its first edge 3.718 ns after time zero, so the
+two clocks have no common phase. Both resets are low from time zero and are
+released after 8 rising edges of ``ring_clk``, the minimum length, so every
+run starts with both resets at their minimum length from a random start. No
+output is judged before the 6th ``clk`` edge of that reset, and no ring word
+before the 6th ``ring_clk`` edge. Inputs are driven at the falling edge of
+their clock and outputs sampled at the rising edge. A watchdog ends a run
+after 2 ms of simulated time.
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a
+``BENCH ERROR`` line with the ``clk`` cycle, the ``ring_clk`` cycle and the
+program section, and a run stops after 20 of them. ``+trace`` prints the
+core ports in every cycle in which one of them is valid.
+
+2. Programs and Reference Model
+===============================
+
+``model/reference.py`` models the block at the level of transfers. It holds
+the 1,024 counters modulo 2^48, the descriptor and put-field memories, the
+armed-trigger table with its free, armed and fired entries, the launch FIFO
+of four places, the round-robin pick and the status registers. Commands,
+events and ring accesses are applied in the order of the calls, and after
+each call every due fire is picked and walked at once. An install takes the
+current counter values, which is what a probe returns when the counters do
+not fall between the install and the probe.
+
+``model/make_cases.py`` writes one program for each run into ``tests/cases``
+(``python3 model/make_cases.py``). Each line of a program is one operation of
+192 bits, read by ``$readmemh``. Operations that queue a command, an event, a
+ring word or an expected put take no time. Waits, drains, ring responses and
+the testbench's own procedures block. The generator places every expected put
+ahead of the stimulus that causes it, because the testbench reads all the
+non-blocking operations of a segment in one step.
+
+Expected results come from three places, listed below.
+
+==================================  ==========================================
+Result                              Source
+==================================  ==========================================
+Puts, their order within a chain    reference model, in the program
+Register values                     reference model, in the program
+Counter values                      reference model, shown through a
+                                    descriptor at the value that fires and one
+                                    at the value plus one that does not
+Outcomes that the specification     alternatives in the program, of which
+leaves free                         exactly one must arrive
+``FIRES`` and ``LAUNCHES`` after    puts counted at the launch port
+loops and procedures
+Cycle bounds, resets, ring slots    testbench, from its own transfers
+==================================  ==========================================
+
+Descriptor 2040 and counter 1016 belong to the testbench's procedures and
+are never used by a program.
+
+3. Runs
+=======
+
+The runs below make up the bench of ``design.json``. Times are wall-clock
+seconds on the RTL in Verilator, with 1 thread.
+
+====================  ===================================================  ==========  ======
+Run                   Covers                                               Findings    s
+====================  ===================================================  ==========  ======
+``workload``          24 ring-step chains of 40 steps, transmit and        R1 R2 R7    0.10
+                      receive events to different banks in every cycle,
+                      one put a cycle; figures of section 5
+``samebank``          the same with every send counter in bank 0 and       R1          0.10
+                      every receive counter in bank 1, rate checked
+``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.12
+                      leaving one put a cycle, chain order under stalls
+``banks``             bank conflicts, back-to-back and two-port updates    R1          0.10
+                      of one counter, counter write against events on its
+                      counter, counter write under a transmit stream,
+                      wrap modulo 2^48, ``EVENT_FLAGS``
+``probes``            probe finding the threshold met, late probe at       R1 R6 R7    0.10
+                      ``PROBE_WAIT`` of 64, 8 and 0, dropped probe, update
+                      in each cycle around the install, both counters in
+                      one bank, one counter watched by several entries,
+                      successor completed during its predecessor's walk,
+                      fired entry not firing again
+``table``             full table, refused arm followed by a counter        R3          0.05
+                      write, disarm and re-arm, disarm with no match, one
+                      descriptor in two entries, bad commands
+``chains``            disarm of fired, walking and successor entries,      R3 R8       0.15
+                      probe left over from a disarmed entry, loops of one
+                      and three descriptors, link writes to idle, armed
+                      and walked descriptors, put-field writes under load
+``ring``              every register, writes to every type, bad            R4          0.11
+                      addresses, ``BUSY``, words for other nodes under
+                      traffic, responses in empty slots
+``resets``            each reset alone and both together in mid-traffic,  R4 R5       0.08
+                      first-cycle accesses, a request waiting at a core
+                      reset, longer resets
+``resets`` seed 2     the same with other reset phases                     R4 R5       0.12
+``crossing``          84 trials of a core, ring or both resets at every    R4          0.62
+                      3rd ``clk`` cycle from 1 to 82 after a request is
+                      taken, a read or a write under each
+``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.63
+                      and write variants swapped
+====================  ===================================================  ==========  ======
+
+4. Checks
+=========
+
+Every run applies the checks below.
+
+=====================================  =======================================
+Check                                  Compares
+=====================================  =======================================
+Puts                                   each put with the next expected put of
+                                       its chain, or with a free alternative;
+                                       a put that matches neither fails, and a
+                                       drain fails on a missing put
+Launch port                            ``launch_valid`` and ``launch_data``
+                                       held until the transfer, bits 143:139
+                                       zero
+Timed puts                             a put after a forced probe no earlier
+                                       than ``PROBE_WAIT`` and no later than
+                                       ``WRITE_WAIT`` + 6 + ``PROBE_WAIT`` +
+                                       24 cycles after its ``ARM``
+Rates                                  at least two accepted events and one
+                                       put a cycle over the window of the
+                                       workload, ``samebank`` and a stall
+                                       backlog of 24 puts
+Event to put                           at most 8 cycles for every event that
+                                       qualifies (section 5)
+Command wait                           the command after a waiting counter or
+                                       put-field write taken within
+                                       ``WRITE_WAIT`` + 8 cycles
+Counter write race                     the events applied after the write are
+                                       the latest ones, those taken before the
+                                       write's transfer come before it, and
+                                       those taken ``WRITE_WAIT`` + 4 cycles
+                                       after it come after it
+Loops                                  puts in loop order until the disarm,
+                                       none 16 cycles after it; new put fields
+                                       never before the write's transfer,
+                                       always after ``WRITE_WAIT`` + 8 cycles,
+                                       and never old after new
+Core reset                             readies low from the 5th edge, no
+                                       ``launch_valid`` from the 6th, readies
+                                       low for 128 edges after the rise and
+                                       high by edge 140, register and counter
+                                       values reset, put-field writes kept
+Ring slots                             every word that is not a request to
+                                       node 1 forwarded unchanged one cycle
+                                       later, requests forwarded during a ring
+                                       reset, taken or answered in their own
+                                       slot otherwise, responses only in empty
+                                       slots and only to a taken request
+Ring responses                         node, tag, write and address kept,
+                                       status allowed by the state of both
+                                       domains, zero data for writes and
+                                       errors, read data equal to the register
+=====================================  =======================================
+
+The windows that the testbench allows around a reset follow the ranges of
+the specification (section 3.2). A request to this node sampled at the 4th
+or 5th ``ring_clk`` edge after either reset pin falls, at the 4th or 5th edge
+after ``rst_n`` rises, or at the 5th edge after ``ring_rst_n`` rises, may meet
+either state. A request in the 5th and one in the 6th edge after a ring reset
+must give either a forwarded word and a served request, or a served request
+and ``BUSY``. After a core reset a request
+that was waiting may be answered ``OK`` or ``CORE_RESET``, and an ``OK`` read
+must carry the register's value from before the reset. A put-field write
+that was transferred within ``WRITE_WAIT`` + 8 cycles of a core reset may or
+may not reach the SRAM, and any other put-field write must have reached it.
+
+5. Figures
+==========
+
+The ``workload`` run prints ``FIGURE updates_per_cycle`` and ``FIGURE
+launches_per_cycle``. Each is the number of transfers over the cycles from
+the first to the last transfer of the window, truncated to three decimals.
+Every run that measures a latency prints ``FIGURE event_to_put_cycles``, the
+largest latency of that run.
+
+An event qualifies for the latency when all of the following hold:
+
+* it is the event whose counter update first makes both thresholds of an
+  armed descriptor met, by the testbench's own count of the counters,
+* its port's ready stays high for the three cycles after its transfer,
+* the descriptor was armed at least ``WRITE_WAIT`` cycles before it, or 7
+  cycles before the next command was taken, or its predecessor's put stood
+  on the port no later than the event,
+* at most two other fires fell due ahead of it, counted by a model of one
+  pick a cycle,
+* ``launch_ready`` was high from 8 cycles before the event to the put, and no
+  reset, and no descriptor write under a load of 8 or more puts, fell in that
+  time,
+* for an event that arrives within 8 cycles of its predecessor's put, no
+  other put appeared from 4 cycles before that put.
+
+The latency counts from the edge at which the event was accepted to the edge
+at which its put first stood on the port.
+
+6. Review Findings
+==================
+
+The findings of the design review that a testbench can show are checked as
+listed below.
+
+=====  ==========================================================================
+No.    Check
+=====  ==========================================================================
+R1     ``workload`` and ``samebank`` at two events a cycle with no bank conflict
+       (``BANK_CONFLICTS`` reads 0); late, dropped and cancelled probes in
+       ``probes`` and ``chains``
+R2     ``stalls``: no put lost, repeated or reordered within its chain under
+       random and long stalls, and a backlog of 24 puts in 24 cycles
+R3     ``table``: an arm refused on a full table, counted, with ``TABLE_FULL``
+       set, followed by the counter write that it would have blocked; disarm and
+       re-arm; loops stopped by a disarm in ``chains``
+R4     ``crossing``: each reset alone and both together at two of every three
+       ``clk`` cycles of a ring transfer, at the minimum length, with the first access after each
+       reset and a check for a repeated access and for stale read data
+R5     ``resets``: readies low before the logic enters reset, words withdrawn
+       while ready is low never applied, put-field writes accepted before the
+       reset kept, ring words forwarded unchanged through a ring reset
+R6     ``probes``: both counters incremented past their thresholds across the
+       fire and the install, with exactly one put and no put of the successor
+R7     ``probes``: three entries completed by one event leave in three cycles,
+       each within 8 cycles; the figure of every run
+R8     ``chains``: link writes to an idle, an armed and a walked descriptor, the
+       last with both outcomes allowed and no partial word
+R9     not a testbench matter (power and IR drop)
+R10    not a testbench matter (floorplan)
+=====  ==========================================================================
+
+7. Model Counterexamples
+========================
+
+Each counterexample of the Murphi models of the specification becomes a
+directed sequence in ``model/make_cases.py`` (``COUNTEREXAMPLES``), replayed
+by its own program. None has been entered yet.
+
+8. Not Covered
+==============
+
+The bench does not cover the items below.
+
+* Scan shift. ``scan_en`` is held at 0, and the scan chains are tested by
+  the shift simulation of the flow.
+* The exact round-robin order of fires that fall due together. Puts are
+  ordered within a chain only.
+* ``BANK_CONFLICTS`` under mixed traffic. It is compared exactly where the
+  count follows from the specification (isolated pairs, forced probes and
+  writes, conflict-free streams) and within bounds for streams into one bank.
+* A ring request arriving while the ring driver is full for 64 cycles. The
+  driver leaves an empty slot at least every 16 cycles.
+* Counters that approach 2^48 under events, other than by a counter write.
+* ``ENTRIES`` other than 24, unless the programs are written again with
+  ``python3 model/make_cases.py --entries N``.
+* A register write and an update that meet in one cycle, and a change of
+  ``CONFIG`` during a wait that it bounds.
