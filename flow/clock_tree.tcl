@@ -11,9 +11,9 @@ set stage $::env(FLOW_STAGE)
 # Trees
 # =============================================================================
 
-# The tree is routed on M5 and above, so its wires are estimated on M5 rather
-# than by the platform's average clock wire, which is nearly three times as
-# resistive.
+# Clock nets are routed on M4 to M7, so their wires are estimated on M5
+# rather than by the platform's average clock wire, which is nearly three
+# times as resistive.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # Both clocks get a tree in one call. The SRAM clock pins stay behind their
@@ -21,7 +21,8 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # gates, so the SRAMs are balanced with the registers. The skew bound keeps
 # the builder from spending skew on data paths.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 
 # A clock with few registers can be left without a buffer, and the port
 # would then drive its clock pins directly.
@@ -40,6 +41,8 @@ foreach clock {clk ring_clk} {
     puts "clock_tree: root buffer added on $clock"
   }
 }
+
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # =============================================================================
 # Timing with the tree

@@ -117,6 +117,11 @@ CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BUFFERS     = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_MAX_SLEW    = 60
 CTS_MAX_SKEW    = 40
+
+# The slew aim binds only at register pins. Without a bound on the distance
+# between tree cells, nets that feed clock gates and lower tree levels ran
+# 120 um and reached 88 ps at the slow corner.
+CTS_BUFFER_DISTANCE = 60
 RING_BUFFER     = BUFx8_ASAP7_75t_L
 HOLD_MARGIN     = 10
 
@@ -126,5 +131,12 @@ HOLD_MARGIN     = 10
 
 GRT_ADJUSTMENT    = 0.25
 GRT_ADJUSTMENT_M6 = 0.15
+
+# The trigger-word read mux stands in the channel east of the second west
+# SRAM pair, so the read data of the first pair crosses that pair on M6. The
+# global route leaves two to five gcell edges there and at the counter banks
+# one track over the reserved capacity, with free tracks, and the detailed
+# router closes them. More rounds of the global router do not remove them.
+ROUTE_OVERFLOW_LIMIT = 8
 DRT_END_ITER    = 64
-FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

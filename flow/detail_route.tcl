@@ -24,5 +24,5 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
 # Timing on extracted wires
 # =============================================================================
 
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 source $::env(FLOW_DIR)/save.tcl

@@ -36,5 +36,5 @@ file mkdir $final
 write_def $final/final.def
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $final/final.v
 
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 source $::env(FLOW_DIR)/save.tcl

@@ -6,8 +6,8 @@ FINAL_DIR   = $(BUILD)/final
 FINAL_GDS   = $(FINAL_DIR)/final.gds
 SIGNOFF_OUT = build/signoff
 
-export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_MAX_SKEW RING_BUFFER HOLD_MARGIN \
-       GRT_ADJUSTMENT GRT_ADJUSTMENT_M6 DRT_END_ITER FILL_CELLS
+export CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_MAX_SKEW CTS_BUFFER_DISTANCE RING_BUFFER \
+       HOLD_MARGIN GRT_ADJUSTMENT GRT_ADJUSTMENT_M6 DRT_END_ITER FILL_CELLS
 export FLOW_FINAL = $(FINAL_DIR)
 
 .PHONY: cts groute route final gds layout-picture signoff signoff-slack signoff-ir
@@ -23,13 +23,13 @@ $(foreach stage,$(filter-out 7_cts,$(LAYOUT_STAGES)),$(RESULTS)/$(stage).odb): p
 # Stages
 # =============================================================================
 
-INPUTS_cts       = $(RESULTS)/6_placed.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/clock_tree.tcl
+INPUTS_cts       = $(RESULTS)/6_placed.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/clock_tree.tcl flow/scan_reorder.tcl
 SETTINGS_cts     = $(LAYOUT_SETTINGS) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) \
-                   $(CTS_MAX_SKEW) $(RING_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+                   $(CTS_MAX_SKEW) $(CTS_BUFFER_DISTANCE) $(RING_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
 INPUTS_groute    = $(RESULTS)/7_cts.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/global_route.tcl
 SETTINGS_groute  = $(LAYOUT_SETTINGS) $(GRT_ADJUSTMENT) $(GRT_ADJUSTMENT_M6) $(SETUP_MARGIN) $(HOLD_MARGIN)
 INPUTS_route     = $(RESULTS)/8_groute.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/detail_route.tcl $(ROUTE_HOOK)
-SETTINGS_route   = $(LAYOUT_SETTINGS) $(DRT_END_ITER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+SETTINGS_route   = $(LAYOUT_SETTINGS) $(DRT_END_ITER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_OVERFLOW_LIMIT)
 INPUTS_final     = $(RESULTS)/9_route.odb $(FLOW_COMMON) $(LIBERTY_FAST) flow/finish.tcl
 SETTINGS_final   = $(LAYOUT_SETTINGS) $(FILL_CELLS)
 
@@ -45,9 +45,8 @@ $(RESULTS)/7_cts.odb: $(STAMPS)/cts.inputs
 $(RESULTS)/8_groute.odb: $(STAMPS)/groute.inputs
 	$(call stage,8_groute,flow/global_route.tcl,$(RESULTS)/7_cts.odb)
 
-# Detailed routing starts only from a global route without overflow, unless
-# a run allows some on the command line (ROUTE_OVERFLOW_LIMIT=N).
-ROUTE_OVERFLOW_LIMIT ?= 0
+# Detailed routing starts only from a global route whose overflow is within
+# the flow's limit.
 $(RESULTS)/9_route.odb: $(STAMPS)/route.inputs
 	@overflow=$$(cat $(REPORTS)/8_groute.overflow) && test "$$overflow" -le $(ROUTE_OVERFLOW_LIMIT) || \
 	  { echo "global route left $$overflow gcell edges over capacity"; exit 1; }
@@ -57,6 +56,7 @@ $(RESULTS)/10_final.odb: $(STAMPS)/final.inputs
 	@mkdir -p $(FINAL_DIR)
 	$(call stage,10_final,flow/finish.tcl,$(RESULTS)/9_route.odb)
 
+# The final stage writes these beside its database.
 $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(RESULTS)/10_final.odb
 
 # =============================================================================
@@ -69,14 +69,20 @@ CELL_GDS      = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 GDS_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_EMPTY     = fake.*
 
-$(FINAL_GDS): $(FINAL_DIR)/final.def scripts/stream_gds.py
+$(FINAL_GDS): $(RESULTS)/10_final.odb scripts/stream_gds.py
 	klayout -zz -rd def_file=$(FINAL_DIR)/final.def -rd tech=$(GDS_TECH) -rd lef="$(LEF_FILES)" \
 	  -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd top=$(TOP) -rd output=$@ \
 	  -r scripts/stream_gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -3 $(LOGS)/gds.log
 
-layout-picture:
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=10_final
+# The routed block for the documents, at 0.6 um a pixel to stay near 200 KB
+DOC_PICTURE = doc/trigger_engine_layout.png
+
+layout-picture: $(RESULTS)/10_final.odb
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$(DOC_PICTURE) PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	@test -s $(DOC_PICTURE) && test $$(stat -c %s $(DOC_PICTURE)) -lt 300000
 
 # =============================================================================
 # Sign-off
@@ -85,18 +91,25 @@ layout-picture:
 # One whole run at a time: it needs up to about 36 GB at this size.
 SIGNOFF_ARGS = $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD)
 
+# The chains are regrouped after the tree, so the scan checks trace the final
+# netlist.
+SCAN_NETLIST = $(FINAL_DIR)/final.v
+
 -include scripts/checks.mk
 -include tools/checks.mk
 
+# The sign-off command and the project's checks both run, and the target fails
+# if either failed. The command's line holds no sub-make, so make -n does not
+# start it.
 signoff: $(FINAL_GDS)
-	@status=0; \
-	signoff run $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(DESIGN); echo $$? > $(SIGNOFF_OUT)/$(DESIGN).status
+	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_OUT)/$(DESIGN).checks.status
+	@test "$$(cat $(SIGNOFF_OUT)/$(DESIGN).status)" = 0 && test "$$(cat $(SIGNOFF_OUT)/$(DESIGN).checks.status)" = 0
 
 # Timing and limits only, between layouts
-signoff-slack: $(FINAL_DIR)/final.def
+signoff-slack: $(RESULTS)/10_final.odb
 	signoff run $(SIGNOFF_ARGS) --only slack,electrical --out $(SIGNOFF_OUT)/slack
 
-signoff-ir: $(FINAL_DIR)/final.def
+signoff-ir: $(RESULTS)/10_final.odb
 	signoff run $(SIGNOFF_ARGS) --only power,ir --out $(SIGNOFF_OUT)/ir

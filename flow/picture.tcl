@@ -6,4 +6,5 @@ foreach lef $::env(FLOW_LEF) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

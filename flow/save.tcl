@@ -15,7 +15,7 @@ set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 
 # Standard cells without taps, and utilization as cells, taps and macros over
-# the core
+# the core. Fillers count for neither.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
@@ -23,6 +23,9 @@ set cell_area 0.0
 set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set used_area [expr {$used_area + $area}]
   if {![$master isBlock] && [$master getName] ne $::env(TAP_CELL)} {

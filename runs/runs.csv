@@ -5,3 +5,7 @@ run_a,ENTRIES=32,6_placed,47.5,0.0,-0.8,0.099,,42661,7021.3,0.531,synthesis with
 run_b,ENTRIES=32,6_placed,47.4,0.0,2.3,0.099,,42759,7040.2,0.532,synthesis with a late derate of 1.10; kept as base_01
 base_02,working tree after d70b586,6_placed,51.4,0.0,5.6,0.10,,42771,7083.8,0.531,RTL under edit; synthesis 39519 cells; ECO margin events +170.7 ps launch +354.8 ps
 ci_01,d70b586 with working tree,3_global,,,,,,,,,make ci in 8 min 51 s: every flow step passed; the testbench failed test=chains
+route_pins,ENTRIES=32,9_route,31.4,0.0,10.0,11,1507,41193,6387.9,0.539,routing trial on the base_01 placement; overflow in gcell edges; R0 counter bank pins on M5 tracks; timing of the global route
+scan_hold,ENTRIES=32,8_groute,65.1,0.0,10.1,2,,50318,7835.7,0.543,overflow in gcell edges; serpentine scan chains after the tree; 6769 hold buffers; before the regrouping by leaf
+layout_01,ENTRIES=32,10_final,103.6,0.0,12.1,2,0,46504,7555.0,0.539,overflow in gcell edges; first GDS; chains by leaf; whole sign-off: layout checks pass but 188 unbuffered ports; tree pins 74.9 ps at TT
+layout_02,ENTRIES=32,10_final,45.5,0.0,12.7,7,0,46705,7498.4,0.539,overflow in gcell edges; revised RTL; tree cells at most 60 um apart; every port buffered; whole sign-off PASS (setup +61.2 ps at SS); project checks pass
