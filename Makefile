@@ -198,8 +198,9 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # step runs, so that one failure hides no other.
 CI_STEPS = signoff-source global check-design check-floorplan test-check-floorplan equiv early
 
+# Coverage and mutants run from the RTL freeze on.
 signoff-source:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 ci:
 	@passed=0; failed=0; \
@@ -237,3 +238,6 @@ clean:
 # =============================================================================
 
 include flow/layout.mk
+
+-include eco/eco.mk
+-include flow/handoff.mk
