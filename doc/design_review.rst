@@ -1,0 +1,265 @@
+=========================================
+Trigger Engine Design Review Record
+=========================================
+
+1. Scope
+========
+
+The plan was reviewed three times before and during design work, each time
+by reviewers with no part in it who had only the requirements and the plan
+or its revision. The first review found R1 to R10 in the plan. The second
+found S1 to S6 in the plan as fixed after R1 to R10. The third reviewed the
+revised specification and found T1 to T16. Each row below gives the failing
+case, its severity, the fix (or the reason for none) and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+2. First Review
+===============
+
+The first review's findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Probes that win their banks stall events; a ring step meets probes on
+       exactly its two banks, so about 1.5 updates a cycle are accepted.
+     - high
+     - Events first; probes take idle bank cycles, issue anyway after
+       ``PROBE_WAIT`` and are dropped when their counter passes on a bus.
+     - ``workload`` (2.000 updates, 1.000 launches a cycle); ``probes``
+       (late, forced and dropped probes); cycle model.
+   * - R2
+     - A registered ``launch_ready`` cannot carry one put a cycle.
+     - high
+     - ``launch_ready`` drives the FIFO head's load enable, read pointer and
+       credit return; its tree sits in the south-east corner.
+     - ``stalls`` (random and long stalls, no put lost, repeated or
+       reordered); port path timed at both pin sets.
+   * - R3
+     - An arm that waits on a full table blocks a later counter write that
+       would free it.
+     - high
+     - A refused arm is counted and flagged, and the port goes on; DISARM
+       frees an entry.
+     - ``table`` (full table, refusal followed by the counter write, disarm,
+       re-arm); message model.
+   * - R4
+     - A reset of one domain alone starts a phantom ring transfer.
+     - high
+     - Each reset reaches both domains; both toggles are held in reset while
+       either domain is; held data have no reset.
+     - ``crossing`` and ``resets`` (each reset at every cycle of a ring
+       transfer, at minimum length, from a random start).
+   * - R5
+     - Ports accept for several edges after reset is asserted.
+     - medium
+     - Three-stage synchronizer and a register; readies held by either, so
+       they drop first and rise last; the ring node forwards during a ring
+       reset.
+     - ``resets`` (no word accepted in reset, none lost, ring words
+       forwarded).
+   * - R6
+     - A fired entry fires again before its successor is installed.
+     - medium
+     - Only an armed entry compares, and it leaves that state at its fire.
+     - ``probes`` (counters incremented past their thresholds across the fire
+       and the install, exactly one put); cycle model.
+   * - R7
+     - Three simultaneous fires overrun the 8-cycle bound.
+     - medium
+     - The pick drives the put-field SRAM address directly, so a put leaves 6
+       cycles after its event.
+     - ``probes`` (three entries completed by one event);
+       ``FIGURE event_to_put_cycles`` at most 8 in every run.
+   * - R8
+     - A chain-link write cannot be written alone.
+     - low
+     - A link write is a read and a write of the trigger word and holds the
+       port for both.
+     - ``chains`` (link writes to an armed, a walking and an idle descriptor).
+   * - R9
+     - The IR budget leaves out the SRAMs' own power.
+     - medium
+     - SRAM clocks gated by their enables; M7 straps on both sides of each
+       band.
+     - Sign-off's power and IR checks, run layout_01 and layout_02 (0.63%
+       of 3%).
+   * - R10
+     - Two SRAM rows leave little height for halos and the south strip.
+     - low
+     - 2 um halos set in the macro script; a 10 um south strip.
+     - Floorplan check in CI (halos, south strip, utilization, aspect).
+
+3. Second Review
+================
+
+The second review worked cases through the plan as fixed after the first
+review. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A probe left from a disarmed entry returns the old descriptor's count
+       and sets the next descriptor's flag in that entry.
+     - high
+     - Each probe carries the install's generation, and a stale result is
+       discarded.
+     - ``chains`` (probe left over from a disarmed entry); ``probes``
+       (counterexamples M2 and M3 replayed); message model.
+   * - S2
+     - A disarm that arrives while its entry is fired or walking is lost, and
+       the successor is installed.
+     - high
+     - A disarm frees an entry holding the descriptor in any state, frees a
+       walk to it, and clears links to it.
+     - ``chains`` (disarm of an armed, a fired and a walking entry).
+   * - S3
+     - A core reset during a pending ring read returns stale data with OK.
+     - high
+     - The acknowledge passes four stages and a register, two more than the
+       core reset's synchronizer in the ring domain, and the core reset takes
+       priority; a pending request is answered ``CORE_RESET``.
+     - ``crossing`` (core reset at each cycle of a ring read).
+   * - S4
+     - A counter write waits without limit under a continuous transmit
+       stream, blocking every later command.
+     - high
+     - A counter write takes a transmit slot after ``WRITE_WAIT`` cycles.
+     - ``banks`` (counter write under a continuous transmit stream).
+   * - S5
+     - With chains on two banks, probes are forced before updates can drop
+       them, halving the rate.
+     - medium
+     - ``PROBE_WAIT`` is 64, so 32 entries receive their own updates first.
+     - ``samebank`` (24 chains, every send counter in bank 0 and every
+       receive counter in bank 1, at full rate).
+   * - S6
+     - An event that completes a successor during its predecessor's walk
+       takes 11 cycles.
+     - medium
+     - The walker reads the successor's word at the pick edge and the install
+       compares it with the last three bus updates.
+     - ``probes`` (successor completed during the walk, 8 cycles).
+
+4. Third Review
+===============
+
+The third review worked cases through the revised specification. Its
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - A DISARM right after an ARM of the same descriptor finds no entry.
+     - high
+     - An ARM holds the port until its install or refusal.
+     - ``probes`` (counterexample C1 replayed); cycle model
+   * - T2
+     - An ARM waits without limit under a pick every cycle, and a DISARM
+       behind it cannot enter.
+     - high
+     - An ARM takes the walker ahead of the queue after ``WRITE_WAIT``.
+     - Not in the bench, which never picks in every cycle for longer than
+       ``WRITE_WAIT`` while an ARM waits; listed as a gap
+   * - T3
+     - The counter-write rule contradicts the bank priority.
+     - medium
+     - A counter write waits for no transmit event and no receive event on its
+       bank; events that it delays meet a bank conflict.
+     - ``banks``
+   * - T4
+     - A counter write's order against events depends on hidden timing.
+     - medium
+     - The order is free inside a stated window.
+     - ``banks`` (either order accepted in the window)
+   * - T5
+     - A forced descriptor write breaks the rates and the latency bound.
+     - medium
+     - Forced writes pause the pick or the walker and are excluded from the
+       stated rates and bound.
+     - ``chains`` (put-field writes under load)
+   * - T6
+     - Forced probes defeat both rates on an adversarial workload.
+     - medium
+     - The rates are stated for workloads whose probes are served or
+       dropped in time.
+     - ``workload``, ``samebank``
+   * - T7
+     - The 8-cycle bound fails with fires ahead of a walked successor, or a
+       flag set by a probe.
+     - medium
+     - The bound's conditions are stated, and the figure uses them.
+     - ``FIGURE event_to_put_cycles`` in every run (worst 8)
+   * - T8
+     - Round-robin picks contradict "fires due together leave in consecutive
+       cycles".
+     - medium
+     - The rule now says a fire waits at most ``ENTRIES`` - 1 picks.
+     - ``stalls`` checks order within a chain; the exact round-robin order
+       is not checked
+   * - T9
+     - A DISARM cannot stop a loop of two or more descriptors.
+     - medium
+     - Links to the disarmed descriptor are cleared. A loop of three or more
+       is stopped by clearing a link first, as stated.
+     - ``chains`` (loops of one and three descriptors); message model with
+       its loop check
+   * - T10
+     - The acknowledge synchronizer's margin disappears when the reset's first
+       stage resolves late.
+     - medium
+     - A register after the four stages, and the core reset takes priority in
+       the same cycle.
+     - ``crossing``
+   * - T11
+     - A ring response waits without limit on a ring with no empty slot.
+     - medium
+     - The ring must carry an empty slot at least once in 64 cycles.
+     - ``ring`` (responses in empty slots under traffic)
+   * - T12
+     - A counter near 2^48 fires early or never against a wrapped threshold.
+     - medium
+     - None in hardware: thresholds are unsigned as planned, and software
+       rewrites counters before they wrap (about 5 s at the largest rate).
+     - Specification only
+   * - T13
+     - Reset edge counts assume synchronous pins.
+     - low
+     - Counts are given as ranges.
+     - ``resets``
+   * - T14
+     - The minimum reset length was not derived from the binding path.
+     - low
+     - The derivation now follows the ring side's request toggle.
+     - ``resets``
+   * - T15
+     - The configurable ``WRITE_WAIT`` conflicted with fixed figures.
+     - low
+     - The text names ``WRITE_WAIT`` throughout.
+     - Specification only
+   * - T16
+     - Outcomes of same-cycle register updates were missing.
+     - low
+     - Each is stated in the register section.
+     - Not in the bench; listed as a gap
