@@ -1,6 +1,6 @@
-=========================
+===========================
 Trigger Engine Verification
-=========================
+===========================
 
 1. Testbench
 ============
@@ -32,22 +32,23 @@ core ports in every cycle in which one of them is valid.
 
 ``model/reference.py`` models the block at the level of transfers. It holds
 the 1,024 counters modulo 2^48, the descriptor and put-field memories, the
-armed-trigger table with its free, armed and fired entries, the launch FIFO
-of four places, the round-robin pick and the status registers. Commands,
-events and ring accesses are applied in the order of the calls, and after
-each call every due fire is picked and walked at once. An install takes the
-current counter values, which is what a probe returns when the counters do
-not fall between the install and the probe.
+armed-trigger table of ``ENTRIES`` (32) entries with their free, armed and
+fired states, the launch FIFO of four places, the round-robin pick and the
+status registers. Commands, events and ring accesses are applied in the
+order of the calls, and after each call every due fire is picked and walked
+at once. An install takes the current counter values, which is what a probe
+returns when the counters do not fall between the install and the probe.
 
 ``model/make_cases.py`` writes one program for each run into ``tests/cases``
-(``python3 model/make_cases.py``). Each line of a program is one operation of
-192 bits, read by ``$readmemh``. Operations that queue a command, an event, a
-ring word or an expected put take no time. Waits, drains, ring responses and
-the testbench's own procedures block. The generator places every expected put
-ahead of the stimulus that causes it, because the testbench reads all the
-non-blocking operations of a segment in one step.
+(``python3 model/make_cases.py``, with ``--entries N`` for another table
+size). Each line of a program is one operation of 192 bits, read by
+``$readmemh``. Operations that queue a command, an event, a ring word or an
+expected put take no time. Waits, drains, ring responses and the testbench's
+own procedures block. The generator places every expected put ahead of the
+stimulus that causes it, because the testbench reads all the non-blocking
+operations of a segment in one step.
 
-Expected results come from three places, listed below.
+Expected results come from the places listed below.
 
 ==================================  ==========================================
 Result                              Source
@@ -61,56 +62,68 @@ Outcomes that the specification     alternatives in the program, of which
 leaves free                         exactly one must arrive
 ``FIRES`` and ``LAUNCHES`` after    puts counted at the launch port
 loops and procedures
-Cycle bounds, resets, ring slots    testbench, from its own transfers
+Cycle bounds, resets, ring slots,   testbench, from its own transfers
+counter-write races, put-field
+writes around a reset
 ==================================  ==========================================
 
 Descriptor 2040 and counter 1016 belong to the testbench's procedures and
-are never used by a program.
+are never used by a program. A procedure finds a counter's value by arming
+descriptor 2040 at thresholds chosen by binary search.
 
 3. Runs
 =======
 
-The runs below make up the bench of ``design.json``. Times are wall-clock
-seconds on the RTL in Verilator, with 1 thread.
+The runs below make up the bench of ``design.json``. Times are seconds of
+processor time on the RTL in Verilator, 4.6 s for all twelve.
 
 ====================  ===================================================  ==========  ======
 Run                   Covers                                               Findings    s
 ====================  ===================================================  ==========  ======
-``workload``          24 ring-step chains of 40 steps, transmit and        R1 R2 R7    0.10
-                      receive events to different banks in every cycle,
-                      one put a cycle; figures of section 5
-``samebank``          the same with every send counter in bank 0 and       R1          0.10
+``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.13
+                      leading transmit events by 12 cycles, two events to
+                      different banks and one put in every cycle; figures
+``samebank``          the same with every send counter in bank 0 and       R1          0.17
                       every receive counter in bank 1, rate checked
-``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.12
+``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.19
                       leaving one put a cycle, chain order under stalls
-``banks``             bank conflicts, back-to-back and two-port updates    R1          0.10
-                      of one counter, counter write against events on its
-                      counter, counter write under a transmit stream,
-                      wrap modulo 2^48, ``EVENT_FLAGS``
-``probes``            probe finding the threshold met, late probe at       R1 R6 R7    0.10
-                      ``PROBE_WAIT`` of 64, 8 and 0, dropped probe, update
-                      in each cycle around the install, both counters in
-                      one bank, one counter watched by several entries,
-                      successor completed during its predecessor's walk,
-                      fired entry not firing again
-``table``             full table, refused arm followed by a counter        R3          0.05
+``banks``             bank conflicts, back-to-back and two-port updates    R1          0.20
+                      of one counter, every entry against updates of
+                      other counters, large values in every bank, counter
+                      write against events on its counter, counter write
+                      under a transmit stream, wrap modulo 2^48,
+                      ``EVENT_FLAGS``
+``probes``            probe finding the threshold met, late probes on      R1 R6 R7    1.34
+                      either counter at several ``PROBE_WAIT`` values,
+                      dropped probe, update in each cycle around the
+                      install, one counter met around the install in
+                      every entry, links and disarms in every entry, late
+                      and left-over probes in every entry, both counters
+                      in one bank, one counter watched by several
+                      entries, successor completed during its
+                      predecessor's walk, fired entry not firing again,
+                      counterexamples C1 and M2
+``table``             full table, refused arm followed by a counter        R3          0.04
                       write, disarm and re-arm, disarm with no match, one
                       descriptor in two entries, bad commands
-``chains``            disarm of fired, walking and successor entries,      R3 R8       0.15
-                      probe left over from a disarmed entry, loops of one
+``chains``            disarm of fired, walking and successor entries (in   R3 R8       0.53
+                      every entry), disarm around a fire, left-over probe
+                      behind a stream, disarm of a whole chain, counter
+                      write before a successor's install, loops of one
                       and three descriptors, link writes to idle, armed
                       and walked descriptors, put-field writes under load
 ``ring``              every register, writes to every type, bad            R4          0.11
                       addresses, ``BUSY``, words for other nodes under
                       traffic, responses in empty slots
-``resets``            each reset alone and both together in mid-traffic,  R4 R5       0.08
-                      first-cycle accesses, a request waiting at a core
-                      reset, longer resets
-``resets`` seed 2     the same with other reset phases                     R4 R5       0.12
-``crossing``          84 trials of a core, ring or both resets at every    R4          0.62
+``resets``            each reset alone and both together in                R4 R5       0.15
+                      mid-traffic, first-cycle accesses, a put-field
+                      write withdrawn while the port is not ready, a
+                      request waiting at a core reset, longer resets
+``resets`` seed 2     the same with other reset phases                     R4 R5       0.16
+``crossing``          84 trials of a core, ring or both resets at every    R4          0.97
                       3rd ``clk`` cycle from 1 to 82 after a request is
                       taken, a read or a write under each
-``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.63
+``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.66
                       and write variants swapped
 ====================  ===================================================  ==========  ======
 
@@ -126,6 +139,9 @@ Puts                                   each put with the next expected put of
                                        its chain, or with a free alternative;
                                        a put that matches neither fails, and a
                                        drain fails on a missing put
+Early puts                             no put of a descriptor before the
+                                       events seen at the ports meet both of
+                                       its thresholds since it was armed
 Launch port                            ``launch_valid`` and ``launch_data``
                                        held until the transfer, bits 143:139
                                        zero
@@ -134,29 +150,32 @@ Timed puts                             a put after a forced probe no earlier
                                        ``WRITE_WAIT`` + 6 + ``PROBE_WAIT`` +
                                        24 cycles after its ``ARM``
 Rates                                  at least two accepted events and one
-                                       put a cycle over the window of the
-                                       workload, ``samebank`` and a stall
-                                       backlog of 24 puts
+                                       put a cycle over the windows of
+                                       ``workload`` and ``samebank``, and a
+                                       stall backlog of 24 puts in 24 cycles
 Event to put                           at most 8 cycles for every event that
                                        qualifies (section 5)
 Command wait                           the command after a waiting counter or
                                        put-field write taken within
-                                       ``WRITE_WAIT`` + 8 cycles
+                                       ``WRITE_WAIT`` + 8 cycles, and after an
+                                       ``ARM`` within ``WRITE_WAIT`` + 10
 Counter write race                     the events applied after the write are
                                        the latest ones, those taken before the
                                        write's transfer come before it, and
                                        those taken ``WRITE_WAIT`` + 4 cycles
                                        after it come after it
 Loops                                  puts in loop order until the disarm,
-                                       none 16 cycles after it; new put fields
-                                       never before the write's transfer,
-                                       always after ``WRITE_WAIT`` + 8 cycles,
-                                       and never old after new
+                                       none 16 cycles after it (64 for a loop
+                                       of three); new put fields never before
+                                       their write's transfer, always after
+                                       ``WRITE_WAIT`` + 8 cycles, and never old
+                                       after new
 Core reset                             readies low from the 5th edge, no
                                        ``launch_valid`` from the 6th, readies
                                        low for 128 edges after the rise and
                                        high by edge 140, register and counter
-                                       values reset, put-field writes kept
+                                       values reset, put-field writes kept,
+                                       withdrawn writes not applied
 Ring slots                             every word that is not a request to
                                        node 1 forwarded unchanged one cycle
                                        later, requests forwarded during a ring
@@ -172,14 +191,14 @@ Ring responses                         node, tag, write and address kept,
 The windows that the testbench allows around a reset follow the ranges of
 the specification (section 3.2). A request to this node sampled at the 4th
 or 5th ``ring_clk`` edge after either reset pin falls, at the 4th or 5th edge
-after ``rst_n`` rises, or at the 5th edge after ``ring_rst_n`` rises, may meet
-either state. A request in the 5th and one in the 6th edge after a ring reset
-must give either a forwarded word and a served request, or a served request
-and ``BUSY``. After a core reset a request
-that was waiting may be answered ``OK`` or ``CORE_RESET``, and an ``OK`` read
-must carry the register's value from before the reset. A put-field write
-that was transferred within ``WRITE_WAIT`` + 8 cycles of a core reset may or
-may not reach the SRAM, and any other put-field write must have reached it.
+after ``rst_n`` rises, or at the 5th edge after ``ring_rst_n`` rises, may
+meet either state. A request in the 5th and one in the 6th edge after a ring
+reset must give either a forwarded word and a served request, or a served
+request and ``BUSY``. After a core reset a request that was waiting may be
+answered ``OK`` or ``CORE_RESET``, and an ``OK`` read must carry the
+register's value from before the reset. A put-field write that was
+transferred within ``WRITE_WAIT`` + 8 cycles of a core reset may or may not
+reach the SRAM, and any other put-field write must have reached it.
 
 5. Figures
 ==========
@@ -204,7 +223,11 @@ An event qualifies for the latency when all of the following hold:
   reset, and no descriptor write under a load of 8 or more puts, fell in that
   time,
 * for an event that arrives within 8 cycles of its predecessor's put, no
-  other put appeared from 4 cycles before that put.
+  other put appeared from 4 cycles before that put, and the descriptor's
+  other threshold was not already met when the predecessor's put appeared
+  (that flag needs a probe, as in counterexample C7),
+* no counter write of either counter in the 24 cycles before the install
+  replaced a value that met its threshold.
 
 The latency counts from the edge at which the event was accepted to the edge
 at which its put first stood on the port.
@@ -227,13 +250,15 @@ R3     ``table``: an arm refused on a full table, counted, with ``TABLE_FULL``
        set, followed by the counter write that it would have blocked; disarm and
        re-arm; loops stopped by a disarm in ``chains``
 R4     ``crossing``: each reset alone and both together at two of every three
-       ``clk`` cycles of a ring transfer, at the minimum length, with the first access after each
-       reset and a check for a repeated access and for stale read data
-R5     ``resets``: readies low before the logic enters reset, words withdrawn
+       ``clk`` cycles of a ring transfer, at the minimum length, with the first
+       access after each reset and a check for a repeated access and for stale
+       read data
+R5     ``resets``: readies low before the logic enters reset, a write withdrawn
        while ready is low never applied, put-field writes accepted before the
        reset kept, ring words forwarded unchanged through a ring reset
 R6     ``probes``: both counters incremented past their thresholds across the
-       fire and the install, with exactly one put and no put of the successor
+       fire and the install, with exactly one put and no put of the successor;
+       the early-put check in every run
 R7     ``probes``: three entries completed by one event leave in three cycles,
        each within 8 cycles; the figure of every run
 R8     ``chains``: link writes to an idle, an armed and a walked descriptor, the
@@ -245,11 +270,68 @@ R10    not a testbench matter (floorplan)
 7. Model Counterexamples
 ========================
 
-Each counterexample of the Murphi models of the specification becomes a
-directed sequence in ``model/make_cases.py`` (``COUNTEREXAMPLES``), replayed
-by its own program. None has been entered yet.
+The counterexamples of the Murphi models (Trigger Engine Ordering Models,
+section 7) are replayed as listed below. A new one is entered as a list of
+steps in ``COUNTEREXAMPLES`` of ``model/make_cases.py``, and the ``probes``
+run replays it with the reference model's expected puts.
 
-8. Not Covered
+=====  ======================================================================
+No.    Test
+=====  ======================================================================
+M1     ``chains`` section 1: a fire held by a full launch path, then disarmed,
+       leaves no put
+M2     ``COUNTEREXAMPLES`` entry M2 in ``probes``; left-over probes in every
+       entry in ``probes``; the left-over probe behind a stream in ``chains``
+M3     the same tests: the next install must still fire
+M4     ``chains``: both descriptors of a chain disarmed around the head's fire,
+       with the head's put free and no put of the successor
+C1     ``COUNTEREXAMPLES`` entry C1 in ``probes``
+C2     ``banks``: a counter write under a transmit stream to its own bank and
+       to another bank is taken within ``WRITE_WAIT`` + 8 cycles
+C3     as M2, with the disarm at delays of 0 to 5 cycles
+C4     as M3
+C5     ``probes``: a successor completed during its predecessor's walk, within
+       8 cycles
+C6     ``chains``: a counter write that lowers a counter just before a
+       successor's install; whether the install counts the old value is free
+       (Interface Specification, section 10), so the successor may fire at
+       either of the next two events
+C7     section 5: such an event is not counted, and the put must still come
+=====  ======================================================================
+
+8. Checks Seen to Fail
+======================
+
+Each check of the testbench was seen to fail on a bad input. The
+counter-fed checks failed on the RTL of the block as it stood while the
+testbench was written: a ``DISARM`` of a successor left an armed entry's
+link in place (``chains`` section 2, unexpected put of descriptor 13 at
+cycle 863), a 25th ``ARM`` was taken while the specification then stated 24
+entries (``table``, ``REFUSED_ARMS`` read 0 at cycle 611), and a loop of
+three ran on after one disarm (``chains``, 18 cycles after the disarm at
+cycle 10885). The other checks failed in private copies of the testbench
+with one bound moved, as listed below.
+
+==============================  ==============================================
+Change                          Failure
+==============================  ==============================================
+latency bound 5                 ``workload``: event to put took 6 cycles
+event rate three a cycle        ``workload``: event rate 2.000, below bound
+ready check from the 2nd edge   ``resets``: a port is ready 1 edge into a
+                                core reset
+thresholds compared with >      ``workload``: put before the events meet its
+                                thresholds
+node number 2                   ``ring``: request fits no allowed answer,
+                                ring word not forwarded unchanged
+==============================  ==============================================
+
+The mutant check of the sign-off command catches 27 of 30 mutants drawn over
+all modules and 17 of 20 in control logic. The survivors are an install
+compare of one entry, a select bit of the walker's paused read, a clock-gate
+test pin, and three per-entry faults of the probe tag, the arm and the link
+cut that no test has reached yet.
+
+9. Not Covered
 ==============
 
 The bench does not cover the items below.
@@ -261,10 +343,8 @@ The bench does not cover the items below.
 * ``BANK_CONFLICTS`` under mixed traffic. It is compared exactly where the
   count follows from the specification (isolated pairs, forced probes and
   writes, conflict-free streams) and within bounds for streams into one bank.
-* A ring request arriving while the ring driver is full for 64 cycles. The
-  driver leaves an empty slot at least every 16 cycles.
+* A ring that carries no empty slot for 64 cycles. The driver leaves one at
+  least every 16 cycles.
 * Counters that approach 2^48 under events, other than by a counter write.
-* ``ENTRIES`` other than 24, unless the programs are written again with
-  ``python3 model/make_cases.py --entries N``.
 * A register write and an update that meet in one cycle, and a change of
   ``CONFIG`` during a wait that it bounds.

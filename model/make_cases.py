@@ -554,11 +554,11 @@ def case_banks(program):
 
     # Counter write under a continuous transmit stream to its bank
     program.section()
-    for write_wait in (16, 4):
+    for write_wait, stream_bank in ((16, 5), (4, 5), (16, 3)):
         program.write(ref.REG_CONFIG, (write_wait << 8) | 64)
         program.write(ref.REG_BANK_CONFLICTS, 0)
         target = program.counter(5)
-        streamed = program.counter(5)
+        streamed = program.counter(stream_bank)
         for step in range(120):
             program.tx(streamed, 7)
         value = program.random.getrandbits(47)
@@ -675,8 +675,8 @@ def case_probes(program):
                 program.write_descriptor(index, ref.trigger_word(recv, send, 5, 100))
             else:
                 program.write_descriptor(index, ref.trigger_word(send, recv, 100, 5))
+            program.sync(4)
             program.cmd(ref.ARM, index)
-            program.sync()
             program.rx(recv, 1, gap=delay)
             program.drain(settle=24)
             program.tx(send, 100)
