@@ -1,6 +1,6 @@
-=====================================
+======================================
 Trigger Engine Interface Specification
-=====================================
+======================================
 
 1. Function
 ===========
@@ -149,13 +149,13 @@ configuration registers keep their values.
 A command holds an opcode, an index and a 128-bit payload. The fields are
 listed below.
 
-==============  =====  ========================================================
-Field           Bits   Use
-==============  =====  ========================================================
-opcode          143:140 operation (table below)
-index           139:128 descriptor (10:0) or counter (9:0); higher bits zero
-payload         127:0  operation data
-==============  =====  ========================================================
+==============  =======  ======================================================
+Field           Bits     Use
+==============  =======  ======================================================
+opcode          143:140  operation (table below)
+index           139:128  descriptor (10:0) or counter (9:0); higher bits zero
+payload         127:0    operation data
+==============  =======  ======================================================
 
 The opcodes are listed below. An opcode not in the table, or an index with a
 bit set above the range of its operation, is a bad command: it has no effect
@@ -406,14 +406,14 @@ data        31:0   write data, or read data in a response
 
 The response status codes are listed below.
 
-====  ==============  ========================================================
-Code  Name            Meaning
-====  ==============  ========================================================
-0     ``OK``          done
-1     ``CORE_RESET``  the core was in reset; nothing was done
-2     ``BUSY``        another request to this node was in progress
-3     ``BAD_ADDRESS`` no register at the address; nothing was done
-====  ==============  ========================================================
+====  ===============  =======================================================
+Code  Name             Meaning
+====  ===============  =======================================================
+0     ``OK``           done
+1     ``CORE_RESET``   the core was in reset; nothing was done
+2     ``BUSY``         another request to this node was in progress
+3     ``BAD_ADDRESS``  no register at the address; nothing was done
+====  ===============  =======================================================
 
 9.2 Node
 --------
@@ -438,25 +438,25 @@ the ring must carry an empty slot at least once in every 64 cycles.
 The registers are 32 bits and are listed below. Counters wrap and are cleared
 by a write of any value.
 
-=======  =================  ====  =============================================
-Address  Name               Type  Content
-=======  =================  ====  =============================================
-0x00     ``ID``             RO    0x54524745
-0x01     ``CONFIG``         RW    6:0 ``PROBE_WAIT`` (64); 12:8
-                                  ``WRITE_WAIT`` (16), the wait bound of
-                                  section 4.3; 0 in a field means 128 or 32;
-                                  a new value applies from the next cycle, to
-                                  the age that a wait has reached
-0x02     ``STATUS``         RO    0 sweep done; 1 ``TABLE_FULL`` (sticky,
-                                  cleared by a write to ``REFUSED_ARMS``);
-                                  13:8 entries in use
-0x03     ``REFUSED_ARMS``   CNT   arms refused on a full table
-0x04     ``BAD_COMMANDS``   CNT   bad commands
-0x05     ``FIRES``          CNT   fires picked
-0x06     ``LAUNCHES``       CNT   puts transferred on the launch port
-0x07     ``BANK_CONFLICTS`` CNT   event port cycles lost to bank conflicts
-0x08     ``EVENT_FLAGS``    W1C   5:0 transmit flags, 13:8 receive flags
-=======  =================  ====  =============================================
+=======  ==================  ====  ============================================
+Address  Name                Type  Content
+=======  ==================  ====  ============================================
+0x00     ``ID``              RO    0x54524745
+0x01     ``CONFIG``          RW    6:0 ``PROBE_WAIT`` (64); 12:8
+                                   ``WRITE_WAIT`` (16), the wait bound of
+                                   section 4.3; 0 in a field means 128 or 32;
+                                   a new value applies from the next cycle, to
+                                   the age that a wait has reached
+0x02     ``STATUS``          RO    0 sweep done; 1 ``TABLE_FULL`` (sticky,
+                                   cleared by a write to ``REFUSED_ARMS``);
+                                   13:8 entries in use
+0x03     ``REFUSED_ARMS``    CNT   arms refused on a full table
+0x04     ``BAD_COMMANDS``    CNT   bad commands
+0x05     ``FIRES``           CNT   fires picked
+0x06     ``LAUNCHES``        CNT   puts transferred on the launch port
+0x07     ``BANK_CONFLICTS``  CNT   event port cycles lost to bank conflicts
+0x08     ``EVENT_FLAGS``     W1C   5:0 transmit flags, 13:8 receive flags
+=======  ==================  ====  ============================================
 
 A write to an RO register is done with status ``OK`` and changes nothing. When
 a write and an update meet on one register in one cycle, the write acts first

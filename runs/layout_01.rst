@@ -19,15 +19,15 @@ The flow's own figures by stage are listed below. Setup and hold are the
 worst over the slow and the fast corner, on estimated wires up to global
 routing and on extracted wires after it.
 
-==============  =========  ========  =========  ========  =========  ======  ===========
+==============  =========  ========  =========  ========  ==========  ======  ===========
 Stage           WNS (ps)   TNS (ps)  Hold (ps)  Overflow  Violations  Cells   Utilization
-==============  =========  ========  =========  ========  =========  ======  ===========
+==============  =========  ========  =========  ========  ==========  ======  ===========
 6_placed        +51.4      0         +5.6       \-        \-          42,771  0.531
 7_cts           +24.9      0         +10.1      \-        \-          45,429  0.536
 8_groute        +80.8      0         +10.0      2         \-          46,267  0.538
 9_route         +103.6     0         +12.1      \-        0           46,504  0.539
 10_final        +103.6     0         +12.1      \-        0           46,504  0.539
-==============  =========  ========  =========  ========  =========  ======  ===========
+==============  =========  ========  =========  ========  ==========  ======  ===========
 
 Sign-off's own extraction agreed within 10 ps. The layout checks are listed
 below.

@@ -90,6 +90,11 @@ Hold is met at FF by 12.6 ps, with a repair margin of 10 ps in the flow.
 The setup slack at SS moves by up to 50 ps between layouts of the same
 settings, because the threshold compares lie close to the clock.
 
+``make signoff`` then ran once in the default build folder, from the same
+layout (the DEF was identical). The command gave SIGNOFF PASS with its
+figures within the recorded ones, and the project's checks passed, in 46
+minutes together.
+
 4. Checks of the Flow
 =====================
 
