@@ -10,6 +10,7 @@ DESIGN       ?= trigger_engine
 TOP          ?= trigger_engine
 BUILD        ?= build/$(DESIGN)
 THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT           = build/kit
 
