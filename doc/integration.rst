@@ -77,7 +77,8 @@ Ports                                             Edge    Layer  Span (um)
 ================================================  ======  =====  ==============
 
 The south edge has no pin in the base. Its east half is kept free of macros
-for the revised launch port.
+for the revised launch port, which the ECO places there on M5, from 162.8 to
+309.7 um along the edge (run eco_01).
 
 4. Supplies and Reserved Bands
 ==============================
@@ -174,7 +175,7 @@ they are idle in that mode.
 
 The revised top level also moves ``launch_valid``, ``launch_ready`` and
 ``launch_data`` to the east half of the south edge. The north and west pins
-stay where they are. Those pins are placed by the ECO and are not listed in
+stay where they are. Those pins are placed by the ECO and are given in
 section 3. Before the ECO, the base layout was timed against the revised
 budgets from its east pins. The worst setup slacks, with routed cells and
 estimated wires at SS, are listed below.
@@ -186,6 +187,10 @@ Event inputs                      645 ps in     +181.4
 Launch outputs                    590 ps out    +277.4
 ``launch_ready``                  470 ps in     +138.6
 ================================  ============  ===========
+
+After the ECO, on the ECO layout's extracted wires at SS (run eco_01), the
+event inputs keep +211.0 ps, the launch outputs +219.5 ps and
+``launch_ready`` +124.1 ps.
 
 7. Timing Models
 ================

@@ -8,12 +8,12 @@ Run eco_01: Launch Port ECO on the Base
 The revised top level moves the launch port (``launch_valid``,
 ``launch_ready``, ``launch_data[143:0]``) to the east half of the south edge,
 tightens the launch output budget to 590 ps and the event input budget to
-645 ps. The ECO ran on the signed-off base database of run layout_02
-(``10_final.odb``, whose DEF equals that of run layout_02), and took about
-one minute on 8 threads from that database to the merged GDS. The whole
-sign-off command then ran once on the ECO's configuration (50 minutes) and
-gave SIGNOFF PASS. Being the first run of this configuration, it wrote its
-figures to ``runs/signoff.csv`` instead of comparing them.
+645 ps. The ECO ran on the base's routed database (``10_final.odb``), whose
+DEF equals the one signed off in run layout_02, and took about one minute on
+8 threads from that database to the merged GDS. The whole sign-off command
+then ran once on the ECO's configuration (48 minutes) and gave SIGNOFF PASS.
+It ran with ``--record``, because this configuration had no figures in
+``runs/signoff.csv`` yet, so its record check wrote them instead of comparing.
 
 The 146 launch pins were placed on M5, the layer of the north pins, between
 162.8 and 309.7 um along the south edge. Each pin keeps two tracks from the
@@ -60,10 +60,12 @@ eco_5_final       +45.5      0         +12.7      0           46,705
 ================  =========  ========  =========  ==========  ======
 
 The slack of the moved and tightened ports at the ECO budgets is listed
-below, on the sign-off's slow-corner parasitics and on estimated wires from
-placement (the figures of run layout_02). The launch outputs lose about
-100 ps to the longer wires from the east channel, and the event inputs are
-unchanged.
+below. The SPEF figures were timed in OpenROAD on the slow-corner parasitics
+of each layout's sign-off run, because the sign-off reports no slack by port.
+The estimated figures come from ``flow/port_margin.tcl`` on the routed cells
+with wires estimated from placement, as in run layout_02 (``make
+eco-port-margin`` for the ECO). The launch outputs lose about 100 ps to the
+longer wires from the east channel, and the event inputs are unchanged.
 
 ==================  ============  ===========  ============  ===========
 Ports               Base, SPEF    ECO, SPEF    Base, est.    ECO, est.
@@ -101,7 +103,7 @@ Vias                     612,805             613,787
 DRC                      0 judged            0 judged
 Clock pin slew (TT)      43.5 ps             43.5 ps
 Port register skew       17.5 ps             17.5 ps
-Clock skew, latency      30.4 ps, 311 ps     30.4 ps, 312 ps
+Clock skew, latency      30.4 ps, 311 ps     30.4 ps, 311 ps
 Power (TT, workload)     94.8 mW             94.8 mW
 IR drop (worst net)      0.628 %             0.628 %
 =======================  ==================  ==================
@@ -112,11 +114,19 @@ tree. Equivalence with the synthesized netlist of the frozen RTL and the
 comparison with the RTL itself passed, the latter with 5 of 30,412 compare
 points resting on random cycles, as for the base.
 
+The project's own checks passed on the ECO's layout: the clock tree check
+(59.0 ps at SS and 46.7 ps at TT on every pin of the tree, against 60 ps at
+TT), the scan shift through all 16 chains with no errors, the four-state
+reset check on the RTL and on the final netlist, and the Vt mix (SLVT
+7.65 % of cells).
+
 3. Checks of the Flow
 =====================
 
-The pin script stopped, as it should, when the edge gap left too few free
-tracks (79 for 146 pins) and when it was given a file that is not a DEF.
+A second build of the ECO from the same base gave the same DEF and netlist,
+byte for byte. The pin script stopped, as it should, when the edge gap left
+too few free tracks (79 for 146 pins) and when it was given a file that is
+not a DEF.
 
 4. Open Points
 ==============
