@@ -99,3 +99,15 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_event_to_put_cycles"
 max    = 8
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The outline of the frozen RTL at a starting utilization of 52% and 1.6:1:
+# 6,683 um2 of cells (scan flops counted) and 24,719 um2 of SRAMs give a core
+# of 60,388 um2 and a die of 316.66 x 197.81 um (62,639 um2). The bound
+# leaves about 0.6% for a fix after review, not for a larger outline.
+[[goal]]
+figure = "die_area_um2"
+max    = 63000
