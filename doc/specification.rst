@@ -234,12 +234,34 @@ the storage.
 6.2 Floorplan
 -------------
 
-The core area is the floorplan netlist's standard cells and macros over 0.52.
-The macros take 24,720 um² (8 x 281 um² and 16 x 1,404.5 um²). With about
-5,700 um² of cells the core is about 58,500 um², or 306 um by 191 um at 1.6:1.
-The first synthesis sets the real figure.
+The core area is the floorplan netlist's standard cells and macros over 0.52,
+at an aspect ratio of 1.6, with a margin of 2.16 um from core to die. The
+floorplan netlist is the synthesized netlist after the scan swap, so the scan
+flops are counted. The outline of the frozen design that this derivation
+gives is listed below (floorplan stage of run layout_02, which the rebuild of
+the release run repeats). The plan's estimate of about 5,700 um² of cells and
+a die of about 306 um by 191 um is superseded by it.
 
-Two rows of 84 um SRAMs take 168 um of the 191 um core height. The macro halos
+=================================  ===========================
+Figure                             Value
+=================================  ===========================
+Standard cells at the floorplan    39,420 cells, 6,695.7 um²
+SRAMs                              8 x 281 um², 16 x 1,404.5 um²
+                                   (24,718.8 um²)
+Core                               312.336 x 193.536 um
+                                   (60,448 um²)
+Utilization at the floorplan       0.520
+Die                                316.656 x 197.856 um
+                                   (62,651 um²)
+Aspect ratio                       1.600
+=================================  ===========================
+
+The specification's die area limit is 63,000 um², so the outline leaves no
+room to grow. Placement, the clock tree and repair then add about 7,300 cells
+(46,705 at the end of run layout_02), which raise the utilization to 0.539
+inside the same outline.
+
+Two rows of 84 um SRAMs take 168 um of the 193.5 um core height. The macro halos
 are therefore 2 um, set in the macro script, and a strip of at least 10 um is
 kept along the south edge.
 
@@ -271,19 +293,23 @@ M2 to M7.
 6.3 Pins
 --------
 
-The pins are placed by edge as listed below.
+The pins are placed by edge as listed below, in the base and in the ECO
+revision. The ECO moves only the launch port. The coordinates of every pin of
+both revisions are given in the integration notes.
 
-=================================  ==========================================
-Interface                          Edge
-=================================  ==========================================
-Core clock and reset               west, middle
-Command port                       west, upper half
-Transmit events                    north, west of centre
-Receive events                     north, east of centre
-Launch port                        east, lower half (east half of the south
-                                   edge after the ECO)
-Register ring and scan             west, lower half
-=================================  ==========================================
+=================================  ===================  =======================
+Interface                          Base                 ECO revision
+=================================  ===================  =======================
+Core clock and reset               west, middle         west, middle
+Command port                       west, upper half     west, upper half
+Transmit events                    north, west of       north, west of centre
+                                   centre
+Receive events                     north, east of       north, east of centre
+                                   centre
+Launch port                        east, lower half     south, east half
+                                   (M4)                 (M5)
+Register ring and scan             west, lower half     west, lower half
+=================================  ===================  =======================
 
 7. Power
 ========
