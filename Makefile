@@ -17,7 +17,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 GEOMETRY      = $(FP_DIR)/geometry.tcl
 
 .PHONY: all synth floorplan global repair detail placed ci early equiv check-design check-floorplan \
-        test-check-floorplan signoff-source eco-margin base-margin ir-estimate picture clean FORCE
+        test-check-floorplan test-check-floorplan-eco signoff-source eco-margin base-margin ir-estimate picture \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -154,14 +155,24 @@ check-design: $(RESULTS)/$(CHECK_STAGE).odb
 	  $(call layout,flow/check_design.tcl,$(LOGS)/check_design.log)
 	$(call unmatched_constraints,$(LOGS)/check_design.log $(LOGS)/1_synth.log)
 
+# Pin sides of the base, or of the ECO (CHECK_LEVEL=eco), which moves the
+# launch port to the south edge
+CHECK_LEVEL ?= base
+CHECK_ARGS   = $(addprefix --lef ,$(LEF_FILES)) --config flow/config.mk --limits signoff/$(DESIGN).limits.toml
+
 check-floorplan: $(RESULTS)/2_floorplan.def $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) \
-	  $(addprefix --lef ,$(LEF_FILES)) --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --chains
+	  $(CHECK_ARGS) --chains --level $(CHECK_LEVEL)
 
 test-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECK_DEF)
 	python3 tests/check_floorplan_faults.py --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) \
-	  --work $(BUILD)/check_faults $(addprefix --lef ,$(LEF_FILES)) --config flow/config.mk \
-	  --limits signoff/$(DESIGN).limits.toml
+	  --work $(BUILD)/check_faults $(CHECK_ARGS) --level base
+
+# The ECO's pin sides, on the placed layout with its launch pins moved where
+# the ECO's pin script puts them
+test-check-floorplan-eco: $(RESULTS)/2_floorplan.def $(CHECK_DEF) eco/launch_pins.py
+	python3 tests/check_floorplan_faults.py --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) \
+	  --work $(BUILD)/check_faults_eco $(CHECK_ARGS) --level eco
 
 export EQUIV_TOP          = $(TOP)
 export EQUIV_THREADS      = $(THREADS)
@@ -196,7 +207,7 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # The landing checks: sign-off's source checks, the flow through global
 # placement with its own checks, equivalence and the early sign-off. Every
 # step runs, so that one failure hides no other.
-CI_STEPS = signoff-source global check-design check-floorplan test-check-floorplan equiv early
+CI_STEPS = signoff-source global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
 
 # Coverage and mutants run from the RTL freeze on.
 signoff-source:

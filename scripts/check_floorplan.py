@@ -27,8 +27,10 @@ SCAN_CHAINS = 16
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Edge and half of each port group: (pattern, edge, low, high) where low and
-# high bound the pin's place along the edge as shares of its length.
-PIN_SIDES = [
+# high bound the pin's place along the edge as shares of its length. The ECO
+# moves the launch port to the east half of the south edge and keeps every
+# other pin where the base floorplan put it.
+BASE_PIN_SIDES = [
     (r"cmd_", "west", 0.5, 1.0),
     (r"(clk|rst_n)$", "west", 0.45, 0.55),
     (r"(ring_|scan_)", "west", 0.0, 0.5),
@@ -36,6 +38,13 @@ PIN_SIDES = [
     (r"rx_event_", "north", 0.5, 1.0),
     (r"launch_", "east", 0.0, 0.5),
 ]
+ECO_PIN_SIDES = BASE_PIN_SIDES[:-1] + [(r"launch_", "south", 0.5, 1.0)]
+
+LEVELS = {
+    "base": {"sides": BASE_PIN_SIDES, "moved": None},
+    "eco":  {"sides": ECO_PIN_SIDES, "moved": r"launch_"},
+}
+EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 
 
 # =============================================================================
@@ -181,8 +190,10 @@ def check_macros(design, sizes):
     return failures, boxes
 
 
-def check_pins(design):
+def check_pins(design, floorplan, level):
     failures = []
+    sides = LEVELS[level]["sides"]
+    moved = LEVELS[level]["moved"]
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
     for name, place in design.pins.items():
@@ -201,7 +212,7 @@ def check_pins(design):
         else:
             failures.append(f"pin {name} is not on an edge")
             continue
-        for pattern, side, low, high in PIN_SIDES:
+        for pattern, side, low, high in sides:
             if re.match(pattern, name):
                 if edge != side or not low <= along <= high:
                     failures.append(f"pin {name} is on the {edge} edge at {along:.2f}, "
@@ -209,6 +220,17 @@ def check_pins(design):
                 break
         else:
             failures.append(f"pin {name} belongs to no port group")
+        if layer != EDGE_LAYERS[edge]:
+            failures.append(f"pin {name} is on {layer}, the {edge} edge takes {EDGE_LAYERS[edge]}")
+
+        # Pins outside the moved group keep their floorplan place
+        if moved and re.match(moved, name):
+            continue
+        before = floorplan.pins.get(name)
+        if before != place:
+            where = f"{before[0]} ({before[1]:.3f}, {before[2]:.3f})" if before else "nowhere"
+            failures.append(f"pin {name} moved from its floorplan place {where} "
+                            f"to {layer} ({x:.3f}, {y:.3f})")
     return failures
 
 
@@ -377,6 +399,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--limits", required=True, help="the sign-off limits")
     parser.add_argument("--chains", action="store_true", help="the chains are stitched in the placed DEF")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="base", help="the pin sides of this level")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -405,7 +428,7 @@ def main():
     for label, design in (("floorplan", floorplan), ("placed", placed)):
         macro_failures, boxes = check_macros(design, sizes)
         record(f"macros ({label})", macro_failures, f"{len(boxes)} macros")
-    record("pins", check_pins(placed), f"{len(placed.pins)} pins")
+    record("pins", check_pins(placed, floorplan, args.level), f"{len(placed.pins)} pins, {args.level} sides")
     record("M7 bands", check_bands(placed, macro_boxes(placed, sizes)), f"{len(placed.m7_straps)} M7 straps")
     record("layers", check_layers(placed, settings, limits))
     if placed.unplaced:

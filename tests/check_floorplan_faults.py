@@ -9,6 +9,90 @@ import re
 import subprocess
 import sys
 
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
+LAUNCH_PINS = os.path.join(ROOT, "eco", "launch_pins.py")
+
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+def split_pins(text):
+    match = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.M | re.S)
+    return text[:match.start()], match.group(0), text[match.end():]
+
+
+def units(text):
+    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
+def die(text):
+    box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    return [int(value) for value in box.groups()]
+
+
+def pin_block(pins, name):
+    match = re.search(rf"- {re.escape(name)} \+ NET .*?;", pins, re.S)
+    return match.group(0) if match else None
+
+
+def pin_place(pins, name):
+    block = pin_block(pins, name)
+    x, y = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block).groups()
+    return int(x), int(y)
+
+
+# The shape is kept where no half width and half length are given.
+def place_pin(pins, name, layer, x, y, half_x=None, half_y=None):
+    block = pin_block(pins, name)
+    if block is None:
+        return pins
+    shape = r"\2" if half_x is None else f"( {-half_x} {-half_y} ) ( {half_x} {half_y} )"
+    placed = re.sub(r"\+ LAYER (\S+) (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))",
+                    rf"+ LAYER {layer} {shape}", block, count=1)
+    placed = re.sub(r"\+ (PLACED|FIXED) \( -?\d+ -?\d+ \) \S+", rf"+ \1 ( {x} {y} ) N", placed, count=1)
+    return pins.replace(block, placed)
+
+
+def edit_pins(text, edit):
+    head, pins, tail = split_pins(text)
+    return head + edit(pins) + tail
+
+
+# =============================================================================
+# ECO-like layout
+# =============================================================================
+
+def read_make_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def eco_layout(placed, text, settings, work):
+    # The launch pins go where the ECO's own pin script puts them.
+    tcl = os.path.join(work, "launch_pins.tcl")
+    subprocess.run([sys.executable, LAUNCH_PINS, "--def", placed, "--edge-gap", settings["PIN_EDGE_GAP"],
+                    "--centre-gap", settings["PIN_CLOCK_GAP"], "--length", settings["PIN_LENGTH"],
+                    "--width", settings["PIN_WIDTH"], "--tcl", tcl], check=True)
+    places = re.findall(r"^dict set eco_pins \{(\S+)\} \{(\S+) (\S+) (\S+) (\S+) (\S+)\}", open(tcl).read(), re.M)
+    scale = units(text)
+
+    def move(pins):
+        for name, layer, x, y, width, length in places:
+            pins = place_pin(pins, name, layer, round(float(x) * scale), round(float(y) * scale),
+                             round(float(width) * scale / 2), round(float(length) * scale / 2))
+        return pins
+    return edit_pins(text, move), len(places)
+
+
+# =============================================================================
+# Faults of the base level
+# =============================================================================
 
 def rotate_macro(text):
     # First descriptor SRAM turned by 180 degrees
@@ -34,13 +118,64 @@ def break_chain(text):
     return re.sub(r"(- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ SI \)", r"\1", text, count=1)
 
 
-FAULTS = [
-    ("rotated macro", rotate_macro, "only R0 (N) and MY (FN) are allowed"),
-    ("pin on the wrong edge", move_pin, "pin launch_valid is on the south edge"),
-    ("missing M7 band", drop_band, "M7 routing blockages, expected 2"),
-    ("broken scan chain", break_chain, "chain 0 holds no flop"),
+BASE_FAULTS = [
+    ("rotated macro", rotate_macro, "only R0 (N) and MY (FN) are allowed", "base"),
+    ("pin on the wrong edge", move_pin, "pin launch_valid is on the south edge", "base"),
+    ("missing M7 band", drop_band, "M7 routing blockages, expected 2", "base"),
+    ("broken scan chain", break_chain, "chain 0 holds no flop", "base"),
 ]
 
+
+# =============================================================================
+# Faults of the ECO level
+# =============================================================================
+
+def launch_left_east(text, base):
+    # launch_valid kept at its base place on the east edge
+    block = pin_block(split_pins(base)[1], "launch_valid")
+    return edit_pins(text, lambda pins: pins.replace(pin_block(pins, "launch_valid"), block))
+
+
+def launch_west_half(text, base):
+    # launch_valid on the south edge, a quarter of the way along
+    x = die(text)[2] // 4
+
+    def move(pins):
+        return place_pin(pins, "launch_valid", "M5", x, pin_place(pins, "launch_valid")[1])
+    return edit_pins(text, move)
+
+
+def launch_on_m4(text, base):
+    # launch_valid at its ECO place, but on M4
+    return edit_pins(text, lambda pins: place_pin(pins, "launch_valid", "M4", *pin_place(pins, "launch_valid")))
+
+
+def north_pin_moved(text, base):
+    # tx_event_valid shifted 4.8 um east, still in its half of the north edge
+    shift = 48 * units(text) // 10
+
+    def move(pins):
+        x, y = pin_place(pins, "tx_event_valid")
+        return place_pin(pins, "tx_event_valid", "M5", x + shift, y)
+    return edit_pins(text, move)
+
+
+def as_it_is(text, base):
+    return text
+
+
+ECO_FAULTS = [
+    ("launch pin left on the east edge", launch_left_east, "pin launch_valid is on the east edge", "eco"),
+    ("launch pin in the west half", launch_west_half, "pin launch_valid is on the south edge at 0.25", "eco"),
+    ("launch pin on M4", launch_on_m4, "pin launch_valid is on M4, the south edge takes M5", "eco"),
+    ("north pin moved", north_pin_moved, "pin tx_event_valid moved from its floorplan place", "eco"),
+    ("ECO pins held to the base sides", as_it_is, "pin launch_data[0] is on the south edge", "base"),
+]
+
+
+# =============================================================================
+# Main
+# =============================================================================
 
 def main():
     parser = argparse.ArgumentParser()
@@ -50,27 +185,50 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--level", choices=["base", "eco"], default="base")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    original = open(args.placed).read()
-    check = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "check_floorplan.py")
+
+    def check(path, level):
+        command = [sys.executable, CHECK, "--floorplan", args.floorplan, "--placed", path,
+                   "--config", args.config, "--limits", args.limits, "--chains", "--level", level]
+        for lef in args.lef:
+            command += ["--lef", lef]
+        return subprocess.run(command, capture_output=True, text=True)
+
     passed = failed = 0
-    for name, plant, expected in FAULTS:
-        text = plant(original)
-        if text == original:
+    base = open(args.placed).read()
+    original = base
+    faults = BASE_FAULTS
+
+    # The ECO-like layout must pass at its own level before faults are
+    # planted in it.
+    if args.level == "eco":
+        original, count = eco_layout(args.placed, base, read_make_settings(args.config), args.work)
+        path = os.path.join(args.work, "eco_like.def")
+        open(path, "w").write(original)
+        result = check(path, "eco")
+        if result.returncode == 0:
+            print(f"PASS  ECO-like layout: {count} launch pins moved south, the check passes at the ECO level")
+            passed += 1
+        else:
+            print(f"FAIL  ECO-like layout: exit {result.returncode}, expected a pass at the ECO level")
+            print(result.stdout[-2000:] + result.stderr[-2000:])
+            failed += 1
+        faults = ECO_FAULTS
+
+    for name, plant, expected, level in faults:
+        text = plant(original) if args.level == "base" else plant(original, base)
+        if text == original and plant is not as_it_is:
             print(f"FAIL  {name}: the fault could not be planted")
             failed += 1
             continue
         path = os.path.join(args.work, re.sub(r"\W+", "_", name) + ".def")
         open(path, "w").write(text)
-        command = [sys.executable, check, "--floorplan", args.floorplan, "--placed", path,
-                   "--config", args.config, "--limits", args.limits, "--chains"]
-        for lef in args.lef:
-            command += ["--lef", lef]
-        result = subprocess.run(command, capture_output=True, text=True)
+        result = check(path, level)
         if result.returncode == 1 and expected in result.stdout:
-            print(f"PASS  {name}: the check fails with '{expected}'")
+            print(f"PASS  {name}: the check fails at the {level} level with '{expected}'")
             passed += 1
         else:
             print(f"FAIL  {name}: exit {result.returncode}, expected exit 1 with '{expected}'")
