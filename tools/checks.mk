@@ -65,4 +65,5 @@ test-reset-x: $(CELL_MODELS)
 	grep -q 'RESET X FAIL: 1 control outputs unknown after reset' $(TEST)/reset_x/sim.log
 
 checks: check-scan-shift check-reset-x
+layout-checks: check-scan-shift check-reset-x-netlist
 test-checks: test-scan-shift test-reset-x
