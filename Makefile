@@ -251,4 +251,5 @@ clean:
 include flow/layout.mk
 
 -include eco/eco.mk
+include flow/release.mk
 -include flow/handoff.mk

@@ -3,7 +3,7 @@
 # =============================================================================
 
 ECO_DESIGN  = trigger_engine_eco
-ECO_BUILD   = build/$(ECO_DESIGN)
+ECO_BUILD  ?= build/$(ECO_DESIGN)
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_LOGS    = $(ECO_BUILD)/logs
@@ -21,7 +21,7 @@ ECO_LAUNCH_OUTPUT_PS = 590
 
 ECO_PINS = $(ECO_BUILD)/launch_pins.tcl
 
-.PHONY: eco eco-pins eco-place eco-route eco-gds eco-signoff eco-signoff-slack eco-port-margin
+.PHONY: eco eco-pins eco-place eco-route eco-gds eco-signoff-slack eco-port-margin
 
 eco:       $(ECO_RESULTS)/eco_5_final.odb
 eco-pins:  $(ECO_PINS)
@@ -72,13 +72,10 @@ $(ECO_GDS): $(ECO_RESULTS)/eco_5_final.odb scripts/stream_gds.py
 # Sign-off
 # =============================================================================
 
-# The same limits as the base. One whole run at a time, as for the base.
-eco-signoff: $(ECO_GDS)
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
-
+# The same limits as the base. The whole run is a step of make signoff.
 eco-signoff-slack: $(ECO_GDS)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only frozen,slack,electrical --out $(SIGNOFF_OUT)/eco_slack
+	signoff run $(ECO_CONFIG) -D base=$(BUILD) -D build=$(ECO_BUILD) -j $(SIGNOFF_THREADS) \
+	  --only frozen,slack,electrical --out $(SIGNOFF_OUT)/eco_slack
 
 # Port slack on the ECO's layout with estimated wires, as for the base
 eco-port-margin: $(ECO_RESULTS)/eco_5_final.odb

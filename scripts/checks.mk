@@ -2,7 +2,7 @@
 # checks.mk    project checks of the scan chains and the final layout
 # =============================================================================
 
-CHECKS        ?= build/checks
+CHECKS        ?= $(BUILD)/checks
 SCAN_NETLIST  ?= $(RESULTS)/3_global.v
 FINAL_DEF     ?= $(BUILD)/final/final.def
 FINAL_NETLIST ?= $(BUILD)/final/final.v
@@ -10,7 +10,7 @@ OPENROAD      ?= openroad
 
 CHECK_THREADS = 2
 
-.PHONY: checks test-checks check-vt-mix check-clock-tree test-vt-mix test-clock-tree
+.PHONY: checks layout-checks test-checks check-vt-mix check-clock-tree test-vt-mix test-clock-tree
 
 # =============================================================================
 # Cell models
@@ -111,4 +111,5 @@ test-clock-tree: $(CLOCK_TEST_DEF)
 	@cat $(CHECKS)/test/clock_tree/clock_tree.log
 
 checks: check-vt-mix check-clock-tree
+layout-checks: check-vt-mix check-clock-tree
 test-checks: test-vt-mix test-clock-tree

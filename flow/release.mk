@@ -1,0 +1,90 @@
+# =============================================================================
+# release.mk    both levels to GDS, their sign-off and own checks
+# =============================================================================
+
+# RELEASE=1 holds both runs to the release bars, where nothing may be open.
+RELEASE     ?= 0
+SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release)
+
+RELEASE_STEPS = base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
+RELEASE_LOGS  = $(SIGNOFF_OUT)/release
+
+.PHONY: signoff base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
+
+# =============================================================================
+# Kept layouts
+# =============================================================================
+
+# A kept layout, such as a copy of a signed-off one, is taken as it is. Its
+# final files are then named through "./", a spelling that no rule of the
+# flow matches, so make never reruns the flow into the copy, and a missing
+# file stops the step. KEPT=1 takes both levels so; without it a level is
+# kept when its folder holds the final files but not the final database.
+KEPT       ?= 0
+FINAL_FILES = final.def final.v final.gds
+
+# $(call layout_folder,final folder,final database)
+layout_folder = $(if $(or $(filter 1,$(KEPT)),$(and $(if $(wildcard $(2)),,1), \
+  $(filter 3,$(words $(wildcard $(addprefix $(1)/,$(FINAL_FILES))))))),$(1)/.,$(1))
+
+BASE_LAYOUT = $(call layout_folder,$(FINAL_DIR),$(RESULTS)/10_final.odb)
+ECO_LAYOUT  = $(call layout_folder,$(ECO_FINAL),$(ECO_RESULTS)/eco_5_final.odb)
+
+# =============================================================================
+# Steps
+# =============================================================================
+
+base-layout: $(addprefix $(BASE_LAYOUT)/,$(FINAL_FILES))
+
+eco-layout: $(addprefix $(ECO_LAYOUT)/,$(FINAL_FILES))
+
+# The command's lines hold no sub-make, so make -n does not start them.
+base-signoff: $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+eco-signoff: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(BASE_LAYOUT)/final.def
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ECO_CONFIG) -D base=$(BUILD) -D build=$(ECO_BUILD) $(SIGNOFF_RUN) \
+	  --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
+
+# Each level's checks write into its own build folder. The RTL's reset check
+# runs with the base.
+# $(call level_checks,final folder,checks folder,pin level)
+level_checks = CHECKS=$(2) FINAL_DEF=$(1)/final.def FINAL_NETLIST=$(1)/final.v SCAN_NETLIST=$(1)/final.v \
+  CHECK_DEF=$(1)/final.def CHECK_LEVEL=$(3)
+
+base-checks:
+	$(MAKE) --no-print-directory -k checks check-floorplan $(call level_checks,$(BASE_LAYOUT),$(BUILD)/checks,base)
+
+eco-checks:
+	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
+	  $(call level_checks,$(ECO_LAYOUT),$(ECO_BUILD)/checks,eco)
+
+# =============================================================================
+# Release
+# =============================================================================
+
+# Every step runs, one at a time, so that one failure hides no other and no
+# two sign-off runs share the memory. Each step's log and exit status stay in
+# the release folder. A dry run only prints the steps' commands.
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+signoff:
+	@for step in $(RELEASE_STEPS); do echo "=== $$step"; $(MAKE) --no-print-directory $$step; done
+else
+signoff:
+	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@for step in $(RELEASE_STEPS); do \
+	  echo "=== $$step"; \
+	  { $(MAKE) --no-print-directory $$step; echo $$? > $(RELEASE_LOGS)/$$step.status; } 2>&1 | \
+	    tee $(RELEASE_LOGS)/$$step.log; \
+	done
+	@for step in $(RELEASE_STEPS); do \
+	  verdict=FAIL; test "$$(cat $(RELEASE_LOGS)/$$step.status)" = 0 && verdict=PASS; \
+	  printf '%-14s %s  %s\n' $$step $$verdict "$$(grep '^SIGNOFF ' $(RELEASE_LOGS)/$$step.log | tail -1)"; \
+	done > $(RELEASE_LOGS)/summary.txt
+	@echo "=== summary$(if $(filter 1,$(RELEASE)), (release))"; cat $(RELEASE_LOGS)/summary.txt
+	@passed=$$(grep -c '^\S* *PASS' $(RELEASE_LOGS)/summary.txt); \
+	failed=$$(grep -c '^\S* *FAIL' $(RELEASE_LOGS)/summary.txt); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endif
