@@ -2,29 +2,36 @@
 # handoff.mk    abstract, timing, parasitic and constraint views
 # =============================================================================
 
-HANDOFF         = $(BUILD)/handoff
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
-.PHONY: handoff
+.PHONY: handoff base-handoff eco-handoff handoff-views
 
 # =============================================================================
-# Layout
+# Levels
 # =============================================================================
 
-# The views come from the final DEF, netlist and GDS. A build folder that
-# holds these without the final database, such as a kept copy of a signed-off
-# layout, is taken as it is. Its files are then named through "./", a
-# spelling that no rule of the flow matches, so make never reruns the flow
-# into the copy.
-HANDOFF_FILES = final.def final.v final.gds
-HANDOFF_FINAL = $(addprefix $(FINAL_DIR)/,$(HANDOFF_FILES))
-ifeq ($(wildcard $(RESULTS)/10_final.odb)$(words $(wildcard $(HANDOFF_FINAL))),3)
-HANDOFF_FINAL = $(addprefix $(FINAL_DIR)/./,$(HANDOFF_FILES))
-endif
-HANDOFF_DEF     = $(word 1,$(HANDOFF_FINAL))
-HANDOFF_NETLIST = $(word 2,$(HANDOFF_FINAL))
-HANDOFF_GDS     = $(word 3,$(HANDOFF_FINAL))
+# Each level's views come from its final DEF, netlist and GDS, in a sub-make
+# of its own. The ECO's constraints take the revised top level's budgets. A
+# kept layout is taken as it is (release.mk).
+handoff: base-handoff eco-handoff
+
+base-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
+	  HANDOFF_LOGS=$(LOGS) HANDOFF_LEVEL=base
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_BUILD)/handoff HANDOFF_FINAL=$(ECO_LAYOUT) \
+	  HANDOFF_LOGS=$(ECO_LOGS) HANDOFF_LEVEL=eco \
+	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
+
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_FINAL   ?= $(BASE_LAYOUT)
+HANDOFF_LOGS    ?= $(LOGS)
+HANDOFF_LEVEL   ?= base
+HANDOFF_BUDGETS ?=
+HANDOFF_DEF      = $(HANDOFF_FINAL)/final.def
 
 # =============================================================================
 # Corners
@@ -42,37 +49,44 @@ HANDOFF_LIBERTY_FF = $(LIBERTY_FAST)
 
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
-                $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) $(HANDOFF)/README.txt
 
-handoff: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	@ls -l $^
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF_DEF) flow/handoff.tcl
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_VIEW=abstract HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LIBERTY= HANDOFF_OUTPUT=$@ \
-	  $(call layout,flow/handoff.tcl,$(LOGS)/handoff_abstract.log)
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff_abstract.log)
 	@test -s $@
 
+# One session a corner, with that corner's libraries alone
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_DEF) $$(HANDOFF_LIBERTY_$$*) $(SDC_VIEWS) $(SDC_FUNC) \
                                                   flow/handoff.tcl
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_VIEW=timing HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_SDC=$(SDC_VIEWS) \
-	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_OUTPUT=$(HANDOFF)/$(TOP)_$*.lib \
-	  $(call layout,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
+	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_OUTPUT=$(HANDOFF)/$(TOP)_$*.lib $(HANDOFF_BUDGETS) \
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff_$*.log)
 	@test -s $(HANDOFF)/$(TOP)_$*.lib && test -s $(HANDOFF)/$(TOP)_$*.spef
 
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_DEF) $(HANDOFF)/$(TOP)_SS.spef constraints/%.sdc flow/handoff.tcl
-	@mkdir -p $(@D) $(LOGS)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_VIEW=constraints HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_LIBERTY="$(LIBERTY_SLOW)" \
-	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ \
-	  $(call layout,flow/handoff.tcl,$(LOGS)/handoff_$*.log)
+	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_SS.spef HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUTPUT=$@ $(HANDOFF_BUDGETS) \
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/handoff_$*.log)
 	@test -s $@
 
-$(HANDOFF)/$(TOP).v: $(HANDOFF_NETLIST)
+$(HANDOFF)/$(TOP).v: $(HANDOFF_FINAL)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The notes give the level, the port budgets read back from the written
+# constraints and what rests on the SRAMs' typical view.
+$(HANDOFF)/README.txt: $(filter-out %/README.txt,$(HANDOFF_VIEWS)) scripts/handoff_notes.py
+	python3 scripts/handoff_notes.py --folder $(HANDOFF) --top $(TOP) --level $(HANDOFF_LEVEL) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(HANDOFF_BUDGETS:%=--expect %) --output $@

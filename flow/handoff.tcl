@@ -68,6 +68,27 @@ if {$view eq "timing"} {
   read_spef $spef
   report_checks -path_delay min_max -digits 1
   write_timing_model -library_name [file rootname [file tail $output]] -cell_name $::env(FLOW_TOP) $output
+
+  # The kit has a typical view only for the SRAMs, which every corner takes.
+  # The model states it in its header and in the library's comment.
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && [lsearch -exact $macros $master] < 0} {
+      lappend macros $master
+    }
+  }
+  set note "arcs through [join [lsort $macros] {, }] rest on their typical-only views, derated by 10%"
+  set channel [open $output]
+  set model [read $channel]
+  close $channel
+  if {![regsub {comment : "";} $model "comment : \"[string totitle $note 0 0]\";" model]} {
+    error "handoff.tcl: no library comment in $output"
+  }
+  set channel [open $output w]
+  puts $channel "/* [string totitle $note 0 0] at this corner. */"
+  puts -nonewline $channel $model
+  close $channel
 }
 
 # =============================================================================

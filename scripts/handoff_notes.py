@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_notes.py    notes of a hand-off folder, with its port budgets
+# =============================================================================
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+# Budgets that a level may be held to, by the variable that sets them in the
+# functional constraints
+BUDGET_PORTS = {
+    "EVENT_INPUT_PS": ("input", re.compile(r"(tx|rx)_event_(valid|data)")),
+    "LAUNCH_OUTPUT_PS": ("output", re.compile(r"launch_(valid|data)")),
+}
+
+LEVELS = {
+    "base": ("base", "the base layout"),
+    "eco": ("ECO", "the ECO layout, which moves the launch port to the east half of the south edge"),
+}
+
+
+def fail(message):
+    print(f"handoff_notes.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+def late_budgets(path):
+    budgets = {}
+    pattern = re.compile(r"^set_(input|output)_delay (-?[\d.]+) (.*)\[get_ports \{([^}]*)\}\]\s*$")
+    for line in open(path):
+        match = pattern.match(line)
+        if not match or "-min" in match.group(3):
+            continue
+        for port in match.group(4).split():
+            budgets[port] = (match.group(1), float(match.group(2)))
+    if not budgets:
+        fail(f"{path}: no port delays")
+    return budgets
+
+
+def bus_of(port):
+    match = re.match(r"(\w+?)(?:\[(\d+)\])?$", port)
+    return match.group(1), None if match.group(2) is None else int(match.group(2))
+
+
+def budget_rows(budgets):
+    groups = {}
+    for port, (direction, value) in budgets.items():
+        bus, index = bus_of(port)
+        groups.setdefault((bus.split("_")[0], direction, value), {}).setdefault(bus, []).append(index)
+    rows = []
+    for (family, direction, value), buses in sorted(groups.items()):
+        names = []
+        for bus, indices in sorted(buses.items()):
+            if indices == [None]:
+                names.append(bus)
+            elif max(indices) - min(indices) + 1 == len(indices):
+                names.append(f"{bus}[{max(indices)}:{min(indices)}]" if len(indices) > 1 else f"{bus}[{indices[0]}]")
+            else:
+                names.append(f"{bus} ({len(indices)} bits)")
+        rows.append((", ".join(names), direction, value))
+    return rows
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 76) + [""]
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--level", choices=sorted(LEVELS), required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--expect", action="append", default=[], help="NAME=PS, a budget the level must carry")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    views = [(f"{args.top}.lef", "abstract: outline, pins as placed, supply straps, obstructions"),
+             (f"{args.top}.v", "final netlist, without taps and fillers"),
+             (f"{args.top}.gds", "final layout, the SRAMs as empty cells")]
+    for corner in args.corners:
+        views.append((f"{args.top}_{corner}.lib", f"timing model at {corner}"))
+    for corner in args.corners:
+        views.append((f"{args.top}_{corner}.spef", f"parasitics of the routed block for {corner}"))
+    for mode in args.modes:
+        views.append((f"{args.top}_{mode}.sdc", f"{mode} mode constraints as read on the block"))
+    for name, _ in views:
+        path = os.path.join(args.folder, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"{path} is missing or empty")
+
+    # Every timing model must carry the SRAM note in its header.
+    macros = set()
+    for corner in args.corners:
+        head = open(os.path.join(args.folder, f"{args.top}_{corner}.lib")).read(2000)
+        note = re.search(r"/\* Arcs through (.*?) rest on their typical-only views", head)
+        if not note:
+            fail(f"{args.top}_{corner}.lib does not state the SRAMs' typical-only views")
+        macros.update(note.group(1).split(", "))
+
+    budgets = late_budgets(os.path.join(args.folder, f"{args.top}_func.sdc"))
+    for expectation in args.expect:
+        name, value = expectation.split("=")
+        direction, ports = BUDGET_PORTS[name]
+        found = {budgets[port][1] for port in budgets if ports.match(port) and budgets[port][0] == direction}
+        if found != {float(value)}:
+            fail(f"{args.top}_func.sdc gives {sorted(found)} ps where {name} is {value}")
+        print(f"handoff_notes.py: {name} {value} ps on every matching port of {args.top}_func.sdc")
+
+    # Notes
+    name, description = LEVELS[args.level]
+    title = f"{args.top} hand-off views, {name} level"
+    lines = [title, "=" * len(title), ""]
+    lines += paragraph(f"The views below were written from the final DEF, netlist and GDS of {description}.")
+    width = max(len(name) for name, _ in views)
+    for name, content in views:
+        lines.append(f"  {name:{width}}  {content}")
+    lines.append("")
+
+    lines += ["SRAM timing", "-----------", ""]
+    lines += paragraph(f"The kit has a typical view only for {' and '.join(sorted(macros))}. Every timing "
+                       "model takes that view with a derate of 10%, so its figures through an SRAM are estimates "
+                       "at SS and FF. Each model says so in its header.")
+
+    lines += ["Timing models", "-------------", ""]
+    lines += paragraph("Each model was written in a session with its corner alone loaded, from the functional "
+                       "constraints without their set_driving_cell line, so no arc holds the port driver. The "
+                       "constraint files keep the driver as the block's assumption. ASAP7 has one set of "
+                       "extraction rules, so the parasitic files hold the same values.")
+
+    lines += ["Port budgets", "------------", ""]
+    lines += paragraph("The late budgets of the functional constraints are listed below, counted from the mean "
+                       "clock arrival at the registers.")
+    rows = budget_rows(budgets)
+    width = max(len(row[0]) for row in rows)
+    for ports, direction, value in rows:
+        lines.append(f"  {ports:{width}}  {direction:6}  {value:7.1f} ps")
+    lines.append("")
+
+    open(args.output, "w").write("\n".join(lines))
+    print(f"handoff_notes.py: {args.output}")
+
+
+if __name__ == "__main__":
+    main()
