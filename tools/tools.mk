@@ -7,6 +7,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR_TOOL     = laypnr
 EQUIV_TOOL   = eqcheck
 
+# Installed with the machine, not by a package
+TOOL_COMMANDS = $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL)
+
 # Synthesis: $(call synthesize,netlist,reports,stages,log)
 synthesize = SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(3) \
   SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBERTY="$(LIBERTY_SLOW)" SYNTH_RTL="$(RTL_FILES)" \
