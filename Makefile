@@ -17,8 +17,8 @@ SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 GEOMETRY      = $(FP_DIR)/geometry.tcl
 
 .PHONY: all synth floorplan global repair detail placed ci early equiv check-design check-floorplan \
-        test-check-floorplan test-check-floorplan-eco signoff-source eco-margin base-margin ir-estimate picture \
-        clean FORCE
+        test-check-floorplan test-check-floorplan-eco signoff-source ci-source ci-layout tools-present \
+        eco-margin base-margin ir-estimate picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -204,27 +204,58 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 	FLOW_STAGE=base_margin FLOW_IN=$< $(call layout,flow/port_margin.tcl,$(LOGS)/base_margin.log)
 	@cat $(REPORTS)/base_margin.summary
 
-# The landing checks: sign-off's source checks, the flow through global
-# placement with its own checks, equivalence and the early sign-off. Every
-# step runs, so that one failure hides no other.
-CI_STEPS = signoff-source global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+# Sign-off's source checks need only the RTL and the testbench, so they run
+# beside the flow through global placement with its own checks, equivalence
+# and the early sign-off, each lane on threads of its own. Every step runs,
+# so that one failure hides no other, and a lane's output is printed when
+# the lane ends.
+CI_SOURCE_STEPS = signoff-source
+CI_LAYOUT_STEPS = global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
+CI_STEPS        = $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
+CI_STATUS       = $(BUILD)/ci_status
+SOURCE_THREADS ?= 7
 
 # Coverage and mutants run from the RTL freeze on.
 signoff-source:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SOURCE_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_ci
 
-ci:
+# $(call ci_lane,steps)
+ci_lane = for step in $(1); do \
+  echo "=== $$step"; start=$$(date +%s); \
+  $(MAKE) --no-print-directory $$step CHECK_STAGE=3_global; echo $$? > $(CI_STATUS)/$$step; \
+  verdict=FAIL; test "$$(cat $(CI_STATUS)/$$step)" = 0 && verdict=PASS; \
+  echo "=== $$step $$verdict, $$(( $$(date +%s) - start )) s"; \
+done
+
+ci-source:
+	@+$(call ci_lane,$(CI_SOURCE_STEPS))
+
+ci-layout:
+	@+$(call ci_lane,$(CI_LAYOUT_STEPS))
+
+ci: tools-present
+	@rm -rf $(CI_STATUS) && mkdir -p $(CI_STATUS)
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-source ci-layout
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=3_global; then \
-	    passed=$$((passed + 1)); echo "=== $$step PASS"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAIL"; \
-	  fi; \
+	  if test "$$(cat $(CI_STATUS)/$$step 2>/dev/null)" = 0; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Commands of the machine that no package brings
+MACHINE_COMMANDS = $(TOOL_COMMANDS) signoff
+
+tools-present:
+	@for command in $(MACHINE_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed on this machine"; exit 1; }; \
+	done
 
 # Static drop of the placed grid, each SRAM at its sign-off figure plus an
 # active clock pin; an estimate ahead of the routed sign-off check
