@@ -38,15 +38,22 @@ base-layout: $(addprefix $(BASE_LAYOUT)/,$(FINAL_FILES))
 
 eco-layout: $(addprefix $(ECO_LAYOUT)/,$(FINAL_FILES))
 
-# The command's lines hold no sub-make, so make -n does not start them.
+# The command's lines hold no sub-make, so make -n does not start them. An
+# open verdict exits 0, so each step also reads the verdict: only SIGNOFF
+# PASS passes, and a missing or unread report fails.
+verdict_pass = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['verdict'] != 'PASS')" \
+  || { echo "the verdict in $(1) is not SIGNOFF PASS"; exit 1; }
+
 base-signoff: $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(DESIGN))
 
 eco-signoff: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(BASE_LAYOUT)/final.def
 	@mkdir -p $(SIGNOFF_OUT)
 	signoff run $(ECO_CONFIG) -D base=$(BUILD) -D build=$(ECO_BUILD) $(SIGNOFF_RUN) \
 	  --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(ECO_DESIGN))
 
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
