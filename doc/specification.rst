@@ -241,7 +241,12 @@ The first synthesis sets the real figure.
 
 Two rows of 84 um SRAMs take 168 um of the 191 um core height. The macro halos
 are therefore 2 um, set in the macro script, and a strip of at least 10 um is
-kept along the south edge.
+kept along the south edge. The lower row of each SRAM column stands on that
+strip and the upper row under the top of the core, so the rest of the height
+(11.5 um between the rows) is a channel at the height of the read muxes. The
+trigger-word read mux takes data from both pairs of the west column, and the
+west pair's data crosses the east pair in this channel on every layer rather
+than over the SRAMs on M6 alone.
 
 The floorplan follows the data flow from north and west to east. Every macro
 has its pins on one side on M4, so macros stand in facing pairs (R0 and MY)

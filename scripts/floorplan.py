@@ -111,13 +111,15 @@ def outline(area, aspect, margin):
 # Macros
 # =============================================================================
 
-def sram_column(left, bottom, channel, halo, width, height):
+def sram_column(left, bottom, top, channel, halo, width, height):
     # Two rows of two facing pairs. MY puts a macro's pins on its east side,
     # so each pair faces across its channel. Every place is rounded away from
-    # the one before it, so no gap falls under the halos.
+    # the one before it, so no gap falls under the halos. The upper row stands
+    # under the top of the core, so the height left over is a channel between
+    # the rows at the height of the read muxes. The first pair's read data
+    # crosses there on every layer, not over the second pair on M6 alone.
     slots = []
-    for row in range(2):
-        y = snap_up(bottom + row * (height + 2 * halo), Y_GRID)
+    for y in (snap_up(bottom, Y_GRID), snap_down(top - height, Y_GRID)):
         x = snap_up(left, X_GRID)
         for pair in range(2):
             slots.append((x, y, "MY"))
@@ -293,15 +295,16 @@ def main():
     bank_width, bank_height = sizes[COUNTER_MASTER]
     channel = settings["sram_channel"]
     bottom = snap_up(core[1] + strip + halo, Y_GRID)
-    if bottom + 2 * sram_height + 3 * halo > core[3]:
+    column_top = core[3] - halo
+    if bottom + 2 * sram_height + 2 * halo > column_top:
         fail(f"two SRAM rows from {bottom:.2f} um do not fit under the core top {core[3]:.2f} um")
 
     west_left = snap_up(core[0] + settings["west_intake"] + halo, X_GRID)
-    trigger = sram_column(west_left, bottom, channel, halo, sram_width, sram_height)
+    trigger = sram_column(west_left, bottom, column_top, channel, halo, sram_width, sram_height)
     west_right = max(x for x, _, _ in trigger) + sram_width
     east_limit = core[2] - settings["east_output"] - halo
     east_left = snap_down(east_limit - column_width(channel, halo, sram_width), X_GRID)
-    put = sram_column(east_left, bottom, channel, halo, sram_width, sram_height)
+    put = sram_column(east_left, bottom, column_top, channel, halo, sram_width, sram_height)
     overshoot = snap_up(max(x for x, _, _ in put) + sram_width - east_limit, X_GRID)
     if overshoot > 0:
         put = [(x - overshoot, y, orient) for x, y, orient in put]
@@ -368,6 +371,7 @@ def main():
         "aspect": round(die_width / die_height, 4),
         "halo_um": halo,
         "south_strip_um": strip,
+        "row_channel_um": round(trigger[4][1] - trigger[0][1] - sram_height, 3),
         "m7_bands_um": [[round(left, 3), round(right, 3)] for left, right in bands],
         "m7_pitch_um": m7_pitch,
         "m7_offset_um": m7_offset,
