@@ -246,7 +246,8 @@ strip and the upper row under the top of the core, so the rest of the height
 (11.5 um between the rows) is a channel at the height of the read muxes. The
 trigger-word read mux takes data from both pairs of the west column, and the
 west pair's data crosses the east pair in this channel on every layer rather
-than over the SRAMs on M6 alone.
+than over the SRAMs on M6 alone. The pin channel of each pair of counter banks
+is 16 um wide, so that it holds the pipelines of both banks.
 
 The floorplan follows the data flow from north and west to east. Every macro
 has its pins on one side on M4, so macros stand in facing pairs (R0 and MY)

@@ -54,7 +54,13 @@ FP_CORE_MARGIN  = 2.16
 FP_HALO         = 2
 FP_SOUTH_STRIP  = 10
 FP_SRAM_CHANNEL = 12
-FP_BANK_CHANNEL = 8
+
+# A bank channel holds the pipelines of both its banks, about 120 um2 each,
+# which at the placement density need 12 um of rows beside a 34 um bank. At
+# 8 um the outer banks' logic stood beyond their macros, and their read and
+# write data crossed them on M6.
+FP_BANK_CHANNEL = 16
+
 FP_WEST_INTAKE  = 14
 FP_EAST_OUTPUT  = 18
 FP_NORTH_INTAKE = 4
