@@ -139,11 +139,11 @@ HOLD_MARGIN     = 10
 GRT_ADJUSTMENT    = 0.25
 GRT_ADJUSTMENT_M6 = 0.15
 
-# The trigger-word read mux stands in the channel east of the second west
-# SRAM pair, so the read data of the first pair crosses that pair on M6. The
-# global route leaves two to five gcell edges there and at the counter banks
-# one track over the reserved capacity, with free tracks, and the detailed
-# router closes them. More rounds of the global router do not remove them.
+# The trigger-word read mux takes data from all eight SRAMs of the west
+# column in its first level, so its wires meet where the second pair's
+# channel crosses the channel between the rows. The global route leaves up to
+# a few gcell edges there one track over the reserved capacity, with free
+# tracks, and the detailed router closes them.
 ROUTE_OVERFLOW_LIMIT = 8
 DRT_END_ITER    = 64
 FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
