@@ -10,3 +10,4 @@ scan_hold,ENTRIES=32,8_groute,65.1,0.0,10.1,2,,50318,7835.7,0.543,overflow in gc
 layout_01,ENTRIES=32,10_final,103.6,0.0,12.1,2,0,46504,7555.0,0.539,overflow in gcell edges; first GDS; chains by leaf; whole sign-off: layout checks pass but 188 unbuffered ports; tree pins 74.9 ps at TT
 layout_02,ENTRIES=32,10_final,45.5,0.0,12.7,7,0,46705,7498.4,0.539,overflow in gcell edges; revised RTL; tree cells at most 60 um apart; every port buffered; whole sign-off PASS (setup +61.2 ps at SS); project checks pass
 eco_01,ENTRIES=32,eco_5_final,45.5,0.0,12.7,,0,46705,7498.4,0.539,launch port ECO on layout_02; launch pins on the east half of the south edge; 146 port buffers moved and no cell added; whole sign-off PASS (setup +61.2 ps at SS; launch outputs +219.5 ps at 590 ps)
+groute_03,ENTRIES=32,10_final,30.6,0.0,12.3,1,0,46187,7448.8,0.538,overflow in gcell edges; channel between the SRAM rows and 16 um bank channels; 7 to 1 at global route (WNS +17.9 ps hold +10.3 ps there); sign-off slack electrical routing placement pass (setup +42.9 ps at SS)
