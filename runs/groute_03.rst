@@ -6,8 +6,8 @@ Run groute_03: Global Route at the Read Mux
 ========
 
 Run layout_02 left 7 gcell edges one track over the reserved capacity at
-global route, all on M6. Five stood in the last gcell column of the second
-west pair's west SRAM (``g_ram[2]``, x 83.8 to 84.9 um, y 68 to 86 um) and
+global route, all on M6. Five stood in the last two gcell columns of the
+second west pair's west SRAM (``g_ram[2]``, x 83.8 to 84.9 um, y 68 to 86 um) and
 two over counter bank 0. The report lines of that run are given below.
 
 ::
@@ -29,7 +29,7 @@ The mux cannot be split by pair in placement. Synthesis builds both read
 muxes (``install_word`` and ``link_word``) as one-hot AND-OR gates whose first
 level mixes the pairs. Only 42 of the 753 first-level gates take data of the
 first pair alone, and the best split of the gates between the two channels
-cuts the crossing nets from 628 to 626.
+cuts the nets that cross between them from 628 to 626.
 
 The counter banks had a cause of their own. A bank channel was 8 um wide,
 with 4 um of rows for the pipelines of two banks, so the outer banks' logic
@@ -67,11 +67,12 @@ Both, routed (10_final)      +30.6     +12.3      \-        46,187  0.538
 The channel alone moved the overflow away from the second pair's pin edge.
 Of the 4 edges left, 3 stood where the second pair's channel meets the new
 one and at the new channel's east end, and 1 at a counter bank (the first
-route's 4 were all at the counter banks). The
-bank channel alone left the mux crossing as it was (9 of 12 edges at the
-second pair). Both together leave one edge, on M5 beside the pin edge of
-``g_ram[2]`` where the second pair's channel meets the channel between the
-rows. The report lines are given below.
+route's 4 were all at the counter banks). The bank channel alone left the mux
+crossing as it was (9 of 12 edges at the second pair). Both together leave
+one edge, on M5 beside the pin edge of ``g_ram[2]`` where the second pair's
+channel meets the channel between the rows. The setup figure at the global
+route (+17.9 ps) is on the threshold compare, as on layout_02, and is +30.6 ps
+after detailed routing. The report lines are given below.
 
 ::
 
