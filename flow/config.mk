@@ -54,7 +54,13 @@ FP_CORE_MARGIN  = 2.16
 FP_HALO         = 2
 FP_SOUTH_STRIP  = 10
 FP_SRAM_CHANNEL = 12
-FP_BANK_CHANNEL = 8
+
+# A bank channel holds the pipelines of both its banks, about 120 um2 each,
+# which at the placement density need 12 um of rows beside a 34 um bank. At
+# 8 um the outer banks' logic stood beyond their macros, and their read and
+# write data crossed them on M6.
+FP_BANK_CHANNEL = 16
+
 FP_WEST_INTAKE  = 14
 FP_EAST_OUTPUT  = 18
 FP_NORTH_INTAKE = 4
@@ -133,11 +139,11 @@ HOLD_MARGIN     = 10
 GRT_ADJUSTMENT    = 0.25
 GRT_ADJUSTMENT_M6 = 0.15
 
-# The trigger-word read mux stands in the channel east of the second west
-# SRAM pair, so the read data of the first pair crosses that pair on M6. The
-# global route leaves two to five gcell edges there and at the counter banks
-# one track over the reserved capacity, with free tracks, and the detailed
-# router closes them. More rounds of the global router do not remove them.
+# The trigger-word read mux takes data from all eight SRAMs of the west
+# column in its first level, so its wires meet where the second pair's
+# channel crosses the channel between the rows. The global route leaves up to
+# a few gcell edges there one track over the reserved capacity, with free
+# tracks, and the detailed router closes them.
 ROUTE_OVERFLOW_LIMIT = 8
 DRT_END_ITER    = 64
 FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
