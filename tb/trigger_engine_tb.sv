@@ -1209,6 +1209,9 @@ module trigger_engine_tb;
       end
       window_put_last = cycle;
     end
+    if (directed_active) begin
+      return;
+    end
 
     if (descriptor >= BENCH_DESCRIPTOR) begin
       if (bench_probe_active) begin
@@ -2243,6 +2246,932 @@ module trigger_engine_tb;
   endtask
 
   // ===========================================================================
+  // Directed procedures
+  // ===========================================================================
+
+  localparam int TABLE_ENTRIES    = 32;
+  localparam int SPARE_DESCRIPTOR = 1999;
+
+  localparam int REG_STATUS       = 8'h02;
+  localparam int REG_REFUSED_ARMS = 8'h03;
+  localparam int REG_EVENT_FLAGS  = 8'h08;
+
+  // Each procedure starts from a core reset and keeps its own record of the
+  // port transfers, in cycles of its own count.
+  bit           directed_active  = 1'b0;
+  longint       directed_cycle   = 0;
+  longint       seen_cmd_cycle   [$];
+  logic [143:0] seen_cmd_word    [$];
+  longint       seen_event_cycle [$];
+  logic [31:0]  seen_event_word  [$];
+  int           seen_event_port  [$];
+  longint       seen_put_appear  [$];
+  longint       seen_put_cycle   [$];
+  logic [143:0] seen_put_word    [$];
+  longint       seen_tx_low      [$];
+  longint       seen_rx_low      [$];
+  bit           seen_put_held    = 1'b0;
+  longint       seen_put_first   = 0;
+  int           watched_tag      = -1;
+  longint       watched_taken    = -1;
+  longint       watched_answered = -1;
+
+  always @(posedge clk) begin
+    directed_cycle++;
+    if (directed_active) begin
+      if (cmd_valid && cmd_ready) begin
+        seen_cmd_cycle.push_back(directed_cycle);
+        seen_cmd_word.push_back(cmd_data);
+      end
+      if (tx_event_valid && tx_event_ready) begin
+        seen_event_cycle.push_back(directed_cycle);
+        seen_event_word.push_back(tx_event_data);
+        seen_event_port.push_back(0);
+      end
+      if (rx_event_valid && rx_event_ready) begin
+        seen_event_cycle.push_back(directed_cycle);
+        seen_event_word.push_back(rx_event_data);
+        seen_event_port.push_back(1);
+      end
+      if (!tx_event_ready) begin
+        seen_tx_low.push_back(directed_cycle);
+      end
+      if (!rx_event_ready) begin
+        seen_rx_low.push_back(directed_cycle);
+      end
+      if (launch_valid && !seen_put_held) begin
+        seen_put_first = directed_cycle;
+      end
+      if (launch_valid && launch_ready) begin
+        seen_put_appear.push_back(seen_put_first);
+        seen_put_cycle.push_back(directed_cycle);
+        seen_put_word.push_back(launch_data);
+      end
+      if (watched_tag >= 0) begin
+        if (watched_taken < 0 && request_sampled[watched_tag] >= 0) begin
+          watched_taken = directed_cycle;
+        end
+        if (watched_answered < 0 && request_state[watched_tag] >= REQUEST_ANSWERED) begin
+          watched_answered = directed_cycle;
+        end
+      end
+    end
+    seen_put_held = launch_valid && !launch_ready;
+  end
+
+  function automatic void clear_seen();
+    seen_cmd_cycle.delete();
+    seen_cmd_word.delete();
+    seen_event_cycle.delete();
+    seen_event_word.delete();
+    seen_event_port.delete();
+    seen_put_appear.delete();
+    seen_put_cycle.delete();
+    seen_put_word.delete();
+    seen_tx_low.delete();
+    seen_rx_low.delete();
+  endfunction
+
+  // An event meets a bank conflict when its port's ready is low in any of
+  // the three cycles after its transfer.
+  function automatic bit conflict_seen(int port, longint accepted);
+    foreach (seen_tx_low[position]) begin
+      if (port == 0 && seen_tx_low[position] > accepted && seen_tx_low[position] <= accepted + 3) begin
+        return 1'b1;
+      end
+    end
+    foreach (seen_rx_low[position]) begin
+      if (port == 1 && seen_rx_low[position] > accepted && seen_rx_low[position] <= accepted + 3) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint command_seen(int opcode, int index, longint after);
+    foreach (seen_cmd_cycle[position]) begin
+      if (seen_cmd_cycle[position] > after && seen_cmd_word[position][143:140] == 4'(opcode)
+          && seen_cmd_word[position][139:128] == 12'(index)) begin
+        return seen_cmd_cycle[position];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Port 0 transmit, 1 receive, 2 either
+  function automatic longint event_seen(int port, int counter, longint after);
+    foreach (seen_event_cycle[position]) begin
+      if (seen_event_cycle[position] > after && seen_event_word[position][31:22] == 10'(counter)
+          && (port == 2 || seen_event_port[position] == port)) begin
+        return seen_event_cycle[position];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int puts_of(int descriptor, longint after);
+    int count = 0;
+    foreach (seen_put_appear[position]) begin
+      if (seen_put_appear[position] > after && seen_put_word[position][138:128] == 11'(descriptor)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint put_seen(int descriptor, longint after);
+    foreach (seen_put_appear[position]) begin
+      if (seen_put_appear[position] > after && seen_put_word[position][138:128] == 11'(descriptor)) begin
+        return seen_put_appear[position];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void send_command(int opcode, int index, logic [127:0] payload, int gap = 0);
+    queue_command(command_word(opcode, index, payload), gap);
+  endfunction
+
+  function automatic void send_event(int port, int counter, int increment, int flags = 0);
+    if (port == 0) begin
+      tx_words.push_back({10'(counter), 16'(increment), 6'(flags)});
+      tx_gaps.push_back(0);
+    end else begin
+      rx_words.push_back({10'(counter), 16'(increment), 6'(flags)});
+      rx_gaps.push_back(0);
+    end
+  endfunction
+
+  function automatic logic [127:0] linked_word(bit next_valid, int next, int send_counter, int recv_counter,
+                                               logic [47:0] send_limit, logic [47:0] recv_limit);
+    return {next_valid, 11'(next), 10'(send_counter), 10'(recv_counter), send_limit, recv_limit};
+  endfunction
+
+  function automatic void stop_streams();
+    tx_words.delete();
+    tx_gaps.delete();
+    rx_words.delete();
+    rx_gaps.delete();
+    tx_gap_left = -1;
+    rx_gap_left = -1;
+  endfunction
+
+  task automatic wait_commands(int timeout);
+    int waited = 0;
+    while ((cmd_words.size() > 0 || cmd_presenting) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (cmd_words.size() > 0 || cmd_presenting) begin
+      fail("the command port did not take its commands");
+    end
+  endtask
+
+  task automatic directed_reset();
+    pulse_core_reset(8);
+    wait_core_running(400);
+    wait_ring_normal();
+    ready_mode = 0;
+    repeat (8) @(posedge clk);
+    clear_seen();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter reset and re-arm
+  // ---------------------------------------------------------------------------
+
+  localparam int REARM_COUNTER    = 300;
+  localparam int REARM_SEND       = 301;
+  localparam int REARM_STREAM     = 310;
+  localparam int REARM_DESCRIPTOR = 1900;
+
+  int rearm_early = 0;
+
+  function automatic string port_name(int port);
+    case (port)
+      1:       return "transmit";
+      2:       return "receive";
+      default: return "no";
+    endcase
+  endfunction
+
+  // Counter c stands at 1,000 from the last ring step. The host writes it to
+  // zero and arms a descriptor that waits for 5 on it, with at most one
+  // event on c in flight at an offset from the write's transfer. The
+  // descriptor may fire before its completions only where the command-order
+  // rule leaves it free.
+  task automatic rearm_trial(int port, int offset, int arm_gap, bit stream, int trial, output int fired_at);
+    bit     has_event = port != 0;
+    longint written;
+    longint armed;
+    longint accepted;
+    longint appear;
+    longint completion [0:4];
+    int     puts;
+    bit     before_possible;
+    bit     after_possible;
+    bit     early_allowed;
+    bit     allowed;
+
+    section  = 2000 + trial;
+    fired_at = -1;
+    send_command(WRITE_TRIGGER, REARM_DESCRIPTOR, linked_word(1'b0, 0, REARM_SEND, REARM_COUNTER, 48'd0, 48'd5));
+    send_command(WRITE_PUT, REARM_DESCRIPTOR, 128'(trial + 1));
+    send_command(WRITE_COUNTER, REARM_SEND, 128'd0);
+    send_command(WRITE_COUNTER, REARM_COUNTER, 128'd990);
+    wait_ports(200);
+    repeat (8) @(posedge clk);
+    send_event(1, REARM_COUNTER, 10);
+    wait_ports(200);
+    repeat (24) @(posedge clk);
+    clear_seen();
+
+    // A word queued after an edge is transferred at the next one. A
+    // transmit stream to another bank holds the write for WRITE_WAIT cycles.
+    for (int step = -10; step <= 30; step++) begin
+      if (stream && step == -10) begin
+        for (int number = 0; number < 60; number++) begin
+          send_event(0, REARM_STREAM, 1);
+        end
+      end
+      if (has_event && step == offset - 1) begin
+        send_event(port - 1, REARM_COUNTER, 1);
+      end
+      if (step == -1) begin
+        send_command(WRITE_COUNTER, REARM_COUNTER, 128'd0);
+        send_command(ARM, REARM_DESCRIPTOR, '0, arm_gap);
+      end
+      @(posedge clk);
+    end
+    wait_ports(200);
+    repeat (40) @(posedge clk);
+
+    // Completions
+    for (int number = 0; number < 5; number++) begin
+      send_event(1, REARM_COUNTER, 1);
+      wait_ports(200);
+      repeat (16) @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+
+    written  = command_seen(WRITE_COUNTER, REARM_COUNTER, 0);
+    armed    = command_seen(ARM, REARM_DESCRIPTOR, 0);
+    accepted = has_event ? event_seen(port - 1, REARM_COUNTER, 0) : -1;
+    if (written < 0 || armed < 0 || (has_event && (accepted < 0 || accepted > armed + 20))) begin
+      fail("counter re-arm: the write, the ARM or the event in flight was not transferred");
+      return;
+    end
+    completion[0] = event_seen(1, REARM_COUNTER, armed + 20);
+    for (int number = 1; number < 5; number++) begin
+      completion[number] = event_seen(1, REARM_COUNTER, completion[number - 1]);
+    end
+    if (completion[4] < 0) begin
+      fail("counter re-arm: a completion was not transferred");
+      return;
+    end
+
+    puts   = puts_of(REARM_DESCRIPTOR, 0);
+    appear = put_seen(REARM_DESCRIPTOR, 0);
+    fired_at = 0;
+    for (int number = 0; number < 5; number++) begin
+      if (appear >= 0 && completion[number] < appear - 1) begin
+        fired_at = number + 1;
+      end
+    end
+
+    // An event taken before the write's transfer comes before it, and one
+    // taken from the transfer to WRITE_WAIT + 4 cycles after it goes either
+    // way. One that comes before can be counted by an ARM transferred within
+    // WRITE_WAIT + 4 cycles of the write, if it was taken in the four cycles
+    // before the ARM or met a bank conflict.
+    before_possible = has_event && accepted <= written + write_wait + 4;
+    after_possible  = has_event && accepted >= written;
+    early_allowed   = before_possible && armed - written < write_wait + 4
+                      && ((accepted >= armed - 4 && accepted <= armed - 1) || conflict_seen(port - 1, accepted));
+    allowed = (fired_at == 0 && early_allowed) || (fired_at == 5 && (!has_event || before_possible))
+              || (fired_at == 4 && after_possible);
+
+    if (puts != 1) begin
+      fail($sformatf("counter re-arm: descriptor %0d launched %0d times, not once", REARM_DESCRIPTOR, puts));
+    end
+    if (appear >= 0 && !allowed) begin
+      fail($sformatf("counter re-arm: descriptor %0d fired after %0d of its 5 completions (%s event at offset %0d)",
+                     REARM_DESCRIPTOR, fired_at, port_name(port), offset));
+    end
+    if (appear >= 0 && (!allowed || puts != 1)) begin
+      $display("NOTE write at cycle %0d, ARM at %0d, event at %0d, completions at %0d %0d %0d %0d %0d, put at %0d",
+               written, armed, accepted, completion[0], completion[1], completion[2], completion[3], completion[4],
+               appear);
+    end
+    if (fired_at > 0 && appear - 1 - completion[fired_at - 1] > 8) begin
+      fail($sformatf("counter re-arm: put %0d cycles after the completing event", appear - 1 - completion[fired_at - 1]));
+    end
+    if (fired_at == 0 && appear >= 0) begin
+      rearm_early++;
+    end
+  endtask
+
+  // Each sweep is noted as the number of completions after which the
+  // descriptor fired, one digit for each offset (0 before any).
+  task automatic counter_rearm();
+    int    trial = 0;
+    int    fired_at;
+    string sweep;
+    directed_reset();
+    rearm_trial(0, 0, 0, 1'b0, trial++, fired_at);
+    rearm_trial(0, 0, write_wait + 4, 1'b0, trial++, fired_at);
+    rearm_trial(0, 0, 0, 1'b1, trial++, fired_at);
+    for (int port = 1; port <= 2; port++) begin
+      sweep = "";
+      for (int offset = -8; offset <= 10; offset++) begin
+        rearm_trial(port, offset, 0, 1'b0, trial++, fired_at);
+        sweep = {sweep, $sformatf("%0d", fired_at)};
+      end
+      $display("NOTE counter re-arm, %s event at offsets -8 to 10 from the write: %s",
+               port_name(port), sweep);
+    end
+    sweep = "";
+    for (int offset = write_wait - 8; offset <= write_wait + 8; offset++) begin
+      rearm_trial(2, offset, 0, 1'b1, trial++, fired_at);
+      sweep = {sweep, $sformatf("%0d", fired_at)};
+    end
+    $display("NOTE counter re-arm, write held %0d cycles, receive event at offsets %0d to %0d: %s", write_wait,
+             write_wait - 8, write_wait + 8, sweep);
+    $display("NOTE counter re-arm: %0d trials, %0d fired before their completions", trial, rearm_early);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CONFIG change during a bounded wait
+  // ---------------------------------------------------------------------------
+
+  localparam int WAIT_STREAM_COUNTER  = 402;
+  localparam int WAIT_WRITE_COUNTER   = 411;
+  localparam int PROBE_STREAM_COUNTER = 513;
+  localparam int PROBE_SEND_COUNTER   = 521;
+  localparam int PROBE_RECV_COUNTER   = 530;
+  localparam int PROBE_DESCRIPTOR     = 1910;
+  localparam int MAX_DELAY            = 256;
+
+  // Kind 0 bounds a counter write by WRITE_WAIT under a transmit stream, and
+  // kind 1 a probe by PROBE_WAIT under a stream into the probe's bank.
+  function automatic logic [31:0] config_value(int kind, int bound);
+    return kind == 0 ? {19'd0, 5'(bound), 1'b0, 7'd64} : {19'd0, 5'd16, 1'b0, 7'(bound)};
+  endfunction
+
+  task automatic bound_trial(int kind, int old_bound, int new_bound, bit change, int delay, int trial,
+                             output longint waited, output longint issued, output longint taken,
+                             output longint answered);
+    int     tag = 0;
+    int     stream = kind == 0 ? WAIT_STREAM_COUNTER : PROBE_STREAM_COUNTER;
+    int     timeout = 0;
+    bit     done;
+    longint forced;
+
+    section = 2100 + 100 * kind + trial;
+    ring_expect(1'b1, REG_CONFIG, config_value(kind, old_bound), 0);
+    if (kind == 1) begin
+      send_command(WRITE_TRIGGER, PROBE_DESCRIPTOR,
+                   linked_word(1'b0, 0, PROBE_SEND_COUNTER, PROBE_RECV_COUNTER, 48'd0, 48'd0));
+      send_command(WRITE_PUT, PROBE_DESCRIPTOR, 128'(trial + 1));
+      wait_ports(200);
+    end
+    clear_seen();
+    watched_taken    = -1;
+    watched_answered = -1;
+    for (int number = 0; number < 400; number++) begin
+      send_event(0, stream, 1);
+    end
+    repeat (6) @(posedge clk);
+    if (change) begin
+      tag = ring_send({2'b0, 1'b1, 6'(RING_NODE), 8'd0, 8'(REG_CONFIG), 8'd0, config_value(kind, new_bound)}, 0);
+      watched_tag = tag;
+      while (watched_taken < 0) begin
+        @(posedge clk);
+      end
+      repeat (delay) @(posedge clk);
+    end
+    if (kind == 0) begin
+      send_command(WRITE_COUNTER, WAIT_WRITE_COUNTER, 128'(trial));
+      send_command(DISARM, SPARE_DESCRIPTOR, '0);
+      while (command_seen(DISARM, SPARE_DESCRIPTOR, 0) < 0 && timeout < 300) begin
+        @(posedge clk);
+        timeout++;
+      end
+    end else begin
+      send_command(ARM, PROBE_DESCRIPTOR, '0);
+      while (put_seen(PROBE_DESCRIPTOR, 0) < 0 && timeout < 300) begin
+        @(posedge clk);
+        timeout++;
+      end
+    end
+    if (change) begin
+      ring_wait_tag(tag, 400, done);
+      if (!done || response_word[tag][39:32] != STATUS_OK) begin
+        fail("CONFIG write during a wait was not answered OK");
+      end
+    end
+    stop_streams();
+    wait_ports(100);
+    repeat (10) @(posedge clk);
+
+    issued = command_seen(kind == 0 ? WRITE_COUNTER : ARM, kind == 0 ? WAIT_WRITE_COUNTER : PROBE_DESCRIPTOR, 0);
+    forced = -1;
+    if (kind == 0) begin
+      foreach (seen_tx_low[position]) begin
+        if (forced < 0 && seen_tx_low[position] > issued) begin
+          forced = seen_tx_low[position];
+        end
+      end
+    end else begin
+      forced = put_seen(PROBE_DESCRIPTOR, 0);
+    end
+    waited      = issued >= 0 && forced >= 0 ? forced - issued : -1;
+    taken       = watched_taken;
+    answered    = watched_answered;
+    watched_tag = -1;
+    if (waited < 0) begin
+      fail(kind == 0 ? "the waiting counter write was never forced" : "the waiting probe was never forced");
+    end
+  endtask
+
+  // The cycle at which a ring write acts is not seen at the ports, so each
+  // change is fitted by the delay from the request's take to the first age
+  // under the new bound. That delay must be one value, give or take a cycle,
+  // for every trial, and lie before the response.
+  task automatic wait_bound_change(int kind);
+    int     static_bound [3];
+    int     old_bound    [8];
+    int     new_bound    [8];
+    int     delay        [8];
+    bit     fits         [0:7][0:MAX_DELAY-1];
+    int     offset = 0;
+    int     pinned = 0;
+    int     common = -1;
+    string  name = kind == 0 ? "WRITE_WAIT" : "PROBE_WAIT";
+    longint waited;
+    longint issued;
+    longint taken;
+    longint answered;
+
+    if (kind == 0) begin
+      static_bound = '{16, 5, 32};
+      old_bound    = '{32, 32, 32, 32, 8, 8, 16, 16};
+      new_bound    = '{1, 1, 1, 24, 32, 32, 4, 4};
+      delay        = '{0, 4, 8, 0, 0, 8, 0, 10};
+    end else begin
+      static_bound = '{64, 20, 128};
+      old_bound    = '{128, 128, 127, 5, 20, 20, 64, 40};
+      new_bound    = '{1, 1, 100, 100, 100, 100, 30, 10};
+      delay        = '{0, 10, 0, 0, 10, 20, 0, 0};
+    end
+    directed_reset();
+
+    // Fixed bounds
+    for (int trial = 0; trial < 3; trial++) begin
+      bound_trial(kind, static_bound[trial], static_bound[trial], 1'b0, 0, trial, waited, issued, taken, answered);
+      if (trial == 0) begin
+        offset = int'(waited) - static_bound[trial];
+      end else if (int'(waited) - static_bound[trial] != offset) begin
+        fail($sformatf("%s %0d: forced after %0d cycles, %0d under the reset value %0d", name, static_bound[trial],
+                       waited, static_bound[0] + offset, static_bound[0]));
+      end
+    end
+
+    // Changes during the wait
+    for (int trial = 0; trial < 8; trial++) begin
+      int choices = 0;
+      bound_trial(kind, old_bound[trial], new_bound[trial], 1'b1, delay[trial], trial + 3, waited, issued, taken,
+                  answered);
+      for (int change = 0; change < MAX_DELAY; change++) begin
+        int age   = change - int'(issued - taken);
+        int bound = new_bound[trial];
+        if (age >= 0 && old_bound[trial] < age) begin
+          bound = old_bound[trial];
+        end else if (age >= 0 && new_bound[trial] < age) begin
+          bound = age;
+        end
+        fits[trial][change] = bound + offset == int'(waited) && change <= answered - taken + 8;
+        choices += fits[trial][change];
+      end
+      if (choices == 0) begin
+        fail($sformatf("%s %0d to %0d: forced after %0d cycles, which no time of the write before its response explains",
+                       name, old_bound[trial], new_bound[trial], waited));
+      end
+      if (choices <= 2) begin
+        pinned++;
+      end
+      $display("NOTE %s %0d to %0d, %0d cycles after the take: forced after %0d cycles, %0d fitting delays", name,
+               old_bound[trial], new_bound[trial], issued - taken, waited, choices);
+    end
+    for (int change = 0; change + 1 < MAX_DELAY && common < 0; change++) begin
+      bit all = 1'b1;
+      for (int trial = 0; trial < 8; trial++) begin
+        all = all && (fits[trial][change] || fits[trial][change + 1]);
+      end
+      if (all) begin
+        common = change;
+      end
+    end
+    if (common < 0) begin
+      fail($sformatf("%s: no one delay of the CONFIG write explains every forced wait", name));
+    end else begin
+      $display("NOTE %s: forced %0d cycles after the bound, new bound from %0d or %0d cycles after the take", name,
+               offset, common, common + 1);
+    end
+    if (pinned == 0) begin
+      fail($sformatf("%s: no CONFIG write fell inside a wait", name));
+    end
+    ring_expect(1'b1, REG_CONFIG, CONFIG_RESET, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ARM under a pick every cycle
+  // ---------------------------------------------------------------------------
+
+  localparam int PICK_SEND_COUNTER = 600;
+  localparam int PICK_RECV_COUNTER = 605;
+  localparam int PICK_IDLE_COUNTER = 700;
+  localparam int PICK_LOOP_FIRST   = 1920;
+  localparam int PICK_LOOPS        = 12;
+  localparam int PICK_HELD         = 1940;
+  localparam int PICK_FIRED        = 1941;
+
+  // Loops of one descriptor whose counters are updated in every cycle are
+  // fired at each install, so a pick with a successor read falls in every
+  // cycle while an ARM waits.
+  task automatic arm_under_picks();
+    longint held_armed;
+    longint held_next;
+    longint fired_armed;
+    longint fired_next;
+    longint fired_put;
+    int     status;
+    logic [31:0] data;
+
+    section = 2300;
+    directed_reset();
+    for (int loop = 0; loop < PICK_LOOPS; loop++) begin
+      send_command(WRITE_TRIGGER, PICK_LOOP_FIRST + loop,
+                   linked_word(1'b1, PICK_LOOP_FIRST + loop, PICK_SEND_COUNTER, PICK_RECV_COUNTER, 48'd1, 48'd1));
+      send_command(WRITE_PUT, PICK_LOOP_FIRST + loop, 128'(loop + 1));
+    end
+    send_command(WRITE_TRIGGER, PICK_HELD, linked_word(1'b0, 0, PICK_IDLE_COUNTER, PICK_IDLE_COUNTER, 48'd1, 48'd1));
+    send_command(WRITE_PUT, PICK_HELD, 128'h4E1D);
+    send_command(WRITE_TRIGGER, PICK_FIRED, linked_word(1'b0, 0, PICK_SEND_COUNTER, PICK_RECV_COUNTER, 48'd0, 48'd0));
+    send_command(WRITE_PUT, PICK_FIRED, 128'hF12E);
+    wait_ports(400);
+    clear_seen();
+
+    for (int number = 0; number < 1500; number++) begin
+      send_event(0, PICK_SEND_COUNTER, 1);
+      send_event(1, PICK_RECV_COUNTER, 1);
+    end
+    repeat (8) @(posedge clk);
+    for (int loop = 0; loop < PICK_LOOPS; loop++) begin
+      send_command(ARM, PICK_LOOP_FIRST + loop, '0);
+    end
+    wait_commands(800);
+    repeat (40) @(posedge clk);
+
+    send_command(ARM, PICK_HELD, '0);
+    send_command(DISARM, PICK_HELD, '0);
+    wait_commands(200);
+    repeat (40) @(posedge clk);
+    send_command(ARM, PICK_FIRED, '0);
+    send_command(DISARM, SPARE_DESCRIPTOR, '0);
+    wait_commands(200);
+    repeat (80) @(posedge clk);
+
+    for (int loop = 0; loop < PICK_LOOPS; loop++) begin
+      send_command(DISARM, PICK_LOOP_FIRST + loop, '0);
+    end
+    wait_commands(200);
+    repeat (40) @(posedge clk);
+    stop_streams();
+    wait_ports(100);
+    repeat (20) @(posedge clk);
+    send_event(0, PICK_IDLE_COUNTER, 5);
+    wait_ports(100);
+    repeat (40) @(posedge clk);
+
+    held_armed  = command_seen(ARM, PICK_HELD, 0);
+    held_next   = command_seen(DISARM, PICK_HELD, 0);
+    fired_armed = command_seen(ARM, PICK_FIRED, 0);
+    fired_next  = command_seen(DISARM, SPARE_DESCRIPTOR, 0);
+    fired_put   = put_seen(PICK_FIRED, 0);
+    if (held_armed < 0 || held_next < 0 || fired_armed < 0 || fired_next < 0) begin
+      fail("ARM under picks: a command was not transferred");
+      return;
+    end
+
+    // The condition under test: a put in every cycle of the wait
+    for (longint at = held_armed + 2; at <= held_armed + write_wait; at++) begin
+      bit found = 1'b0;
+      foreach (seen_put_cycle[position]) begin
+        found = found || seen_put_cycle[position] == at;
+      end
+      if (!found) begin
+        fail($sformatf("ARM under picks: no put in cycle %0d, so the pick did not run in every cycle", at));
+        break;
+      end
+    end
+    if (held_next - held_armed > write_wait + 10) begin
+      fail($sformatf("ARM under picks: the DISARM behind the ARM was taken %0d cycles after it (bound %0d)",
+                     held_next - held_armed, write_wait + 10));
+    end
+    if (fired_next - fired_armed > write_wait + 10) begin
+      fail($sformatf("ARM under picks: the command after the second ARM was taken %0d cycles after it (bound %0d)",
+                     fired_next - fired_armed, write_wait + 10));
+    end
+    if (puts_of(PICK_HELD, 0) != 0) begin
+      fail("ARM under picks: the disarmed descriptor launched");
+    end
+    if (puts_of(PICK_FIRED, 0) != 1) begin
+      fail($sformatf("ARM under picks: the armed descriptor launched %0d times, not once", puts_of(PICK_FIRED, 0)));
+    end else if (fired_put - fired_armed > write_wait + 6 + TABLE_ENTRIES + 8) begin
+      fail($sformatf("ARM under picks: the armed descriptor launched %0d cycles after its ARM", fired_put - fired_armed));
+    end
+    // A loop's fire waits at most ENTRIES - 1 picks and its walk a few
+    // cycles more, so every loop launches again within twice ENTRIES cycles
+    // until its DISARM.
+    for (int loop = 0; loop < PICK_LOOPS; loop++) begin
+      longint stopped  = command_seen(DISARM, PICK_LOOP_FIRST + loop, 0);
+      longint previous = put_seen(PICK_LOOP_FIRST + loop, 0);
+      if (previous < 0) begin
+        fail($sformatf("ARM under picks: loop %0d never launched", loop));
+      end
+      while (previous >= 0 && previous < stopped) begin
+        longint next = put_seen(PICK_LOOP_FIRST + loop, previous);
+        longint ending = next < 0 || next > stopped ? stopped : next;
+        if (ending - previous > 2 * TABLE_ENTRIES) begin
+          fail($sformatf("ARM under picks: loop %0d launched nothing for %0d cycles from cycle %0d", loop,
+                         ending - previous, previous));
+          break;
+        end
+        previous = next;
+      end
+      if (stopped < 0 || puts_of(PICK_LOOP_FIRST + loop, stopped + 16) != 0) begin
+        fail($sformatf("ARM under picks: loop %0d launched more than 16 cycles after its DISARM", loop));
+      end
+    end
+    ring_access(1'b0, REG_STATUS, 0, status, data);
+    if (status != STATUS_OK || data[13:8] != 0) begin
+      fail($sformatf("ARM under picks: STATUS reads %h at the end, with entries still in use", data));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register write and update in one cycle
+  // ---------------------------------------------------------------------------
+
+  localparam int MEET_COUNTER    = 800;
+  localparam int MEET_TX_COUNTER = 810;
+  localparam int MEET_RX_COUNTER = 811;
+  localparam int MEET_DESCRIPTOR = 1990;
+  localparam int MEET_OFFSETS    = 16;
+
+  // Kind 0 clears REFUSED_ARMS against a refusal, 1 BAD_COMMANDS against a
+  // bad command, 2 two EVENT_FLAGS bits against events that set them. The
+  // meeting cycle is not seen at the ports, so the update is swept across
+  // the write one cycle at a time. A refusal moves REFUSED_ARMS and
+  // TABLE_FULL together, and a write that meets it must leave both set.
+  task automatic meet_trial(int kind, int offset, output int outcome);
+    int          address = kind == 0 ? REG_REFUSED_ARMS : (kind == 1 ? REG_BAD_COMMANDS : REG_EVENT_FLAGS);
+    int          tag;
+    int          status;
+    bit          done;
+    longint      updated;
+    logic [31:0] value;
+    logic [31:0] state;
+
+    section = 2400 + 100 * kind + offset;
+    case (kind)
+      0:       send_command(ARM, MEET_DESCRIPTOR, '0);
+      1:       queue_command(command_word(4'hD, 0, '0), 0);
+      default: begin
+        send_event(0, MEET_TX_COUNTER, 1, 6'b000011);
+        send_event(1, MEET_RX_COUNTER, 1, 6'b000011);
+      end
+    endcase
+    wait_ports(200);
+    repeat (10) @(posedge clk);
+    clear_seen();
+    watched_taken    = -1;
+    watched_answered = -1;
+    tag = ring_send({2'b0, 1'b1, 6'(RING_NODE), 8'd0, 8'(address), 8'd0, kind == 2 ? 32'h0000_0101 : 32'd0}, 0);
+    watched_tag = tag;
+    while (watched_taken < 0) begin
+      @(posedge clk);
+    end
+    repeat (offset) @(posedge clk);
+    case (kind)
+      0:       send_command(ARM, MEET_DESCRIPTOR, '0);
+      1:       queue_command(command_word(4'hD, 0, '0), 0);
+      default: begin
+        send_event(0, MEET_TX_COUNTER, 1, 6'b000001);
+        send_event(1, MEET_RX_COUNTER, 1, 6'b000001);
+      end
+    endcase
+    ring_wait_tag(tag, 400, done);
+    if (!done || response_word[tag][39:32] != STATUS_OK) begin
+      fail("register write under test was not answered OK");
+    end
+    wait_ports(200);
+    repeat (12) @(posedge clk);
+    watched_tag = -1;
+    updated = kind == 2 ? event_seen(2, MEET_TX_COUNTER, 0) : (seen_cmd_cycle.size() > 0 ? seen_cmd_cycle[0] : -1);
+    if (updated < 0) begin
+      fail("the update under test was not transferred");
+    end
+
+    ring_access(1'b0, address, 0, status, value);
+    ring_access(1'b0, REG_STATUS, 0, status, state);
+    outcome = kind == 2 ? int'(value[0]) : int'(value);
+    if (kind == 0 && (value > 1 || value[0] != state[1])) begin
+      fail($sformatf("REFUSED_ARMS reads %0d with TABLE_FULL %0d after a write that met a refusal", value, state[1]));
+    end
+    if (kind == 0 && state[13:8] != 6'(TABLE_ENTRIES)) begin
+      fail($sformatf("STATUS shows %0d entries in use on a full table", state[13:8]));
+    end
+    if (kind == 1 && value > 1) begin
+      fail($sformatf("BAD_COMMANDS reads %0d after a clear and one bad command", value));
+    end
+    if (kind == 2 && (value[1] != 1'b1 || value[9] != 1'b1 || (value & ~32'h0303) != 0)) begin
+      fail($sformatf("EVENT_FLAGS reads %h after clearing bits 0 and 8 against events that set them", value));
+    end
+    if (updated > watched_answered && outcome != 1) begin
+      fail($sformatf("register %0h lost an update that came %0d cycles after the write's response", address,
+                     updated - watched_answered));
+    end
+  endtask
+
+  task automatic register_meets();
+    section = 2400;
+    directed_reset();
+    send_command(WRITE_TRIGGER, MEET_DESCRIPTOR, linked_word(1'b0, 0, MEET_COUNTER, MEET_COUNTER, 48'd1, 48'd1));
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      send_command(ARM, MEET_DESCRIPTOR, '0);
+    end
+    wait_commands(1000);
+    for (int kind = 0; kind < 3; kind++) begin
+      int cleared = 0;
+      int counted = 0;
+      for (int offset = 0; offset < MEET_OFFSETS; offset++) begin
+        int outcome;
+        meet_trial(kind, offset, outcome);
+        cleared += outcome == 0;
+        counted += outcome == 1;
+      end
+      $display("NOTE register %0d: %0d updates before the write, %0d after", kind, cleared, counted);
+      if (cleared == 0 || counted == 0) begin
+        fail($sformatf("register %0d: the sweep of updates did not cross the write", kind));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Round-robin order of fires due together
+  // ---------------------------------------------------------------------------
+
+  localparam int ORDER_SEND_COUNTER  = 900;
+  localparam int ORDER_GROUP_COUNTER = 920;
+  localparam int ORDER_FIRST         = 1950;
+
+  bit order_due   [0:TABLE_ENTRIES-1];
+  int order_group [0:TABLE_ENTRIES-1];
+  int order_pointer = 0;
+  int order_expected [$];
+
+  function automatic void order_pick(int count);
+    for (int number = 0; number < count; number++) begin
+      for (int step = 0; step < TABLE_ENTRIES; step++) begin
+        int entry = (order_pointer + step) % TABLE_ENTRIES;
+        if (order_due[entry]) begin
+          order_expected.push_back(entry);
+          order_due[entry] = 1'b0;
+          order_pointer    = entry + 1;
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void order_fall_due(int group);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      if (order_group[entry] == group) begin
+        order_due[entry] = 1'b1;
+      end
+    end
+  endfunction
+
+  // After a reset every ARM takes the lowest free entry and the pointer
+  // stands at entry 0, so descriptor ORDER_FIRST + e sits in entry e.
+  // Groups of entries fall due in one cycle; two of them fall due while
+  // launch_ready is low and the launch path is full.
+  task automatic round_robin();
+    int received [$];
+    bit matched;
+
+    section = 2500;
+    directed_reset();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      order_due[entry] = 1'b0;
+      case (entry)
+        3, 9, 17, 30:         order_group[entry] = 0;
+        0, 5, 6, 18, 31:      order_group[entry] = 1;
+        1, 2, 12, 20, 21, 25: order_group[entry] = 2;
+        4, 10, 22:            order_group[entry] = 3;
+        default:              order_group[entry] = 4;
+      endcase
+    end
+    order_pointer = 0;
+    order_expected.delete();
+
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      send_command(WRITE_TRIGGER, ORDER_FIRST + entry,
+                   linked_word(1'b0, 0, ORDER_SEND_COUNTER, ORDER_GROUP_COUNTER + order_group[entry], 48'd0, 48'd1));
+      send_command(WRITE_PUT, ORDER_FIRST + entry, 128'(entry + 1));
+    end
+    wait_commands(400);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      send_command(ARM, ORDER_FIRST + entry, '0);
+    end
+    wait_commands(800);
+    repeat (100) @(posedge clk);
+    clear_seen();
+
+    // Two groups with launch_ready high
+    for (int group = 0; group < 2; group++) begin
+      send_event(1, ORDER_GROUP_COUNTER + group, 1);
+      wait_ports(100);
+      repeat (30) @(posedge clk);
+      order_fall_due(group);
+      order_pick(TABLE_ENTRIES);
+    end
+
+    // Two groups behind a stalled port: four picks fill the launch path
+    ready_mode = 2;
+    repeat (4) @(posedge clk);
+    send_event(1, ORDER_GROUP_COUNTER + 2, 1);
+    wait_ports(100);
+    repeat (30) @(posedge clk);
+    order_fall_due(2);
+    order_pick(4);
+    send_event(1, ORDER_GROUP_COUNTER + 3, 1);
+    wait_ports(100);
+    repeat (30) @(posedge clk);
+    order_fall_due(3);
+    ready_mode = 0;
+    repeat (40) @(posedge clk);
+    order_pick(TABLE_ENTRIES);
+
+    foreach (seen_put_word[position]) begin
+      received.push_back(int'(seen_put_word[position][138:128]) - ORDER_FIRST);
+    end
+    matched = received.size() == order_expected.size();
+    foreach (order_expected[position]) begin
+      matched = matched && position < received.size() && received[position] == order_expected[position];
+    end
+    if (!matched) begin
+      string expected_text = "";
+      string received_text = "";
+      foreach (order_expected[position]) begin
+        expected_text = {expected_text, $sformatf(" %0d", order_expected[position])};
+      end
+      foreach (received[position]) begin
+        received_text = {received_text, $sformatf(" %0d", received[position])};
+      end
+      fail($sformatf("round-robin: puts left from entries%s, expected%s", received_text, expected_text));
+    end
+
+    $display("NOTE round-robin: %0d puts from %0d entries", received.size(), order_expected.size());
+
+    // One a cycle within each group while launch_ready is high
+    for (int position = 1; position < 9 && position < seen_put_cycle.size(); position++) begin
+      if (position != 4 && seen_put_cycle[position] != seen_put_cycle[position - 1] + 1) begin
+        fail($sformatf("round-robin: fires due together left %0d cycles apart",
+                       seen_put_cycle[position] - seen_put_cycle[position - 1]));
+      end
+    end
+  endtask
+
+  task automatic directed_checks();
+    directed_active = 1'b1;
+    case (test_name)
+      "banks": begin
+        counter_rearm();
+        wait_bound_change(0);
+      end
+      "probes": wait_bound_change(1);
+      "chains": arm_under_picks();
+      "ring":   register_meets();
+      "table":  round_robin();
+      default: ;
+    endcase
+    directed_active = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2264,6 +3193,7 @@ module trigger_engine_tb;
     end
     initial_reset();
     run_program();
+    directed_checks();
     wait_ports(2000);
     repeat (64) @(posedge clk);
     if (outstanding.size() != 0) begin
