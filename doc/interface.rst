@@ -221,6 +221,16 @@ the bound in the ``CONFIG`` register (16 after reset).
   fired entries, whose walk then waits one cycle.
 * A ``DISARM`` takes effect at the edge after its transfer.
 
+One exception to the order of transfer concerns a ``WRITE_COUNTER`` followed
+by an ``ARM`` of a descriptor that watches the written counter. An ``ARM``
+transferred ``WRITE_WAIT`` + 4 or more cycles after the write sees only the
+written value and the updates after it. An ``ARM`` that follows the write
+sooner can also count a value from before the write (free) when an event on
+that counter was accepted in the four cycles before the ``ARM``'s transfer,
+or met a bank conflict. Software that rewrites a counter on which events can
+still arrive, and then arms a descriptor that must not see the old value, must
+therefore leave ``WRITE_WAIT`` + 4 cycles between the two transfers.
+
 Whether an entry is free is decided at the edge at which the ``ARM``'s trigger
 word would be installed. An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
 the ``TABLE_FULL`` flag is set, and the next command is accepted. A full
@@ -485,8 +495,9 @@ Where requests meet on one address or resource, the outcome is given below.
        after the write. The order is free for an event accepted between the
        write's transfer and ``WRITE_WAIT`` + 4 cycles after it.
    * - Counter write that lowers a watched counter
-     - A reached flag already set stays set. Whether an install in the three
-       cycles after the write's bus update counts the old value is free.
+     - A reached flag already set stays set. An ``ARM`` counts the old value
+       only as section 4.3 allows. Whether a successor installed in the three
+       cycles after the write's bus update counts it is free.
    * - Forced probe and counter write on one bank
      - The probe reads the value before or after the write (free); either
        value is seen under the rule of section 7.1.
