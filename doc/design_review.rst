@@ -180,8 +180,9 @@ findings are listed below.
        behind it cannot enter.
      - high
      - An ARM takes the walker ahead of the queue after ``WRITE_WAIT``.
-     - Not in the bench, which never picks in every cycle for longer than
-       ``WRITE_WAIT`` while an ARM waits; listed as a gap
+     - ``chains`` (an ARM and the DISARM behind it under a pick in every
+       cycle, both pass); the walks queued behind the forced ARM then starve,
+       an open miss (Trigger Engine Verification, section 10)
    * - T3
      - The counter-write rule contradicts the bank priority.
      - medium
@@ -216,8 +217,8 @@ findings are listed below.
        cycles".
      - medium
      - The rule now says a fire waits at most ``ENTRIES`` - 1 picks.
-     - ``stalls`` checks order within a chain; the exact round-robin order
-       is not checked
+     - ``table`` (exact order of fires due together, also behind a full
+       launch path); ``stalls`` (order within a chain)
    * - T9
      - A DISARM cannot stop a loop of two or more descriptors.
      - medium
@@ -262,4 +263,6 @@ findings are listed below.
      - Outcomes of same-cycle register updates were missing.
      - low
      - Each is stated in the register section.
-     - Not in the bench; listed as a gap
+     - ``ring`` (refusal against a write to ``REFUSED_ARMS`` leaves
+       ``TABLE_FULL`` set; ``BAD_COMMANDS`` and ``EVENT_FLAGS`` lose no
+       update around their writes)

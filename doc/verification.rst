@@ -69,31 +69,35 @@ writes around a reset
 
 Descriptor 2040 and counter 1016 belong to the testbench's procedures and
 are never used by a program. A procedure finds a counter's value by arming
-descriptor 2040 at thresholds chosen by binary search.
+descriptor 2040 at thresholds chosen by binary search. The directed
+procedures of section 4 run after the program of their run, each from a core
+reset, and write every descriptor and counter that they use.
 
 3. Runs
 =======
 
 The runs below make up the bench of ``design.json``. Times are seconds of
-processor time on the RTL in Verilator, 4.6 s for all twelve.
+processor time on the RTL in Verilator, the least of three runs, 3.0 s for
+all twelve (2.6 s without the directed procedures of section 4).
 
 ====================  ===================================================  ==========  ======
 Run                   Covers                                               Findings    s
 ====================  ===================================================  ==========  ======
-``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.13
+``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.08
                       leading transmit events by 12 cycles, two events to
                       different banks and one put in every cycle; figures
-``samebank``          the same with every send counter in bank 0 and       R1          0.17
+``samebank``          the same with every send counter in bank 0 and       R1          0.06
                       every receive counter in bank 1, rate checked
-``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.19
+``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.08
                       leaving one put a cycle, chain order under stalls
-``banks``             bank conflicts, back-to-back and two-port updates    R1          0.20
+``banks``             bank conflicts, back-to-back and two-port updates    R1          0.28
                       of one counter, every entry against updates of
                       other counters, large values in every bank, counter
                       write against events on its counter, counter write
                       under a transmit stream, wrap modulo 2^48,
-                      ``EVENT_FLAGS``
-``probes``            probe finding the threshold met, late probes on      R1 R6 R7    1.34
+                      ``EVENT_FLAGS``, counter reset and re-arm,
+                      ``WRITE_WAIT`` changed during a wait
+``probes``            probe finding the threshold met, late probes on      R1 R6 R7    0.62
                       either counter at several ``PROBE_WAIT`` values,
                       dropped probe, update in each cycle around the
                       install, one counter met around the install in
@@ -102,28 +106,32 @@ Run                   Covers                                               Findi
                       in one bank, one counter watched by several
                       entries, successor completed during its
                       predecessor's walk, fired entry not firing again,
-                      counterexamples C1 and M2
-``table``             full table, refused arm followed by a counter        R3          0.04
+                      counterexamples C1 and M2, ``PROBE_WAIT`` changed
+                      during a wait
+``table``             full table, refused arm followed by a counter        R3 T8       0.04
                       write, disarm and re-arm, disarm with no match, one
-                      descriptor in two entries, bad commands
-``chains``            disarm of fired, walking and successor entries (in   R3 R8       0.53
+                      descriptor in two entries, bad commands,
+                      round-robin order of fires due together
+``chains``            disarm of fired, walking and successor entries (in   R3 R8 T2    0.22
                       every entry), disarm around a fire, left-over probe
                       behind a stream, disarm of a whole chain, counter
                       write before a successor's install, loops of one
                       and three descriptors, link writes to idle, armed
-                      and walked descriptors, put-field writes under load
-``ring``              every register, writes to every type, bad            R4          0.11
+                      and walked descriptors, put-field writes under load,
+                      ``ARM`` under a pick in every cycle
+``ring``              every register, writes to every type, bad            R4 T16      0.22
                       addresses, ``BUSY``, words for other nodes under
-                      traffic, responses in empty slots
-``resets``            each reset alone and both together in                R4 R5       0.15
+                      traffic, responses in empty slots, register writes
+                      against updates
+``resets``            each reset alone and both together in                R4 R5       0.08
                       mid-traffic, first-cycle accesses, a put-field
                       write withdrawn while the port is not ready, a
                       request waiting at a core reset, longer resets
-``resets`` seed 2     the same with other reset phases                     R4 R5       0.16
-``crossing``          84 trials of a core, ring or both resets at every    R4          0.97
+``resets`` seed 2     the same with other reset phases                     R4 R5       0.08
+``crossing``          84 trials of a core, ring or both resets at every    R4          0.60
                       3rd ``clk`` cycle from 1 to 82 after a request is
                       taken, a read or a write under each
-``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.66
+``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.61
                       and write variants swapped
 ====================  ===================================================  ==========  ======
 
@@ -199,6 +207,89 @@ answered ``OK`` or ``CORE_RESET``, and an ``OK`` read must carry the
 register's value from before the reset. A put-field write that was
 transferred within ``WRITE_WAIT`` + 8 cycles of a core reset may or may not
 reach the SRAM, and any other put-field write must have reached it.
+
+The directed procedures below check behaviour that the programs do not
+reach. Each one runs at the end of its run, from a core reset, and times
+its own transfers.
+
+=====================  =============  ========================================
+Procedure              Run            Checks
+=====================  =============  ========================================
+Counter re-arm         ``banks``      Counter c stands at 1,000, is written
+                                      to 0, and a descriptor waiting for 5 on
+                                      it is armed. Without an event on c it
+                                      fires exactly at the 5th completion,
+                                      also with the ``ARM`` ``WRITE_WAIT`` +
+                                      4 cycles after the write and with the
+                                      write held by a transmit stream. One
+                                      event on c is swept from 8 cycles
+                                      before the write's transfer to 8 after
+                                      the ``ARM`` on either port, and across
+                                      a held write's issue on the receive
+                                      port. The descriptor fires once, at
+                                      the 5th completion for an event applied
+                                      before the write, at the 4th for one
+                                      applied after it (either where the
+                                      order is free), and before any
+                                      completion only where section 4.3 of
+                                      the Interface Specification leaves it
+                                      free. A put that follows a completion
+                                      comes within 8 cycles of it.
+``WRITE_WAIT`` change  ``banks``      A counter write under a transmit stream
+                                      is forced exactly the bound after its
+                                      transfer at 16, 5 and 32 (field 0).
+                                      ``CONFIG`` is then written during the
+                                      wait (32 to 1, 32 to 24, 8 to 32, 16 to
+                                      4) at several delays. Every forced
+                                      wait must follow from the old bound
+                                      until the write acts and the new bound
+                                      against the age already reached after
+                                      it, with one delay from the request's
+                                      take to the write's effect, give or
+                                      take a cycle, for every trial, ending
+                                      before the response.
+``PROBE_WAIT`` change  ``probes``     The same for a probe in a bank busy in
+                                      every cycle, forced at 64, 20 and 128
+                                      (field 0), and changed from 128 to 1,
+                                      127 to 100, 5 to 100, 20 to 100, 64 to
+                                      30 and 40 to 10.
+``ARM`` under picks    ``chains``     Twelve loops of one descriptor, whose
+                                      counters are updated in every cycle,
+                                      keep a pick with a successor read in
+                                      every cycle. An ``ARM`` under them must
+                                      let the ``DISARM`` behind it in within
+                                      ``WRITE_WAIT`` + 10 cycles and never
+                                      fire, a second ``ARM`` must fire once,
+                                      every loop must launch again within
+                                      twice ``ENTRIES`` cycles until its
+                                      ``DISARM``, and none after 16 cycles.
+Register meets         ``ring``       A ring write clears ``REFUSED_ARMS``,
+update                                ``BAD_COMMANDS`` or two
+                                      ``EVENT_FLAGS`` bits while a refusal, a
+                                      bad command or two events are swept
+                                      across it, one ``clk`` cycle a trial.
+                                      ``REFUSED_ARMS`` and ``TABLE_FULL``
+                                      read 0 and 0 or 1 and 1, every count
+                                      is 0 or 1, an update after the
+                                      response always counts, the other
+                                      flags stay, and each sweep must cross
+                                      the write.
+Round-robin order      ``table``      32 descriptors fill entries 0 to 31,
+                                      and groups of entries fall due in one
+                                      cycle, two of them while
+                                      ``launch_ready`` is low and the launch
+                                      path is full. Puts leave in the exact
+                                      order of a pointer that starts at
+                                      entry 0 and moves past each pick, one a
+                                      cycle within a group.
+=====================  =============  ========================================
+
+The cycle at which a ring write acts in the core is not seen at the ports.
+The ``CONFIG`` checks therefore fit that cycle from the trials, and the
+register checks can show the rule of a write and an update in one cycle only
+where one refusal moves two fields (``REFUSED_ARMS`` and ``TABLE_FULL``). For
+the counters and ``EVENT_FLAGS`` they show that no update is lost or counted
+twice around the write.
 
 5. Figures
 ==========
@@ -323,6 +414,22 @@ thresholds compared with >      ``workload``: put before the events meet its
                                 thresholds
 node number 2                   ``ring``: request fits no allowed answer,
                                 ring word not forwarded unchanged
+re-arm window of three cycles   ``banks``: descriptor 1900 fired after 0 of
+                                its 5 completions (event at offset -2)
+wait restarted at a ``CONFIG``  ``banks``: no one delay of the ``CONFIG``
+change                          write explains every forced wait
+==============================  ==============================================
+
+The directed procedures were also run on private copies of the RTL with one
+fault, as listed below.
+
+==============================  ==============================================
+Fault                           Failure
+==============================  ==============================================
+``TABLE_FULL`` cleared ahead    ``ring``: ``REFUSED_ARMS`` reads 1 with
+of a refusal in one cycle       ``TABLE_FULL`` 0 (two offsets of the sweep)
+pick of the lowest fired entry  ``table``: puts from entries 3 9 17 30 0 5 ...
+without the pointer             against 3 9 17 30 31 0 5 ...
 ==============================  ==============================================
 
 The mutant check of the sign-off command catches 27 of 30 mutants drawn over
@@ -338,13 +445,28 @@ The bench does not cover the items below.
 
 * Scan shift. ``scan_en`` is held at 0, and the scan chains are tested by
   the shift simulation of the flow.
-* The exact round-robin order of fires that fall due together. Puts are
-  ordered within a chain only.
 * ``BANK_CONFLICTS`` under mixed traffic. It is compared exactly where the
   count follows from the specification (isolated pairs, forced probes and
   writes, conflict-free streams) and within bounds for streams into one bank.
 * A ring that carries no empty slot for 64 cycles. The driver leaves one at
   least every 16 cycles.
 * Counters that approach 2^48 under events, other than by a counter write.
-* A register write and an update that meet in one cycle, and a change of
-  ``CONFIG`` during a wait that it bounds.
+* The exact cycle at which a ring write acts. A write to a counter or to
+  ``EVENT_FLAGS`` that meets an update in one cycle is therefore checked only
+  for a lost or doubled update (section 4).
+
+10. Open Misses
+===============
+
+The ``chains`` run fails on the RTL of commit 62c5ac7, and stays in the bench
+until the RTL is fixed. Under a pick in every cycle, a walk that waits in the
+walker's queue can wait without limit: after a forced ``ARM`` has taken the
+walker, the queue is never empty again, every later pick's walk joins it,
+and the lowest-numbered waiting entry is always read first. The loops in
+entries 0 to 2 refire every 3 cycles, so the loops in entries 3 to 11 each
+launched once and then nothing for 205 to 341 cycles, until the loops below
+them were disarmed (``loop 3 launched nothing for 341 cycles from cycle
+18766``). The Interface Specification (section 4.3) lets a walk
+wait one cycle for a forced ``ARM``. The ``ARM`` itself and the ``DISARM``
+behind it pass (the ``DISARM`` is taken 19 cycles after the ``ARM``).
+
