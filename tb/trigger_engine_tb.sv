@@ -2001,6 +2001,288 @@ module trigger_engine_tb;
   endtask
 
   // ===========================================================================
+  // Directed entry checks
+  // ===========================================================================
+
+  localparam int TABLE_ENTRIES  = 32;
+  localparam int FIRST_DIRECTED = 1024;
+  localparam int DIRECTED_TAG   = 240;
+  localparam int DIRECTED_TAGS  = 4;
+
+  int directed_descriptor     = FIRST_DIRECTED;
+  int directed_counters [0:7] = '{default: 0};
+  int filler_of [0:TABLE_ENTRIES-1];
+  int filler_counter          = 0;
+
+  // Counters 512 to 1015, below the testbench's own counter
+  function automatic int new_counter(int bank);
+    return 512 + 8 * directed_counters[bank]++ + bank;
+  endfunction
+
+  function automatic int new_descriptor();
+    return directed_descriptor++;
+  endfunction
+
+  function automatic logic [127:0] directed_fields(int descriptor);
+    return {16'h00D1, 16'(descriptor), 32'h0, 32'(descriptor) * 32'h9E37_79B9, 32'(~descriptor)};
+  endfunction
+
+  function automatic logic [127:0] linked_word(int send_counter, int recv_counter, logic [47:0] send_limit,
+                                               logic [47:0] recv_limit, int next);
+    return {1'b1, 11'(next), 10'(send_counter), 10'(recv_counter), send_limit, recv_limit};
+  endfunction
+
+  function automatic void write_descriptor(int descriptor, logic [127:0] word);
+    queue_command(command_word(WRITE_TRIGGER, descriptor, word), 0);
+    queue_command(command_word(WRITE_PUT, descriptor, directed_fields(descriptor)), 0);
+  endfunction
+
+  function automatic void expect_put(int descriptor, int tag);
+    add_expectation({5'd0, 11'(descriptor), directed_fields(descriptor)}, DIRECTED_TAG + tag, 0, 0);
+  endfunction
+
+  function automatic void send_event(int counter, int gap);
+    tx_words.push_back({10'(counter), 16'd1, 6'd0});
+    tx_gaps.push_back(gap);
+  endfunction
+
+  function automatic logic [47:0] next_value(int counter);
+    return counter_value[counter] + 48'd1;
+  endfunction
+
+  // The program's drain is not used here, because the simulator copies its
+  // group matching into every place that calls it.
+  function automatic bit directed_waiting();
+    for (int tag = DIRECTED_TAG; tag < DIRECTED_TAG + DIRECTED_TAGS; tag++) begin
+      if (tag_first[tag] >= 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic await_puts(int cycles);
+    int waited = 0;
+    wait_ports(2000);
+    while (directed_waiting() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int tag = DIRECTED_TAG; tag < DIRECTED_TAG + DIRECTED_TAGS; tag++) begin
+      if (tag_first[tag] >= 0) begin
+        fail($sformatf("missing put: descriptor %0d", exp_word[tag_first[tag]][138:128]));
+        tag_first[tag] = -1;
+        tag_last[tag]  = -1;
+      end
+    end
+    repeat (cycles) @(posedge clk);
+
+    // Every expectation since the reset is a directed one
+    exp_count = 0;
+  endtask
+
+  // Fillers never fire, so the next arm takes the lowest entry left free.
+  task automatic arm_filler(int entry);
+    int descriptor = new_descriptor();
+    write_descriptor(descriptor, trigger_word(filler_counter, filler_counter, 48'd1, 48'd1));
+    queue_command(command_word(ARM, descriptor, '0), 0);
+    filler_of[entry] = descriptor;
+  endtask
+
+  task automatic release_fillers();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      if (filler_of[entry] >= 0) begin
+        queue_command(command_word(DISARM, filler_of[entry], '0), 0);
+        filler_of[entry] = -1;
+      end
+    end
+    wait_ports(2000);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic settle(int cycles);
+    wait_ports(2000);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // A successor installed in its predecessor's walk compares its word with
+  // the update that completed the predecessor. With only one of its counters
+  // met there, it must wait for the other.
+  task automatic install_history_check();
+    int watched = new_counter(1);
+    int other   = new_counter(2);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      for (int side = 0; side < 2; side++) begin
+        int           head      = new_descriptor();
+        int           successor = new_descriptor();
+        logic [47:0]  limit     = next_value(watched);
+        logic [47:0]  wait_for  = next_value(other);
+        logic [127:0] word;
+        if (side == 0) begin
+          word = trigger_word(other, watched, wait_for, limit);
+        end else begin
+          word = trigger_word(watched, other, limit, wait_for);
+        end
+        write_descriptor(successor, word);
+        write_descriptor(head, linked_word(watched, watched, limit, limit, successor));
+        queue_command(command_word(ARM, head, '0), 0);
+        settle(16);
+        expect_put(head, 0);
+        send_event(watched, 0);
+        settle(24);
+        expect_put(successor, 1);
+        send_event(other, 0);
+        await_puts(8);
+      end
+      arm_filler(entry);
+      settle(4);
+    end
+    release_fillers();
+  endtask
+
+  // The update that completes an entry also drops its owed probe, but a
+  // probe issued in that cycle returns after the successor's install in the
+  // same entry. Its value belongs to the old install and must not set the
+  // successor's flag. The stream keeps the probe's bank busy until then.
+  task automatic stale_probe_check();
+    int stream  = new_counter(2);
+    int watched = new_counter(2);
+    int met     = new_counter(5);
+    int later   = new_counter(6);
+    queue_command(command_word(WRITE_COUNTER, met, 128'd100), 0);
+    settle(4);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      for (int side = 0; side < 2; side++) begin
+        int          first    = new_descriptor();
+        int          second   = new_descriptor();
+        logic [47:0] limit    = next_value(watched);
+        logic [47:0] wait_for = next_value(later);
+        if (side == 0) begin
+          write_descriptor(second, trigger_word(met, later, 48'd50, wait_for));
+          write_descriptor(first, linked_word(met, watched, 48'd50, limit, second));
+        end else begin
+          write_descriptor(second, trigger_word(later, met, wait_for, 48'd50));
+          write_descriptor(first, linked_word(watched, met, limit, 48'd50, second));
+        end
+        settle(4);
+        expect_put(first, 0);
+        for (int step = 0; step < 30; step++) begin
+          send_event(stream, 0);
+        end
+        send_event(watched, 0);
+        send_event(stream, 0);
+        send_event(stream, 0);
+        queue_command(command_word(ARM, first, '0), 4);
+        settle(32);
+        expect_put(second, 1);
+        send_event(later, 0);
+        await_puts(8);
+      end
+      arm_filler(entry);
+      settle(4);
+    end
+    release_fillers();
+  endtask
+
+  // An entry picked while the walker is held goes to the queue of walks. A
+  // disarm of its successor at the edge of that pick must free it, with its
+  // own put sent and no install of the successor. The link write holds the
+  // walker for the first of three fires that fall due together, and the
+  // entry under test is picked last, two cycles later, because the pointer
+  // stands just past it after its head's fire.
+  task automatic held_walk_check();
+    int shared = new_counter(3);
+    int lead   = new_counter(4);
+    int idle   = new_counter(5);
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      int          head        = new_descriptor();
+      int          target      = new_descriptor();
+      int          first       = new_descriptor();
+      int          second      = new_descriptor();
+      int          first_next  = new_descriptor();
+      int          second_next = new_descriptor();
+      int          dropped     = new_descriptor();
+      int          relinked    = new_descriptor();
+      int          borrowed    = 0;
+      logic [47:0] limit       = next_value(shared);
+      logic [47:0] lead_limit  = next_value(lead);
+
+      write_descriptor(dropped, trigger_word(idle, idle, 48'd0, 48'd0));
+      write_descriptor(first_next, trigger_word(idle, idle, 48'd1, 48'd1));
+      write_descriptor(second_next, trigger_word(idle, idle, 48'd1, 48'd1));
+      write_descriptor(relinked, trigger_word(idle, idle, 48'd1, 48'd1));
+      write_descriptor(target, linked_word(shared, shared, limit, limit, dropped));
+      write_descriptor(first, linked_word(shared, shared, limit, limit, first_next));
+      write_descriptor(second, linked_word(shared, shared, limit, limit, second_next));
+      write_descriptor(head, linked_word(lead, lead, lead_limit, lead_limit, target));
+
+      // Head in the entry, the two others in the next free entries
+      queue_command(command_word(ARM, head, '0), 0);
+      for (int place = 0; place < 2 - (TABLE_ENTRIES - 1 - entry); place++) begin
+        queue_command(command_word(DISARM, filler_of[place], '0), 0);
+        filler_of[place] = -1;
+        borrowed++;
+      end
+      queue_command(command_word(ARM, first, '0), 0);
+      queue_command(command_word(ARM, second, '0), 0);
+      settle(16);
+
+      // Head's fire installs the target and leaves the pointer past it
+      expect_put(head, 0);
+      send_event(lead, 0);
+      await_puts(16);
+
+      // Three fires, the held walk, and the disarm at the target's pick
+      expect_put(first, 1);
+      expect_put(second, 2);
+      expect_put(target, 3);
+      send_event(shared, 0);
+      queue_command(command_word(WRITE_LINK, relinked, 128'd0), 3);
+      queue_command(command_word(DISARM, dropped, '0), 0);
+      await_puts(32);
+
+      // Successors out, fillers back up to this entry
+      queue_command(command_word(DISARM, first_next, '0), 0);
+      queue_command(command_word(DISARM, second_next, '0), 0);
+      settle(4);
+      for (int place = 0; place < borrowed; place++) begin
+        arm_filler(place);
+      end
+      arm_filler(entry);
+      settle(4);
+    end
+    release_fillers();
+  endtask
+
+  // Runs after the program of probes and chains, from a core reset, so that
+  // the table is empty and the pick pointer stands at entry 0.
+  task automatic entry_checks();
+    if (finished || !(test_name == "probes" || test_name == "chains")) begin
+      return;
+    end
+    settle(16);
+    pulse_core_reset(8);
+    wait_core_running(400);
+    directed_descriptor = FIRST_DIRECTED;
+    for (int bank = 0; bank < 8; bank++) begin
+      directed_counters[bank] = 0;
+    end
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      filler_of[entry] = -1;
+    end
+    filler_counter = new_counter(7);
+    if (test_name == "probes") begin
+      section = 901;
+      install_history_check();
+      section = 902;
+      stale_probe_check();
+    end else begin
+      section = 903;
+      held_walk_check();
+    end
+  endtask
+
+  // ===========================================================================
   // Program
   // ===========================================================================
 
@@ -2264,6 +2546,7 @@ module trigger_engine_tb;
     end
     initial_reset();
     run_program();
+    entry_checks();
     wait_ports(2000);
     repeat (64) @(posedge clk);
     if (outstanding.size() != 0) begin
