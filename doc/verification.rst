@@ -71,29 +71,40 @@ Descriptor 2040 and counter 1016 belong to the testbench's procedures and
 are never used by a program. A procedure finds a counter's value by arming
 descriptor 2040 at thresholds chosen by binary search.
 
+The ``probes`` and ``chains`` runs end with directed entry checks that the
+testbench writes itself, because each needs its stimulus placed to the cycle
+against the block's own transfers. They start from a core reset, so the
+table is empty and the pick pointer stands at entry 0, and they use
+descriptors from 1024 and counters from 512. Descriptors that never fire
+hold the entries below the one under test, and every check is repeated in
+all 32 entries. Each expects the puts it names and no other, so a put that
+comes early, or a put of a successor that a disarm has stopped, fails the
+run.
+
 3. Runs
 =======
 
 The runs below make up the bench of ``design.json``. Times are seconds of
-processor time on the RTL in Verilator, 4.6 s for all twelve.
+processor time on the RTL in Verilator, taken from the bench check of the
+sign-off command on commit 3deea27, 6.1 s for all twelve.
 
 ====================  ===================================================  ==========  ======
 Run                   Covers                                               Findings    s
 ====================  ===================================================  ==========  ======
-``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.13
+``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.23
                       leading transmit events by 12 cycles, two events to
                       different banks and one put in every cycle; figures
-``samebank``          the same with every send counter in bank 0 and       R1          0.17
+``samebank``          the same with every send counter in bank 0 and       R1          0.16
                       every receive counter in bank 1, rate checked
-``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.19
+``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.17
                       leaving one put a cycle, chain order under stalls
-``banks``             bank conflicts, back-to-back and two-port updates    R1          0.20
+``banks``             bank conflicts, back-to-back and two-port updates    R1          0.22
                       of one counter, every entry against updates of
                       other counters, large values in every bank, counter
                       write against events on its counter, counter write
                       under a transmit stream, wrap modulo 2^48,
                       ``EVENT_FLAGS``
-``probes``            probe finding the threshold met, late probes on      R1 R6 R7    1.34
+``probes``            probe finding the threshold met, late probes on      R1 R6 R7    2.09
                       either counter at several ``PROBE_WAIT`` values,
                       dropped probe, update in each cycle around the
                       install, one counter met around the install in
@@ -102,8 +113,13 @@ Run                   Covers                                               Findi
                       in one bank, one counter watched by several
                       entries, successor completed during its
                       predecessor's walk, fired entry not firing again,
-                      counterexamples C1 and M2
-``table``             full table, refused arm followed by a counter        R3          0.04
+                      counterexamples C1 and M2; directed, in every entry
+                      and on both counters: a successor installed with
+                      one counter met by its predecessor's completing
+                      update (section 901), and a probe issued in the
+                      cycle of that update that returns after the
+                      successor's install (section 902)
+``table``             full table, refused arm followed by a counter        R3          0.07
                       write, disarm and re-arm, disarm with no match, one
                       descriptor in two entries, bad commands
 ``chains``            disarm of fired, walking and successor entries (in   R3 R8       0.53
@@ -111,19 +127,22 @@ Run                   Covers                                               Findi
                       behind a stream, disarm of a whole chain, counter
                       write before a successor's install, loops of one
                       and three descriptors, link writes to idle, armed
-                      and walked descriptors, put-field writes under load
-``ring``              every register, writes to every type, bad            R4          0.11
+                      and walked descriptors, put-field writes under
+                      load; directed, in every entry: the successor of
+                      an entry disarmed at its pick while a link write
+                      holds the walker (section 903)
+``ring``              every register, writes to every type, bad            R4          0.10
                       addresses, ``BUSY``, words for other nodes under
                       traffic, responses in empty slots
-``resets``            each reset alone and both together in                R4 R5       0.15
+``resets``            each reset alone and both together in                R4 R5       0.18
                       mid-traffic, first-cycle accesses, a put-field
                       write withdrawn while the port is not ready, a
                       request waiting at a core reset, longer resets
-``resets`` seed 2     the same with other reset phases                     R4 R5       0.16
-``crossing``          84 trials of a core, ring or both resets at every    R4          0.97
+``resets`` seed 2     the same with other reset phases                     R4 R5       0.14
+``crossing``          84 trials of a core, ring or both resets at every    R4          1.18
                       3rd ``clk`` cycle from 1 to 82 after a request is
                       taken, a read or a write under each
-``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.66
+``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          1.06
                       and write variants swapped
 ====================  ===================================================  ==========  ======
 
@@ -325,14 +344,114 @@ node number 2                   ``ring``: request fits no allowed answer,
                                 ring word not forwarded unchanged
 ==============================  ==============================================
 
-The mutant check of the sign-off command catches 27 of 30 mutants drawn over
-all modules and 17 of 20 in control logic. The survivors are an install
-compare of one entry, a select bit of the walker's paused read, a clock-gate
-test pin, and three per-entry faults of the probe tag, the arm and the link
-cut that no test has reached yet.
+The mutant check of the sign-off command caught 27 of 30 mutants drawn over
+all modules and 17 of 20 in control logic before the directed entry checks,
+and catches 28 of 30 and 19 of 20 with them (section 9).
 
-9. Not Covered
-==============
+9. Mutant Survivors
+===================
+
+The mutant check draws its mutants from the RTL alone, so the bench of
+commit 3deea27 met the same 50 mutants as the bench before it. Six of them
+had survived. Each was built into the bench from the check's own mutant
+netlist and run in all twelve runs with the directed entry checks. A caught
+mutant fails the run named below, and with no mutant on every run passes.
+The check itself (``--only mutants``, output folder ``so_mutants``, 599 s)
+then caught 28 of 30 mutants drawn over all modules and 19 of 20 in control
+logic, against bars of 26 and 14.
+
+The survivors and their outcome are listed below.
+
+=====  ===============================  ==============================  ===================
+No.    Mutant                           Run and check                   Outcome
+=====  ===============================  ==============================  ===================
+0      entry 18 fires at an install     ``probes`` section 901: a       caught, put of the
+       with only its receive flag set   successor installed in entry    successor before
+       (``install_send_reached`` stuck  18 with only its receive        its send counter
+       at 1 in ``install_fires``)       counter met by the              is met
+                                        predecessor's completing
+                                        update must wait
+2      bit 19 of the walker's staged    ``chains`` section 903 takes    survives, no input
+       entry select stuck at 1 at       every entry through the queue   reaches it
+       every read                       of walks                        (section 9.1)
+7      test enable of the clock gate    none                            survives, changes
+       of put-field SRAM 4 stuck at 1                                   power only
+                                                                        (section 9.3)
+95     entry 2 takes the receive        ``probes`` section 902: a       caught, put of the
+       probe value of any install       receive probe issued in the     successor before
+       (generation compare stuck at 1)  cycle of the completing update  its receive counter
+                                        returns after the successor's   is met
+                                        install in entry 2
+105    entry 9 is armed at the read of  ``chains`` section 903 takes    survives, no input
+       its queued walk                  entry 9 through the queue of    reaches it
+                                        walks twice                     (section 9.2)
+109    entry 8 keeps its queued walk    ``chains`` section 903: the     caught, put of the
+       at a pick that cuts its link     successor of entry 8 disarmed   disarmed successor
+       (``~link_cut`` stuck at 1)       at its pick while a link write
+                                        holds the walker
+=====  ===============================  ==============================  ===================
+
+The directed checks repeat each case in all 32 entries, and those of section
+901 and 902 on both counters, so the same faults in any other entry, or on
+the send side, fail the same runs.
+
+9.1 Survivor 2
+--------------
+
+The staged select acts only through the install select of a chain install,
+which is the staged select ANDed with the entries that are reading. An entry
+is reading only in the cycle after the read of its own successor, while the
+stage holds that read with the select of that entry alone, and it leaves the
+state at the next edge, by its install or by a disarm that matches its link
+and also cancels the install. Bit 19 of the select therefore counts only
+while entry 19 is reading, and then it is set already. This invariant (every
+reading entry is the staged entry, with its own successor as the staged
+descriptor) was proved by property-directed reachability for the trigger
+table, the fire picker and the walker together, with all their other inputs
+free and the clock gate of the entry fields replaced by its enable. With the
+select wrong in no other bit, no install, output or register can differ.
+
+9.2 Survivor 105
+----------------
+
+An entry reaches the read of its queued walk only from the pending state,
+after its fire was picked, so its armed flag is already 0 there. The mutant
+sets the flag at that read. By the invariant of section 9.1, the next edge
+either installs the successor, which loads the armed flag from the install
+compare, or applies a disarm that matches the entry's link, which clears it.
+In the one cycle between, the entry counts as in use in both designs, it is
+not fired, so the fire picker cannot take it, and its probe flags are
+overwritten at that edge. The forced flag still reaches two registers when
+the disarm frees the entry: the link cut clears the next valid flag, and the
+reached flags take their next value. Both belong to a free entry, and both
+are loaded again at its next install before the picker or the fire compare
+reads them. No port or register outside the entry can see the change.
+
+9.3 Survivor 7
+--------------
+
+With its test enable stuck at 1, the clock gate of put-field SRAM 4 passes
+every clock edge. The SRAM acts only at an edge at which its chip enable is
+high, and the chip enable is the same signal that drives the gate's enable,
+so every read and write happens at the same edge as before. At the other
+edges the macro model of the bench, of the gate-level simulation and of the
+mutant check keeps both the memory and the read data. The gated clock drives
+nothing but the macro's clock pin.
+
+The read data is also used when the SRAM was not read at the edge before:
+the launch unit loads its head from the put-field mux in every cycle in
+which the head may load, even with no put picked, and then drives
+``launch_valid`` low. The value loaded is the held read data, the same with
+and without the mutant. The change is therefore one of power alone, the
+clock pin power of one SRAM (about 2.3 mW at 850 MHz, Trigger Engine
+Specification, section 7), and no test can see it. Note that the kit's own
+Verilog of the macro drives the read data unknown after an edge with chip
+enable low. Under that model the mutant would show only on ``launch_data``
+while ``launch_valid`` is low, which the Trigger Engine Interface
+Specification leaves undefined.
+
+10. Not Covered
+===============
 
 The bench does not cover the items below.
 
