@@ -391,9 +391,9 @@ No.    Mutant                           Run and check                   Outcome
                                         holds the walker
 =====  ===============================  ==============================  ===================
 
-The directed checks repeat each case in all 32 entries, and those of section
-901 and 902 on both counters, so the same faults in any other entry, or on
-the send side, fail the same runs.
+The directed checks repeat each case in all 32 entries, and those of
+sections 901 and 902 on both counters, so they do not depend on the entry
+that a draw picks.
 
 9.1 Survivor 2
 --------------
