@@ -132,11 +132,11 @@ Run                   Covers                                               Findi
                       behind a stream, disarm of a whole chain, counter
                       write before a successor's install, loops of one
                       and three descriptors, link writes to idle, armed
-                      and walked descriptors, put-field writes under load,
-                      ``ARM`` under a pick in every cycle; directed, in
-                      every entry: the successor of an entry disarmed at
-                      its pick while a link write holds the walker
-                      (section 903)
+                      and walked descriptors, put-field writes under
+                      load, ``ARM`` under a pick in every cycle;
+                      directed, in every entry: the successor of an entry
+                      disarmed at its pick while a link write holds the
+                      walker (section 903)
 ``ring``              every register, writes to every type, bad            R4 T16      0.22
                       addresses, ``BUSY``, words for other nodes under
                       traffic, responses in empty slots, register writes
