@@ -218,7 +218,8 @@ the bound in the ``CONFIG`` register (16 after reset).
   a later ``DISARM`` of the same descriptor always finds it. The walker takes
   the ``ARM`` in a cycle in which it reads no successor. It waits at most
   ``WRITE_WAIT`` cycles, after which it takes the walker ahead of the queue of
-  fired entries, whose walk then waits one cycle.
+  fired entries, and the entry picked in that cycle joins the queue (section
+  7.3).
 * A ``DISARM`` takes effect at the edge after its transfer.
 
 One exception to the order of transfer concerns a ``WRITE_COUNTER`` followed
@@ -325,7 +326,14 @@ the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. The pick
 pauses in a cycle taken by a forced put-field write. The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
-same entry, otherwise the entry is freed. A chain that loops runs until it is
+same entry, otherwise the entry is freed. A walk whose read cannot issue in
+the cycle of its pick (a forced ``ARM`` or a forced trigger-word write takes
+the walker) joins a queue. Queued walks are read ahead of a pick's own
+successor, one a cycle, round-robin by entry: the queue's pointer starts at
+entry 0 after reset and moves to one past the entry read, so a queued walk
+waits at most ``ENTRIES`` - 1 reads of other queued walks, besides the cycles
+taken by forced commands. While the queue holds a walk, every new pick's walk
+joins it. A chain that loops runs until it is
 disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
 port.
 

@@ -84,6 +84,9 @@ module chain_walker #(
 
   logic                      any_pending;
   logic [ENTRIES-1:0]        pending_select;
+  logic [ENTRIES-1:0]        pending_mask;
+  logic [ENTRIES-1:0]        pending_ahead;
+  logic [ENTRIES-1:0]        pending_candidates;
   logic [10:0]               pending_next;
   logic                      pending_read;
   logic                      direct_read;
@@ -149,9 +152,21 @@ module chain_walker #(
   // Walks queued behind a held cycle go first, then a pick's own successor,
   // then a head arm in a cycle with no successor read. An arm that has
   // waited WRITE_WAIT cycles goes first instead, and the entry picked in its
-  // cycle joins the queue, so its walk waits one cycle.
-  assign any_pending    = |entry_pending;
-  assign pending_select = entry_pending & (~entry_pending + 1'b1);
+  // cycle joins the queue. While picks keep coming, the queue never empties
+  // and every later pick's walk joins it, so queued walks are read
+  // round-robin: a fixed order let low entries that refire starve the rest.
+  assign any_pending        = |entry_pending;
+  assign pending_ahead      = entry_pending & pending_mask;
+  assign pending_candidates = (|pending_ahead) ? pending_ahead : entry_pending;
+  assign pending_select     = pending_candidates & (~pending_candidates + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_mask <= '1;
+    end else if (pending_read) begin
+      pending_mask <= ~(pending_select | (pending_select - 1'b1));
+    end
+  end
 
   always_comb begin
     pending_next = 11'd0;
