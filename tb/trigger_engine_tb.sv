@@ -2030,7 +2030,7 @@ module trigger_engine_tb;
     return {16'h00D1, 16'(descriptor), 32'h0, 32'(descriptor) * 32'h9E37_79B9, 32'(~descriptor)};
   endfunction
 
-  function automatic logic [127:0] linked_word(int send_counter, int recv_counter, logic [47:0] send_limit,
+  function automatic logic [127:0] entry_word(int send_counter, int recv_counter, logic [47:0] send_limit,
                                                logic [47:0] recv_limit, int next);
     return {1'b1, 11'(next), 10'(send_counter), 10'(recv_counter), send_limit, recv_limit};
   endfunction
@@ -2044,7 +2044,7 @@ module trigger_engine_tb;
     add_expectation({5'd0, 11'(descriptor), directed_fields(descriptor)}, DIRECTED_TAG + tag, 0, 0);
   endfunction
 
-  function automatic void send_event(int counter, int gap);
+  function automatic void entry_event(int counter, int gap);
     tx_words.push_back({10'(counter), 16'd1, 6'd0});
     tx_gaps.push_back(gap);
   endfunction
@@ -2127,14 +2127,14 @@ module trigger_engine_tb;
           word = trigger_word(watched, other, limit, wait_for);
         end
         write_descriptor(successor, word);
-        write_descriptor(head, linked_word(watched, watched, limit, limit, successor));
+        write_descriptor(head, entry_word(watched, watched, limit, limit, successor));
         queue_command(command_word(ARM, head, '0), 0);
         settle(16);
         expect_put(head, 0);
-        send_event(watched, 0);
+        entry_event(watched, 0);
         settle(24);
         expect_put(successor, 1);
-        send_event(other, 0);
+        entry_event(other, 0);
         await_puts(8);
       end
       arm_filler(entry);
@@ -2162,23 +2162,23 @@ module trigger_engine_tb;
         logic [47:0] wait_for = next_value(later);
         if (side == 0) begin
           write_descriptor(second, trigger_word(met, later, 48'd50, wait_for));
-          write_descriptor(first, linked_word(met, watched, 48'd50, limit, second));
+          write_descriptor(first, entry_word(met, watched, 48'd50, limit, second));
         end else begin
           write_descriptor(second, trigger_word(later, met, wait_for, 48'd50));
-          write_descriptor(first, linked_word(watched, met, limit, 48'd50, second));
+          write_descriptor(first, entry_word(watched, met, limit, 48'd50, second));
         end
         settle(4);
         expect_put(first, 0);
         for (int step = 0; step < 30; step++) begin
-          send_event(stream, 0);
+          entry_event(stream, 0);
         end
-        send_event(watched, 0);
-        send_event(stream, 0);
-        send_event(stream, 0);
+        entry_event(watched, 0);
+        entry_event(stream, 0);
+        entry_event(stream, 0);
         queue_command(command_word(ARM, first, '0), 4);
         settle(32);
         expect_put(second, 1);
-        send_event(later, 0);
+        entry_event(later, 0);
         await_puts(8);
       end
       arm_filler(entry);
@@ -2214,10 +2214,10 @@ module trigger_engine_tb;
       write_descriptor(first_next, trigger_word(idle, idle, 48'd1, 48'd1));
       write_descriptor(second_next, trigger_word(idle, idle, 48'd1, 48'd1));
       write_descriptor(relinked, trigger_word(idle, idle, 48'd1, 48'd1));
-      write_descriptor(target, linked_word(shared, shared, limit, limit, dropped));
-      write_descriptor(first, linked_word(shared, shared, limit, limit, first_next));
-      write_descriptor(second, linked_word(shared, shared, limit, limit, second_next));
-      write_descriptor(head, linked_word(lead, lead, lead_limit, lead_limit, target));
+      write_descriptor(target, entry_word(shared, shared, limit, limit, dropped));
+      write_descriptor(first, entry_word(shared, shared, limit, limit, first_next));
+      write_descriptor(second, entry_word(shared, shared, limit, limit, second_next));
+      write_descriptor(head, entry_word(lead, lead, lead_limit, lead_limit, target));
 
       // Head in the entry, the two others in the next free entries
       queue_command(command_word(ARM, head, '0), 0);
@@ -2232,14 +2232,14 @@ module trigger_engine_tb;
 
       // Head's fire installs the target and leaves the pointer past it
       expect_put(head, 0);
-      send_event(lead, 0);
+      entry_event(lead, 0);
       await_puts(16);
 
       // Three fires, the held walk, and the disarm at the target's pick
       expect_put(first, 1);
       expect_put(second, 2);
       expect_put(target, 3);
-      send_event(shared, 0);
+      entry_event(shared, 0);
       queue_command(command_word(WRITE_LINK, relinked, 128'd0), 3);
       queue_command(command_word(DISARM, dropped, '0), 0);
       await_puts(32);
@@ -2531,7 +2531,6 @@ module trigger_engine_tb;
   // Directed procedures
   // ===========================================================================
 
-  localparam int TABLE_ENTRIES    = 32;
   localparam int SPARE_DESCRIPTOR = 1999;
 
   localparam int REG_STATUS       = 8'h02;
