@@ -181,8 +181,9 @@ findings are listed below.
      - high
      - An ARM takes the walker ahead of the queue after ``WRITE_WAIT``.
      - ``chains`` (an ARM and the DISARM behind it under a pick in every
-       cycle, both pass); the walks queued behind the forced ARM then starve,
-       an open miss (Trigger Engine Verification, section 10)
+       cycle, and every loop launching again within twice ``ENTRIES``
+       cycles); the starvation of queued walks that this run found is fixed
+       (section 5, U1)
    * - T3
      - The counter-write rule contradicts the bank priority.
      - medium
@@ -266,3 +267,71 @@ findings are listed below.
      - ``ring`` (refusal against a write to ``REFUSED_ARMS`` leaves
        ``TABLE_FULL`` set; ``BAD_COMMANDS`` and ``EVENT_FLAGS`` lose no
        update around their writes)
+
+5. Review of the Walk Queue Fix
+===============================
+
+The ``chains`` run found that walks queued behind a forced ARM starved under a
+pick in every cycle, because the lowest-numbered queued walk was always read
+first. The walker now reads queued walks round-robin. A review with no part in
+the RTL or the specification then read the changed rules and RTL against the
+requirements, with the bench and a random stress run of about 2.4 million
+cycles outside the repository. Its findings and their outcome are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - Under a pick every cycle, loops in entries 3 to 11 launch nothing for
+       up to 341 cycles after a forced ARM.
+     - high
+     - Queued walks are read round-robin. The review found the bound of
+       ``ENTRIES`` - 1 reads of other queued walks to hold (30 at most in the
+       stress run, 5,334 before the fix).
+     - ``chains``; the check fails with the old walker
+   * - U2
+     - The merged bench did not build (names declared twice).
+     - high
+     - The names were made unique before the fix was judged.
+     - bench check of the sign-off command
+   * - U3
+     - Every ``WRITE_LINK`` holds the walker in its write cycle, forced or
+       not, so a pick in that cycle queues its walk, and a chained put came
+       15 cycles after its event with no bank conflict.
+     - medium
+     - The interface specification now states the pause and the queue, and
+       excludes ``WRITE_LINK`` writes from the 8-cycle latency, as it
+       excludes forced descriptor writes. The hardware is not changed: the
+       latency target is missed in this case, an open item.
+     - None in the bench (open)
+   * - U4
+     - The counter-write rule names events accepted in the four cycles before
+       the ARM, where only the third and fourth can carry the old value.
+     - low
+     - None: the rule allows more than the hardware does and stays
+       followable by software.
+     - ``banks``
+   * - U5
+     - The counter-write rule depends on ``WRITE_WAIT``, which can change
+       during the write's wait.
+     - low
+     - The rule names the largest ``WRITE_WAIT`` in force since the write's
+       transfer.
+     - Specification only
+   * - U6
+     - The specification said that an update and a probe's issue in one cycle
+       drop the probe; the hardware issues it.
+     - low
+     - The specification now states what the hardware does. Its value is
+       correct and never sets a flag that the bus has not set. The Murphi
+       cycle model still drops the probe (its finding D7), so it can
+       mispredict ``BANK_CONFLICTS`` for forced probes.
+     - None in the bench (open)
+

@@ -208,8 +208,10 @@ the bound in the ``CONFIG`` register (16 after reset).
   A forced put-field write pauses the fire pick for that cycle, and a forced
   trigger-word write pauses the walker's reads.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
-  consecutive cycles of the SRAM, and holds the port for both. When forced, it
-  takes both cycles, and the walker's reads pause for both.
+  consecutive cycles of the SRAM, and holds the port for both. The write always
+  takes the cycle after the read, and the walker's reads pause in that cycle.
+  When forced, the read also takes its cycle, and the walker's reads pause for
+  both.
 * A ``WRITE_COUNTER`` waits for a cycle in which the transmit port issues no
   event and no receive event wants its bank. It waits at most ``WRITE_WAIT``
   cycles, after which it takes its bank and the transmit port's slot for one
@@ -230,7 +232,8 @@ sooner can also count a value from before the write (free) when an event on
 that counter was accepted in the four cycles before the ``ARM``'s transfer,
 or met a bank conflict. Software that rewrites a counter on which events can
 still arrive, and then arms a descriptor that must not see the old value, must
-therefore leave ``WRITE_WAIT`` + 4 cycles between the two transfers.
+therefore leave ``WRITE_WAIT`` + 4 cycles between the two transfers, where
+``WRITE_WAIT`` is the largest value in force since the write's transfer.
 
 Whether an entry is free is decided at the edge at which the ``ARM``'s trigger
 word would be installed. An ``ARM`` that finds no free entry is refused: ``REFUSED_ARMS`` counts it,
@@ -310,8 +313,10 @@ from that edge. The walker then owes one probe for each counter whose flag is
 not set. A probe reads the counter through its bank, and its value includes
 every earlier update. A probe waits for a cycle in which its bank is idle. It
 issues anyway after ``PROBE_WAIT`` cycles (64 after reset), which counts as
-a bank conflict for the events it delays, and it is dropped when an update of
-its counter passes on a bus first. A probe's value applies only to the
+a bank conflict for the events it delays. It is dropped when an update of its
+counter is loaded onto a bus at an edge from its install's edge up to the edge
+before its issue cycle. An update loaded at the edge that starts its issue
+cycle does not drop it (section 10). A probe's value applies only to the
 install that it was issued for: a value that returns after its entry was
 freed, disarmed, fired or installed again is discarded.
 
@@ -327,12 +332,12 @@ pauses in a cycle taken by a forced put-field write. The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed. A walk whose read cannot issue in
-the cycle of its pick (a forced ``ARM`` or a forced trigger-word write takes
-the walker) joins a queue. Queued walks are read ahead of a pick's own
+the cycle of its pick (a forced ``ARM``, a forced trigger-word write or the
+write cycle of a ``WRITE_LINK`` takes the walker) joins a queue. Queued walks are read ahead of a pick's own
 successor, one a cycle, round-robin by entry: the queue's pointer starts at
 entry 0 after reset and moves to one past the entry read, so a queued walk
 waits at most ``ENTRIES`` - 1 reads of other queued walks, besides the cycles
-taken by forced commands. While the queue holds a walk, every new pick's walk
+taken by forced commands and ``WRITE_LINK`` writes. While the queue holds a walk, every new pick's walk
 joins it. A chain that loops runs until it is
 disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
 port.
@@ -391,8 +396,8 @@ The event-to-put latency counts from the edge at which the event port accepts
 the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
-its fire and its pick, and that no forced descriptor write delays. A flag set
-by a probe is not counted.
+its fire and its pick, and that no forced descriptor write and no
+``WRITE_LINK`` write delays. A flag set by a probe is not counted.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
@@ -525,7 +530,7 @@ Where requests meet on one address or resource, the outcome is given below.
        otherwise its probe reads the value.
    * - Late probe (issued after ``PROBE_WAIT``)
      - Its value is used; it delays an event by one cycle.
-   * - Dropped probe (its counter passed on a bus first)
+   * - Dropped probe (an update of its counter loaded before its issue cycle)
      - Its value is not needed; no probe issues.
    * - Probe of a disarmed or reinstalled entry
      - Discarded; the new descriptor's flags are set only by its own probes
@@ -562,8 +567,13 @@ Where requests meet on one address or resource, the outcome is given below.
        a probe issues at most ``PROBE_WAIT`` + 2 cycles after its install.
    * - Waiting probes of an entry that fires
      - Cancelled at the fire.
-   * - Drop and issue of a probe in one cycle
-     - The drop wins; no probe issues.
+   * - Update of a probe's counter loaded at the edge that starts its issue
+       cycle
+     - The probe issues. A forced probe takes its bank for that cycle, so an
+       event waiting for that bank meets a bank conflict. The probe's value
+       includes that update and every earlier one, and is used under section
+       7.2. Every value it can return is on a bus by then, so it never sets a
+       reached flag that the bus has not already set.
    * - Probe result in the cycle of a new install of its entry
      - Discarded.
    * - Ring request during a core reset, or pending when it arrives

@@ -573,18 +573,23 @@ The bench does not cover the items below.
   ``EVENT_FLAGS`` that meets an update in one cycle is therefore checked only
   for a lost or doubled update (section 4).
 
-10. Open Misses
-===============
+11. Open Misses and Fixed Misses
+================================
 
-The ``chains`` run fails on the RTL of commit 62c5ac7, and stays in the bench
-until the RTL is fixed. Under a pick in every cycle, a walk that waits in the
-walker's queue can wait without limit: after a forced ``ARM`` has taken the
-walker, the queue is never empty again, every later pick's walk joins it,
-and the lowest-numbered waiting entry is always read first. The loops in
-entries 0 to 2 refire every 3 cycles, so the loops in entries 3 to 11 each
-launched once and then nothing for 205 to 341 cycles, until the loops below
-them were disarmed (``loop 3 launched nothing for 341 cycles from cycle
-18766``). The Interface Specification (section 4.3) lets a walk
-wait one cycle for a forced ``ARM``. The ``ARM`` itself and the ``DISARM``
-behind it pass (the ``DISARM`` is taken 19 cycles after the ``ARM``).
+The ``chains`` run failed on the RTL of commit 62c5ac7. Under a pick in every
+cycle, a walk that waits in the walker's queue could wait without limit:
+after a forced ``ARM`` had taken the walker, the queue was never empty again,
+every later pick's walk joined it, and the lowest-numbered waiting entry was
+always read first. The loops in entries 0 to 2 refire every 3 cycles, so the
+loops in entries 3 to 11 each launched once and then nothing for 205 to 341
+cycles (``loop 3 launched nothing for 341 cycles from cycle 18766``). The
+walker now reads queued walks round-robin, and all twelve runs pass on that
+RTL (bench check of the sign-off command, run on the commit of the fix and
+on the merged bench). With the old walker put back, the check fails again
+with the same message.
 
+Two items stay open. A ``WRITE_LINK`` write pauses the walker, so a walk
+picked in that cycle queues and its put can come 15 cycles after its event
+(Trigger Engine Design Review, section 5, U3), and the bench has no check of
+it. The bench does not pin the exact cycle of a forced probe that meets an
+update of its counter (U6).
