@@ -17,13 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # =============================================================================
-# Mode
-# =============================================================================
-
-# Scan shift is on throughout this mode.
-set_case_analysis 1 [get_ports scan_en]
-
-# =============================================================================
 # Derates
 # =============================================================================
 
@@ -55,6 +48,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
+# scan_en is timed as an input here rather than held at 1, so that its tree
+# to the SE pins of the flops and clock gates is checked. The functional mode
+# holds it at 0 and cannot time it.
 set core_inputs  [get_ports [concat scan_en $core_scan_in {cmd_valid cmd_data[*] tx_event_valid tx_event_data[*] rx_event_valid rx_event_data[*] launch_ready}]]
 set core_outputs [get_ports [concat $core_scan_out {cmd_ready tx_event_ready rx_event_ready launch_valid launch_data[*]}]]
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
@@ -70,6 +66,10 @@ set_input_delay  {*}$ring_clock -max 4000 [get_ports {ring_in_valid ring_in_data
 set_input_delay  {*}$ring_clock -min 0    [get_ports {ring_in_valid ring_in_data[*] scan_in[15]}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_out_valid ring_out_data[*] scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0    [get_ports {ring_out_valid ring_out_data[*] scan_out[15]}]
+
+# scan_en also enables chain 15, so it is timed against this clock as well.
+set_input_delay  {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_clock -min 0    -add_delay [get_ports scan_en]
 
 # =============================================================================
 # Asynchronous inputs and clock crossings
@@ -96,3 +96,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# scan_en is timed against each clock only at that clock's flops. The
+# crossing bounds above would otherwise hold it to 1 ns into the other domain.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Likewise for the ring clock's timing of scan_en at the core flops.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
