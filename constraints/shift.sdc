@@ -97,8 +97,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# scan_en is timed against each clock only at that clock's flops. The
-# crossing bounds above would otherwise hold it to 1 ns into the other domain.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# Likewise for the ring clock's timing of scan_en at the core flops.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en must settle at every flop and clock gate within one shift cycle,
+# whichever clock launched it. The bound replaces the 1 ns crossing bounds,
+# which it would otherwise miss by its port budget alone.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
