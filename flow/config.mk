@@ -17,6 +17,7 @@ KIT           = build/kit
 RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC      = constraints/func.sdc
 SDC_SHIFT     = constraints/shift.sdc
+SDC_FLOW      = constraints/flow.sdc
 
 # Setup corner: SS, 0.63 V, 100 C. LVT first, SLVT for the critical paths,
 # and the macros last because the first file sets the units.
