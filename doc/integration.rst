@@ -171,7 +171,9 @@ Ports                                              Clock     Base        Revised
 
 In scan shift every port has a budget of 4 ns on 10 ns clocks. The scan
 ports carry their functional budgets only to keep them constrained, because
-they are idle in that mode.
+they are idle in that mode. The shift constraints time ``scan_en`` against
+both clocks rather than holding it at 1, and it must reach every flop and
+clock gate within one 10 ns cycle.
 
 The revised top level also moves ``launch_valid``, ``launch_ready`` and
 ``launch_data`` to the east half of the south edge. The north and west pins

@@ -10,3 +10,4 @@ scan_hold,ENTRIES=32,8_groute,65.1,0.0,10.1,2,,50318,7835.7,0.543,overflow in gc
 layout_01,ENTRIES=32,10_final,103.6,0.0,12.1,2,0,46504,7555.0,0.539,overflow in gcell edges; first GDS; chains by leaf; whole sign-off: layout checks pass but 188 unbuffered ports; tree pins 74.9 ps at TT
 layout_02,ENTRIES=32,10_final,45.5,0.0,12.7,7,0,46705,7498.4,0.539,overflow in gcell edges; revised RTL; tree cells at most 60 um apart; every port buffered; whole sign-off PASS (setup +61.2 ps at SS); project checks pass
 eco_01,ENTRIES=32,eco_5_final,45.5,0.0,12.7,,0,46705,7498.4,0.539,launch port ECO on layout_02; launch pins on the east half of the south edge; 146 port buffers moved and no cell added; whole sign-off PASS (setup +61.2 ps at SS; launch outputs +219.5 ps at 590 ps)
+scan_enable,ENTRIES=32,10_final,48.6,0.0,12.7,6,0,46527,7490.6,0.539,overflow in gcell edges; layout rerun from the floorplan with scan_en timed for hold in the flow; shift mode times scan_en against both clocks within 10 ns; slack electrical sdc constrained exceptions and clocks pass; scan_en hold +97.6 ps at SS and +55.5 ps at FF (layout_02 -18.5 and -14.5)
