@@ -121,8 +121,12 @@ banks at once, and the command and event ports stay not ready until it ends.
 ---------
 
 There are two modes. In ``func``, ``scan_en`` is 0 by case analysis. In
-``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Every port has a
-4 ns budget in shift.
+``shift``, both clocks run at 10 ns and every port has a 4 ns budget.
+``scan_en`` is timed there as an input of both clocks, so that its tree to
+every scan flop and clock gate is checked, and a bound of one shift cycle
+from its port replaces the 1 ns crossing bounds for it. The layout's own
+constraints are the functional ones with ``scan_en`` left free, so that hold
+is repaired on its tree.
 
 4. Units
 ========
