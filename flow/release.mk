@@ -3,8 +3,11 @@
 # =============================================================================
 
 # RELEASE=1 holds both runs to the release bars, where nothing may be open.
+# RECORD=1 writes their figures to runs/signoff.csv, after a change that
+# moves them.
 RELEASE     ?= 0
-SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release)
+RECORD      ?= 0
+SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 RELEASE_STEPS = base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
 RELEASE_LOGS  = $(SIGNOFF_OUT)/release
