@@ -9,9 +9,14 @@ estimate_parasitics -placement
 set stage $::env(FLOW_STAGE)
 set reports $::env(FLOW_REPORTS)
 set groups [dict create \
+  command_inputs [list -from [get_ports {cmd_valid cmd_data[*]}]] \
+  command_ready  [list -to [get_ports cmd_ready]] \
   event_inputs   [list -from [get_ports {tx_event_valid tx_event_data[*] rx_event_valid rx_event_data[*]}]] \
+  event_ready    [list -to [get_ports {tx_event_ready rx_event_ready}]] \
   launch_outputs [list -to [get_ports {launch_valid launch_data[*]}]] \
   launch_ready   [list -from [get_ports launch_ready]] \
+  ring_inputs    [list -from [get_ports {ring_in_valid ring_in_data[*]}]] \
+  ring_outputs   [list -to [get_ports {ring_out_valid ring_out_data[*]}]] \
   all            {}]
 
 set summary [open $reports/$stage.summary w]
