@@ -7,6 +7,12 @@
 # moves them.
 RELEASE     ?= 0
 RECORD      ?= 0
+
+# The release bars compare the figures with the record, so a release run
+# cannot write it: record first, in a run of its own.
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 and RECORD=1 need two runs: record first, then release)
+endif
 SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 RELEASE_STEPS = base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
