@@ -94,14 +94,14 @@ reason = "scan chains are stitched by location after the first global placement"
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.u_sync.stage", "u_core_reset_ring.u_sync.stage"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the core reset is asynchronous at its pin and passes three stages in each clock domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.u_sync.stage", "u_ring_reset_core.u_sync.stage"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the ring reset is asynchronous at its pin and passes three stages in each clock domain"
 
 [[crossing]]
