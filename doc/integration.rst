@@ -5,7 +5,7 @@ Trigger Engine Integration Notes
 1. Design
 =========
 
-The trigger engine is a flat ASAP7 hard block of about 46,700 standard cells
+The trigger engine is a flat ASAP7 hard block of about 47,600 standard cells
 and 24 SRAMs (8 ``fakeregfile_128x64`` and 16 ``fakeram_256x128``). Its top
 module is ``trigger_engine``. It runs on a core clock of 850 MHz and a
 register ring clock of 100 MHz, routes signals on M2 to M7, and takes its
@@ -13,19 +13,31 @@ supplies from straps on M7. Two vertical bands of M7 are left free for the
 NIC top level's buses, and nothing of the block lies above M7. What is seen
 at the ports is specified in the Trigger Engine Interface Specification.
 
-The base layout is the one of run ``layout_02``, which passed sign-off. The
-revised top level moves the launch port and tightens two budgets, and gets
-its own layout by ECO (section 6).
+Release 1.0 delivers two databases, listed below. Both come from run
+release_1_0 and passed sign-off against the same limits.
+
+==============  ==========================================  ======================
+Revision        Top level                                   Build folder
+==============  ==========================================  ======================
+Base            current top: launch port on the east edge,  ``build/trigger_engine``
+                events 530 ps in, launch 470 ps out
+ECO revision    revised top: launch port on the east half   ``build/trigger_engine_eco``
+                of the south edge, events 645 ps in,
+                launch 590 ps out
+==============  ==========================================  ======================
+
+The ECO revision is the base's routed database with 146 cells moved
+and the launch nets rerouted. Its clock tree, macros, power grid and every
+other pin are those of the base.
 
 2. Views
 ========
 
-``make handoff`` writes the views of a layout into ``handoff/`` of the build
-folder (``build/trigger_engine/handoff/`` by default). A folder that holds
-only the final DEF, netlist and GDS of a kept layout is taken as it is, so
-``make handoff BUILD=FOLDER`` writes the views of such a copy without
-building it again. The target fails when a view is missing or empty. The
-views are listed below.
+``make handoff`` writes the views of both revisions, each into the
+``handoff/`` folder of its build folder, together with a ``README.txt`` that
+lists them and their port budgets. ``make handoff KEPT=1`` writes the views of
+kept copies of both layouts without building them again. The target fails
+when a view is missing or empty. The views of each revision are listed below.
 
 ==============================  =============================================
 File                            Content
@@ -39,81 +51,121 @@ File                            Content
 ``trigger_engine_TT.spef``      parasitics for TT
 ``trigger_engine_FF.spef``      parasitics for FF
 ``trigger_engine_func.sdc``     functional constraints as read on the block
+                                (the ECO's with 645 ps event inputs and
+                                590 ps launch outputs)
 ``trigger_engine_shift.sdc``    scan shift constraints as read on the block
 ``trigger_engine.v``            final netlist, without taps and fillers
 ``trigger_engine.gds``          final layout
 ==============================  =============================================
 
 Each timing model is written in a session that holds its corner alone, so
-that no model takes another corner's clock-to-output. The constraints are
+that no model takes another corner's clock-to-output, and from the
+functional constraints without their port driver. The constraints are
 written on the extracted layout at SS, so every port delay in them names the
-register clock pin nearest the mean clock arrival as its reference pin.
+register clock pin nearest the mean clock arrival as its reference pin. Each
+Liberty view states in its header that its arcs through the SRAMs rest on
+their typical-only view.
+
+A view is rebuilt and checked as listed below.
+
+==============================  =============================================
+Step                            Command
+==============================  =============================================
+Both layouts to GDS             ``make gds eco-gds``
+Views of both revisions         ``make handoff``
+Sign-off of both revisions      ``make signoff`` (the whole sign-off run of
+                                each and the project's own checks)
+Pins of a revision's DEF        ``python3 scripts/pin_tables.py --def
+                                FINAL.def``
+==============================  =============================================
 
 3. Outline and Pins
 ===================
 
-The die is 316.656 um wide and 197.856 um tall, with the core 2.16 um inside
-each edge. The 527 signal pins are 0.192 um long and 0.024 um wide, on M4 on
-the west and east edges and on M5 on the north edge. Bus bits rise from south
-to north on the west and east edges and from west to east on the north edge.
-The pins are listed below by edge, with the span of their centres along the
-edge, measured from the south-west corner of the die.
+.. The tables of sections 3 and 4 are written by scripts/pin_tables.py from
+   the final DEF of each revision of run release_1_0.
 
-================================================  ======  =====  ==============
-Ports                                             Edge    Layer  Span (um)
-================================================  ======  =====  ==============
-``cmd_valid``, ``cmd_ready``, ``cmd_data``        west    M4     103.2 to 191.5
-``clk``, ``rst_n``                                west    M4     97.9 to 99.9
-``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,  west    M4     6.3 to 76.9
-``ring_in_data``, ``ring_out_valid``,
-``ring_out_data``
-``scan_en``, ``scan_in``, ``scan_out``            west    M4     77.4 to 94.7
-``launch_valid``, ``launch_ready``,               east    M4     6.3 to 94.6
-``launch_data``
-``tx_event_valid``, ``tx_event_ready``,           north   M5     114.9 to 153.8
-``tx_event_data``
-``rx_event_valid``, ``rx_event_ready``,           north   M5     162.9 to 201.8
-``rx_event_data``
-================================================  ======  =====  ==============
+The die is 317.088 um wide and 198.000 um tall, with the core 2.16 um inside
+each edge. The pins are 0.192 um long and 0.024 um wide. The 527 signal
+pins are listed below by edge and bus. First and last are the centres of
+the lowest and the highest bit along the edge, in um from the south-west
+corner of the die.
+
+=======================  ====  =====  =====  =======  =======  ==============
+Bus                      Bits  Edge   Layer  First    Last     Pitch
+=======================  ====  =====  =====  =======  =======  ==============
+``ring_clk``             1     west   M4     6.252    6.252    -
+``ring_rst_n``           1     west   M4     6.828    6.828    -
+``ring_in_valid``        1     west   M4     7.356    7.356    -
+``ring_in_data[63:0]``   64    west   M4     7.884    41.868   0.528 to 0.576
+``ring_out_valid``       1     west   M4     42.396   42.396   -
+``ring_out_data[63:0]``  64    west   M4     42.972   76.908   0.528 to 0.576
+``scan_en``              1     west   M4     77.484   77.484   -
+``scan_in[15:0]``        16    west   M4     78.012   86.124   0.528 to 0.576
+``scan_out[15:0]``       16    west   M4     86.652   94.716   0.528 to 0.576
+``clk``                  1     west   M4     97.980   97.980   -
+``rst_n``                1     west   M4     99.996   99.996   -
+``cmd_valid``            1     west   M4     103.308  103.308  -
+``cmd_ready``            1     west   M4     103.932  103.932  -
+``cmd_data[143:0]``      144   west   M4     104.508  191.676  0.576 to 0.624
+``tx_event_valid``       1     north  M5     115.116  115.116  -
+``tx_event_ready``       1     north  M5     116.316  116.316  -
+``tx_event_data[31:0]``  32    north  M5     117.468  153.948  1.152 to 1.200
+``rx_event_valid``       1     north  M5     163.116  163.116  -
+``rx_event_ready``       1     north  M5     164.316  164.316  -
+``rx_event_data[31:0]``  32    north  M5     165.468  201.948  1.152 to 1.200
+``launch_valid``         1     east   M4     6.300    6.300    -
+``launch_ready``         1     east   M4     6.924    6.924    -
+``launch_data[143:0]``   144   east   M4     7.500    94.716   0.576 to 0.624
+=======================  ====  =====  =====  =======  =======  ==============
 
 The south edge has no pin in the base. Its east half is kept free of macros
-for the revised launch port, which the ECO places there on M5, from 162.8 to
-309.7 um along the edge (run eco_01).
+for the revised launch port. The ECO revision moves only the launch port, to
+M5 on that half, as listed below. Every other pin of the ECO revision is
+identical to the base's.
+
+=======================  ====  =====  =====  =======  =======  ==============
+Bus                      Bits  Edge   Layer  First    Last     Pitch
+=======================  ====  =====  =====  =======  =======  ==============
+``launch_valid``         1     south  M5     163.020  163.020  -
+``launch_ready``         1     south  M5     163.932  163.932  -
+``launch_data[143:0]``   144   south  M5     165.372  310.620  0.912 to 1.488
+=======================  ====  =====  =====  =======  =======  ==============
 
 4. Supplies and Reserved Bands
 ==============================
 
-``VDD`` and ``VSS`` are the block's supply pins. Each is 20 straps on M7,
-0.544 um wide and running from 2.151 um to 195.489 um, set in pairs with
-0.256 um between the ``VSS`` and the ``VDD`` strap of a pair and 11.072 um
-from one pair to the next. The top level connects to them from M8. The
-straps stand in three runs between the reserved bands, as listed below.
+The supply pins are listed below, with the pitch of their straps within a run
+in um. The straps stand in pairs, 0.256 um apart.
 
-=========  ==================  =====
-Run        Span (um)           Pairs
-=========  ==================  =====
-West       4.384 to 38.944     4
-Centre     92.960 to 216.096   12
-East       270.112 to 304.672  4
-=========  ==================  =====
+=======  =====  ======  =====  ================  ======
+Net      Layer  Straps  Width  Span in y         Pitch
+=======  =====  ======  =====  ================  ======
+``VDD``  M7     20      0.544  2.151 to 195.759  11.072
+``VSS``  M7     21      0.544  2.151 to 195.759  11.072
+=======  =====  ======  =====  ================  ======
 
-The two reserved bands are listed below. Each is a sixth of the die wide and
-runs over the full height, so together they hold a third of the M7 tracks.
-The block has no wire, via or pin in them. The west band lies over the
-trigger-word SRAMs and the east band over the put-field SRAMs.
+The M7 straps and the reserved bands are listed below from west to east, in um
+from the west edge of the die.
 
-=========  =================
-Band       Span (um)
-=========  =================
-West       39.836 to 92.612
-East       216.988 to 269.764
-=========  =================
+=============  ==================  ==============
+Region         Span in x           Content
+=============  ==================  ==============
+straps         4.384 to 38.944     4 VDD, 4 VSS
+reserved band  39.800 to 92.648    no strap
+straps         92.960 to 216.096   12 VDD, 12 VSS
+reserved band  216.952 to 269.800  no strap
+straps         270.112 to 314.944  4 VDD, 5 VSS
+=============  ==================  ==============
 
-The abstract closes M1 to M6 over the whole die and M7 everywhere outside the
-two bands, so the top level can cross the block on M7 inside the bands and on
-M8 and M9 anywhere. The signal pins lie inside the obstruction of their
-layer and are reached from the die edge, as the pins of the kit's SRAM views
-are.
+The two reserved bands hold a third of the M7 tracks: each is 52.848 um wide,
+or 825 M7 tracks at the 0.064 um pitch. The block has no wire, via or pin in
+them, so the top level may use every M7 track inside them. The abstract
+closes M1 to M6 over the whole die and M7 everywhere outside the two bands,
+so the top level can cross the block on M7 inside the bands and on M8 and M9
+anywhere. The signal pins lie inside the obstruction of their layer and are
+reached from the die edge, as the pins of the kit's SRAM views are. The
+supply straps and bands are the same in both revisions.
 
 5. Clocks and Resets
 ====================
@@ -144,8 +196,26 @@ resets reach only the first stages of synchronizers, so they carry no port
 budget. Their constraint is a delay of at most 1,000 ps from the pin, with
 no hold check.
 
-6. Port Budgets
-===============
+The clock latency at the ports and the skew of the port registers, from
+sign-off's extracted timing, are listed below. The latency is the mean
+arrival of the clock at the block's registers from an ideal edge at the
+clock pin. The skew is the largest distance of a port register's clock
+arrival from that mean.
+
+======  ========================  ========================  ====================
+Corner  ``clk`` latency (ps)      ``clk`` port skew (ps)    ``ring_clk`` latency
+                                                            (ps)
+======  ========================  ========================  ====================
+SS      336.0                     20.7                      101.3
+TT      249.7                     14.9                      75.6
+FF      199.9                     13.1                      60.8
+======  ========================  ========================  ====================
+
+The ECO revision keeps the base's clock tree, and its figures are the same
+to 0.1 ps.
+
+6. Port Budgets and Slack
+=========================
 
 A budget is the external delay of a port, counted from the mean arrival of
 its clock at the block's registers, with an early delay of 0. Every input is
@@ -175,42 +245,49 @@ they are idle in that mode. The shift constraints time ``scan_en`` against
 both clocks rather than holding it at 1, and it must reach every flop and
 clock gate within one 10 ns cycle.
 
-The revised top level also moves ``launch_valid``, ``launch_ready`` and
-``launch_data`` to the east half of the south edge. The north and west pins
-stay where they are. Those pins are placed by the ECO and are given in
-section 3. Before the ECO, the base layout was timed against the revised
-budgets from its east pins. The worst setup slacks, with routed cells and
-estimated wires at SS, are listed below.
+The worst setup slack that each group of ports leaves is listed below for
+both revisions at SS. The group figures come from the flow's port margin step
+on the routed layouts with estimated wires (run release_1_0), and the
+worst output slack of each revision from sign-off's extracted timing.
 
-================================  ============  ===========
-Ports                             Budget        Slack (ps)
-================================  ============  ===========
-Event inputs                      645 ps in     +181.4
-Launch outputs                    590 ps out    +277.4
-``launch_ready``                  470 ps in     +138.6
-================================  ============  ===========
+=================================  ============  ============  ==============
+Ports                              Base          Base at the   ECO revision
+                                                 revised
+                                                 budgets
+=================================  ============  ============  ==============
+Command inputs                     +230.9        +230.9        +203.6
+``cmd_ready``                      +413.0        +413.0        +368.4
+Event inputs                       +372.6        +257.6        +210.4
+Event ready outputs                +471.8        +471.8        +438.8
+Launch outputs                     +419.6        +299.6        +122.7
+``launch_ready``                   +188.5        +188.5        +121.2
+Ring inputs                        +5,460.2      +5,460.2      +5,452.1
+Ring outputs                       +5,805.4      +5,805.4      +5,795.1
+Worst output, extracted (SS)       +350.2        \-            +191.8
+=================================  ============  ============  ==============
 
-After the ECO, on the ECO layout's extracted wires at SS (run eco_01), the
-event inputs keep +211.0 ps, the launch outputs +219.5 ps and
-``launch_ready`` +124.1 ps.
+The ECO revision's figures with estimated wires read lower than its extracted
+ones, because the estimate counts the rerouted launch nets by their placement
+alone.
 
-7. Timing Models
-================
+7. Power and IR Drop
+====================
 
-Each model is one cell, ``trigger_engine``, in a library named after its
-corner. Port arcs start or end at registers, because every input except
-``launch_ready`` goes straight into a register and every output is driven by
-one. The clock tree delays of the models, the least and the greatest over the
-registers, are listed below for an ideal edge at the clock pin and with the
-derates of the constraints. The top level's clock tree must allow for them.
+The power and drop figures of both revisions are listed below. Power is
+that of the bench's workload at TT, with the sign-off allowance of 4 mW for
+each 256x128 SRAM and 2 mW for each 128x64 SRAM included in the macro share.
+The drop is static, at that power, with the M7 straps as the sources.
 
-======  ==================  ==================
-Corner  ``clk`` (ps)        ``ring_clk`` (ps)
-======  ==================  ==================
-SS      277.3 to 324.1      89.8 to 96.9
-TT      210.4 to 242.1      67.6 to 73.1
-FF      170.5 to 198.1      54.9 to 59.5
-======  ==================  ==================
+==============================  ================  ================
+Figure                          Base              ECO revision
+==============================  ================  ================
+Total power (mW)                95.0              95.0
+SRAMs (mW)                      87.3              87.3
+Clock network (mW)              1.86              1.86
+Leakage (mW)                    3.22              3.22
+Worst drop, VDD                 0.61% (4.30 mV)   0.61% (4.30 mV)
+Worst drop, VSS                 0.63% (4.38 mV)   0.63% (4.38 mV)
+==============================  ================  ================
 
 8. What the Views Leave Out
 ===========================
@@ -235,16 +312,15 @@ itself.
 9. Sources of the Figures
 =========================
 
-Every figure of this document comes from the layout of run ``layout_02``, as
-listed below.
+Every figure of this document comes from run release_1_0, as listed below.
 
 ====================================  =========================================
 Figures                               Source
 ====================================  =========================================
-Outline, pins, straps and bands       final DEF of run ``layout_02``
-Budget slacks of the revised top      port margin run on the routed layout of
-                                      ``layout_02``, with estimated wires
-Clock tree delays                     the timing models that ``make handoff``
-                                      wrote from the ``layout_02`` layout
-Cell count, sign-off                  run ``layout_02``
+Outline, pins, straps and bands       final DEF of each revision, read by
+                                      ``scripts/pin_tables.py``
+Port group slacks                     the port margin step on each routed
+                                      layout, with estimated wires
+Worst output slack, clock latency     sign-off's extracted timing of each
+and skew, power and drop              revision
 ====================================  =========================================

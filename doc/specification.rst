@@ -241,35 +241,37 @@ the storage.
 The core area is the floorplan netlist's standard cells and macros over 0.52,
 at an aspect ratio of 1.6, with a margin of 2.16 um from core to die. The
 floorplan netlist is the synthesized netlist after the scan swap, so the scan
-flops are counted. The outline of the frozen design that this derivation
-gives is listed below (floorplan stage of run layout_02, which the rebuild of
-the release run repeats). The plan's estimate of about 5,700 um² of cells and
-a die of about 306 um by 191 um is superseded by it.
+flops are counted. The outline of the released design that this derivation
+gives is listed below (floorplan stage of run release_1_0, on the RTL with the
+walk queue fix of the Trigger Engine Design Review, section 5). The plan's
+estimate of about 5,700 um² of cells and a die of about 306 um by 191 um is
+superseded by it.
 
 =================================  ===========================
 Figure                             Value
 =================================  ===========================
-Standard cells at the floorplan    39,420 cells, 6,695.7 um²
+Standard cells at the floorplan    39,856 cells, 6,738.7 um²
 SRAMs                              8 x 281 um², 16 x 1,404.5 um²
                                    (24,718.8 um²)
-Core                               312.336 x 193.536 um
-                                   (60,448 um²)
-Utilization at the floorplan       0.520
-Die                                316.656 x 197.856 um
-                                   (62,651 um²)
-Aspect ratio                       1.600
+Core                               312.768 x 193.680 um
+                                   (60,577 um²)
+Utilization at the floorplan       0.519
+Die                                317.088 x 198.000 um
+                                   (62,783 um²)
+Aspect ratio                       1.601
 =================================  ===========================
 
-The specification's die area limit is 63,000 um², so the outline leaves no
-room to grow. Placement, the clock tree and repair then add about 7,300 cells
-(46,705 at the end of run layout_02), which raise the utilization to 0.539
-inside the same outline.
+The specification's die area limit is 63,000 um², so the outline leaves
+0.3% of room. The frozen RTL of commit 62c5ac7 gave 39,420 cells and a die of
+316.656 x 197.856 um (run layout_02). Placement, the clock tree and repair
+then add about 7,700 cells (47,592 at the end of run release_1_0), which raise
+the utilization to 0.539 inside the same outline.
 
-Two rows of 84 um SRAMs take 168 um of the 193.5 um core height. The macro halos
+Two rows of 84 um SRAMs take 168 um of the 193.7 um core height. The macro halos
 are therefore 2 um, set in the macro script, and a strip of at least 10 um is
 kept along the south edge. The lower row of each SRAM column stands on that
 strip and the upper row under the top of the core, so the rest of the height
-(11.5 um between the rows) is a channel at the height of the read muxes. The
+(11.7 um between the rows) is a channel at the height of the read muxes. The
 trigger-word read mux takes data from both pairs of the west column, and the
 west pair's data crosses the east pair in this channel on every layer rather
 than over the SRAMs on M6 alone. The pin channel of each pair of counter banks

@@ -87,27 +87,27 @@ run.
 =======
 
 The runs below make up the bench of ``design.json``. Times are seconds of
-processor time on the RTL in Verilator, taken from the bench check of the
-sign-off command on the release commit, for all twelve runs together.
+processor time on the RTL in Verilator, from the bench check of the whole
+sign-off run of run release_1_0, 5.9 s for all twelve.
 
 ====================  ===================================================  ==========  ======
 Run                   Covers                                               Findings    s
 ====================  ===================================================  ==========  ======
-``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.08
+``workload``          24 ring-step chains of 40 steps, receive events      R1 R2 R7    0.19
                       leading transmit events by 12 cycles, two events to
                       different banks and one put in every cycle; figures
-``samebank``          the same with every send counter in bank 0 and       R1          0.06
+``samebank``          the same with every send counter in bank 0 and       R1          0.10
                       every receive counter in bank 1, rate checked
-``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.08
+``stalls``            random and long ``launch_ready`` stalls, backlog     R2          0.15
                       leaving one put a cycle, chain order under stalls
-``banks``             bank conflicts, back-to-back and two-port updates    R1          0.28
+``banks``             bank conflicts, back-to-back and two-port updates    R1          0.59
                       of one counter, every entry against updates of
                       other counters, large values in every bank, counter
                       write against events on its counter, counter write
                       under a transmit stream, wrap modulo 2^48,
                       ``EVENT_FLAGS``, counter reset and re-arm,
                       ``WRITE_WAIT`` changed during a wait
-``probes``            probe finding the threshold met, late probes on      R1 R6 R7    0.62
+``probes``            probe finding the threshold met, late probes on      R1 R6 R7    1.51
                       either counter at several ``PROBE_WAIT`` values,
                       dropped probe, update in each cycle around the
                       install, one counter met around the install in
@@ -123,11 +123,11 @@ Run                   Covers                                               Findi
                       (section 901), and a probe issued in the cycle of
                       that update that returns after the successor's
                       install (section 902)
-``table``             full table, refused arm followed by a counter        R3 T8       0.04
+``table``             full table, refused arm followed by a counter        R3 T8       0.08
                       write, disarm and re-arm, disarm with no match, one
                       descriptor in two entries, bad commands,
                       round-robin order of fires due together
-``chains``            disarm of fired, walking and successor entries (in   R3 R8 T2    0.22
+``chains``            disarm of fired, walking and successor entries (in   R3 R8 T2    0.63
                       every entry), disarm around a fire, left-over probe
                       behind a stream, disarm of a whole chain, counter
                       write before a successor's install, loops of one
@@ -137,19 +137,19 @@ Run                   Covers                                               Findi
                       directed, in every entry: the successor of an entry
                       disarmed at its pick while a link write holds the
                       walker (section 903)
-``ring``              every register, writes to every type, bad            R4 T16      0.22
+``ring``              every register, writes to every type, bad            R4 T16      0.42
                       addresses, ``BUSY``, words for other nodes under
                       traffic, responses in empty slots, register writes
                       against updates
-``resets``            each reset alone and both together in                R4 R5       0.08
+``resets``            each reset alone and both together in                R4 R5       0.19
                       mid-traffic, first-cycle accesses, a put-field
                       write withdrawn while the port is not ready, a
                       request waiting at a core reset, longer resets
-``resets`` seed 2     the same with other reset phases                     R4 R5       0.08
-``crossing``          84 trials of a core, ring or both resets at every    R4          0.60
+``resets`` seed 2     the same with other reset phases                     R4 R5       0.19
+``crossing``          84 trials of a core, ring or both resets at every    R4          1.17
                       3rd ``clk`` cycle from 1 to 82 after a request is
                       taken, a read or a write under each
-``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.61
+``crossing`` seed 2   the same, offsets moved by one cycle and the read    R4          0.71
                       and write variants swapped
 ====================  ===================================================  ==========  ======
 
@@ -464,7 +464,9 @@ netlist and run in all twelve runs with the directed entry checks. A caught
 mutant fails the run named below, and with no mutant on every run passes.
 The check itself (``--only mutants``, output folder ``so_mutants``, 599 s)
 then caught 28 of 30 mutants drawn over all modules and 19 of 20 in control
-logic, against bars of 26 and 14.
+logic, against bars of 26 and 14. The same draw gave the same count and the
+same three survivors on the RTL with the walk queue fix, both in an
+``--only mutants`` run and in the whole sign-off runs of run release_1_0.
 
 The survivors and their outcome are listed below.
 

@@ -12,3 +12,4 @@ layout_02,ENTRIES=32,10_final,45.5,0.0,12.7,7,0,46705,7498.4,0.539,overflow in g
 eco_01,ENTRIES=32,eco_5_final,45.5,0.0,12.7,,0,46705,7498.4,0.539,launch port ECO on layout_02; launch pins on the east half of the south edge; 146 port buffers moved and no cell added; whole sign-off PASS (setup +61.2 ps at SS; launch outputs +219.5 ps at 590 ps)
 groute_03,ENTRIES=32,10_final,30.6,0.0,12.3,1,0,46187,7448.8,0.538,overflow in gcell edges; channel between the SRAM rows and 16 um bank channels; 7 to 1 at global route (WNS +17.9 ps hold +10.3 ps there); sign-off slack electrical routing placement pass (setup +42.9 ps at SS)
 scan_enable,ENTRIES=32,10_final,48.6,0.0,12.7,6,0,46527,7490.6,0.539,overflow in gcell edges; layout rerun from the floorplan with scan_en timed for hold in the flow; shift mode times scan_en against both clocks within 10 ns; slack electrical sdc constrained exceptions and clocks pass; scan_en hold +97.6 ps at SS and +55.5 ps at FF (layout_02 -18.5 and -14.5)
+release_1_0,ENTRIES=32,eco_5_final,28.2,0.0,13.4,3,0,47592,7554.4,0.539,overflow in gcell edges; release 1.0 from a clean clone; walk queue fix; both levels SIGNOFF PASS in record and release runs (setup +36.0 ps at SS; hold +13.0 ps at FF; ECO 146 cells moved)
