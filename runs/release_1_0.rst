@@ -107,3 +107,10 @@ Global route leaves 3 gcell edges over capacity on this layout (1 in run
 groute_03, whose floorplan it shares). The detailed router clears them. The
 row stays in ``signoff/pending`` with the best figure and the cause of each
 attempt.
+
+6. CI
+=====
+
+``.ci/run`` ran once on a clean clone of commit 711b60c with an empty home
+folder: all 8 steps passed in 545 s, with the source checks beside the
+layout lane (flow through global placement 38 s, early sign-off 245 s).
