@@ -595,3 +595,90 @@ picked in that cycle queues and its put can come 15 cycles after its event
 (Trigger Engine Design Review, section 5, U3), and the bench has no check of
 it. The bench does not pin the exact cycle of a forced probe that meets an
 update of its counter (U6).
+
+12. Release 1.1 Checks
+======================
+
+Release 1.1 holds the walker's reads only of the trigger-word SRAM that a
+descriptor command addresses (``eco/walker/rtl.patch``), and the testbench
+patch of the release (``eco/walker/tb.patch``) checks it. Four directed
+procedures run at the end of the ``chains`` run, after ``ARM`` under picks,
+each from a core reset. They push every event and command so that the port
+takes it at a planned edge. The walker's read in each cycle then follows from
+the pipeline of the Trigger Engine Specification, section 5: the event taken
+at edge E completes its descriptor, whose pick at edge E + 5 reads the
+successor's trigger word. The testbench places each successor in the SRAM
+that it wants read in that cycle, by the descriptor's bits 2:0.
+
+The procedures are listed below.
+
+=====================  =======  ============================================
+Procedure              Section  Checks
+=====================  =======  ============================================
+``WRITE_LINK`` stream  2600     Two chains of 75 descriptors take turns on
+                                one transmit event a cycle, so a fire is
+                                picked and a successor read in every cycle.
+                                49 ``WRITE_LINK`` commands follow one another
+                                three cycles apart, each to an SRAM that the
+                                walker reads in neither its read nor its
+                                write cycle. Every put must come within 8
+                                cycles of its event.
+Forced commands        2601     The same chains with ``WRITE_WAIT`` at 2
+                       2602     and at 5. ``WRITE_TRIGGER`` and
+                                ``WRITE_LINK`` commands alternate, each to an
+                                SRAM that the walker reads in every cycle of
+                                its wait and not in the cycle in which it is
+                                forced (nor in the write cycle of a link).
+                                A ``DISARM`` behind each command must be
+                                taken ``WRITE_WAIT`` + 2 cycles after it, or
+                                + 3 after a ``WRITE_LINK``, which shows the
+                                forcing. Every put must come within 8
+                                cycles of its event.
+Held pairs             2603     A chain alone in the table, its head
+                                completed by a transmit event and its
+                                successor by a receive event 0 to 3 cycles
+                                later. A command holds an SRAM at the
+                                successor's read: the write cycle of a
+                                ``WRITE_LINK``, a forced ``WRITE_TRIGGER``,
+                                or the read or the write cycle of a forced
+                                ``WRITE_LINK``. With ``WRITE_WAIT`` at 1 a
+                                forced command waits one cycle, against the
+                                read of a helper chain's successor in its
+                                SRAM. The successor lies in another SRAM
+                                (bound 8) or in the command's SRAM, a true
+                                conflict with the walker otherwise idle
+                                (bound 16).
+=====================  =======  ============================================
+
+Each procedure checks every put as listed below.
+
+======================  ====================================================
+Check                   Compares
+======================  ====================================================
+Puts                    each descriptor launched exactly once, with its own
+                        put fields, and no other put
+Event to put            from the edge at which the completing event was
+                        taken to the edge at which the put first stood on
+                        the port, against the bound of the procedure
+Stimulus                every event taken at its planned edge with no bank
+                        conflict, every command at its planned edge, and the
+                        ``DISARM`` behind a forced command at its gap
+======================  ====================================================
+
+The latencies of these puts, but for the true conflicts, enter the
+``event_to_put_cycles`` figure of the ``chains`` run before any of them is
+judged, because the figure measures the bound of 8 cycles. A separate line
+gives the worst true conflict. A trial reports each kind of
+miss once, at its first case, with the number of cases. The ``chains`` run
+prints the worst latency of each trial, and of each pair case by offset.
+
+On the release 1.0 RTL every procedure fails. The first put over the bound
+comes 9 cycles after its event in the ``WRITE_LINK`` stream, and the pairs
+with the command on another SRAM take 15 and 16 cycles, as in finding U3
+(Trigger Engine Design Review, section 5). On the 1.1 RTL the streams take
+at most 6 cycles and the pairs on another SRAM at most 8. The true conflicts
+take up to 16 cycles where the successor's event comes less than the read's
+delay after its head's event. The late install then no longer holds the
+completing update in its three edges of bus history, and the flag waits for
+a probe. A first draft of the check bound them at 10 cycles and failed, and
+the bound of 16 cycles comes from that diagnosis (run walker_bench).
