@@ -205,13 +205,14 @@ the bound in the ``CONFIG`` register (16 after reset).
 
 * A descriptor write waits for a cycle in which its SRAM is not read. It waits
   at most ``WRITE_WAIT`` cycles, after which it takes the SRAM for one cycle.
-  A forced put-field write pauses the fire pick for that cycle, and a forced
-  trigger-word write pauses the walker's reads.
+  A forced put-field write pauses the fire pick for that cycle. A forced
+  trigger-word write holds the walker's reads of its own trigger-word SRAM
+  (descriptor bits 2:0) for that cycle.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
   consecutive cycles of the SRAM, and holds the port for both. The write always
-  takes the cycle after the read, and the walker's reads pause in that cycle.
-  When forced, the read also takes its cycle, and the walker's reads pause for
-  both.
+  takes the cycle after the read, and holds the walker's reads of that SRAM in
+  its cycle. When forced, the read also takes its cycle and holds the walker's
+  reads of that SRAM in it.
 * A ``WRITE_COUNTER`` waits for a cycle in which the transmit port issues no
   event and no receive event wants its bank. It waits at most ``WRITE_WAIT``
   cycles, after which it takes its bank and the transmit port's slot for one
@@ -331,14 +332,32 @@ the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. The pick
 pauses in a cycle taken by a forced put-field write. The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
-same entry, otherwise the entry is freed. A walk whose read cannot issue in
-the cycle of its pick (a forced ``ARM``, a forced trigger-word write or the
-write cycle of a ``WRITE_LINK`` takes the walker) joins a queue. Queued walks are read ahead of a pick's own
-successor, one a cycle, round-robin by entry: the queue's pointer starts at
-entry 0 after reset and moves to one past the entry read, so a queued walk
-waits at most ``ENTRIES`` - 1 reads of other queued walks, besides the cycles
-taken by forced commands and ``WRITE_LINK`` writes. While the queue holds a walk, every new pick's walk
-joins it. A chain that loops runs until it is
+same entry, otherwise the entry is freed.
+
+The walker reads one trigger word a cycle. It takes the next queued walk, if
+any, else the successor of the pick in that cycle, else a head ``ARM``; a forced
+``ARM`` goes first (section 4.3). The read issues unless a command holds the
+trigger-word SRAM that it addresses. The holds are listed below. A command
+holds no other SRAM, so reads of the other seven SRAMs go on in its cycle.
+
+=====================================  =========================================
+Command and cycle                      Walker reads held
+=====================================  =========================================
+``WRITE_LINK``, write cycle            of the SRAM of the link's descriptor
+``WRITE_LINK`` forced, read cycle      of the SRAM of the link's descriptor
+``WRITE_TRIGGER`` forced               of the SRAM of the written descriptor
+``ARM`` forced                         every read: the ``ARM`` takes the walker
+=====================================  =========================================
+
+A walk whose read cannot issue in the cycle of its pick joins a queue. Queued
+walks are read ahead of a pick's own successor, one a cycle, round-robin by
+entry: the queue's pointer starts at entry 0 after reset and moves to one past
+the entry read. A queued walk whose SRAM is held stays next, and the pointer
+does not move. A queued walk therefore waits at most ``ENTRIES`` - 1 reads of
+other queued walks, besides the cycles in which its own SRAM is held. While
+the queue holds a walk, every new pick's walk joins it. Release 1.0 held every
+walker read in each of the cycles of the table, whatever SRAM the command
+addressed. A chain that loops runs until it is
 disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
 port.
 
@@ -396,8 +415,21 @@ The event-to-put latency counts from the edge at which the event port accepts
 the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
-its fire and its pick, and that no forced descriptor write and no
-``WRITE_LINK`` write delays. A flag set by a probe is not counted.
+its fire and its pick, and that neither a forced put-field write nor a forced
+``ARM`` delays. Descriptor commands to other trigger-word SRAMs than the one
+that the walk reads do not delay it, forced or not. A flag set by a probe is
+not counted.
+
+A true conflict is a command that holds the trigger-word SRAM of a walk in the
+cycle of its read (section 7.3). The walk is then read one cycle later, or two
+after a forced ``WRITE_LINK``, and so is every walk queued behind it. An
+install compares only the bus updates of the three edges before it, so the
+late install can miss the update of the completing event, and the entry's
+flag is then set by its probe. With the walker otherwise idle and the probe's
+bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
+d - k, where the read is d cycles late and the completing event came k cycles
+after the predecessor's, whenever k is less than d, and at most 8 otherwise.
+A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
