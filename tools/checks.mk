@@ -27,9 +27,13 @@ check-scan-shift: $(CELL_MODELS) $(CHECKS)/scan/chains.f
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
+# A patched level names its own RTL here, and leaves RTL_FILES, which the
+# base's synthesis reads, as it is.
+RESET_RTL_FILES ?= $(RTL_FILES)
+
 check-reset-x-rtl: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset
-	$(call simulate,reset_x_tb,-v $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/reset_x_tb.sv, \
+	$(call simulate,reset_x_tb,-v $(CELL_MODELS) $(MACRO_MODELS) $(RESET_RTL_FILES) tb/reset_x_tb.sv, \
 	  $(CHECKS)/reset/rtl.log,RESET X PASS)
 	@grep -E 'samples|final|PASS' $(CHECKS)/reset/rtl.log
 
