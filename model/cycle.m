@@ -11,13 +11,27 @@ const
   LITERAL_HISTORY    : false;
   LATENCY_AS_WRITTEN : false;
 
+  -- RELEASE_1_0_HOLD holds the walker's reads of every trigger-word SRAM
+  -- for a descriptor write, as release 1.0 does. HELD_LATENCY_AS_WRITTEN
+  -- checks a walk held on its own SRAM against 8 cycles plus the cycles it
+  -- was held, from the window opened at its predecessor's fire.
+  RELEASE_1_0_HOLD        : false;
+  HELD_LATENCY_AS_WRITTEN : false;
+
+  -- WALKER_CHECK takes descriptor writes to either trigger-word SRAM and
+  -- picks of other entries in place of counter writes. It cuts WRITE_WAIT
+  -- to 1, because the walker seldom reads one SRAM in two cycles running,
+  -- and a forced descriptor write would otherwise be out of reach.
+  WALKER_CHECK            : false;
+
   -- PROBE_WAIT and WRITE_WAIT stand for the CONFIG fields (64 and 16 after
   -- reset), cut down so that a forced probe or write is reached in a few
   -- cycles. COMMANDS counts the commands after the head arm.
   MAX_VALUE      : 2;
   PROBE_WAIT     : 2;
-  WRITE_WAIT     : 2;
+  WRITE_WAIT     : WALKER_CHECK ? 1 : 2;
   COMMANDS       : 2;
+  OTHER_PICKS    : 2;
   EVENT_TO_PUT   : 8;
   ARM_TO_INSTALL : 6;
   REACH_LIMIT    : PROBE_WAIT + 6;
@@ -30,6 +44,7 @@ type
   CounterId    : 0..1;
   DescriptorId : 0..1;
   Index        : 0..1;
+  Sram         : 0..1;
   Slot         : enum { SEND, RECV };
   Value        : 0..MAX_VALUE;
   Generation   : 0..1;
@@ -45,7 +60,10 @@ type
   TxInput      : enum { TX_IDLE, TX_COUNTER_0, TX_COUNTER_1, TX_OTHER_BANK };
   RxInput      : enum { RX_IDLE, RX_COUNTER_0, RX_COUNTER_1 };
   CommandInput : enum { NO_INPUT, WRITE_COUNTER_0, WRITE_COUNTER_1,
-                        ARM_0, ARM_1, DISARM_0, DISARM_1 };
+                        ARM_0, ARM_1, DISARM_0, DISARM_1,
+                        WRITE_TRIGGER_0, WRITE_TRIGGER_1,
+                        WRITE_LINK_0, WRITE_LINK_1,
+                        OTHER_PICK_0, OTHER_PICK_1 };
 
   PortWord : record
     valid   : boolean;
@@ -81,7 +99,7 @@ type
     state      : EntryState;
     descriptor : DescriptorId;
     successor  : DescriptorId;
-    walk_step  : 1..2;
+    walk_step  : 0..2;   -- 0 while the walk is queued
     next_valid : boolean;
     generation : Generation;
     reached    : array [Slot] of boolean;
@@ -100,14 +118,18 @@ type
     wait       : 0..PROBE_WAIT + 2;
   end;
 
-  Opcode : enum { NO_COMMAND, WRITE_COUNTER, ARM, DISARM };
+  Opcode : enum { NO_COMMAND, WRITE_COUNTER, ARM, DISARM,
+                  WRITE_TRIGGER, WRITE_LINK };
 
+  -- The index of a descriptor write is the SRAM of the descriptor it
+  -- addresses, which lies outside the chain.
   Command : record
-    opcode : Opcode;
-    index  : Index;
-    wait   : 0..WRITE_WAIT;
-    seen   : array [Slot] of boolean;
-    clean  : boolean;
+    opcode     : Opcode;
+    index      : Index;
+    wait       : 0..WRITE_WAIT;
+    link_write : boolean;
+    seen       : array [Slot] of boolean;
+    clean      : boolean;
   end;
 
 -- =============================================================================
@@ -135,6 +157,12 @@ var
 
   entry         : Entry;
   probe         : array [Slot] of Probe;
+
+  -- Walks of other entries, known only by the SRAM of their successor
+  other_queued  : boolean;
+  other_sram    : Sram;
+  other_picks   : 0..OTHER_PICKS;
+  other_first   : boolean;
 
   value_of      : array [CounterId] of Value;
   due           : array [Slot] of 0..REACH_LIMIT;
@@ -175,6 +203,10 @@ begin
     return ARM;
   case DISARM_0, DISARM_1:
     return DISARM;
+  case WRITE_TRIGGER_0, WRITE_TRIGGER_1:
+    return WRITE_TRIGGER;
+  case WRITE_LINK_0, WRITE_LINK_1:
+    return WRITE_LINK;
   else
     return NO_COMMAND;
   endswitch;
@@ -183,7 +215,7 @@ end;
 function command_index(input : CommandInput) : Index;
 begin
   switch input
-  case WRITE_COUNTER_1, ARM_1, DISARM_1:
+  case WRITE_COUNTER_1, ARM_1, DISARM_1, WRITE_TRIGGER_1, WRITE_LINK_1:
     return 1;
   else
     return 0;
@@ -193,6 +225,46 @@ end;
 function write_forced() : boolean;
 begin
   return !PLAN_RULES & command.opcode = WRITE_COUNTER & command.wait = WRITE_WAIT;
+end;
+
+function descriptor_write() : boolean;
+begin
+  return command.opcode = WRITE_TRIGGER | command.opcode = WRITE_LINK;
+end;
+
+-- A descriptor write holds the walker in the cycles in which it must have
+-- its SRAM: a forced write or link read, and every link write.
+function command_holds() : boolean;
+begin
+  if !descriptor_write() then
+    return false;
+  elsif command.opcode = WRITE_LINK & command.link_write then
+    return true;
+  else
+    return command.wait = WRITE_WAIT;
+  endif;
+end;
+
+function held(k : Sram) : boolean;
+begin
+  return command_holds() & (RELEASE_1_0_HOLD | command.index = k);
+end;
+
+function conflict(k : Sram) : boolean;
+begin
+  return command_holds() & command.index = k;
+end;
+
+-- A pick of another entry stands in the command input, so it never comes
+-- with a command's transfer at one edge.
+function other_pick(input : CommandInput) : boolean;
+begin
+  return input = OTHER_PICK_0 | input = OTHER_PICK_1;
+end;
+
+function pick_sram(input : CommandInput) : Sram;
+begin
+  return input = OTHER_PICK_1 ? 1 : 0;
 end;
 
 function pending_increments(c : CounterId) : 0..2;
@@ -668,6 +740,24 @@ var
   opcode        : Opcode;
   index         : Index;
   window        : Window;
+  pick_wanted   : boolean;
+  queue_wanted  : boolean;
+  own_sram      : Sram;
+  any_pending   : boolean;
+  head_other    : boolean;
+  head_sram     : Sram;
+  picked_sram   : Sram;
+  pick_request  : boolean;
+  pending_held  : boolean;
+  pending_read  : boolean;
+  direct_read   : boolean;
+  arm_first     : boolean;
+  arm_read      : boolean;
+  own_read      : boolean;
+  other_read    : boolean;
+  walker_reads  : boolean;
+  read_sram     : Sram;
+  reads_here    : boolean;
 begin
   -- Ages of earlier events
   advance_age(current_age);
@@ -685,6 +775,105 @@ begin
       bus.valid := true;
       bus.counter := wb.counter;
       bus.value := wb.value;
+    endif;
+  endif;
+
+  -- Walk requests, taken before the disarm acts as in the block
+  pick_wanted := false;
+  queue_wanted := false;
+  if entry.state = FIRED then
+    if entry.next_valid then
+      pick_wanted := true;
+      own_sram := trigger[entry.descriptor].next;
+    endif;
+  elsif entry.state = WALKING then
+    if entry.walk_step = 0 then
+      queue_wanted := true;
+      own_sram := entry.successor;
+    endif;
+  endif;
+
+  -- Walker read: queued walks round-robin, then the pick, then an arm, each
+  -- chosen without the hold. A read whose own SRAM is held is not issued: a
+  -- held pick joins the queue, and a held queue head stays next, while the
+  -- pick in its cycle joins the queue behind it.
+  any_pending := queue_wanted | other_queued;
+  head_other := other_queued & (!queue_wanted | other_first);
+  if head_other then
+    head_sram := other_sram;
+  elsif queue_wanted then
+    head_sram := own_sram;
+  endif;
+  pick_request := pick_wanted | other_pick(input);
+  if pick_wanted then
+    picked_sram := own_sram;
+  elsif other_pick(input) then
+    picked_sram := pick_sram(input);
+  endif;
+  arm_first := command.opcode = ARM & entry.state = FREE;
+  if arm_first then
+    arm_first := command.wait = WRITE_WAIT;
+  endif;
+
+  pending_held := false;
+  if any_pending then
+    pending_held := held(head_sram);
+  endif;
+  pending_read := any_pending & !pending_held & !arm_first;
+  direct_read := false;
+  if !any_pending & !arm_first & pick_request then
+    direct_read := !held(picked_sram);
+  endif;
+  arm_read := command.opcode = ARM & (arm_first | (!any_pending & !pick_request));
+
+  own_read := (queue_wanted & pending_read & !head_other) | (pick_wanted & direct_read);
+  other_read := (pending_read & head_other) | (other_pick(input) & direct_read);
+  walker_reads := pending_read | direct_read;
+  if pending_read then
+    read_sram := head_sram;
+  elsif direct_read then
+    read_sram := picked_sram;
+  endif;
+
+  -- A walk waits only for a command on its own SRAM, for another walk read
+  -- ahead of it, or behind a queue head that waits for its own SRAM.
+  if (pick_wanted | queue_wanted) & !own_read then
+    assert conflict(own_sram) | arm_first | other_read
+           | (head_other & conflict(head_sram))
+      "walk delayed by a hold on another SRAM";
+
+    -- As written, a walk held on its own SRAM with the walker otherwise idle
+    -- may take one cycle more for each held cycle.
+    if HELD_LATENCY_AS_WRITTEN & !isundefined(next_age) then
+      if conflict(own_sram) & !other_queued & !other_pick(input) then
+        next_age := next_age - 1;
+      else
+        undefine next_age;
+      endif;
+    endif;
+  endif;
+
+  -- Cases that the walker check must reach
+  cover "pick queued behind a queue head held on its own SRAM"
+    !WALKER_CHECK | (pick_wanted & !own_read & head_other & conflict(head_sram));
+  cover "walk read while a command holds the other SRAM"
+    !WALKER_CHECK | (own_read & command_holds() & !conflict(own_sram));
+  cover "walk held on its own SRAM"
+    !WALKER_CHECK | ((pick_wanted | queue_wanted) & !own_read & conflict(own_sram));
+
+  -- Queue of other walks
+  if pending_read then
+    other_first := !head_other;
+  endif;
+  if pending_read & head_other then
+    other_queued := false;
+    undefine other_sram;
+  endif;
+  if other_pick(input) then
+    other_picks := other_picks - 1;
+    if !direct_read then
+      other_queued := true;
+      other_sram := pick_sram(input);
     endif;
   endif;
 
@@ -739,17 +928,6 @@ begin
     endif;
   endif;
 
-  -- Waiting probes dropped by the bus word
-  if bus.valid then
-    for t : Slot do
-      if probe[t].state = WAITING then
-        if probe[t].counter = bus.counter then
-          clear_probe(t);
-        endif;
-      endif;
-    end;
-  endif;
-
   -- Bank arbitration
   tx_wants := tx_port.valid & !tx_port.other;
   rx_wants := rx_port.valid;
@@ -802,11 +980,14 @@ begin
       winner.valid := true;
       winner.kind := WRITE;
       winner.counter := command.index;
+    -- A probe is offered the cycle after its install at the earliest.
     elsif !issued then
       for t : Slot do
         if !issued & probe[t].state = WAITING then
-          issued := true;
-          issued_slot := t;
+          if probe[t].wait >= 1 then
+            issued := true;
+            issued_slot := t;
+          endif;
         endif;
       end;
     endif;
@@ -822,13 +1003,19 @@ begin
     endif;
   endif;
 
-  -- Probe records after arbitration
+  -- Probe records after arbitration. The bus word loaded at the edge that
+  -- starts a probe's issue cycle does not drop it, because the entry clears
+  -- its owed probe one edge later.
   for t : Slot do
     if probe[t].state = WAITING then
       if issued & t = issued_slot then
+        cover "probe issued in the cycle of its counter's bus word"
+          bus.valid & probe[t].counter = bus.counter;
         probe[t].state := ISSUED;
         undefine probe[t].counter;
         undefine probe[t].wait;
+      elsif bus.valid & probe[t].counter = bus.counter then
+        clear_probe(t);
       else
         assert probe[t].wait < PROBE_WAIT + 2 "probe held past its bound";
         probe[t].wait := probe[t].wait + 1;
@@ -943,6 +1130,25 @@ begin
     endif;
   endif;
 
+  -- Descriptor write granted its SRAM, or held
+  if descriptor_write() then
+    reads_here := false;
+    if walker_reads then
+      reads_here := read_sram = command.index;
+    endif;
+    assert !(reads_here & command_holds()) "walker read of an SRAM that a command holds";
+    if !reads_here then
+      if command.opcode = WRITE_LINK & !command.link_write then
+        command.link_write := true;
+      else
+        clear_command();
+      endif;
+    else
+      assert command.wait < WRITE_WAIT "descriptor write held past its bound";
+      command.wait := command.wait + 1;
+    endif;
+  endif;
+
   -- Fire, pick, walk and install
   switch was
   case ARMED:
@@ -958,19 +1164,23 @@ begin
     if entry.next_valid then
       entry.state := WALKING;
       entry.successor := trigger[entry.descriptor].next;
-      entry.walk_step := 1;
+      entry.walk_step := own_read ? 1 : 0;
       undefine entry.no_put;
     else
       free_entry();
     endif;
   case WALKING:
-    if entry.walk_step = 1 then
+    if entry.walk_step = 0 then
+      if own_read then
+        entry.walk_step := 1;
+      endif;
+    elsif entry.walk_step = 1 then
       entry.walk_step := 2;
     else
       install(entry.successor, window);
     endif;
   case FREE:
-    if command.opcode = ARM then
+    if command.opcode = ARM & arm_read then
       entry.state := WALKING;
       entry.successor := command.index;
       entry.walk_step := 1;
@@ -985,6 +1195,22 @@ begin
   if command.opcode = ARM & (was = ARMED | was = FIRED) then
     undefine arm_age;
     clear_command();
+  endif;
+  -- The arm's wait counts only the cycles in which the walker keeps it from
+  -- a free entry.
+  if command.opcode = ARM & was = FREE then
+    if command.wait < WRITE_WAIT then
+      command.wait := command.wait + 1;
+    endif;
+  endif;
+
+  -- A held walk's install compares a later window of bus words, so the
+  -- window is opened again for the next edge's read.
+  if entry.state = WALKING & !HELD_LATENCY_AS_WRITTEN then
+    if entry.walk_step = 0 then
+      undefine next_age;
+      open_window(entry.successor);
+    endif;
   endif;
 
   -- Age of the put that this edge's event completes
@@ -1009,7 +1235,7 @@ begin
   end;
 
   -- New command
-  if input != NO_INPUT then
+  if command_opcode(input) != NO_COMMAND then
     opcode := command_opcode(input);
     index := command_index(input);
     command.opcode := opcode;
@@ -1017,7 +1243,11 @@ begin
     commands_left := commands_left - 1;
     if opcode = WRITE_COUNTER then
       command.wait := 0;
+    elsif opcode = WRITE_TRIGGER | opcode = WRITE_LINK then
+      command.wait := 0;
+      command.link_write := false;
     elsif opcode = ARM then
+      command.wait := 0;
       arm_age := 0;
       for t : Slot do
         command.seen[t] := value_of[word_counter(index, t)] >= word_limit(index, t);
@@ -1036,6 +1266,32 @@ function input_allowed(tx_input : TxInput; rx_input : RxInput;
 var
   added : 0..2;
 begin
+  -- The walker check takes descriptor writes and other entries' picks in
+  -- place of counter writes. Another entry is picked only in a cycle
+  -- without this entry's pick.
+  switch command_opcode(input)
+  case NO_COMMAND:
+    if other_pick(input) then
+      if other_picks = 0 | other_queued | entry.state = FIRED then
+        return false;
+      endif;
+    endif;
+  case WRITE_COUNTER:
+    if WALKER_CHECK then
+      return false;
+    endif;
+  case WRITE_TRIGGER, WRITE_LINK:
+    if !WALKER_CHECK then
+      return false;
+    endif;
+  else
+  endswitch;
+  if command_opcode(input) != NO_COMMAND then
+    if command.opcode != NO_COMMAND | commands_left = 0 then
+      return false;
+    endif;
+  endif;
+
   if tx_input = TX_OTHER_BANK & command.opcode != WRITE_COUNTER then
     return false;
   endif;
@@ -1048,11 +1304,6 @@ begin
   endif;
   if rx_input != RX_IDLE & rx_port.valid then
     return false;
-  endif;
-  if input != NO_INPUT then
-    if command.opcode != NO_COMMAND | commands_left = 0 then
-      return false;
-    endif;
   endif;
 
   -- Counter values stay within MAX_VALUE
@@ -1122,6 +1373,7 @@ ruleset loop : boolean do
     command.seen[SEND] := false;
     command.seen[RECV] := false;
     command.clean := true;
+    command.wait := 0;
     arm_age := 0;
     commands_left := COMMANDS;
 
@@ -1150,6 +1402,11 @@ ruleset loop : boolean do
     end;
     undefine current_age;
     undefine next_age;
+
+    other_queued := false;
+    undefine other_sram;
+    other_picks := WALKER_CHECK ? OTHER_PICKS : 0;
+    other_first := false;
   end;
 end;
 
