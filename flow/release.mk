@@ -13,12 +13,17 @@ RECORD      ?= 0
 ifeq ($(RELEASE)$(RECORD),11)
 $(error RELEASE=1 and RECORD=1 need two runs: record first, then release)
 endif
+# Two sign-off runs share the machine's cores.
+RELEASE_SIGNOFF_THREADS ?= 7
 SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-RELEASE_STEPS = base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
+RELEASE_STEPS = base-layout eco-layout walker-base-layout walker-eco-layout \
+                base-signoff eco-signoff walker-base-signoff walker-eco-signoff \
+                base-checks eco-checks walker-base-checks walker-eco-checks
 RELEASE_LOGS  = $(SIGNOFF_OUT)/release
 
-.PHONY: signoff base-layout eco-layout base-signoff eco-signoff base-checks eco-checks
+.PHONY: signoff base-layout eco-layout base-signoff eco-signoff base-checks eco-checks walker-base-layout \
+        walker-eco-layout walker-base-signoff walker-eco-signoff walker-base-checks walker-eco-checks
 
 # =============================================================================
 # Kept layouts
@@ -36,8 +41,10 @@ FINAL_FILES = final.def final.v final.gds
 layout_folder = $(if $(or $(filter 1,$(KEPT)),$(and $(if $(wildcard $(2)),,1), \
   $(filter 3,$(words $(wildcard $(addprefix $(1)/,$(FINAL_FILES))))))),$(1)/.,$(1))
 
-BASE_LAYOUT = $(call layout_folder,$(FINAL_DIR),$(RESULTS)/10_final.odb)
-ECO_LAYOUT  = $(call layout_folder,$(ECO_FINAL),$(ECO_RESULTS)/eco_5_final.odb)
+BASE_LAYOUT        = $(call layout_folder,$(FINAL_DIR),$(RESULTS)/10_final.odb)
+ECO_LAYOUT         = $(call layout_folder,$(ECO_FINAL),$(ECO_RESULTS)/eco_5_final.odb)
+WALKER_BASE_LAYOUT = $(call layout_folder,$(WALKER_BASE_BUILD)/final,$(WALKER_BASE_BUILD)/results/eco_5_final.odb)
+WALKER_ECO_LAYOUT  = $(call layout_folder,$(WALKER_ECO_BUILD)/final,$(WALKER_ECO_BUILD)/results/eco_5_final.odb)
 
 # =============================================================================
 # Steps
@@ -46,6 +53,10 @@ ECO_LAYOUT  = $(call layout_folder,$(ECO_FINAL),$(ECO_RESULTS)/eco_5_final.odb)
 base-layout: $(addprefix $(BASE_LAYOUT)/,$(FINAL_FILES))
 
 eco-layout: $(addprefix $(ECO_LAYOUT)/,$(FINAL_FILES))
+
+walker-base-layout: $(addprefix $(WALKER_BASE_LAYOUT)/,$(FINAL_FILES))
+
+walker-eco-layout: $(addprefix $(WALKER_ECO_LAYOUT)/,$(FINAL_FILES))
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -64,6 +75,22 @@ eco-signoff: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(BASE_LAYOUT)/fina
 	  --out $(SIGNOFF_OUT)/$(ECO_DESIGN)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(ECO_DESIGN))
 
+# The ECO levels of release 1.1 start from the routed 1.0 levels and name
+# the patched RTL, whose source copy and netlist they need.
+walker-base-signoff: $(WALKER_BASE_LAYOUT)/final.def $(WALKER_BASE_LAYOUT)/final.gds $(BASE_LAYOUT)/final.def \
+                     $(WALKER_SOURCE)/.patched $(WALKER_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(WALKER_BASE_CONFIG) -D base=$(BUILD) -D walker=$(WALKER_BUILD) -D build=$(WALKER_BASE_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(WALKER_BASE_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(WALKER_BASE_DESIGN))
+
+walker-eco-signoff: $(WALKER_ECO_LAYOUT)/final.def $(WALKER_ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def \
+                    $(WALKER_SOURCE)/.patched $(WALKER_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(WALKER_ECO_CONFIG) -D start=$(ECO_BUILD) -D walker=$(WALKER_BUILD) -D build=$(WALKER_ECO_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(WALKER_ECO_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(WALKER_ECO_DESIGN))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -77,27 +104,54 @@ eco-checks:
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
 	  $(call level_checks,$(ECO_LAYOUT),$(ECO_BUILD)/checks,eco)
 
+# The base with the ECO also runs the reset check on the patched RTL.
+walker-base-checks: $(WALKER_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k checks check-floorplan RESET_RTL_FILES="$(WALKER_RTL)" \
+	  $(call level_checks,$(WALKER_BASE_LAYOUT),$(WALKER_BASE_BUILD)/checks,base)
+
+walker-eco-checks:
+	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
+	  $(call level_checks,$(WALKER_ECO_LAYOUT),$(WALKER_ECO_BUILD)/checks,eco)
+
 # =============================================================================
 # Release
 # =============================================================================
 
-# Every step runs, one at a time, so that one failure hides no other and no
-# two sign-off runs share the memory. Each step's log and exit status stay in
-# the release folder. A dry run only prints the steps' commands.
+# The layouts come first, in one make, two stages at a time. The sign-off
+# runs then go two at a time, which stays within the memory, and the checks
+# after them. Every step runs, so that one failure hides no other, and each
+# step's log and exit status stay in the release folder. A dry run only
+# prints the steps' commands.
+RELEASE_JOBS    ?= 2
+RELEASE_LAYOUTS  = $(filter %-layout,$(RELEASE_STEPS))
+RELEASE_SIGNOFFS = $(filter %-signoff,$(RELEASE_STEPS))
+RELEASE_CHECKS   = $(filter %-checks,$(RELEASE_STEPS))
+
+.PHONY: release-layouts $(addprefix release-,$(RELEASE_SIGNOFFS) $(RELEASE_CHECKS))
+
+release-layouts:
+	@{ $(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(RELEASE_LAYOUTS); echo $$? > $(RELEASE_LOGS)/layouts.status; } \
+	  > $(RELEASE_LOGS)/layouts.log 2>&1; tail -5 $(RELEASE_LOGS)/layouts.log
+	@for step in $(RELEASE_LAYOUTS); do cp $(RELEASE_LOGS)/layouts.status $(RELEASE_LOGS)/$$step.status; \
+	  cp $(RELEASE_LOGS)/layouts.log $(RELEASE_LOGS)/$$step.log; done
+
+$(addprefix release-,$(RELEASE_SIGNOFFS) $(RELEASE_CHECKS)): release-%:
+	@{ $(MAKE) --no-print-directory $*; echo $$? > $(RELEASE_LOGS)/$*.status; } > $(RELEASE_LOGS)/$*.log 2>&1; \
+	  echo "=== $* exit $$(cat $(RELEASE_LOGS)/$*.status)"; grep '^SIGNOFF ' $(RELEASE_LOGS)/$*.log | tail -1 || true
+
 ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
 signoff:
 	@for step in $(RELEASE_STEPS); do echo "=== $$step"; $(MAKE) --no-print-directory $$step; done
 else
 signoff:
 	@rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@echo "=== layouts"; $(MAKE) --no-print-directory release-layouts
+	@echo "=== sign-off"; $(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(addprefix release-,$(RELEASE_SIGNOFFS)) \
+	  SIGNOFF_THREADS=$(RELEASE_SIGNOFF_THREADS)
+	@echo "=== checks"; $(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(addprefix release-,$(RELEASE_CHECKS))
 	@for step in $(RELEASE_STEPS); do \
-	  echo "=== $$step"; \
-	  { $(MAKE) --no-print-directory $$step; echo $$? > $(RELEASE_LOGS)/$$step.status; } 2>&1 | \
-	    tee $(RELEASE_LOGS)/$$step.log; \
-	done
-	@for step in $(RELEASE_STEPS); do \
-	  verdict=FAIL; test "$$(cat $(RELEASE_LOGS)/$$step.status)" = 0 && verdict=PASS; \
-	  printf '%-14s %s  %s\n' $$step $$verdict "$$(grep '^SIGNOFF ' $(RELEASE_LOGS)/$$step.log | tail -1)"; \
+	  verdict=FAIL; test "$$(cat $(RELEASE_LOGS)/$$step.status 2>/dev/null)" = 0 && verdict=PASS; \
+	  printf '%-20s %s  %s\n' $$step $$verdict "$$(grep '^SIGNOFF ' $(RELEASE_LOGS)/$$step.log 2>/dev/null | tail -1)"; \
 	done > $(RELEASE_LOGS)/summary.txt
 	@echo "=== summary$(if $(filter 1,$(RELEASE)), (release))"; cat $(RELEASE_LOGS)/summary.txt
 	@passed=$$(grep -c '^\S* *PASS' $(RELEASE_LOGS)/summary.txt); \

@@ -19,6 +19,9 @@ BUDGET_PORTS = {
 LEVELS = {
     "base": ("base", "the base layout"),
     "eco": ("ECO", "the ECO layout, which moves the launch port to the east half of the south edge"),
+    "walker-base": ("release 1.1 base", "the base layout with the walker hold ECO of release 1.1"),
+    "walker-eco": ("release 1.1 ECO", "the ECO layout with the walker hold ECO of release 1.1, which keeps the "
+                   "revised top's launch pins on the east half of the south edge"),
 }
 
 
