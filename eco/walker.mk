@@ -141,3 +141,22 @@ walker-early: $(WALKER_SYNTH)
 	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_walker_early
 	signoff run $(WALKER_ECO_CONFIG) -D start=$(ECO_BUILD) -D walker=$(WALKER_BUILD) -D build=$(WALKER_ECO_BUILD) \
 	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_eco_walker_early
+
+# =============================================================================
+# Fire pick to trigger-word read path
+# =============================================================================
+
+# Placement estimates on the routed start, after the patch and after the
+# repair, each in a session of its own
+READ_PATH_STAGES = $(RESULTS)/10_final.odb $(WALKER_BASE_BUILD)/results/eco_1_place.odb \
+                   $(WALKER_BASE_BUILD)/results/eco_2_groute.odb
+
+.PHONY: walker-read-path
+walker-read-path: | $(READ_PATH_STAGES)
+	@mkdir -p $(WALKER_BASE_BUILD)/reports $(WALKER_BASE_BUILD)/logs
+	@for database in $(READ_PATH_STAGES); do \
+	  stage=read_path_$$(basename $$database .odb); \
+	  FLOW_STAGE=$$stage FLOW_IN=$$database FLOW_REPORTS=$(WALKER_BASE_BUILD)/reports CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/read_path.tcl,$(WALKER_BASE_BUILD)/logs/$$stage.log); \
+	  grep "fire pick" $(WALKER_BASE_BUILD)/logs/$$stage.log; \
+	done

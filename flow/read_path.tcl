@@ -1,0 +1,23 @@
+# =============================================================================
+# read_path.tcl    the fire pick's path to the trigger-word SRAMs
+# =============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+set reports $::env(FLOW_REPORTS)
+set stage   $::env(FLOW_STAGE)
+
+# From the pick's registers, the round-robin mask and the fired flags, to
+# the address and enable pins of the trigger-word SRAMs
+set pick [get_cells {u_fire_picker.priority_mask* u_trigger_table.g_entry*.u_entry.fired*}]
+set read_pins {}
+foreach pin [get_pins -of_objects [get_cells *u_trigger_ram.u_macro]] {
+  if {[regexp {/(addr_in|ce_in)} [get_full_name $pin]]} {
+    lappend read_pins $pin
+  }
+}
+
+estimate_parasitics -placement
+report_checks -path_delay max -from $pick -to $read_pins -group_path_count 3 -digits 1 > $reports/$stage.rpt
+set slack [sta::format_time [[lindex [find_timing_paths -path_delay max -from $pick -to $read_pins] 0] slack] 3]
+puts "$stage: fire pick to trigger-word SRAM pins, placement estimate, slack $slack ps"
