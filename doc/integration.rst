@@ -13,8 +13,10 @@ supplies from straps on M7. Two vertical bands of M7 are left free for the
 NIC top level's buses, and nothing of the block lies above M7. What is seen
 at the ports is specified in the Trigger Engine Interface Specification.
 
-Release 1.0 delivers two databases, listed below. Both come from run
-release_1_0 and passed sign-off against the same limits.
+Release 1.0 delivered two databases, and release 1.1 adds two more, listed
+below. Release 1.1 is a functional ECO of the walker hold on each routed 1.0
+database (section 7). All four come from run release_1_1 and passed sign-off
+against the same limits.
 
 ==============  ==========================================  ======================
 Revision        Top level                                   Build folder
@@ -24,6 +26,9 @@ Base            current top: launch port on the east edge,  ``build/trigger_engi
 ECO revision    revised top: launch port on the east half   ``build/trigger_engine_eco``
                 of the south edge, events 645 ps in,
                 launch 590 ps out
+1.1 base        as the base, with the walker hold ECO       ``build/trigger_engine_walker``
+1.1 ECO         as the ECO revision, with the walker hold   ``build/trigger_engine_eco_walker``
+                ECO
 ==============  ==========================================  ======================
 
 The ECO revision is the base's routed database with 146 cells moved
@@ -324,3 +329,28 @@ Port group slacks                     the port margin step on each routed
 Worst output slack, clock latency     sign-off's extracted timing of each
 and skew, power and drop              revision
 ====================================  =========================================
+
+
+7. Release 1.1
+==============
+
+Release 1.1 changes which cycles the walker reads trigger words in
+(Trigger Engine Interface Specification, sections 4.3, 7.3 and 8): a
+descriptor command holds only the reads of the trigger-word SRAM that it
+addresses. At the ports this moves only the cycle in which a chained put
+leaves on ``launch_data`` after its completing event, which is now at most 8
+cycles also while ``WRITE_LINK`` commands and forced descriptor writes reach
+other SRAMs. Commands, events, puts and registers keep their formats and
+rules otherwise.
+
+The ECO is made on each routed 1.0 database with pins, pin order, outline,
+macros, power grid and clock tree kept, which the sign-off command's frozen
+check confirms. The pins, port budgets, supplies, bands and clock figures of
+sections 3 to 6 therefore hold for the 1.1 databases as for their 1.0
+revisions. ``make handoff`` writes the 1.1 views to the ``handoff/`` folders
+of ``build/trigger_engine_walker`` and ``build/trigger_engine_eco_walker``.
+The changed logic lies between registers and SRAM pins, so no port's timing
+arc changes in kind, and the port slacks of section 6 were not measured again
+on the 1.1 databases with estimated wires. The sign-off runs of release 1.1
+met every port budget on extracted wires (run release_1_1).
+
