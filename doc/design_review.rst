@@ -9,9 +9,11 @@ The plan was reviewed three times before and during design work, each time
 by reviewers with no part in it who had only the requirements and the plan
 or its revision. The first review found R1 to R10 in the plan. The second
 found S1 to S6 in the plan as fixed after R1 to R10. The third reviewed the
-revised specification and found T1 to T16. Each row below gives the failing
-case, its severity, the fix (or the reason for none) and the test or run that
-covers it. Bench runs are named by their ``+test=`` argument.
+revised specification and found T1 to T16. Sections 5 and 6 record two later
+reviews, of the walk queue fix and of the release 1.1 walker hold. Each row
+below gives the failing case, its severity, the fix (or the reason for none)
+and the test or run that covers it. Bench runs are named by their ``+test=``
+argument.
 
 2. First Review
 ===============
@@ -306,11 +308,9 @@ below.
        not, so a pick in that cycle queues its walk, and a chained put came
        15 cycles after its event with no bank conflict.
      - medium
-     - The interface specification now states the pause and the queue, and
-       excludes ``WRITE_LINK`` writes from the 8-cycle latency, as it
-       excludes forced descriptor writes. The hardware is not changed: the
-       latency target is missed in this case, an open item.
-     - None in the bench (open)
+     - Fixed in release 1.1 by the walker hold ECO: a command holds only the
+       walker's reads of the trigger-word SRAM that it addresses (section 6).
+     - ``chains`` sections 2600 to 2603 (run walker_bench)
    * - U4
      - The counter-write rule names events accepted in the four cycles before
        the ARM, where only the third and fourth can carry the old value.
@@ -331,7 +331,72 @@ below.
      - low
      - The specification now states what the hardware does. Its value is
        correct and never sets a flag that the bus has not set. The Murphi
-       cycle model still drops the probe (its finding D7), so it can
-       mispredict ``BANK_CONFLICTS`` for forced probes.
+       cycle model now issues the probe and offers it no earlier than the
+       hardware (Trigger Engine Ordering Models, section 4.3 and decision
+       D7).
+     - Cycle model, whose run fails when the case is not reached. The bench
+       does not pin the cycle (open).
+
+6. Review of the Walker Hold (Release 1.1)
+==========================================
+
+Release 1.1 holds the walker's reads only of the trigger-word SRAM that a
+descriptor command addresses (Trigger Engine Interface Specification,
+sections 4.3 and 7.3), which closes U3 of section 5. A review with no part
+in the patch read its first draft, with the drafted rule and performance
+statement, against the Interface Specification, sections 4.3, 7.3 and 8, and
+simulated the whole block with the macro models outside the repository, the
+release 1.0 RTL alongside. In that draft a pick read its successor past a
+queue head held on its own SRAM. The review found no functional fault in the
+RTL, and both its findings concern the latency statement. The Murphi cycle
+model found the fault of V1 as well (Trigger Engine Ordering Models, section
+7.11). The findings and their outcome are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - A walk whose read meets a hold on its own SRAM is read one or two
+       cycles late, and its install can miss the completing update in its
+       three edges of bus history. The flag then waits for a probe, and the
+       put came 15 or 16 cycles after its event, against the 10 cycles
+       drafted.
+     - medium
+     - The interface specification, section 8, gives such a true conflict
+       14 + d - k cycles, at most 16, with the walker otherwise idle and the
+       probe's bank idle. The RTL keeps three edges of history. A copy with
+       five edges passed the bench outside the repository, but five edges
+       need about 236 new flops on the clock tree, which the ECO avoids.
+     - ``chains`` section 2603 asserts 16 cycles, and the
+       ``event_to_put_cycles`` figure excludes true conflicts (run
+       walker_bench)
+   * - C8
+     - The cycle model's form of V1: a walk held one cycle on its own SRAM
+       puts 13 cycles after its completing event, against the drafted 8
+       plus one per held cycle.
+     - medium
+     - As V1.
+     - Cycle model with ``HELD_LATENCY_AS_WRITTEN``, which fails on the
+       drafted statement
+   * - V2
+     - A forced ``ARM`` takes the walker, and the pick in its cycle joins the
+       queue, so a chained put came 17 cycles after its event with no SRAM
+       conflict. Release 1.0 gives the same.
+     - low to medium
+     - The interface specification, section 8, excludes a put that a forced
+       ``ARM`` delays from the 8-cycle bound.
      - None in the bench (open)
 
+The patch was revised after the review. The walker now chooses its read as
+in release 1.0 without the hold, and a pick no longer passes a held queue
+head but joins the queue behind it. The hold then stays off the SRAM address
+path, where the routed ECO with the bypass had a slack of -810 ps at the
+SRAM address pins. The bench ran on the revised patch (run walker_bench),
+and the cycle model holds the revised rule (Trigger Engine Ordering Models,
+section 4.2).

@@ -15,12 +15,19 @@ the stalls and bypasses stated there. Both check the rules of the Trigger
 Engine Interface Specification, sections 4, 5, 7 and 10. ``make model`` runs
 them with Rumur, outside CI.
 
+The cycle model also holds the trigger-word SRAMs of the chain and the walker
+hold of release 1.1 (section 4.2). It runs in two configurations. The counter
+check has counter writes, and the walker check has descriptor writes and the
+walks of other entries.
+
 Each model has a constant ``PLAN_RULES`` that selects the earlier rules of the
 Trigger Engine Architecture, section 4: probes without an install tag, a
 disarm that frees only armed entries, no history compare at install and a
 counter write that waits without bound. ``make model`` requires each model to
 pass with the specification's rules and to fail with the earlier ones on a
-named property, so that every run also shows that the checks can fail.
+named property, so that every run also shows that the checks can fail. The
+walker check must also fail with the walker hold of release 1.0
+(``RELEASE_1_0_HOLD``).
 
 2. Properties
 =============
@@ -46,8 +53,15 @@ pick, and no install of one disarmed before
 it
 A probe result that its install did not        error         error
 issue
-Deadlock and waits                             no successor  counter write
-                                               unless quiet  WRITE_WAIT,
+A walk waits only for a command on its own     not modelled  assertion
+SRAM, a walk read ahead of it, a forced                      (walker check)
+``ARM`` or a queue head held on its own SRAM
+No walker read of a trigger-word SRAM that a   not modelled  assertion
+descriptor write holds or takes                              (walker check)
+Deadlock and waits                             no successor  counter and
+                                               unless quiet  descriptor
+                                                             write
+                                                             WRITE_WAIT,
                                                              probe
                                                              PROBE_WAIT + 2,
                                                              arm 6 cycles
@@ -58,7 +72,18 @@ fire of its predecessor for a walk. A value is in the window when the bank
 applied it after the window opened, or when it was the counter's value then.
 The message model also counts a value still travelling to the table, because
 its queues have no fixed latency. "Quiet" means that no command, bank word,
-probe, fire, walk or put is pending.
+probe, fire, walk or put is pending. For a walk that waits in the queue, the
+window opens at the bus word of the edge before its read (D12).
+
+The walker check must reach each of the cases below, and a case that is not
+reached fails the run:
+
+* a pick queued behind a queue head held on its own SRAM,
+* a walk read while a command holds the other SRAM,
+* a walk held on its own SRAM.
+
+Both checks must also reach a probe that issues in the cycle of its
+counter's bus word (section 4.3).
 
 3. Message Model
 ================
@@ -108,6 +133,9 @@ taken as current. In the cycle model one bit is enough.
 4. Cycle Model
 ==============
 
+4.1 Pipeline and Sizes
+----------------------
+
 The cycle model has one bank that holds both counters of the entry, which is
 the case in which its two probes compete for the bank. Its descriptors are
 those of the message model. The stages of an
@@ -149,23 +177,105 @@ A port takes an event only when its register was free before the edge, so one
 port gives at most one event every other cycle. Two ports still keep the bank
 busy in every cycle.
 
+4.2 Walker Hold
+---------------
+
+The walker reads one trigger word a cycle, for a pick's successor, a queued
+walk or an ``ARM``. D0 lies in trigger-word SRAM 0 and D1 in SRAM 1, so one
+bit stands for ``descriptor[2:0]``. A ``WRITE_TRIGGER`` or ``WRITE_LINK`` of
+the model addresses a descriptor outside the chain in either SRAM and writes
+the word that it already holds, so it changes only the timing of the walker.
+Walks of other entries are known only by the SRAM of their successor. Such a
+walk is read or joins the queue, and its install is not modelled.
+
+The hold is that of release 1.1 (Trigger Engine Interface Specification,
+sections 4.3 and 7.3). A forced ``WRITE_TRIGGER``, the read cycle of a forced
+``WRITE_LINK`` and the write cycle of every ``WRITE_LINK`` hold the walker's
+reads of the command's own SRAM, and reads of the other SRAM issue. The
+walker chooses its read as in release 1.0 without the hold: a queued walk
+first, round-robin, else the pick's successor, else an ``ARM``. The read then
+issues unless its SRAM is held. A held pick joins the queue. A held queue
+head stays next, and the pick in its cycle joins the queue behind it.
+``RELEASE_1_0_HOLD`` holds the reads of both SRAMs instead, as release 1.0
+does.
+
+The counter check keeps the commands of section 4.1. The walker check
+(``WALKER_CHECK``) takes descriptor writes and picks of other entries in
+place of counter writes, because the state space does not allow both in one
+run. The sizes that differ are listed below.
+
+==========================  ===================  ============================
+Item                        Counter check        Walker check
+==========================  ===================  ============================
+Commands after the head     ``WRITE_COUNTER``,   ``WRITE_TRIGGER``,
+``ARM`` (2 in a run)        ``ARM``, ``DISARM``  ``WRITE_LINK``, ``ARM``,
+                                                 ``DISARM``, to either SRAM
+Picks of other entries      none                 2 in a run, never in the
+                                                 cycle of this entry's pick
+                                                 or of a command's transfer
+Queued walks of other       none                 1
+entries
+``WRITE_WAIT``              2 cycles             1 cycle
+``PROBE_WAIT``              2 cycles             2 cycles
+==========================  ===================  ============================
+
+``WRITE_WAIT`` is 1 in the walker check because the walker seldom reads one
+SRAM in two cycles running, and a descriptor write would otherwise not be
+forced within the run.
+
+4.3 Probe Issue
+---------------
+
+Finding U6 of the Trigger Engine Design Review Record, section 5, showed that
+the model dropped a probe that the hardware issues, and offered a probe one
+cycle earlier after its install than the hardware does. The model now
+follows the Interface Specification, section 7.2. A probe is offered from
+the cycle after its install, because the walker chooses a probe one cycle
+before it offers it. It issues when it wins its bank, or when forced after
+``PROBE_WAIT`` cycles. A bus update of its counter loaded at an edge from the
+install's edge up to the edge before its issue cycle drops it. An update
+loaded at the edge that starts its issue cycle does not, because the entry
+clears its owed probe one edge later.
+
 5. Results
 ==========
 
 The results below are from one run of ``make model`` with Rumur v2025.02.02
-on two threads. The message model's row is from a later run of its own, after
-the model took the amended disarm rule of section 7.10. A run with the earlier rules stops at its first
-counterexample, after a number of states that varies from run to run with two
-threads.
+on two threads. The message model was not changed for release 1.1, and its
+rows come from an earlier run of ``make model`` on the same model. A run
+that must fail stops at its first counterexample, after a number of states
+that varies from run to run with two threads.
 
-=========  =============  ==========  ===========  ========  ==================
-Model      Rules          States      Rules fired  Time (s)  Result
-=========  =============  ==========  ===========  ========  ==================
-message    specification  2,767,193   12,523,308   28        pass
-cycle      specification  3,390,521   11,264,913   122       pass
-message    earlier        34,316      91,033       <1        fails, M1
-cycle      earlier        349         361          <1        fails, C1
-=========  =============  ==========  ===========  ========  ==================
+==============  =============  ==========  ===========  ========  ==========
+Model           Rules          States      Rules fired  Time (s)  Result
+==============  =============  ==========  ===========  ========  ==========
+message         specification  2,767,193   12,523,308   20        pass
+cycle, counter  specification  4,163,072   13,682,865   181       pass
+cycle, walker   release 1.1    3,040,134   13,984,766   157       pass
+message         earlier        33,385      88,707       <1        fails, M1
+cycle, counter  earlier        349         361          <1        fails, C1
+cycle, walker   release 1.0    839,205     2,358,712    23        fails, C9
+==============  =============  ==========  ===========  ========  ==========
+
+The failing runs stop on the properties named in ``make model``: a put of a
+descriptor disarmed before its pick (message), an install of a descriptor
+disarmed before it (counter check) and a walk delayed by a hold on another
+SRAM (walker check). Before release 1.1 the counter check passed with
+3,390,521 states in 122 s.
+
+Two more runs of the walker check, each on its own and outside ``make
+model``, were seen to fail as listed below.
+
+==================================  =========  ===========  ========  ==========
+Change                              States     Rules fired  Time (s)  Fails on
+==================================  =========  ===========  ========  ==========
+``HELD_LATENCY_AS_WRITTEN`` set     2,837,150  12,747,685   136       event to
+                                                                      put bound
+                                                                      (C8)
+The pick's read ignores the hold    9,330      14,402       <1        walker
+                                                                      read of a
+                                                                      held SRAM
+==================================  =========  ===========  ========  ==========
 
 The data check was also seen to fail once: with the bypass from the operation
 two ahead removed, a probe that enters the bank two edges after an event
@@ -174,8 +284,10 @@ reads the value before that event.
 6. Decisions
 ============
 
-The models needed the decisions below where the Interface Specification is
-silent, or for D2 wrong. Each must be written into the specification.
+The models needed the decisions below where the Interface Specification was
+silent, or for D2 wrong. D7, D9 and D10 are now stated in the Interface
+Specification, sections 7.2, 4.3 and 7.3. D11 and D12 only limit what the
+cycle model checks.
 
 ====  =======================================  ================================
 No.   Case                                     Decision
@@ -203,10 +315,38 @@ D4    Forced write and forced probe in one     The write goes first. Forced
 D5    Waiting probes of a fired entry          Cancelled at the fire
 D6    ``DISARM`` effect and pick of the same   The disarm wins and no put
       entry in one cycle                       leaves
-D7    Drop and issue of a probe in one cycle   The drop wins
+D7    Bus update of a probe's counter loaded   The probe issues, as the
+      at the edge that starts its issue        hardware does (U6, section 4.3)
+      cycle
 D8    Probe result in the cycle of a new       Discarded
       install of its entry
+D9    Cycles in which a descriptor write       The forced write or link read
+      holds the walker                         once its wait reaches
+                                               ``WRITE_WAIT``, and every link
+                                               write, from the command
+                                               register alone
+D10   Queued walk or pick behind a queue       It waits in the queue, even
+      head that waits for its own SRAM         when its own SRAM is free:
+                                               no walk passes the held head
+D11   Pick of another entry                    Never in the cycle of this
+                                               entry's pick, so this entry's
+                                               pick always comes at the edge
+                                               after its fire flag
+D12   History window of a queued walk          Opens at the edge before the
+                                               walk's read, so the 8-cycle
+                                               bound applies when neither
+                                               threshold is met before it
+D13   Wait of an ``ARM``                       Counts only the cycles in which
+                                               the walker keeps it from a free
+                                               entry. An ``ARM`` forced in
+                                               that way takes the walker ahead
+                                               of queued walks
 ====  =======================================  ================================
+
+D2 differs from the RTL, which counts every bus word in the install's three
+edges of history, as section 7.1 of the Interface Specification states. The
+case of C6 may therefore be open in the RTL. The difference was not
+investigated.
 
 7. Findings
 ===========
@@ -216,9 +356,12 @@ D8    Probe result in the cycle of a new       Discarded
 
 The counterexamples are listed below. C6, C7 and M4 show that rules of the
 Interface Specification (sections 7.1, 8 and 7.5) are wrong or incomplete as
-written. The others show faults of the earlier rules that the specification
-already fixes. Each must become a directed test, which for C6, C7 and M4
-checks the amended rule.
+written, and C8 that the latency first drafted for release 1.1 was wrong. C9
+is the fault of the release 1.0 walker hold (finding U3). The others show
+faults of the earlier rules that the specification already fixes. Each must
+become a directed test, which for C6, C7 and M4 checks the amended rule. C8
+and C9 are checked by sections 2600 to 2603 of the ``chains`` run (Trigger
+Engine Verification, section 12).
 
 ====  ==============  ======================================================
 No.   Rules           Case
@@ -241,6 +384,10 @@ C6    section 7.1     the history compare counts a bus word that a counter
 C7    section 8       the 8-cycle bound fails when a successor's other
                       threshold was met before its history window
 M4    section 7.5     disarming every descriptor of a chain does not stop it
+C8    release 1.1     a walk held one cycle on its own SRAM puts 13 cycles
+      draft           after its completing event, against 9
+C9    release 1.0     a forced ``WRITE_TRIGGER`` to SRAM 0 holds a pick whose
+      hold            successor is in SRAM 1 (U3)
 ====  ==============  ======================================================
 
 In the tables below, counters are c0 and c1, ``E c0=2`` is an event that
@@ -423,13 +570,85 @@ an armed entry and frees a walking entry that holds D, so no successor is
 installed. The message model holds the amended rule and passes with the loop
 check on.
 
+7.11 C8, walk held on its own SRAM
+----------------------------------
+
+The release 1.1 statement as first drafted gave a walk held on its own SRAM,
+with the walker otherwise idle, 8 cycles from event to put plus one for each
+held cycle, so at most 10. ``HELD_LATENCY_AS_WRITTEN`` checks that
+statement. The edges below take 13 cycles with one held cycle. They come from
+an earlier walker check with a ``WRITE_WAIT`` of 2 and one pick of another
+entry (1,649,641 states, 78 s), and use neither a forced write nor such a
+pick. The walker check of section 4.2 fails in the same way on a forced
+``WRITE_TRIGGER`` to the successor's SRAM (section 5). The event that
+completes D1 (``E c1=2``) is accepted at edge 4 and meets no bank conflict.
+
+====  ==============================  ==============  ========================
+Edge  Ports and commands              Bus word        Entry and walker
+====  ==============================  ==============  ========================
+1     rx c0                                           arm of D0 taken
+2     tx c1
+3     rx c0                                           D0 installed
+4     tx c1 (completes D1)            E c0=1
+5     ``WRITE_LINK``, SRAM 1          E c1=1
+6     link read (SRAM 1 free)         E c0=2          D0 fires; window opens
+                                                      with c0 and c1 at 1
+7     link write holds SRAM 1         E c1=2          D0 picked; D1's read
+                                                      held, walk queued
+8                                                     D1's read issues
+10                                                    D1 installed; history of
+                                                      edges 7 to 9 holds c1=2
+                                                      but not c0=2, so the
+                                                      receive probe is owed
+12                                    (probe issues)
+15                                                    probe result c0=2, D1
+                                                      fires
+16                                                    D1 picked
+17                                                    put at the port
+====  ==============================  ==============  ========================
+
+The run stops at edge 13, where the put is one cycle past the bound of 9.
+Edges 15 to 17 follow from the pipeline of section 4.1. The hold moves the
+install's history one edge later, the bus word of edge 6 falls outside it,
+and the flag needs a probe. With the two held cycles of a forced
+``WRITE_LINK`` both bus words can fall outside the history, and both flags
+then need probes. The 15-cycle put of U3 under the release 1.0 hold comes
+from the same mechanism.
+
+The Interface Specification, section 8, now gives a walk in a true conflict
+14 + d - k cycles, at most 16, where the read is d cycles late and the
+completing event came k cycles after the predecessor's, with the walker
+otherwise idle and the probe's bank idle. The model does not check that
+figure. Its 8-cycle bound applies to a walk, held or not, when neither
+threshold of the successor is met before the window of its actual read
+(D12). A flag that needs a probe is bounded only by the reach property of
+section 2.
+
+7.12 C9, release 1.0 hold
+-------------------------
+
+D0 fires at edge 6 from the bus words of events to c0 and c1. A
+``WRITE_TRIGGER`` to a descriptor in SRAM 0 is transferred at edge 5. At edge
+6 a pick of another entry reads SRAM 0, so the write waits, and at edge 7 it
+is forced. The pick of D0 at edge 7 would read D1 from SRAM 1, and the
+release 1.0 hold of every SRAM queues the walk. The walker check stops there
+on the property that a walk waits only for a command on its own SRAM.
+
 8. What the Models Leave Out
 ============================
 
 The models leave out the items below. The testbench covers them.
 
-* More than two entries, so the walker queue, an ``ARM`` that waits behind
-  several walks, the round-robin pick and fires due in one cycle.
+* More than two entries, so an ``ARM`` that waits behind several walks, the
+  round-robin pick and fires due in one cycle. The walker check holds the
+  walks of other entries only by the SRAM of their successor, with at most
+  one of them in the queue and two picks in a run, so the round-robin order
+  of the queue is checked only between this entry and one other. Their
+  installs, fires and probes are left out.
+* Six of the eight trigger-word SRAMs, so a command on a third SRAM while
+  two walks wait on two others.
+* A fire of another entry picked ahead of this entry's fire, so the pick
+  delay of the Interface Specification, section 8, is not checked with holds.
 * More than one bank in the cycle model, so the two update buses and a
   counter write's transmit slot against another bank are modelled only as an
   event that holds the transmit port.
@@ -439,6 +658,14 @@ The models leave out the items below. The testbench covers them.
   included) and wrap modulo 2^48. A rule that holds for one step holds for
   larger ones only because the compare is monotonic between counter writes.
 * ``launch_ready`` low in the cycle model, and the launch FIFO's credits.
-* ``WRITE_TRIGGER``, ``WRITE_LINK``, ``WRITE_PUT``, bad commands, status
-  registers and ``TABLE_FULL``.
+* Counter writes and descriptor writes in one run, and a ``WRITE_WAIT``
+  other than 1 in the walker check.
+* The data of descriptor writes. The new word at the next install, and a
+  ``WRITE_LINK`` against a walker read of the same descriptor, are checked
+  only as far as the walker never reads an SRAM in a held cycle.
+* ``WRITE_PUT`` and the pause of the fire pick by a forced put-field write,
+  bad commands, status registers and ``TABLE_FULL``.
+* An ``ARM`` that the walker reads while this entry is taken, which the block
+  refuses at its install. The model refuses it at once while the entry is
+  armed or fired, and keeps it waiting while the entry walks.
 * Resets, the sweep, the register ring and scan.

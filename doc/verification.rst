@@ -590,11 +590,12 @@ RTL (bench check of the sign-off command, run on the commit of the fix and
 on the merged bench). With the old walker put back, the check fails again
 with the same message.
 
-Two items stay open. A ``WRITE_LINK`` write pauses the walker, so a walk
-picked in that cycle queues and its put can come 15 cycles after its event
-(Trigger Engine Design Review, section 5, U3), and the bench has no check of
-it. The bench does not pin the exact cycle of a forced probe that meets an
-update of its counter (U6).
+Two items stood open in release 1.0. A ``WRITE_LINK`` write paused the
+walker, so a walk picked in that cycle queued and its put could come 15
+cycles after its event (Trigger Engine Design Review, section 5, U3). Release
+1.1 fixes it, and section 12 gives its checks. The bench does not pin the
+exact cycle of a forced probe that meets an update of its counter (U6), which
+stays open in the bench.
 
 12. Release 1.1 Checks
 ======================
