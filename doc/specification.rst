@@ -49,7 +49,8 @@ Outline                            1.6:1 rectangle, 52% starting utilization
 Routing layers                     M2 to M7, a third of M7 reserved
 Updates                            two a cycle to different banks
 Launches                           one a cycle
-Event to put                       at most 8 cycles
+Event to put                       at most 8 cycles, 16 with a true
+                                   conflict on a trigger-word SRAM
 =================================  =========================================
 
 All port budgets count from the mean clock arrival at the registers. The
@@ -356,3 +357,18 @@ moved, and the result is proved equivalent to the frozen RTL. The base is
 designed for it: the ports are registered, the launch output stage and the
 ``launch_ready`` tree are in the south-east corner near both pin sets, the
 south strip is kept, and the base is timed against the revised budgets too.
+
+Release 1.1 is a second, functional ECO, on both routed databases: a
+descriptor command holds only the walker's reads of the trigger-word SRAM
+that it addresses (Trigger Engine Interface Specification, sections 4.3, 7.3
+and 8). The RTL change is a patch applied to a copy of the frozen RTL, so that
+the 1.0 databases still rebuild unchanged. The patched netlist's changed
+cones replace the old ones in each routed database, with pins, outline,
+macros, power grid and clock tree kept and no flop added, and the result is
+proved equivalent to the patched RTL. The read is chosen without the hold,
+which keeps the hold off the fire pick's path to the SRAM address. A true
+conflict keeps the install's three edges of bus history rather than add
+about 236 flops to the clock tree, and its latency is given on its own. The
+Murphi cycle model holds the same rule, and Trigger Engine Ordering Models,
+sections 4 to 8, give what it had to decide and what it leaves out.
+
