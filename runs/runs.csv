@@ -13,3 +13,8 @@ eco_01,ENTRIES=32,eco_5_final,45.5,0.0,12.7,,0,46705,7498.4,0.539,launch port EC
 groute_03,ENTRIES=32,10_final,30.6,0.0,12.3,1,0,46187,7448.8,0.538,overflow in gcell edges; channel between the SRAM rows and 16 um bank channels; 7 to 1 at global route (WNS +17.9 ps hold +10.3 ps there); sign-off slack electrical routing placement pass (setup +42.9 ps at SS)
 scan_enable,ENTRIES=32,10_final,48.6,0.0,12.7,6,0,46527,7490.6,0.539,overflow in gcell edges; layout rerun from the floorplan with scan_en timed for hold in the flow; shift mode times scan_en against both clocks within 10 ns; slack electrical sdc constrained exceptions and clocks pass; scan_en hold +97.6 ps at SS and +55.5 ps at FF (layout_02 -18.5 and -14.5)
 release_1_0,ENTRIES=32,eco_5_final,28.2,0.0,13.4,3,0,47592,7554.4,0.539,overflow in gcell edges; release 1.0 from a clean clone; walk queue fix; both levels SIGNOFF PASS in record and release runs (setup +36.0 ps at SS; hold +13.0 ps at FF; ECO 146 cells moved)
+walker_bench,1.0 and 1.1 walker hold,bench,,,,,,,,,release 1.1 bench patch (chains sections 2600-2603); 1.0 RTL fails (event_to_put_cycles 207; first put 9 cycles in the WRITE_LINK stream); 1.1 RTL passes all twelve runs (8; true conflicts 16)
+walker_eco_2,1.1 draft with queue bypass,eco_2_groute,-810.5,,10.6,,,,,,functional patch of 1524 cells on the routed base without repair; hold on the SRAM address select; rule revised
+walker_eco_3,1.1 walker hold,eco_2_groute,21.5,,11.6,,,,,,patch of 1463 cells; repair over the whole design added or resized 4606 cells and rerouted 17000 nets
+walker_eco_4,1.1 walker hold,eco_2_groute,6.2,,12.2,,,,,,repair kept to the changed neighbourhood; 2530 cells added or resized
+walker_eco_5,1.1 walker hold,eco_5_final,2.1,0.0,13.4,,0,48900,7683.5,0.541,1.0 hold net tied off; patch of 953 cells; routed; whole sign-off passes but record (setup +17.4 ps at SS; hold +13.0 ps at FF; 1963 added 163 moved)

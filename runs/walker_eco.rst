@@ -31,22 +31,28 @@ the signed-off rest of the block. No flop is added.
 ===========
 
 The stage found its form in the five attempts listed below, each on the
-base's routed database. Cells are those of the patch, before repair.
+base's routed database. Cells are those of the patch, before repair, and the
+slack is the worst setup slack on global-route wires after the patch (and
+its repair, where there was one).
 
-=======  =====================================  ========  =================
-Attempt  Patch                                  Cells     Result
-=======  =====================================  ========  =================
+=======  =====================================  ========  ====================
+Attempt  Patch and repair                       Cells     Result
+=======  =====================================  ========  ====================
 1        new cones matched to the database by   22,501    8,557 endpoints
-         structural hashes                                 differ
-2        matched by function (words and SAT);   1,524     -810 ps on the
-         draft rule with a queue bypass                    SRAM address pins
-3        read chosen without the hold; whole    1,463     4,606 cells added
-         design repaired                                   or resized
-4        repair in the neighbourhood only       1,463     -30.5 ps at the
-                                                           SRAM pins, placed
-5        the 1.0 hold net tied off              953       routed, SIGNOFF
-                                                           PASS but record
-=======  =====================================  ========  =================
+         structural hashes                                 differ; not placed
+2        matched by function (words and SAT);   1,524     -810.5 ps, at the
+         draft rule with a queue bypass; no                SRAM address pins
+         repair
+3        read chosen without the hold; repair   1,463     +21.5 ps, but 4,606
+         over the whole design                             cells added or
+                                                           resized
+4        repair in the neighbourhood only       1,463     +6.2 ps, 2,530 cells
+                                                           added or resized
+5        the 1.0 hold net tied off; repair      953       +14.6 ps, 2,040;
+         without pin swaps, copies, buffer                 kept: -15.6 ps,
+         removal and the last step, which may              2,010, routed
+         touch the clock tree                              +2.1 ps
+=======  =====================================  ========  ====================
 
 Synthesis restructures the whole flat netlist when a few RTL lines change,
 so in attempt 1 even the counter banks' cones differed in structure and
@@ -69,7 +75,10 @@ Specification, section 7.3).
 In attempt 3 repair over the whole design resized 9,421 cells and rerouted
 17,000 nets, because the global-route estimates of a routed design differ
 from its extracted wires. Attempt 4 kept every cell outside the neighbourhood
-from repair.
+from repair. In attempt 5 the repair first rebuilt 276 cones of logic and
+took out 216 of the base's buffers for +14.6 ps. The kept setting changes
+fewer cells of the base and never the clock tree, and the router and the
+repair on extracted wires then gave +2.1 ps.
 
 The 1.0 hold was one net of the database, which paused every read. Attempt 5
 finds it by its function of the command registers (``eco/walker/hold.py``)
