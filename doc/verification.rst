@@ -683,3 +683,16 @@ delay after its head's event. The late install then no longer holds the
 completing update in its three edges of bus history, and the flag waits for
 a probe. A first draft of the check bound them at 10 cycles and failed, and
 the bound of 16 cycles comes from that diagnosis (run walker_bench).
+
+The mutant check of the 1.1 level (development run of the base with the ECO,
+outside the repository) caught 29 of 30 mutants and 18 of 20 in control
+logic. Survivor 109 (``~link_cut`` stuck at 1 in entry 8's pending flag),
+which the directed check of section 903 caught on the 1.0 RTL, survived:
+that check relied on a ``WRITE_LINK`` write holding every walker read, and in
+1.1 its link addressed another SRAM than the walk's. The check now links a
+descriptor in the SRAM of the first fire's successor. A copy of the patched
+RTL with that mutation in every entry passed all twelve runs with the old
+check and failed ``chains`` with 20 errors with the new one (``section 903:
+unexpected put``, the put of the disarmed successor). Survivors 7 and 105
+are those of section 9.
+

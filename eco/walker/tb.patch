@@ -19,7 +19,29 @@
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -3202,6 +3207,427 @@
+@@ -2192,7 +2197,11 @@
+   // own put sent and no install of the successor. The link write holds the
+   // walker for the first of three fires that fall due together, and the
+   // entry under test is picked last, two cycles later, because the pointer
+-  // stands just past it after its head's fire.
++  // stands just past it after its head's fire. A link write holds only the
++  // SRAM that it addresses, so the relinked descriptor shares the SRAM of
++  // the first fire's successor.
++  localparam int RELINKED_FIRST = 1960;
++
+   task automatic held_walk_check();
+     int shared = new_counter(3);
+     int lead   = new_counter(4);
+@@ -2205,7 +2214,7 @@
+       int          first_next  = new_descriptor();
+       int          second_next = new_descriptor();
+       int          dropped     = new_descriptor();
+-      int          relinked    = new_descriptor();
++      int          relinked    = RELINKED_FIRST + first_next % 8;
+       int          borrowed    = 0;
+       logic [47:0] limit       = next_value(shared);
+       logic [47:0] lead_limit  = next_value(lead);
+@@ -3202,6 +3211,427 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -447,7 +469,7 @@
    // Register write and update in one cycle
    // ---------------------------------------------------------------------------
  
-@@ -3444,7 +3870,10 @@
+@@ -3444,7 +3874,10 @@
          wait_bound_change(0);
        end
        "probes": wait_bound_change(1);
