@@ -5,6 +5,7 @@
 include flow/config.mk
 include tools/tools.mk
 -include model/model.mk
+include formal/formal.mk
 
 SYNTH_DIR  = $(BUILD)/synth
 FP_DIR     = $(BUILD)/floorplan

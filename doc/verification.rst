@@ -558,6 +558,98 @@ enable low. Under that model the mutant would show only on ``launch_data``
 while ``launch_valid`` is low, which the Trigger Engine Interface
 Specification leaves undefined.
 
+9.4 Proof of Survivors 2 and 105
+--------------------------------
+
+Survivors 2 and 105 are proved to change no output of the trigger table, the
+fire picker and the walker taken together, and no register apart from the
+ones that sections 9.1 and 9.2 expect to change. The proof is a miter of two
+copies of the three modules, connected as in the top with 32 entries. One
+copy holds the RTL as written and the other the mutant. Every input of the
+group is free and shared by both copies, the descriptor SRAM read data and
+the reset included. Both copies start with every register at 0. The miter
+asserts in every cycle that the copies agree on the 19 ports that leave the
+group and on every register except the ones in the table below.
+
+============  ============================================================
+Survivor      Registers left out of the compare
+============  ============================================================
+2             bit 19 of the staged entry select
+105           in entry 9: the armed flag, the next valid flag and both
+              reached flags
+============  ============================================================
+
+The four flags of entry 9 are compared where section 9.2 says they count.
+The armed flag must agree in every cycle in which the entry is not reading,
+and the next valid and reached flags in every cycle in which the entry is
+not free.
+
+The invariant of section 9.1, and the rule that an entry is in at most one
+of the states armed, fired, pending and reading, are asserted on the
+original copy. They are proved together with the miter and never assumed.
+
+Both copies are built from copies of the RTL with two patches applied, and
+the RTL itself is not changed. The first patch replaces the clock gate of
+the entry fields by its enable, so the fields load at the ``clk`` edge of a
+cycle with ``install`` high, and the proof has a single clock. The second
+adds each mutant as a line selected by its own define.
+
+Yosys builds the miters and SymbiYosys proves them with ABC. Signal
+correspondence (``scorr``, one-step induction over the signals that
+simulation finds equal) proves every assertion of both miters, and the PDR
+run that follows has nothing left to prove. The cone holds the 48-bit
+threshold compares but no wide sum, and ABC takes them as gates. PDR alone
+left the survivor 2 miter undecided after 20 minutes. Induction of depth 3
+with z3 proved it in 18 minutes, and Yices at depth 2 had not finished after
+12 minutes.
+
+``make survivor-proof-fails`` builds the same miters with two observable
+mutants and passes only when bounded model checking of 20 cycles finds both
+miters failing. The bad mutants use entry 0, because from a start of zeros
+an arm reaches entry 9 or 19 only after every lower entry is taken, and the
+bounded search had not reached that depth after 10 minutes. The results of
+both targets on four cores are listed below.
+
+=============================  ===========================  =======  ======
+Target                         Mutant                       Result   Time
+=============================  ===========================  =======  ======
+``make survivor-proof``        survivor 2                   PASS     245 s
+\                              survivor 105                 PASS     230 s
+``make survivor-proof-fails``  bit 0 of the staged select   FAIL     58 s
+                               stuck at 0 at every read
+\                              entry 0 fired at the read    FAIL     52 s
+                               of its queued walk
+=============================  ===========================  =======  ======
+
+The first bad mutant drops the install of the successor read for entry 0 in
+step 3 of its trace, and the miter fails in step 4 on the descriptor and
+reached flags of entry 0. The second fails in step 4 on the fired flag of
+entry 0, which the fire picker reads. The tasks of one target run in
+parallel, so ``make survivor-proof`` takes 4 minutes and
+``make survivor-proof-fails`` 1 minute. A task that ends undecided or
+reaches its limit of 1,500 s fails its target.
+
+The proof does not cover the items below.
+
+* Test mode. The test enable of the entry clock gates is not modelled, and
+  neither is the gate itself. Survivor 7 is left to section 9.3.
+* Power-up values. Registers without a reset start at 0 in both copies, as
+  in the proofs of the mutant check, and other equal start values are not
+  covered.
+* The rest of the block. Its outputs into the group are free, which covers
+  every value it can drive, but the modules outside the group are not
+  compared.
+* The mutant netlists of the mutant check. Each mutant is written in the
+  patched RTL from the description in section 9, and no check shows that it
+  matches the netlist that the check builds.
+* Other table sizes. Only ``ENTRIES`` of 32 is proved.
+
+The proof runs on the 1.0 RTL. On the 1.1 RTL the mutant check caught
+survivor 2, and survivor 105 lies in the entry, which release 1.1 does not
+change, but the group there also holds the patched walker, on which the
+proof was not run.
+
+
 10. Not Covered
 ===============
 
