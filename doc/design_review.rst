@@ -400,3 +400,39 @@ path, where the routed ECO with the bypass had a slack of -810 ps at the
 SRAM address pins. The bench ran on the revised patch (run walker_bench),
 and the cycle model holds the revised rule (Trigger Engine Ordering Models,
 section 4.2).
+
+A second review with no part in the patch then read the revision and reran
+the first review's directed cases and random stress on it (twelve runs of
+3,000 commands, with ``WRITE_WAIT`` random, at 1 and at 2), outside the
+repository. It found no functional fault: a pick beside a held queue head
+joins the queue, the round-robin pointer never moves on a held head, forced
+commands are granted in their cycle, the held SRAM is enabled only for the
+command, and no walk was lost or duplicated. Its findings concern the
+latency statement again, and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - A walk queued behind a walk held on its own SRAM, with no conflict of
+       its own, loses its completing update as in V1, and its put came 16
+       cycles after its event (17 behind a forced ``WRITE_LINK``). Release
+       1.0 gives the same figures.
+     - medium
+     - The interface specification, section 8, excludes a walk queued behind
+       a delayed walk from the 8-cycle bound and gives the figures measured.
+     - None in the bench (open)
+   * - W2
+     - A held walk with an older queued walk ahead of it is read after that
+       walk, not in the first cycle in which its SRAM is free, and its put
+       came 17 cycles after its event, over the 16 of V1.
+     - low
+     - The interface specification, section 8, gives 16 cycles only with the
+       walker otherwise idle, and says the queue reads the older walk first.
+     - None in the bench (open)

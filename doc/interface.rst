@@ -415,21 +415,28 @@ The event-to-put latency counts from the edge at which the event port accepts
 the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
-its fire and its pick, and that neither a forced put-field write nor a forced
-``ARM`` delays. Descriptor commands to other trigger-word SRAMs than the one
-that the walk reads do not delay it, forced or not. A flag set by a probe is
-not counted.
+its fire and its pick, that neither a forced put-field write nor a forced
+``ARM`` delays, and whose walk is not queued behind a walk that a true
+conflict (below) or a forced ``ARM`` delayed. Descriptor commands to other
+trigger-word SRAMs than the one that the walk reads do not delay it, forced
+or not. A flag set by a probe is not counted.
 
 A true conflict is a command that holds the trigger-word SRAM of a walk in the
-cycle of its read (section 7.3). The walk is then read one cycle later, or two
-after a forced ``WRITE_LINK``, and so is every walk queued behind it. An
+cycle of its read (section 7.3). The walk is then read in the first cycle in
+which its SRAM is free and no queued walk is ahead of it: with the walker
+otherwise idle, one cycle later, or two after a forced ``WRITE_LINK``. Every
+walk queued behind it waits as long. An
 install compares only the bus updates of the three edges before it, so the
 late install can miss the update of the completing event, and the entry's
 flag is then set by its probe. With the walker otherwise idle and the probe's
 bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
 d - k, where the read is d cycles late and the completing event came k cycles
 after the predecessor's, whenever k is less than d, and at most 8 otherwise.
-A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more.
+A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more. A walk
+queued behind such a walk, or a held walk with another queued walk ahead of
+it, lost its completing update in the same way and took 16 and 17 cycles in
+the cases measured (Trigger Engine Design Review, section 6), as release 1.0
+did in the same cases.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
