@@ -31,3 +31,35 @@ trigger_engine_eco,setup_slack_ns,0.035953
 trigger_engine_eco,synth_cells,39856
 trigger_engine_eco,timed_endpoints,50892
 trigger_engine_eco,wire_length_um,637399
+trigger_engine_eco_walker,bench_event_to_put_cycles,6
+trigger_engine_eco_walker,bench_launches_per_cycle,1
+trigger_engine_eco_walker,bench_updates_per_cycle,2
+trigger_engine_eco_walker,cell_area_um2,7693.25
+trigger_engine_eco_walker,core_area_um2,60548.8
+trigger_engine_eco_walker,die_area_um2,62783.4
+trigger_engine_eco_walker,excepted_endpoints,27342
+trigger_engine_eco_walker,exceptions,14
+trigger_engine_eco_walker,hold_slack_ns,0.012964
+trigger_engine_eco_walker,max_delays_ns,11
+trigger_engine_eco_walker,period_ns,1.17647
+trigger_engine_eco_walker,power_mw,95.1212
+trigger_engine_eco_walker,setup_slack_ns,0.021321
+trigger_engine_eco_walker,synth_cells,39601
+trigger_engine_eco_walker,timed_endpoints,50892
+trigger_engine_eco_walker,wire_length_um,665324
+trigger_engine_walker,bench_event_to_put_cycles,6
+trigger_engine_walker,bench_launches_per_cycle,1
+trigger_engine_walker,bench_updates_per_cycle,2
+trigger_engine_walker,cell_area_um2,7683.5
+trigger_engine_walker,core_area_um2,60548.8
+trigger_engine_walker,die_area_um2,62783.4
+trigger_engine_walker,excepted_endpoints,27342
+trigger_engine_walker,exceptions,14
+trigger_engine_walker,hold_slack_ns,0.012964
+trigger_engine_walker,max_delays_ns,11
+trigger_engine_walker,period_ns,1.17647
+trigger_engine_walker,power_mw,95.1016
+trigger_engine_walker,setup_slack_ns,0.017393
+trigger_engine_walker,synth_cells,39601
+trigger_engine_walker,timed_endpoints,50892
+trigger_engine_walker,wire_length_um,656580
