@@ -160,3 +160,17 @@ walker-read-path: | $(READ_PATH_STAGES)
 	    $(call layout,flow/read_path.tcl,$(WALKER_BASE_BUILD)/logs/$$stage.log); \
 	  grep "fire pick" $(WALKER_BASE_BUILD)/logs/$$stage.log; \
 	done
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The routed 1.1 base for the documents, as the base's picture
+WALKER_PICTURE = doc/trigger_engine_walker_layout.png
+
+.PHONY: walker-picture
+walker-picture: $(WALKER_BASE_BUILD)/final/final.def
+	@mkdir -p $(WALKER_BASE_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(WALKER_PICTURE) PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(WALKER_BASE_BUILD)/logs/picture.log 2>&1
+	@test -s $(WALKER_PICTURE) && test $$(stat -c %s $(WALKER_PICTURE)) -lt 300000
