@@ -372,3 +372,100 @@ about 236 flops to the clock tree, and its latency is given on its own. The
 Murphi cycle model holds the same rule, and Trigger Engine Ordering Models,
 sections 4 to 8, give what it had to decide and what it leaves out.
 
+
+10. Spare Cells
+===============
+
+Release 1.2 places spare cells in both routed 1.1 databases, so that a fix
+found after the base-layer masks are made can be wired in metal. The plan
+below is derived from the block's logic and layout, and is kept in
+``eco/spare/plan.json``, which the spare stage reads.
+
+10.1 Mix
+--------
+
+A cluster holds the cells listed below, all in LVT. LVT is the Vt of most
+of the block's logic, and a metal fix cannot change a cell's Vt later. An
+SLVT spare would leak more and raise the SLVT share for a speed that only a
+fix on a critical path needs. The mix follows the block's gates, which are
+mostly compares, AND-OR selects and enables. The kit has no two-input
+multiplexer, so ``AO22x1`` with a spare inverter on one select stands in
+for it.
+
+================  =====  =======================================================
+Cell              Count  Use
+================  =====  =======================================================
+``INVx1``         1      inversion, select of a multiplexer
+``INVx4``         1      inversion with a larger load
+``BUFx2``         1      buffer, hold delay
+``BUFx4``         1      buffer for a longer wire or larger fan-out
+``NAND2x1``       1      enable, decode
+``NOR2x1``        1      enable, decode
+``AND2x2``        1      enable, mask
+``OR2x2``         1      merge of requests
+``AOI21x1``       1      masked enable, and-or
+``OAI21x1``       1      masked enable, or-and
+``XOR2x2``        1      compare of one bit
+``XNOR2x2``       1      compare of one bit
+``AO22x1``        1      two-input multiplexer, with the inverter
+``TIEHIx1``       1      constant one for a fix
+``TIELOx1``       1      drives the cluster's tie net
+``SDFHx1``        1      in every fourth cluster, a spare register
+================  =====  =======================================================
+
+10.2 Count and Distribution
+---------------------------
+
+Clusters stand on a square grid of 28 um over the standard-cell area,
+one at the centre of each grid square that holds five or more logic cells.
+A square that holds 16 or more control registers gets two clusters, at the
+centres of its two halves. The control registers are those of the command
+intake, the fire picker and the chain walker, and the state, flag,
+descriptor and link registers of the trigger-table entries. The grid leaves
+port buffers on the die's edge and repeaters in the channels between the
+SRAMs farther than 18 um from a site, so each of them gets a cluster of its
+own. A site is moved to its nearest logic cell, so that it never falls on a
+macro. With a grid of 28 um, every logic cell is within about 20 um of a
+cluster.
+
+On the routed 1.1 revised top (``make spare-eco``, on the layout that run
+release_1_1 gave) this gives 89 clusters
+(20 of them in the dense squares and 19 for the leftover logic) with 1,358
+cells, 2.8% of the 48,998 logic cells. The distance from each logic cell
+to the centre of its nearest cluster is listed below.
+
+==============  =======  ======
+Distance, um    Cells    Share
+==============  =======  ======
+0 to 5          11,175   22.8%
+5 to 10         23,443   47.8%
+10 to 15        13,366   27.3%
+15 to 20        1,013    2.1%
+20 to 25        1        0.0%
+==============  =======  ======
+
+The worst distance is 20.1 um and the median 7.8 um. Within 20 um a logic
+cell has 3 clusters at the median and at least one. Within 30 um it has 6
+at the median and at least one, and within 40 um 10. A fix of N gates of
+one type at one place can therefore use N spares of that type within about
+20 um for N up to 3 at most places, and within about 40 um for N up to 10,
+with some wire between the spares. A fix that needs more gates of one kind
+in one place than that, or a register, must use a base-layer change.
+
+10.3 Placement and Tie-off
+--------------------------
+
+Each spare takes a run of filler cells of exactly its width, the nearest
+run to its site that no signal wire or via on M1 or M2 crosses, so that its
+pins can be reached later. No other cell moves, and the spares are locked.
+Every input of a cluster's spares is tied to the cluster's ``TIELOx1``, and
+every output is left open. The spares and their tie nets are dont-touch, so
+that no repair uses them. The tie nets are routed on M2 to M4 with every
+other wire held, so the stage changes no other net.
+
+A spare register's data, scan input, scan enable and clock are tied low as
+well. It is on no scan chain, because it has no clock and a chain through it
+would reorder the chains that the test patterns and the scan check follow.
+A fix that uses it must connect its clock to a leaf of the clock tree and
+add it to a chain, which changes the tree and the chains and is listed as
+an exception of that fix.
