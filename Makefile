@@ -284,5 +284,6 @@ include flow/layout.mk
 
 -include eco/eco.mk
 -include eco/walker.mk
+-include eco/spare.mk
 include flow/release.mk
 -include flow/handoff.mk
