@@ -15,10 +15,11 @@ the stalls and bypasses stated there. Both check the rules of the Trigger
 Engine Interface Specification, sections 4, 5, 7 and 10. ``make model`` runs
 them with Rumur, outside CI.
 
-The cycle model also holds the trigger-word SRAMs of the chain and the walker
-hold of release 1.1 (section 4.2). It runs in two configurations. The counter
-check has counter writes, and the walker check has descriptor writes and the
-walks of other entries.
+The cycle model also holds the trigger-word and put-field SRAMs of the chain,
+the walker hold of release 1.1 (section 4.2) and the put-field hold of
+release 1.2 (section 4.4). It runs in two configurations. The counter check
+has counter writes, and the walker check has descriptor writes and the picks
+and walks of other entries.
 
 Each model has a constant ``PLAN_RULES`` that selects the earlier rules of the
 Trigger Engine Architecture, section 4: probes without an install tag, a
@@ -27,7 +28,8 @@ counter write that waits without bound. ``make model`` requires each model to
 pass with the specification's rules and to fail with the earlier ones on a
 named property, so that every run also shows that the checks can fail. The
 walker check must also fail with the walker hold of release 1.0
-(``RELEASE_1_0_HOLD``).
+(``RELEASE_1_0_HOLD``) and with the put-field hold of release 1.1
+(``RELEASE_1_1_PUT_HOLD``).
 
 2. Properties
 =============
@@ -58,6 +60,10 @@ SRAM, a walk read ahead of it, a forced                      (walker check)
 ``ARM`` or a queue head held on its own SRAM
 No walker read of a trigger-word SRAM that a   not modelled  assertion
 descriptor write holds or takes                              (walker check)
+A pick waits only for a forced put-field       not modelled  assertion
+write to its own SRAM                                        (walker check)
+No pick reads a put-field SRAM that a forced   not modelled  assertion
+write takes                                                  (walker check)
 Deadlock and waits                             no successor  counter and
                                                unless quiet  descriptor
                                                              write
@@ -67,20 +73,25 @@ Deadlock and waits                             no successor  counter and
                                                              arm 6 cycles
 =============================================  ============  ==============
 
-The window of an install opens at the transfer of its ``ARM``, or at the
-fire of its predecessor for a walk. A value is in the window when the bank
-applied it after the window opened, or when it was the counter's value then.
-The message model also counts a value still travelling to the table, because
-its queues have no fixed latency. "Quiet" means that no command, bank word,
-probe, fire, walk or put is pending. For a walk that waits in the queue, the
-window opens at the bus word of the edge before its read (D12).
+The window of an install opens at the transfer of its ``ARM``. For a walk it
+opens at the bus word loaded at the edge before its predecessor's fire flag,
+which is the oldest word that the install compares. A value is in the window
+when the bank applied it after the window opened, or when it was the
+counter's value then. The message model also counts a value still travelling
+to the table, because its queues have no fixed latency. "Quiet" means that no
+command, bank word, probe, fire, walk or put is pending. For a walk that waits
+in the queue, or whose pick a forced put-field write pauses, the window opens
+at the bus word loaded two edges before its read (D12, D14).
 
 The walker check must reach each of the cases below, and a case that is not
 reached fails the run:
 
 * a pick queued behind a queue head held on its own SRAM,
 * a walk read while a command holds the other SRAM,
-* a walk held on its own SRAM.
+* a walk held on its own SRAM,
+* a pick paused by a forced put-field write to its own SRAM,
+* a pick of this entry, and one of another entry, while a forced put-field
+  write takes the other SRAM.
 
 Both checks must also reach a probe that issues in the cycle of its
 counter's bus word (section 4.3).
@@ -151,13 +162,14 @@ Edge   Register
 3      bus word at the table, write-back, probe result at the walker
 4      fire flag (and reached flags from bus words and probe results)
 5      pick and put-field read, successor's trigger word read
-6      put at the launch port, second cycle of the successor's read
-7      successor installed, compared with the bus words of edges 4 to 6
+6      put at the launch port, successor installed and compared with the
+       bus words of edges 3 to 5
 =====  ================================================================
 
 An ``ARM`` is taken one edge after its transfer when the walker is idle and
-is installed two edges later. A ``DISARM`` takes effect one edge after its
-transfer. The model holds the sizes below.
+is installed at the next edge. A ``DISARM`` takes effect one edge after its
+transfer. Up to release 1.1 the model installed one edge later than this
+(section 4.5). The model holds the sizes below.
 
 ==========================  ==================================================
 Item                        Size
@@ -208,7 +220,8 @@ run. The sizes that differ are listed below.
 Item                        Counter check        Walker check
 ==========================  ===================  ============================
 Commands after the head     ``WRITE_COUNTER``,   ``WRITE_TRIGGER``,
-``ARM`` (2 in a run)        ``ARM``, ``DISARM``  ``WRITE_LINK``, ``ARM``,
+``ARM`` (2 in a run)        ``ARM``, ``DISARM``  ``WRITE_LINK``,
+                                                 ``WRITE_PUT``, ``ARM``,
                                                  ``DISARM``, to either SRAM
 Picks of other entries      none                 2 in a run, never in the
                                                  cycle of this entry's pick
@@ -237,45 +250,149 @@ install's edge up to the edge before its issue cycle drops it. An update
 loaded at the edge that starts its issue cycle does not, because the entry
 clears its owed probe one edge later.
 
+4.4 Put-Field Hold
+------------------
+
+In release 1.1 a forced ``WRITE_PUT`` pauses every pick in its cycle. In the
+release 1.2 draft it pauses only the picks whose put read is in the put-field
+SRAM that it addresses (descriptor bits 2:0). Picks of the other SRAMs go on,
+and the write is granted in its forced cycle. The walker check holds the
+release 1.2 rule, and ``RELEASE_1_1_PUT_HOLD`` pauses every pick instead.
+
+The put fields of D0 lie in put-field SRAM 0 and those of D1 in SRAM 1. A
+``WRITE_PUT`` addresses a descriptor outside the chain in either SRAM. It
+waits for a cycle in which no pick reads its SRAM, and is forced after
+``WRITE_WAIT`` cycles. A pick of another entry names the put-field SRAM of its
+descriptor as well as the trigger-word SRAM of its successor. A fire of
+another entry whose SRAM a forced write holds is left to be picked in a later
+cycle, because the fires of other entries are inputs of the model.
+
+A paused pick of this entry keeps it fired for one more cycle. Its put is
+left out of the 8-cycle bound, as in the Interface Specification, section 8.
+Its walk is read one edge later, so the window of the successor opens again
+as for a queued walk (D14). The walker check asserts that a paused pick has a
+forced put-field write to its own SRAM, and that no pick reads the SRAM that
+a forced put-field write takes.
+
+4.5 Install Edge
+----------------
+
+Up to release 1.1 the model gave the successor's read a second cycle and
+installed it at edge 7, with the history of the bus words of edges 4 to 6.
+The RTL installs one edge earlier. The trigger-word SRAM returns its word in
+the cycle after the read, and ``install_select`` is asserted in that cycle
+from ``stage_valid``. The install compares the live bus and its two delayed
+copies (``bus0_delay1``, ``bus0_delay2`` and those of bus 1), which hold the
+words loaded at the three edges before the install. The model now installs
+at the edge after the read, for a walk and for an ``ARM``, so its history
+window moved one edge earlier, to the edges that the Interface Specification,
+section 8, gives.
+
+The edges were read from a waveform of the testbench on the release 1.1 RTL,
+for a head descriptor 8 that waits for counters 0 and 1 and links to
+descriptor 9, which waits for counters 2 and 3. Edge 0 is the edge at which
+both ports accept the head's events. The waveform signals at each edge are
+listed below.
+
+====  ===========================================  ==========================
+Edge  Waveform                                     Step
+====  ===========================================  ==========================
+0     ``tx_event_valid``, ``rx_event_valid`` and   head's events accepted
+      ready, counters 0 and 1
+1     the same, counters 2 and 3                   successor's events
+                                                   accepted
+3     ``bus0_valid``, ``bus1_valid``, counters 0   head's bus words
+      and 1 at 1
+4     counters 2 and 3 at 1 on both buses,         successor's bus words,
+      ``entry_fired``                              head's fire flag
+5     ``pick_valid`` for descriptor 8,             pick, put-field and
+      ``trigger_read_request`` for descriptor 9,   trigger-word reads
+      then ``stage_valid`` and ``entry_reading``
+6     ``install_select``, ``send_history_hit``     successor installed from
+      bit 1 and ``recv_history_hit`` bit 4         the words of edge 4 and
+      (``bus0_delay1``, ``bus1_delay1``), then     fired at once, head's put
+      ``entry_fired`` and ``launch_valid``         at the port
+7     ``pick_valid`` for descriptor 9              successor picked
+8     ``launch_valid``                             successor's put, 7 cycles
+                                                   after its events
+====  ===========================================  ==========================
+
+Three more cases of the same run fix the ends of the window. A successor
+event accepted at edge 0 is loaded at edge 3, found in ``bus0_delay2`` and
+``bus1_delay2`` at the install, and its put stands 8 cycles after it. An event accepted one edge
+earlier is loaded at edge 2, which the install does not compare, so the flag
+waits for its probe and the put stands 14 cycles after the event (C7). An
+event whose bus word is loaded at edge 6 is taken by the entry's own compare
+at edge 7, and its put stands 6 cycles after it.
+
 5. Results
 ==========
 
 The results below are from one run of ``make model`` with Rumur v2025.02.02
-on two threads. The message model was not changed for release 1.1, and its
-rows come from an earlier run of ``make model`` on the same model. A run
-that must fail stops at its first counterexample, after a number of states
-that varies from run to run with two threads.
+on two threads, with the install edge of section 4.5 and the put-field hold of
+section 4.4. A run that must fail stops at its first counterexample, after a
+number of states that varies from run to run with two threads. The whole run
+took 8 minutes.
 
 ==============  =============  ==========  ===========  ========  ==========
 Model           Rules          States      Rules fired  Time (s)  Result
 ==============  =============  ==========  ===========  ========  ==========
-message         specification  2,767,193   12,523,308   20        pass
-cycle, counter  specification  4,163,072   13,682,865   181       pass
-cycle, walker   release 1.1    3,040,134   13,984,766   157       pass
-message         earlier        33,385      88,707       <1        fails, M1
-cycle, counter  earlier        349         361          <1        fails, C1
-cycle, walker   release 1.0    839,205     2,358,712    23        fails, C9
+message         specification  2,767,193   12,523,308   19        pass
+cycle, counter  specification  3,477,829   11,403,423   170       pass
+cycle, walker   release 1.2    2,619,472   16,782,604   183       pass
+message         earlier        33,638      89,336       <1        fails, M1
+cycle, counter  earlier        22,319      29,175       <1        fails, C2
+cycle, walker   release 1.0    714,385     2,959,569    27        fails, C9
+                walker hold
+cycle, walker   release 1.1    705,464     2,934,903    27        fails, C10
+                put hold
 ==============  =============  ==========  ===========  ========  ==========
 
 The failing runs stop on the properties named in ``make model``: a put of a
-descriptor disarmed before its pick (message), an install of a descriptor
-disarmed before it (counter check) and a walk delayed by a hold on another
-SRAM (walker check). Before release 1.1 the counter check passed with
-3,390,521 states in 122 s.
+descriptor disarmed before its pick (message), a counter write held past its
+bound (counter check), a walk delayed by a hold on another SRAM and a pick
+delayed by a forced put-field write to another SRAM (walker check). The
+counter check with the earlier rules stopped on C1 until the install edge was
+corrected. C1 cannot occur now, because a ``DISARM`` transferred after the
+``ARM`` has left the command register takes effect after the install
+(section 7.4).
 
-Two more runs of the walker check, each on its own and outside ``make
-model``, were seen to fail as listed below.
+The install edge and the new commands changed the sizes of the passing runs.
+They are listed below against the runs of release 1.1.
 
-==================================  =========  ===========  ========  ==========
-Change                              States     Rules fired  Time (s)  Fails on
-==================================  =========  ===========  ========  ==========
-``HELD_LATENCY_AS_WRITTEN`` set     2,837,150  12,747,685   136       event to
-                                                                      put bound
-                                                                      (C8)
-The pick's read ignores the hold    9,330      14,402       <1        walker
-                                                                      read of a
-                                                                      held SRAM
-==================================  =========  ===========  ========  ==========
+==============  ==================  ==================
+Check           Release 1.1         Now
+==============  ==================  ==================
+counter         4,163,072 in 181 s  3,477,829 in 170 s
+walker          3,040,134 in 157 s  2,619,472 in 183 s
+==============  ==================  ==================
+
+Before release 1.1 the counter check passed with 3,390,521 states in 122 s.
+
+Five more runs, each on its own and outside ``make model``, were seen to fail
+with the current model as listed below. Three of them ran at once.
+
+=====================================  =========  ===========  ========  ===========
+Change                                 States     Rules fired  Time (s)  Fails on
+=====================================  =========  ===========  ========  ===========
+``HELD_LATENCY_AS_WRITTEN`` set        2,542,546  15,876,341   180       event to
+(walker check)                                                           put bound
+                                                                         (C8)
+``LATENCY_AS_WRITTEN`` set (counter    2,505,829  7,391,367    109       event to
+check)                                                                   put bound
+                                                                         (C7)
+``LITERAL_HISTORY`` set (counter       473,242    970,462      17        reached
+check)                                                                   flag not
+                                                                         seen (C6)
+The pick's read ignores the walker     11,316     23,790       <1        walker
+hold (walker check)                                                      read of a
+                                                                         held SRAM
+The pick ignores the put-field hold    704,476    2,966,074    27        put-field
+(walker check)                                                           read of an
+                                                                         SRAM that a
+                                                                         forced
+                                                                         write takes
+=====================================  =========  ===========  ========  ===========
 
 The data check was also seen to fail once: with the bypass from the operation
 two ahead removed, a probe that enters the bank two edges after an event
@@ -286,8 +403,8 @@ reads the value before that event.
 
 The models needed the decisions below where the Interface Specification was
 silent, or for D2 wrong. D7, D9 and D10 are now stated in the Interface
-Specification, sections 7.2, 4.3 and 7.3. D11 and D12 only limit what the
-cycle model checks.
+Specification, sections 7.2, 4.3 and 7.3. D11, D12, D14 and D15 only limit
+what the cycle model checks.
 
 ====  =======================================  ================================
 No.   Case                                     Decision
@@ -330,17 +447,28 @@ D10   Queued walk or pick behind a queue       It waits in the queue, even
                                                no walk passes the held head
 D11   Pick of another entry                    Never in the cycle of this
                                                entry's pick, so this entry's
-                                               pick always comes at the edge
-                                               after its fire flag
-D12   History window of a queued walk          Opens at the edge before the
-                                               walk's read, so the 8-cycle
-                                               bound applies when neither
-                                               threshold is met before it
+                                               pick comes at the edge after
+                                               its fire flag unless a forced
+                                               put-field write to its own
+                                               SRAM pauses it
+D12   History window of a queued walk          Opens at the bus word loaded
+                                               two edges before the walk's
+                                               read, so the 8-cycle bound
+                                               applies when neither threshold
+                                               is met before it
 D13   Wait of an ``ARM``                       Counts only the cycles in which
                                                the walker keeps it from a free
                                                entry. An ``ARM`` forced in
                                                that way takes the walker ahead
                                                of queued walks
+D14   Pick of this entry paused by a forced    Its put is outside the 8-cycle
+      put-field write to its own SRAM          bound, and the window of its
+                                               successor opens again as in
+                                               D12
+D15   Fire of another entry in a put-field     Picked in a later cycle chosen
+      SRAM that a forced write holds           by the inputs, so the pick
+                                               order after the pause is not
+                                               checked
 ====  =======================================  ================================
 
 D2 differs from the RTL, which counts every bus word in the install's three
@@ -357,11 +485,19 @@ investigated.
 The counterexamples are listed below. C6, C7 and M4 show that rules of the
 Interface Specification (sections 7.1, 8 and 7.5) are wrong or incomplete as
 written, and C8 that the latency first drafted for release 1.1 was wrong. C9
-is the fault of the release 1.0 walker hold (finding U3). The others show
-faults of the earlier rules that the specification already fixes. Each must
-become a directed test, which for C6, C7 and M4 checks the amended rule. C8
-and C9 are checked by sections 2600 to 2603 of the ``chains`` run (Trigger
-Engine Verification, section 12).
+is the fault of the release 1.0 walker hold (finding U3), and C10 the cost
+of the release 1.1 put-field hold that the release 1.2 draft removes. The
+others show faults of the earlier rules that the specification already
+fixes. Each must become a directed test, which for C6, C7 and M4 checks the
+amended rule. C8 and C9 are checked by sections 2600 to 2603 of the
+``chains`` run (Trigger Engine Verification, section 12). No testbench
+section checks C10 yet.
+
+The edges in the tables of C1 to C8 were taken from the model before the
+install edge was corrected (section 4.5), so every install in them comes one
+edge later than in the RTL. The tables are kept as they were found. C1 cannot
+occur with the corrected install. The failures of C6, C7 and C8 were seen
+again with the current model (section 5), with other traces.
 
 ====  ==============  ======================================================
 No.   Rules           Case
@@ -388,6 +524,8 @@ C8    release 1.1     a walk held one cycle on its own SRAM puts 13 cycles
       draft           after its completing event, against 9
 C9    release 1.0     a forced ``WRITE_TRIGGER`` to SRAM 0 holds a pick whose
       hold            successor is in SRAM 1 (U3)
+C10   release 1.1     a forced ``WRITE_PUT`` to put-field SRAM 1 pauses the
+      put hold        pick of D0, whose put fields are in SRAM 0
 ====  ==============  ======================================================
 
 In the tables below, counters are c0 and c1, ``E c0=2`` is an event that
@@ -452,6 +590,10 @@ Edge  Command port                 Entry
 
 Section 7.5 of the Interface Specification does not name an entry that an
 arm has taken, so without D1 its text gives the outcome of the earlier rules.
+In the RTL, and in the model since the install edge was corrected (section
+4.5), D0's word read at edge 1 is installed at edge 2, before a ``DISARM``
+transferred at edge 2 takes effect. C1 therefore cannot occur, and D1 is no
+longer reached.
 
 7.5 C2, counter write held by events
 ------------------------------------
@@ -538,8 +680,8 @@ issues at edge 11, D1 fires at edge 14 and the put stands at edge 16, 12
 cycles after the event. The specification states at most 8.
 
 The bound holds in the model when neither threshold of the successor is met
-before the first bus word of its history window (for a walk, the bus word of
-the edge at which the predecessor's fire flag is set). Otherwise the install
+before the first bus word of its history window (for a walk, the bus word
+loaded at the edge before the predecessor's fire flag). Otherwise the install
 depends on a probe, and in the model the flag is set within PROBE_WAIT + 6
 cycles of the install. Section 8 must state that condition, or a bound that
 includes the probe.
@@ -634,6 +776,18 @@ is forced. The pick of D0 at edge 7 would read D1 from SRAM 1, and the
 release 1.0 hold of every SRAM queues the walk. The walker check stops there
 on the property that a walk waits only for a command on its own SRAM.
 
+7.13 C10, release 1.1 put-field hold
+------------------------------------
+
+D0 fires at edge 6 from the bus words of events to c0 and c1. A ``WRITE_PUT``
+to a descriptor in put-field SRAM 1 is transferred at edge 5. At edge 6 a
+pick of another entry reads put-field SRAM 1, so the write waits, and at edge
+7 it is forced. The pick of D0 at edge 7 would read put-field SRAM 0, and the
+release 1.1 pause of every pick holds it for the cycle. The walker check
+stops there on the property that a pick waits only for a forced put-field
+write to its own SRAM. With the release 1.2 rule D0 is picked at edge 7 and
+the write is granted in the same cycle.
+
 8. What the Models Leave Out
 ============================
 
@@ -641,12 +795,14 @@ The models leave out the items below. The testbench covers them.
 
 * More than two entries, so an ``ARM`` that waits behind several walks, the
   round-robin pick and fires due in one cycle. The walker check holds the
-  walks of other entries only by the SRAM of their successor, with at most
-  one of them in the queue and two picks in a run, so the round-robin order
-  of the queue is checked only between this entry and one other. Their
-  installs, fires and probes are left out.
-* Six of the eight trigger-word SRAMs, so a command on a third SRAM while
-  two walks wait on two others.
+  picks and walks of other entries only by the SRAMs of their put fields and
+  successor, with at most one of them in the queue and two picks in a run, so
+  the round-robin order of the queue is checked only between this entry and
+  one other. Their installs, fires and probes are left out, and so is the
+  order in which fires of other entries paused by a put-field write are
+  picked (D15).
+* Six of the eight trigger-word and put-field SRAMs, so a command on a third
+  SRAM while two walks wait on two others.
 * A fire of another entry picked ahead of this entry's fire, so the pick
   delay of the Interface Specification, section 8, is not checked with holds.
 * More than one bank in the cycle model, so the two update buses and a
@@ -660,11 +816,12 @@ The models leave out the items below. The testbench covers them.
 * ``launch_ready`` low in the cycle model, and the launch FIFO's credits.
 * Counter writes and descriptor writes in one run, and a ``WRITE_WAIT``
   other than 1 in the walker check.
-* The data of descriptor writes. The new word at the next install, and a
-  ``WRITE_LINK`` against a walker read of the same descriptor, are checked
-  only as far as the walker never reads an SRAM in a held cycle.
-* ``WRITE_PUT`` and the pause of the fire pick by a forced put-field write,
-  bad commands, status registers and ``TABLE_FULL``.
+* The data of descriptor writes. The new word at the next install, the put
+  fields of the next put, and a ``WRITE_LINK`` against a walker read of the
+  same descriptor, are checked only as far as the walker and the pick never
+  read an SRAM in a held cycle.
+* The put itself, which the model takes to stand at the port one edge after
+  its pick, bad commands, status registers and ``TABLE_FULL``.
 * An ``ARM`` that the walker reads while this entry is taken, which the block
   refuses at its install. The model refuses it at once while the entry is
   armed or fired, and keeps it waiting while the entry walks.

@@ -183,10 +183,11 @@ A put therefore stands at the port 6 cycles after its event. Fires that fall
 due in one cycle leave in consecutive cycles, so a fire with two fires ahead
 of it leaves at cycle 8. When the completing event arrives while the entry's
 predecessor is being walked, the walker reads the successor's trigger word at
-the pick edge (edge 4 for a predecessor that fired at edge 3), installs it two
-edges later and compares it with the three bus updates that the entry
-missed, so the fire flag is set at edge 6 and the put leaves at edge 8. The
-bound of 8 cycles holds in both cases.
+the pick edge (edge 4 for a predecessor that fired at edge 3) and installs it
+at the next edge. The install compares the word with the bus updates loaded
+at edges 2 to 4, which the entry missed, so the fire flag is set at edge 5
+and the put stands at the port at edge 7. The bound of 8 cycles holds in
+both cases.
 
 6. Sizes
 ========

@@ -12,16 +12,19 @@ const
   LATENCY_AS_WRITTEN : false;
 
   -- RELEASE_1_0_HOLD holds the walker's reads of every trigger-word SRAM
-  -- for a descriptor write, as release 1.0 does. HELD_LATENCY_AS_WRITTEN
-  -- checks a walk held on its own SRAM against 8 cycles plus the cycles it
-  -- was held, from the window opened at its predecessor's fire.
+  -- for a descriptor write, as release 1.0 does. RELEASE_1_1_PUT_HOLD pauses
+  -- every pick for a forced put-field write, as release 1.1 does.
+  -- HELD_LATENCY_AS_WRITTEN checks a walk held on its own SRAM against 8
+  -- cycles plus the cycles it was held, from the window opened at its
+  -- predecessor's fire.
   RELEASE_1_0_HOLD        : false;
+  RELEASE_1_1_PUT_HOLD    : false;
   HELD_LATENCY_AS_WRITTEN : false;
 
-  -- WALKER_CHECK takes descriptor writes to either trigger-word SRAM and
-  -- picks of other entries in place of counter writes. It cuts WRITE_WAIT
-  -- to 1, because the walker seldom reads one SRAM in two cycles running,
-  -- and a forced descriptor write would otherwise be out of reach.
+  -- WALKER_CHECK takes descriptor writes to either trigger-word or put-field
+  -- SRAM and picks of other entries in place of counter writes. It cuts
+  -- WRITE_WAIT to 1, because the walker seldom reads one SRAM in two cycles
+  -- running, and a forced descriptor write would otherwise be out of reach.
   WALKER_CHECK            : false;
 
   -- PROBE_WAIT and WRITE_WAIT stand for the CONFIG fields (64 and 16 after
@@ -63,7 +66,9 @@ type
                         ARM_0, ARM_1, DISARM_0, DISARM_1,
                         WRITE_TRIGGER_0, WRITE_TRIGGER_1,
                         WRITE_LINK_0, WRITE_LINK_1,
-                        OTHER_PICK_0, OTHER_PICK_1 };
+                        WRITE_PUT_0, WRITE_PUT_1,
+                        OTHER_PICK_0_0, OTHER_PICK_0_1,
+                        OTHER_PICK_1_0, OTHER_PICK_1_1 };
 
   PortWord : record
     valid   : boolean;
@@ -99,7 +104,7 @@ type
     state      : EntryState;
     descriptor : DescriptorId;
     successor  : DescriptorId;
-    walk_step  : 0..2;   -- 0 while the walk is queued
+    walk_step  : 0..1;   -- 0 while the walk is queued
     next_valid : boolean;
     generation : Generation;
     reached    : array [Slot] of boolean;
@@ -119,10 +124,12 @@ type
   end;
 
   Opcode : enum { NO_COMMAND, WRITE_COUNTER, ARM, DISARM,
-                  WRITE_TRIGGER, WRITE_LINK };
+                  WRITE_TRIGGER, WRITE_LINK, WRITE_PUT };
 
   -- The index of a descriptor write is the SRAM of the descriptor it
-  -- addresses, which lies outside the chain.
+  -- addresses, which lies outside the chain. A pick of another entry reads
+  -- the put-field SRAM of its own descriptor (first digit) and the
+  -- trigger-word SRAM of its successor (second digit).
   Command : record
     opcode     : Opcode;
     index      : Index;
@@ -152,6 +159,10 @@ var
   s1_expect     : Value;
   s2            : BankOp;
   wb            : BankOp;
+
+  -- The operation that left wb at this edge, kept within the edge for the
+  -- checker's history window
+  retired       : BankOp;
   sram          : array [CounterId] of Value;
   history       : array [1..2] of BusWord;
 
@@ -207,6 +218,8 @@ begin
     return WRITE_TRIGGER;
   case WRITE_LINK_0, WRITE_LINK_1:
     return WRITE_LINK;
+  case WRITE_PUT_0, WRITE_PUT_1:
+    return WRITE_PUT;
   else
     return NO_COMMAND;
   endswitch;
@@ -215,7 +228,7 @@ end;
 function command_index(input : CommandInput) : Index;
 begin
   switch input
-  case WRITE_COUNTER_1, ARM_1, DISARM_1, WRITE_TRIGGER_1, WRITE_LINK_1:
+  case WRITE_COUNTER_1, ARM_1, DISARM_1, WRITE_TRIGGER_1, WRITE_LINK_1, WRITE_PUT_1:
     return 1;
   else
     return 0;
@@ -255,16 +268,43 @@ begin
   return command_holds() & command.index = k;
 end;
 
+function put_forced() : boolean;
+begin
+  return command.opcode = WRITE_PUT & command.wait = WRITE_WAIT;
+end;
+
+-- A forced put-field write pauses the picks of its own put-field SRAM, or
+-- every pick with the release 1.1 rule.
+function put_held(k : Sram) : boolean;
+begin
+  return put_forced() & (RELEASE_1_1_PUT_HOLD | command.index = k);
+end;
+
+function put_conflict(k : Sram) : boolean;
+begin
+  return put_forced() & command.index = k;
+end;
+
 -- A pick of another entry stands in the command input, so it never comes
 -- with a command's transfer at one edge.
 function other_pick(input : CommandInput) : boolean;
 begin
-  return input = OTHER_PICK_0 | input = OTHER_PICK_1;
+  switch input
+  case OTHER_PICK_0_0, OTHER_PICK_0_1, OTHER_PICK_1_0, OTHER_PICK_1_1:
+    return true;
+  else
+    return false;
+  endswitch;
 end;
 
 function pick_sram(input : CommandInput) : Sram;
 begin
-  return input = OTHER_PICK_1 ? 1 : 0;
+  return (input = OTHER_PICK_0_1 | input = OTHER_PICK_1_1) ? 1 : 0;
+end;
+
+function pick_put_sram(input : CommandInput) : Sram;
+begin
+  return (input = OTHER_PICK_1_0 | input = OTHER_PICK_1_1) ? 1 : 0;
 end;
 
 function pending_increments(c : CounterId) : 0..2;
@@ -338,10 +378,16 @@ begin
   cancel_waiting_probes();
 end;
 
--- Value of counter c before the operations that entered the bank at this
--- edge and the two before, which the successor's history compare covers.
+-- Value of counter c before the bus words of the previous edge, this edge
+-- and the next, which the successor's history compare covers when it is
+-- read at the next edge. The word of the previous edge has just left wb.
 function window_start(c : CounterId) : Value;
 begin
+  if retired.valid then
+    if retired.kind != PROBE & retired.counter = c then
+      return retired.prior;
+    endif;
+  endif;
   if wb.valid then
     if wb.kind != PROBE & wb.counter = c then
       return wb.prior;
@@ -360,6 +406,17 @@ begin
   return value_of[c];
 end;
 
+-- Value of counter c after the last bus word of that history
+function window_end(c : CounterId) : Value;
+begin
+  if s1.valid then
+    if s1.kind != PROBE & s1.counter = c then
+      return s1.prior;
+    endif;
+  endif;
+  return value_of[c];
+end;
+
 function meets(d : DescriptorId; value : array [CounterId] of Value) : boolean;
 begin
   return value[word_counter(d, SEND)] >= word_limit(d, SEND)
@@ -368,14 +425,15 @@ end;
 
 -- Opens the checker's window for the install that follows a fire. The walk
 -- is clean when neither threshold of the successor is met before the window
--- of its history compare, and an event in that window that completes the
--- successor starts the age of its put.
+-- of its history compare, and an event in that window, or in s1 just after
+-- it, that completes the successor starts the age of its put.
 procedure open_window(d : DescriptorId);
 var
   value : array [CounterId] of Value;
 begin
   for s : Slot do
-    entry.seen[s] := value_of[word_counter(d, s)] >= word_limit(d, s);
+    entry.seen[s] := value_of[word_counter(d, s)] >= word_limit(d, s)
+                   | window_end(word_counter(d, s)) >= word_limit(d, s);
   end;
 
   for c : CounterId do
@@ -387,6 +445,17 @@ begin
     return;
   endif;
 
+  if retired.valid then
+    if retired.kind != PROBE then
+      value[retired.counter] := retired.value;
+      if meets(d, value) then
+        if retired.kind = EVENT & retired.prompt then
+          next_age := 4;
+        endif;
+        return;
+      endif;
+    endif;
+  endif;
   if wb.valid then
     if wb.kind != PROBE then
       value[wb.counter] := wb.value;
@@ -758,6 +827,9 @@ var
   walker_reads  : boolean;
   read_sram     : Sram;
   reads_here    : boolean;
+  own_pick      : boolean;
+  pick_paused   : boolean;
+  put_read      : boolean;
 begin
   -- Ages of earlier events
   advance_age(current_age);
@@ -778,10 +850,34 @@ begin
     endif;
   endif;
 
+  -- Pick and put-field reads. The put-field SRAM of a descriptor is its
+  -- trigger-word SRAM, so D0 is in SRAM 0 and D1 in SRAM 1.
+  own_pick := false;
+  pick_paused := false;
+  if entry.state = FIRED then
+    pick_paused := put_held(entry.descriptor);
+    own_pick := !pick_paused;
+  endif;
+  put_read := false;
+  if command.opcode = WRITE_PUT then
+    if own_pick then
+      put_read := entry.descriptor = command.index;
+    endif;
+    if other_pick(input) then
+      put_read := put_read | pick_put_sram(input) = command.index;
+    endif;
+  endif;
+
+  -- A pick waits only for a forced put-field write to its own SRAM.
+  if pick_paused then
+    assert put_conflict(entry.descriptor)
+      "pick delayed by a forced put-field write to another SRAM";
+  endif;
+
   -- Walk requests, taken before the disarm acts as in the block
   pick_wanted := false;
   queue_wanted := false;
-  if entry.state = FIRED then
+  if own_pick then
     if entry.next_valid then
       pick_wanted := true;
       own_sram := trigger[entry.descriptor].next;
@@ -860,6 +956,12 @@ begin
     !WALKER_CHECK | (own_read & command_holds() & !conflict(own_sram));
   cover "walk held on its own SRAM"
     !WALKER_CHECK | ((pick_wanted | queue_wanted) & !own_read & conflict(own_sram));
+  cover "pick held on its own put-field SRAM"
+    !WALKER_CHECK | pick_paused;
+  cover "pick while a forced put-field write takes the other SRAM"
+    !WALKER_CHECK | (own_pick & put_forced());
+  cover "pick of another entry while a forced put-field write takes the other SRAM"
+    !WALKER_CHECK | (other_pick(input) & put_forced());
 
   -- Queue of other walks
   if pending_read then
@@ -1056,6 +1158,7 @@ begin
   window[2] := history[2];
   history[2] := history[1];
   history[1] := bus;
+  retired := wb;
   wb := s2;
   if s2.valid then
     if s2.kind != PROBE then
@@ -1149,6 +1252,17 @@ begin
     endif;
   endif;
 
+  -- Put-field write granted its SRAM, or held
+  if command.opcode = WRITE_PUT then
+    assert !(put_read & put_forced()) "put-field read of an SRAM that a forced write takes";
+    if !put_read then
+      clear_command();
+    else
+      assert command.wait < WRITE_WAIT "put-field write held past its bound";
+      command.wait := command.wait + 1;
+    endif;
+  endif;
+
   -- Fire, pick, walk and install
   switch was
   case ARMED:
@@ -1159,23 +1273,24 @@ begin
       fire();
     endif;
   case FIRED:
-    assert !entry.no_put "put of a descriptor disarmed before its pick";
+    -- A paused pick takes its put out of the event-to-put bound.
     undefine current_age;
-    if entry.next_valid then
-      entry.state := WALKING;
-      entry.successor := trigger[entry.descriptor].next;
-      entry.walk_step := own_read ? 1 : 0;
-      undefine entry.no_put;
-    else
-      free_entry();
+    if !pick_paused then
+      assert !entry.no_put "put of a descriptor disarmed before its pick";
+      if entry.next_valid then
+        entry.state := WALKING;
+        entry.successor := trigger[entry.descriptor].next;
+        entry.walk_step := own_read ? 1 : 0;
+        undefine entry.no_put;
+      else
+        free_entry();
+      endif;
     endif;
   case WALKING:
     if entry.walk_step = 0 then
       if own_read then
         entry.walk_step := 1;
       endif;
-    elsif entry.walk_step = 1 then
-      entry.walk_step := 2;
     else
       install(entry.successor, window);
     endif;
@@ -1205,13 +1320,20 @@ begin
   endif;
 
   -- A held walk's install compares a later window of bus words, so the
-  -- window is opened again for the next edge's read.
+  -- window is opened again for the next edge's read. A paused pick moves
+  -- its walk's read in the same way.
   if entry.state = WALKING & !HELD_LATENCY_AS_WRITTEN then
     if entry.walk_step = 0 then
       undefine next_age;
       open_window(entry.successor);
     endif;
+  elsif entry.state = FIRED & pick_paused then
+    if entry.next_valid then
+      undefine next_age;
+      open_window(trigger[entry.descriptor].next);
+    endif;
   endif;
+  clear_op(retired);
 
   -- Age of the put that this edge's event completes
   if winner.valid & winner.kind = EVENT & !winner_waited then
@@ -1246,6 +1368,8 @@ begin
     elsif opcode = WRITE_TRIGGER | opcode = WRITE_LINK then
       command.wait := 0;
       command.link_write := false;
+    elsif opcode = WRITE_PUT then
+      command.wait := 0;
     elsif opcode = ARM then
       command.wait := 0;
       arm_age := 0;
@@ -1272,7 +1396,14 @@ begin
   switch command_opcode(input)
   case NO_COMMAND:
     if other_pick(input) then
-      if other_picks = 0 | other_queued | entry.state = FIRED then
+      if other_picks = 0 | other_queued then
+        return false;
+      endif;
+      -- A held fire of another entry is picked in a later cycle.
+      if put_held(pick_put_sram(input)) then
+        return false;
+      endif;
+      if entry.state = FIRED & !put_held(entry.descriptor) then
         return false;
       endif;
     endif;
@@ -1280,7 +1411,7 @@ begin
     if WALKER_CHECK then
       return false;
     endif;
-  case WRITE_TRIGGER, WRITE_LINK:
+  case WRITE_TRIGGER, WRITE_LINK, WRITE_PUT:
     if !WALKER_CHECK then
       return false;
     endif;
@@ -1382,6 +1513,7 @@ ruleset loop : boolean do
     undefine s1_expect;
     clear_op(s2);
     clear_op(wb);
+    clear_op(retired);
     for c : CounterId do
       sram[c] := 0;
       value_of[c] := 0;
