@@ -436,3 +436,155 @@ latency statement again, and are listed below.
      - The interface specification, section 8, gives 16 cycles only with the
        walker otherwise idle, and says the queue reads the older walk first.
      - None in the bench (open)
+
+7. Review of the Put-Field Hold (Release 1.2)
+=============================================
+
+Release 1.2 lets a forced put-field write hold only the fire picks of the
+put-field SRAM that it addresses (descriptor bits 2:0), so that fires of the
+other seven SRAMs are picked in its cycle. A review with no part in the
+change read the drafted rule against the Trigger Engine Interface
+Specification, sections 4.3, 7.3 and 8, and read the draft RTL patch, applied
+after the release 1.1 patches to a copy of the RTL. It ran the bench on that
+copy and on the 1.1 copy, and added directed trials and a random stress
+outside the repository. Monitors in those runs compared every put with an
+image of the put-field SRAMs taken at its pick, checked that every forced
+write was granted in its cycle, and counted the picks between each fire and
+its pick. The same runs were repeated on the draft with the fix of P1. The
+review found no fault in the grant of the write or in the put fields, and
+its findings concern the round-robin pointer and the bench. They are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The pointer moves past a held fire to the entry picked in its place,
+       so the held fire loses its turn and waits for every other due fire
+       again. With 32 loops picked in every cycle and one forced write to
+       SRAM 0 in each round at the turn of entry 16, entry 16 launched
+       nothing for 156 cycles over four rounds, against 33 in release 1.1,
+       and 154 fires were picked between its fire and its pick. Random
+       writes gave up to 92. The bound of ``ENTRIES`` - 1 picks in the
+       interface specification, section 7.3, fails, and a stream of writes
+       that meets the turn of a fire starves it without limit.
+     - high
+     - The pointer stays where it is in a cycle with a forced put-field
+       write (the pointer register loads on ``pick_valid`` and no
+       ``pick_hold``), as the walk queue's pointer does on a held head. A
+       held fire is then picked in the first cycle after the hold in which
+       no fire ahead of it is due. The change adds no flop and stays off the
+       SRAM address path. The interface specification, sections 7.3 and 8,
+       then states the bounds below.
+     - Directed rotation and random stress outside the repository (below):
+       156 cycles on the draft and 33 with the fix. A ``table`` bench
+       section with the rotation trial is to be added.
+   * - P2
+     - The bench forces one put-field write in all ten runs (``chains``),
+       in a cycle in which no fire waits, so it never reaches a forced write
+       beside a pick. It passes release 1.1, the draft and the fixed draft
+       alike, and T5's run does not cover its case. The latency figure also
+       drops every put near a descriptor write under load, which would hide
+       a delay of a fire of another SRAM.
+     - medium
+     - Add bench sections for the directed trials below, checked against the
+       bounds below, and narrow the exclusion of the latency figure to puts
+       of the SRAM of a forced write.
+     - Monitor count of forced writes in every bench run (one in
+       ``chains``, none elsewhere)
+
+The directed trials and their results on the three copies are listed below.
+Latencies count from the edge at which the event is accepted to the first
+cycle of the put on the port, as the bench does. The loops are linked to
+themselves and fire at each install, because both event ports carry an
+update of their counters in every cycle, so a pick falls in every cycle in
+order of entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial
+     - Release 1.1
+     - Draft
+     - Draft with P1 fixed
+   * - Loops in entries 0 to 16 in SRAM 0 and 17 to 31 in SRAM 1,
+       ``WRITE_WAIT`` 16, a ``WRITE_PUT`` to SRAM 0 entering the command
+       register at each pick of entry 0, four rounds: longest gap between
+       picks of entry 16
+     - 33 cycles
+     - 156 cycles
+     - 33 cycles
+   * - As above, one write to the descriptor of entry 16: longest gap of
+       entry 16
+     - 33 cycles
+     - 63 cycles
+     - 33 cycles
+   * - As above, ``WRITE_WAIT`` 1, forced writes to SRAMs 0 and 1 three
+       cycles apart: longest gap of entry 31
+     - 34 cycles
+     - 51 cycles
+     - 34 cycles
+   * - Entries 0 (SRAM 0) and 1 (SRAM 1) due in the forced cycle,
+       ``WRITE_WAIT`` 1: event to put of entries 0 and 1
+     - 7 and 8
+     - 7 and 6
+     - 7 and 6
+   * - Entry 3 (SRAM 0) with two fires ahead of it and forced writes to
+       SRAM 0 in the cycle of its fire and three cycles later: event to put
+     - 10
+     - 10
+     - 10
+   * - Random stress, 40 rounds of 200 random ``WRITE_PUT`` commands under a
+       pick in every cycle, ``WRITE_WAIT`` 1 to 4, five seeds: worst picks
+       between a fire and its pick
+     - 31
+     - 61 to 92
+     - 32 to 33
+   * - Forced cycles with a fire of another SRAM due, a credit free and no
+       pick
+     - nearly all
+     - none
+     - none
+
+The other cases were worked in the same runs, with more than 1,500 forced
+writes on the draft, and gave no fault. Every forced write was granted in
+its cycle, and no put read of its SRAM was issued then. The fire picked in
+the forced cycle read its successor's trigger word in that cycle, and the
+held fire started no walk. When the credits ran out in the forced cycle, the
+write was granted with no pick, and the held fires were picked when the
+credits returned. When they ran out earlier, the write was granted without
+being forced. A core reset that reached the logic in the last cycle of the
+wait cleared the command, so the write was not applied, and one that reached
+it in the forced cycle let the write complete, as the interface
+specification, section 3.3, allows. A write was never granted in the cycle
+of a pick of its own descriptor, and about 300 were granted in the cycle
+after one. Every put carried the fields that its SRAM held at its pick, old
+before the write and new after it, with no unknown value. Both checks were
+seen to fail on a copy with the hold on the wrong SRAM and on a copy that
+grants the write over a read.
+
+With P1 fixed, a fire of another SRAM is never delayed by the hold, so the
+8-cycle bound holds for it under the conditions of the interface
+specification, section 8, and the pair
+trial gives 6 cycles where release 1.1 gives 8. A put from the held SRAM k
+takes at most 8 cycles plus one for each forced write to SRAM k that falls in
+its wait in a cycle in which no other fire is picked. Forced writes are at
+least ``WRITE_WAIT`` + 2 cycles apart, so under the other conditions of
+section 8 such a put takes at most 9 cycles, or 10 with ``WRITE_WAIT`` at 1,
+which the fifth trial reaches. Without those conditions a fire waits at most
+``ENTRIES`` - 1 picks plus one pick for each forced put-field write in its
+wait, and the stress stayed within that. On the draft no bound holds for a
+held fire.
+
+The timing of the draft was not checked. It adds an 8-to-1 select of the
+hold on every entry ahead of the round-robin, on the path from the pick to
+the put-field SRAM address. The ECO's cell count, routed slack and
+equivalence, a run on the netlist, and a ``WRITE_WAIT`` changed during a wait
+were not tried either.
