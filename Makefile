@@ -214,7 +214,7 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # and the early sign-off, each lane on threads of its own. Every step runs,
 # so that one failure hides no other, and a lane's output is printed when
 # the lane ends.
-CI_SOURCE_STEPS = signoff-source walker-signoff-source walker-early
+CI_SOURCE_STEPS = signoff-source walker-signoff-source walker-early spare-early put-signoff-source put-early
 CI_LAYOUT_STEPS = global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
 CI_STEPS        = $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_STATUS       = $(BUILD)/ci_status
@@ -285,5 +285,6 @@ include flow/layout.mk
 -include eco/eco.mk
 -include eco/walker.mk
 -include eco/spare.mk
+-include eco/put.mk
 include flow/release.mk
 -include flow/handoff.mk

@@ -85,3 +85,17 @@ SPARE_BASE_DESIGN = trigger_engine_spare
 SPARE_ECO_DESIGN  = trigger_engine_eco_spare
 SPARE_BASE_CONFIG = signoff/$(SPARE_BASE_DESIGN).toml
 SPARE_ECO_CONFIG  = signoff/$(SPARE_ECO_DESIGN).toml
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+# The early sign-off of both spare levels on the 1.1 RTL's netlist, which CI
+# does not place
+.PHONY: spare-early
+
+spare-early: $(WALKER_SYNTH)
+	signoff run $(SPARE_BASE_CONFIG) -D start=$(WALKER_BASE_BUILD) -D walker=$(WALKER_BUILD) -D build=$(SPARE_BASE_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_spare_early
+	signoff run $(SPARE_ECO_CONFIG) -D start=$(WALKER_ECO_BUILD) -D walker=$(WALKER_BUILD) -D build=$(SPARE_ECO_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_eco_spare_early

@@ -1,5 +1,5 @@
 # =============================================================================
-# release.mk    both levels to GDS, their sign-off and own checks
+# release.mk    every level to GDS, its sign-off and own checks
 # =============================================================================
 
 # RELEASE=1 holds both runs to the release bars, where nothing may be open.
@@ -17,13 +17,17 @@ endif
 RELEASE_SIGNOFF_THREADS ?= 7
 SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
-RELEASE_STEPS = base-layout eco-layout walker-base-layout walker-eco-layout \
-                base-signoff eco-signoff walker-base-signoff walker-eco-signoff \
-                base-checks eco-checks walker-base-checks walker-eco-checks
+# LEVELS chooses the levels whose sign-off runs. Their layouts need those
+# that they start from, which make builds in any case.
+ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco
+LEVELS       ?= $(ALL_LEVELS)
+ifneq ($(filter-out $(ALL_LEVELS),$(LEVELS)),)
+$(error LEVELS may hold only $(ALL_LEVELS))
+endif
+RELEASE_STEPS = $(addsuffix -layout,$(LEVELS)) $(addsuffix -signoff,$(LEVELS)) $(addsuffix -checks,$(LEVELS))
 RELEASE_LOGS  = $(SIGNOFF_OUT)/release
 
-.PHONY: signoff base-layout eco-layout base-signoff eco-signoff base-checks eco-checks walker-base-layout \
-        walker-eco-layout walker-base-signoff walker-eco-signoff walker-base-checks walker-eco-checks
+.PHONY: signoff $(foreach level,$(ALL_LEVELS),$(level)-layout $(level)-signoff $(level)-checks)
 
 # =============================================================================
 # Kept layouts
@@ -45,6 +49,8 @@ BASE_LAYOUT        = $(call layout_folder,$(FINAL_DIR),$(RESULTS)/10_final.odb)
 ECO_LAYOUT         = $(call layout_folder,$(ECO_FINAL),$(ECO_RESULTS)/eco_5_final.odb)
 WALKER_BASE_LAYOUT = $(call layout_folder,$(WALKER_BASE_BUILD)/final,$(WALKER_BASE_BUILD)/results/eco_5_final.odb)
 WALKER_ECO_LAYOUT  = $(call layout_folder,$(WALKER_ECO_BUILD)/final,$(WALKER_ECO_BUILD)/results/eco_5_final.odb)
+SPARE_BASE_LAYOUT  = $(call layout_folder,$(SPARE_BASE_BUILD)/final,$(SPARE_BASE_BUILD)/results/spare_3_final.odb)
+SPARE_ECO_LAYOUT   = $(call layout_folder,$(SPARE_ECO_BUILD)/final,$(SPARE_ECO_BUILD)/results/spare_3_final.odb)
 
 # =============================================================================
 # Steps
@@ -57,6 +63,14 @@ eco-layout: $(addprefix $(ECO_LAYOUT)/,$(FINAL_FILES))
 walker-base-layout: $(addprefix $(WALKER_BASE_LAYOUT)/,$(FINAL_FILES))
 
 walker-eco-layout: $(addprefix $(WALKER_ECO_LAYOUT)/,$(FINAL_FILES))
+
+# A spare level's stage also writes its final database and its report of
+# spares, changes and reach.
+spare-base-layout: $(addprefix $(SPARE_BASE_LAYOUT)/,$(FINAL_FILES)) \
+                   $(if $(findstring /.,$(SPARE_BASE_LAYOUT)),,$(SPARE_BASE_BUILD)/results/spare_3_final.odb $(SPARE_BASE_BUILD)/reports/spare.rpt)
+
+spare-eco-layout: $(addprefix $(SPARE_ECO_LAYOUT)/,$(FINAL_FILES)) \
+                  $(if $(findstring /.,$(SPARE_ECO_LAYOUT)),,$(SPARE_ECO_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/reports/spare.rpt)
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -91,6 +105,22 @@ walker-eco-signoff: $(WALKER_ECO_LAYOUT)/final.def $(WALKER_ECO_LAYOUT)/final.gd
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(WALKER_ECO_DESIGN)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(WALKER_ECO_DESIGN))
 
+# The spare levels of release 1.2 start from the routed 1.1 levels and name
+# the 1.1 RTL, whose netlists they need.
+spare-base-signoff: $(SPARE_BASE_LAYOUT)/final.def $(SPARE_BASE_LAYOUT)/final.gds $(WALKER_BASE_LAYOUT)/final.def \
+                    $(WALKER_BASE_LAYOUT)/final.v $(WALKER_SOURCE)/.patched
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SPARE_BASE_CONFIG) -D start=$(WALKER_BASE_BUILD) -D walker=$(WALKER_BUILD) -D build=$(SPARE_BASE_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(SPARE_BASE_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(SPARE_BASE_DESIGN))
+
+spare-eco-signoff: $(SPARE_ECO_LAYOUT)/final.def $(SPARE_ECO_LAYOUT)/final.gds $(WALKER_ECO_LAYOUT)/final.def \
+                   $(WALKER_ECO_LAYOUT)/final.v $(WALKER_SOURCE)/.patched
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SPARE_ECO_CONFIG) -D start=$(WALKER_ECO_BUILD) -D walker=$(WALKER_BUILD) -D build=$(SPARE_ECO_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(SPARE_ECO_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(SPARE_ECO_DESIGN))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -112,6 +142,14 @@ walker-base-checks: $(WALKER_SOURCE)/.patched
 walker-eco-checks:
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
 	  $(call level_checks,$(WALKER_ECO_LAYOUT),$(WALKER_ECO_BUILD)/checks,eco)
+
+spare-base-checks: $(WALKER_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k checks check-floorplan RESET_RTL_FILES="$(WALKER_RTL)" \
+	  $(call level_checks,$(SPARE_BASE_LAYOUT),$(SPARE_BASE_BUILD)/checks,base)
+
+spare-eco-checks:
+	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
+	  $(call level_checks,$(SPARE_ECO_LAYOUT),$(SPARE_ECO_BUILD)/checks,eco)
 
 # =============================================================================
 # Release
