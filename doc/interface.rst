@@ -205,9 +205,10 @@ the bound in the ``CONFIG`` register (16 after reset).
 
 * A descriptor write waits for a cycle in which its SRAM is not read. It waits
   at most ``WRITE_WAIT`` cycles, after which it takes the SRAM for one cycle.
-  A forced put-field write pauses the fire pick for that cycle. A forced
-  trigger-word write holds the walker's reads of its own trigger-word SRAM
-  (descriptor bits 2:0) for that cycle.
+  A forced put-field write holds the pick of the fired entries whose
+  descriptors are in its own put-field SRAM (descriptor bits 2:0) for that
+  cycle (section 7.3). A forced trigger-word write holds the walker's reads
+  of its own trigger-word SRAM for that cycle.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
   consecutive cycles of the SRAM, and holds the port for both. The write always
   takes the cycle after the read, and holds the walker's reads of that SRAM in
@@ -328,8 +329,15 @@ An armed entry fires when both its reached flags are set. It leaves the armed
 state at the edge of its fire, so later updates cannot fire it again. One
 fired entry is picked each cycle, round-robin, when the launch path has room.
 The round-robin pointer starts at entry 0 after reset and moves to one past
-the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. The pick
-pauses in a cycle taken by a forced put-field write. The pick issues the put
+the entry picked, so a fire waits at most ``ENTRIES`` - 1 picks. In the
+cycle of a forced put-field write, the entries whose descriptors are in the
+written put-field SRAM are not picked, the other entries are picked as
+usual, and the pointer does not move, so a held entry keeps its turn. A fire
+therefore waits at most ``ENTRIES`` - 1 picks and one cycle for each forced
+put-field write to its own SRAM during its wait. Release 1.1 paused every
+pick in that cycle. This hold is the release 1.2 RTL. The release 1.2
+layouts are the release 1.1 logic with spare cells, and still pause every
+pick (Trigger Engine Specification, section 9). The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed.
@@ -409,17 +417,25 @@ Head arm to install             at most 6 cycles after the walker takes it
 The rates hold for a workload in which every probe finds an idle cycle of its
 bank or is dropped within ``PROBE_WAIT`` cycles, and in which no counter or
 descriptor write is forced. Each forced probe or forced counter write costs
-one event slot, and each forced put-field write one pick.
+one event slot. A forced put-field write costs one pick only when every
+fired entry is in its put-field SRAM.
 
 The event-to-put latency counts from the edge at which the event port accepts
 the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
-its fire and its pick, that neither a forced put-field write nor a forced
-``ARM`` delays, and whose walk is not queued behind a walk that a true
-conflict (below) or a forced ``ARM`` delayed. Descriptor commands to other
-trigger-word SRAMs than the one that the walk reads do not delay it, forced
-or not. A flag set by a probe is not counted.
+its fire and its pick, that no forced put-field write to its own put-field
+SRAM and no forced ``ARM`` delays, and whose walk is not queued behind a
+walk that a true conflict (below) or a forced ``ARM`` delayed. Descriptor
+commands to other trigger-word and put-field SRAMs than the ones that its
+walk and its put read do not delay it, forced or not. A flag set by a probe
+is not counted.
+
+A forced put-field write to the put-field SRAM of a fired entry holds its
+pick for one cycle and keeps its turn, so the put comes at most one cycle
+later for each such write during its wait: at most 9 cycles after its event
+for one write, and at most 10 for two, which needs a ``WRITE_WAIT`` of 1.
+Forced writes are at least ``WRITE_WAIT`` + 2 cycles apart.
 
 A true conflict is a command that holds the trigger-word SRAM of a walk in the
 cycle of its read (section 7.3). The walk is then read in the first cycle in

@@ -373,6 +373,21 @@ about 236 flops to the clock tree, and its latency is given on its own. The
 Murphi cycle model holds the same rule, and Trigger Engine Ordering Models,
 sections 4 to 8, give what it had to decide and what it leaves out.
 
+Release 1.2 puts spare cells into both routed 1.1 databases (section 10),
+with every cell, pin and wire of 1.1 kept, and specifies a third functional
+change as the first fix to be made in metal. A forced put-field write holds
+only the picks of the entries whose descriptors are in its own put-field
+SRAM, and the round-robin pointer stays in its cycle (Trigger Engine
+Interface Specification, sections 4.3, 7.3 and 8). The hold comes from the
+command register alone. The RTL change is a patch on the 1.1 copy, and the
+bench and the Murphi cycle model hold the rule. On the spare databases'
+own netlists, the change needs 257 gates, 96 of them one-bit compares,
+because no net gives an entry's descriptor bits 2:0 against the command's,
+and only 9 spare clusters lie within 25 um of the fire picker. The metal-only
+ECO is therefore not made, and the release 1.2 layouts are the 1.1 logic
+with spares. The item stays open with its figures, together with what the
+spare plan would need for it.
+
 
 10. Spare Cells
 ===============

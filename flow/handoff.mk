@@ -6,7 +6,8 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
-.PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff handoff-views
+.PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
+        handoff-views
 
 # =============================================================================
 # Levels
@@ -15,7 +16,7 @@ SDC_VIEWS       = constraints/func_views.sdc
 # Each level's views come from its final DEF, netlist and GDS, in a sub-make
 # of its own. The ECO's constraints take the revised top level's budgets. A
 # kept layout is taken as it is (release.mk).
-handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff
+handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
@@ -34,6 +35,16 @@ walker-base-handoff:
 walker-eco-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(WALKER_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(WALKER_ECO_LAYOUT) HANDOFF_LOGS=$(WALKER_ECO_BUILD)/logs HANDOFF_LEVEL=walker-eco \
+	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
+
+# Release 1.2: both 1.1 levels with spare cells
+spare-base-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(SPARE_BASE_BUILD)/handoff \
+	  HANDOFF_FINAL=$(SPARE_BASE_LAYOUT) HANDOFF_LOGS=$(SPARE_BASE_BUILD)/logs HANDOFF_LEVEL=spare-base
+
+spare-eco-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(SPARE_ECO_BUILD)/handoff \
+	  HANDOFF_FINAL=$(SPARE_ECO_LAYOUT) HANDOFF_LOGS=$(SPARE_ECO_BUILD)/logs HANDOFF_LEVEL=spare-eco \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 HANDOFF         ?= $(BUILD)/handoff

@@ -22,6 +22,9 @@ LEVELS = {
     "walker-base": ("release 1.1 base", "the base layout with the walker hold ECO of release 1.1"),
     "walker-eco": ("release 1.1 ECO", "the ECO layout with the walker hold ECO of release 1.1, which keeps the "
                    "revised top's launch pins on the east half of the south edge"),
+    "spare-base": ("release 1.2 base", "the release 1.1 base layout with the spare cells of release 1.2"),
+    "spare-eco": ("release 1.2 ECO", "the release 1.1 ECO layout with the spare cells of release 1.2, which keeps "
+                  "the revised top's launch pins on the east half of the south edge"),
 }
 
 
