@@ -26,8 +26,8 @@ gds   = "$build/final/final.gds"
 [frozen]
 start  = "$start/final/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "spare cells on the routed layout of the 1.1 revised top: each spare takes the place of filler cells, so the removed fillers are excepted from placement; no other cell is moved or removed, and pins, outline and clock tree stay"
+except = ["spare_*_sdfhx1"]
+reason = "spare cells on the routed layout of the 1.1 revised top: each spare takes the place of filler cells, which the check does not count, and no other cell is moved or removed; the spare scan flops are new flops with their clock pins tied low and on no clock tree, so the clock tree check lists them as added; pins, outline and the tree itself stay"
 
 # -----------------------------------------------------------------------------
 # Port budgets of the revised top level
