@@ -157,7 +157,7 @@
          fail($sformatf("%s: put of descriptor %0d carries fields %h", name, seen_put_word[place][138:128],
                         seen_put_word[place][127:0]));
          break;
-@@ -3632,6 +3676,334 @@
+@@ -3632,6 +3676,574 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -176,8 +176,8 @@
 +  // cycle. A held fire that has at most two fires picked ahead of it, as the
 +  // 8-cycle bound assumes, therefore leaves at most one cycle later for each
 +  // forced write to its SRAM in its wait. These trials hold a fire once, and
-+  // always when it is next in round-robin order. The pointer can pass a held
-+  // fire, which then waits for the fires of the entries after it.
++  // always when it is next in round-robin order. The pointer stays in the
++  // cycle of the write, so the held fire keeps its turn (section 2704).
 +  localparam int PUT_HELD_BOUND = 9;
 +
 +  int  put_want  [0:PUT_EDGES-1];
@@ -481,18 +481,258 @@
 +             sweep);
 +  endtask
 +
++  // ---------------------------------------------------------------------------
++  // Round-robin turn of a held fire
++  // ---------------------------------------------------------------------------
++
++  localparam int PUT_LOOP_COUNTER  = 960;
++  localparam int PUT_TURN_COUNTER  = 962;
++  localparam int PUT_OTHER_COUNTER = 963;
++  localparam int PUT_TURN_ENTRY    = 16;
++  localparam int PUT_SYNC_ENTRY    = 20;
++  localparam int PUT_TURN_WRITES   = 4;
++  localparam int PUT_LOOPS         = TABLE_ENTRIES - 2;
++  localparam int PUT_TURN_EVENTS   = 16 * PUT_LOOPS;
++
++  // The pointer does not move in the cycle of a forced put-field write, so a
++  // fire held at its turn is picked next. A fire therefore waits at most
++  // ENTRIES - 1 picks, and one cycle more for each forced write to its own
++  // SRAM in its wait. A pick falls in every cycle here, and the 8-cycle bound
++  // already allows for two picks.
++  localparam int PUT_TURN_BOUND = 8 + TABLE_ENTRIES - 1 - 2;
++
++  task automatic put_wait(int descriptor, longint after, int timeout, output longint appear);
++    appear = put_seen(descriptor, after);
++    for (int waited = 0; waited < timeout && appear < 0; waited++) begin
++      @(posedge clk);
++      appear = put_seen(descriptor, after);
++    end
++  endtask
++
++  // Self-linked loops stand in every entry but 16 and 17, those of entries 0
++  // to 15 in put-field SRAM 0 and of 18 to 31 in SRAM 1. They watch one
++  // counter that the transmit port raises in every cycle, so each fires at
++  // its install and one loop is picked in every cycle, in order of entries.
++  // Entry 16 holds a single fire T in SRAM 0 and entry 17 a single fire V in
++  // SRAM 1, each completed by a receive event. T falls due at the pick of
++  // entry 19, just after its turn. In each of the next rounds a WRITE_PUT to
++  // SRAM 0 is taken at the pick of entry 31, waits through the picks of
++  // entries 0 to 15 with WRITE_WAIT at 16, and is forced at the turn of entry
++  // 16. V falls due one pick before the first forced cycle and is picked in
++  // it, and T in the next cycle. A pointer that moves on past T makes it wait
++  // another round for every write. A block that pauses every pick in the
++  // forced cycle picks T first, so V leaves at 9 cycles.
++  //
++  // Edges are planned from the port: a pick at edge p stands on the launch
++  // port from edge p + 2, and the fire completed by the event at edge t is
++  // picked at edge t + 5 at the earliest.
++  task automatic put_turn(int trial);
++    int          entry_descriptor [0:TABLE_ENTRIES-1];
++    longint      write_edge  [$];
++    longint      forced_edge [$];
++    int          turn;
++    int          other;
++    int          target;
++    logic [47:0] loop_base;
++    logic [47:0] turn_base;
++    logic [47:0] other_base;
++    longint      appear;
++    longint      round;
++    longint      turn_event;
++    longint      other_event;
++    longint      turn_appear;
++    longint      other_appear;
++    int          turn_latency;
++    int          other_latency;
++    int          held_writes = 0;
++    int          ahead       = 0;
++    int          missed      = 0;
++    string       first_miss  = "";
++    string       name        = "fire held at its turn by forced WRITE_PUTs";
++
++    section = 2700 + trial;
++    directed_reset();
++    hold_clear();
++    if (write_wait != PUT_TURN_ENTRY) begin
++      ring_expect(1'b1, REG_CONFIG, config_value(0, PUT_TURN_ENTRY), 0);
++    end
++    loop_base  = counter_value[PUT_LOOP_COUNTER];
++    turn_base  = counter_value[PUT_TURN_COUNTER];
++    other_base = counter_value[PUT_OTHER_COUNTER];
++
++    // Table, one ARM per entry from entry 0
++    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
++      entry_descriptor[entry] = hold_descriptor(entry <= PUT_TURN_ENTRY ? 0 : 1);
++    end
++    turn   = entry_descriptor[PUT_TURN_ENTRY];
++    other  = entry_descriptor[PUT_TURN_ENTRY + 1];
++    target = hold_descriptor(0);
++    foreach (entry_descriptor[entry]) begin
++      int descriptor = entry_descriptor[entry];
++      if (descriptor == turn) begin
++        hold_write(descriptor, linked_word(1'b0, 0, PUT_TURN_COUNTER, PUT_TURN_COUNTER, turn_base + 1, turn_base + 1));
++      end else if (descriptor == other) begin
++        hold_write(descriptor, linked_word(1'b0, 0, PUT_OTHER_COUNTER, PUT_OTHER_COUNTER, other_base + 1,
++                                           other_base + 1));
++      end else begin
++        hold_write(descriptor, linked_word(1'b1, descriptor, PUT_LOOP_COUNTER, PUT_LOOP_COUNTER, loop_base + 1,
++                                           loop_base + 1));
++      end
++    end
++    wait_commands(4000);
++    foreach (entry_descriptor[entry]) begin
++      send_command(ARM, entry_descriptor[entry], '0);
++    end
++    wait_commands(400);
++    repeat (40) @(posedge clk);
++
++    // Rotation, timed from the third put of the sync entry
++    clear_seen();
++    for (int number = 0; number < PUT_TURN_EVENTS; number++) begin
++      send_event(0, PUT_LOOP_COUNTER, 1);
++    end
++    appear = 0;
++    for (int seen = 0; seen < 3 && appear >= 0; seen++) begin
++      put_wait(entry_descriptor[PUT_SYNC_ENTRY], appear, 4 * TABLE_ENTRIES, appear);
++    end
++    if (appear < 0) begin
++      fail($sformatf("%s: the loops do not take turns", name));
++      stop_streams();
++      return;
++    end
++    round      = appear - 2 + PUT_LOOPS;
++    turn_event = round + (PUT_TURN_ENTRY + 3 - PUT_SYNC_ENTRY) - 5;
++    hold_wait_edge(turn_event);
++    send_event(1, PUT_TURN_COUNTER, 1);
++
++    // Writes, each timed from the put of the sync entry in its round
++    for (int number = 0; number < PUT_TURN_WRITES; number++) begin
++      longint after = number == 0 ? round : write_edge[number - 1];
++      put_wait(entry_descriptor[PUT_SYNC_ENTRY], after, 4 * TABLE_ENTRIES, appear);
++      if (number == 0 && appear != round + 2) begin
++        missed++;
++        first_miss = $sformatf("the sync entry stood on the port at cycle %0d, not %0d", appear, round + 2);
++      end
++      if (appear < 0) begin
++        break;
++      end
++      write_edge.push_back(appear - 2 + TABLE_ENTRIES - 1 - PUT_SYNC_ENTRY);
++      forced_edge.push_back(write_edge[number] + PUT_TURN_ENTRY + 1);
++      hold_wait_edge(write_edge[number]);
++      send_command(WRITE_PUT, target, put_new_fields(target, number));
++      send_command(DISARM, SPARE_DESCRIPTOR, '0);
++      if (number == 0) begin
++        other_event = forced_edge[0] - 1 - 5;
++        hold_wait_edge(other_event);
++        send_event(1, PUT_OTHER_COUNTER, 1);
++      end
++    end
++    put_wait(turn, turn_event, 12 * TABLE_ENTRIES, turn_appear);
++    repeat (TABLE_ENTRIES) @(posedge clk);
++    stop_streams();
++    foreach (entry_descriptor[entry]) begin
++      send_command(DISARM, entry_descriptor[entry], '0);
++    end
++    wait_commands(400);
++    repeat (40) @(posedge clk);
++
++    // Bounds
++    other_appear  = put_seen(other, 0);
++    turn_latency  = int'(turn_appear - 1 - turn_event);
++    other_latency = int'(other_appear - 1 - other_event);
++    foreach (forced_edge[number]) begin
++      held_writes += forced_edge[number] > turn_event && forced_edge[number] < turn_appear;
++    end
++    foreach (seen_put_appear[place]) begin
++      ahead += seen_put_appear[place] > turn_event + 6 && seen_put_appear[place] < turn_appear;
++    end
++    if (turn_appear < 0) begin
++      fail($sformatf("%s: descriptor %0d (entry %0d) did not launch within %0d cycles of its event", name, turn,
++                     PUT_TURN_ENTRY, 12 * TABLE_ENTRIES));
++    end else if (turn_latency > PUT_TURN_BOUND + held_writes) begin
++      string times = $sformatf("event at cycle %0d, put at %0d; %0d puts and %0d forced writes to its SRAM in its wait",
++                               turn_event, turn_appear - 1, ahead, held_writes);
++      fail($sformatf("%s: descriptor %0d (entry %0d): event to put took %0d cycles, bound %0d (%s)", name, turn,
++                     PUT_TURN_ENTRY, turn_latency, PUT_TURN_BOUND + held_writes, times));
++    end
++    if (other_appear >= 0) begin
++      latency_count++;
++      latency_max = other_latency > latency_max ? other_latency : latency_max;
++    end
++    if (other_appear < 0) begin
++      fail($sformatf("%s: descriptor %0d (entry %0d) did not launch", name, other, PUT_TURN_ENTRY + 1));
++    end else if (other_latency > 8) begin
++      fail($sformatf("%s: descriptor %0d (entry %0d, SRAM 1): event to put took %0d cycles, bound 8 (event at cycle %0d)",
++                     name, other, PUT_TURN_ENTRY + 1, other_latency, other_event));
++    end
++    foreach (entry_descriptor[entry]) begin
++      int descriptor = entry_descriptor[entry];
++      if ((descriptor == turn || descriptor == other) && puts_of(descriptor, 0) != 1) begin
++        fail($sformatf("%s: descriptor %0d launched %0d times, not once", name, descriptor, puts_of(descriptor, 0)));
++      end
++    end
++    foreach (seen_put_word[place]) begin
++      if (seen_put_word[place][127:0] != directed_fields(int'(seen_put_word[place][138:128]))) begin
++        fail($sformatf("%s: put of descriptor %0d carries fields %h", name, seen_put_word[place][138:128],
++                       seen_put_word[place][127:0]));
++        break;
++      end
++    end
++
++    // Stimulus: events on their edges with no stall of either event port,
++    // writes on theirs and forced, and T still waiting at the first forced edge
++    foreach (seen_tx_low[place]) begin
++      if (seen_tx_low[place] < turn_appear) begin
++        missed++;
++        first_miss = first_miss.len() > 0 ? first_miss
++                   : $sformatf("the transmit port stalled at cycle %0d", seen_tx_low[place]);
++      end
++    end
++    if (event_seen(1, PUT_TURN_COUNTER, 0) != turn_event || event_seen(1, PUT_OTHER_COUNTER, 0) != other_event
++        || seen_rx_low.size() > 0) begin
++      missed++;
++      first_miss = first_miss.len() > 0 ? first_miss
++                 : $sformatf("the receive events came at cycles %0d and %0d, not %0d and %0d, or met a conflict",
++                             event_seen(1, PUT_TURN_COUNTER, 0), event_seen(1, PUT_OTHER_COUNTER, 0), turn_event,
++                             other_event);
++    end
++    foreach (write_edge[number]) begin
++      longint taken = command_seen(WRITE_PUT, target, write_edge[number] - 1);
++      longint next  = command_seen(DISARM, SPARE_DESCRIPTOR, write_edge[number]);
++      if (taken != write_edge[number] || next != forced_edge[number] + 1) begin
++        missed++;
++        first_miss = first_miss.len() > 0 ? first_miss
++                   : $sformatf("WRITE_PUT %0d and the DISARM behind it were taken at cycles %0d and %0d, not %0d and %0d",
++                               number, taken, next, write_edge[number], forced_edge[number] + 1);
++      end
++    end
++    if (write_edge.size() != PUT_TURN_WRITES || (turn_appear >= 0 && turn_appear <= forced_edge[0] + 2)) begin
++      missed++;
++      first_miss = first_miss.len() > 0 ? first_miss
++                 : $sformatf("%0d writes, and T stood on the port at cycle %0d, before the first forced edge %0d",
++                             write_edge.size(), turn_appear, forced_edge[0]);
++    end
++    if (missed > 0) begin
++      fail($sformatf("%s: %s (%0d stimulus misses)", name, first_miss, missed));
++    end
++
++    $display("NOTE %s: event to put %0d cycles over %0d puts and %0d forced writes to its SRAM, bound %0d; %0d cycles in SRAM 1",
++             name, turn_latency, ahead, held_writes, PUT_TURN_BOUND + held_writes, other_latency);
++  endtask
++
 +  task automatic put_holds();
 +    put_stream(0, 2, 1'b0);
 +    put_stream(1, 5, 1'b0);
 +    put_stream(2, 2, 1'b1);
 +    put_together(3);
++    put_turn(4);
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // Register write and update in one cycle
    // ---------------------------------------------------------------------------
  
-@@ -3877,6 +4249,7 @@
+@@ -3877,6 +4489,7 @@
        "chains": begin
          arm_under_picks();
          walker_holds();
