@@ -9,8 +9,9 @@ The plan was reviewed three times before and during design work, each time
 by reviewers with no part in it who had only the requirements and the plan
 or its revision. The first review found R1 to R10 in the plan. The second
 found S1 to S6 in the plan as fixed after R1 to R10. The third reviewed the
-revised specification and found T1 to T16. Sections 5 and 6 record two later
-reviews, of the walk queue fix and of the release 1.1 walker hold. Each row
+revised specification and found T1 to T16. Sections 5, 6 and 7 record
+later reviews, of the walk queue fix, of the release 1.1 walker hold and of
+the release 1.2 put-field hold. Each row
 below gives the failing case, its severity, the fix (or the reason for none)
 and the test or run that covers it. Bench runs are named by their ``+test=``
 argument.
@@ -483,8 +484,9 @@ below.
        SRAM address path. The interface specification, sections 7.3 and 8,
        then states the bounds below.
      - Directed rotation and random stress outside the repository (below):
-       156 cycles on the draft and 33 with the fix. A ``table`` bench
-       section with the rotation trial is to be added.
+       156 cycles on the draft and 33 with the fix. ``chains`` section
+       2704 now holds a fire at its turn and fails on the draft (156 cycles
+       against 41), and passes on the 1.2 RTL (run put_bench).
    * - P2
      - The bench forces one put-field write in all ten runs (``chains``),
        in a cycle in which no fire waits, so it never reaches a forced write
@@ -497,7 +499,9 @@ below.
        bounds below, and narrow the exclusion of the latency figure to puts
        of the SRAM of a forced write.
      - Monitor count of forced writes in every bench run (one in
-       ``chains``, none elsewhere)
+       ``chains``, none elsewhere). ``chains`` sections 2700 to 2704 now force
+       writes beside picks, and the figure leaves out only held picks and
+       true conflicts (run put_bench).
 
 The directed trials and their results on the three copies are listed below.
 Latencies count from the edge at which the event is accepted to the first

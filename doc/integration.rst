@@ -29,6 +29,8 @@ ECO revision    revised top: launch port on the east half   ``build/trigger_engi
 1.1 base        as the base, with the walker hold ECO       ``build/trigger_engine_walker``
 1.1 ECO         as the ECO revision, with the walker hold   ``build/trigger_engine_eco_walker``
                 ECO
+1.2 base        as the 1.1 base, with spare cells           ``build/trigger_engine_spare``
+1.2 ECO         as the 1.1 ECO, with spare cells            ``build/trigger_engine_eco_spare``
 ==============  ==========================================  ======================
 
 The ECO revision is the base's routed database with 146 cells moved
@@ -353,4 +355,26 @@ The changed logic lies between registers and SRAM pins, so no port's timing
 arc changes in kind, and the port slacks of section 6 were not measured again
 on the 1.1 databases with estimated wires. The sign-off runs of release 1.1
 met every port budget on extracted wires (run release_1_1).
+
+8. Release 1.2
+==============
+
+Release 1.2 adds spare cells to both routed 1.1 databases (Trigger Engine
+Specification, section 10). Each spare takes the place of filler cells, and
+only the spares' tie nets are new wiring, on M2 to M4. No pin, cell, wire,
+macro, strap or tree buffer of 1.1 moves, which the sign-off command's frozen
+check confirms (pins, pin order, outline, clock tree and placement). The
+pins, budgets, supplies, bands and clock figures of the 1.1 databases
+therefore hold for the 1.2 databases, and nothing changes at the ports. The
+spare cells add 0.002 mW of leakage at TT and no switching power, because
+their inputs are tied (development sign-off runs of both spare levels).
+
+The put-field hold of release 1.2 (Trigger Engine Interface Specification,
+section 7.3) is specified, and the RTL patch, bench and model hold it, but
+it is not in the 1.2 databases, because its metal-only ECO needs more
+spares near the fire picker than the plan placed there (``signoff/pending``).
+A forced ``WRITE_PUT`` therefore still pauses every pick for one cycle in
+the delivered layouts, as in 1.1. ``make handoff`` writes the 1.2 views to
+the ``handoff/`` folders of ``build/trigger_engine_spare`` and
+``build/trigger_engine_eco_spare``.
 

@@ -788,3 +788,76 @@ check and failed ``chains`` with 20 errors with the new one (``section 903:
 unexpected put``, the put of the disarmed successor). Survivors 7 and 105
 are those of section 9.
 
+
+13. Release 1.2 Checks
+======================
+
+Release 1.2 holds only the picks of the put-field SRAM that a forced
+``WRITE_PUT`` addresses, and keeps the round-robin pointer in that cycle
+(``eco/put/rtl.patch``). The testbench patch of the release
+(``eco/put/tb.patch``, applied after the 1.1 patch) adds five directed
+procedures at the end of the ``chains`` run, after the 1.1 checks, each from
+a core reset. As in section 12, every event and command is taken at a
+planned edge. The fire completed at edge t is picked at edge t + 5, and the
+testbench places each descriptor in the put-field SRAM that the pick of that
+edge is to read.
+
+The procedures are listed below.
+
+======================  =======  ============================================
+Procedure               Section  Checks
+======================  =======  ============================================
+Forced ``WRITE_PUT``    2700     Two chains take turns on one transmit event
+stream                  2701     a cycle, so a fire is picked in every
+                                 cycle. With ``WRITE_WAIT`` at 2 and at 5,
+                                 writes to put-field SRAM k come in groups:
+                                 one write waits against picks of SRAM k and
+                                 is forced where another SRAM is picked, two
+                                 writes to two SRAMs are forced back to back,
+                                 and one forced write holds a pick of SRAM k.
+                                 Puts that no write holds must come within 8
+                                 cycles, and held picks within 9.
+No launch credit        2702     The same stream at ``WRITE_WAIT`` 2, with
+                                 ``launch_ready`` low for 12 cycles, so the
+                                 forced edge has no credit. Puts within 8
+                                 cycles of the stall are not timed.
+Fires due together      2703     In each of the eight SRAMs, two fires in
+                                 SRAM k and one in another SRAM, with a write
+                                 forced where both SRAM-k fires are held and
+                                 nothing is picked. The later SRAM-k fire
+                                 leaves at the bound of 9.
+Fire held at its turn   2704     Self-linked loops in 30 entries are picked
+                                 one a cycle in entry order. A fire in entry
+                                 16 (SRAM 0) falls due just after its turn,
+                                 and four ``WRITE_PUT`` commands to SRAM 0,
+                                 one a round at ``WRITE_WAIT`` 16, are forced
+                                 at its turn. Its put must come within 37 +
+                                 w cycles, where w counts the forced writes
+                                 to its SRAM in its wait (the 8-cycle bound
+                                 and ``ENTRIES`` - 3 more picks). A fire in
+                                 entry 17 (SRAM 1) must come within 8.
+======================  =======  ============================================
+
+Each procedure checks that every descriptor is launched exactly once, that
+a descriptor picked after a write carries the new fields and every other
+descriptor its own, and that each command after a write (a ``DISARM``, or
+the second write of a pair) is taken ``WRITE_WAIT`` + 2 cycles after it,
+which shows the forcing. Puts that no forced write to their own SRAM delays
+enter the ``event_to_put_cycles`` figure. Held picks stay out of it, with a
+``NOTE`` line of their own, as do the true conflicts of section 12.
+
+On the release 1.1 RTL, sections 2700 to 2702 fail (the first put over the
+bound takes 9 cycles, and the figure of the ``chains`` run is 17 cycles),
+and section 2704 fails with a put from SRAM 1 at 9 cycles. On the 1.2 draft
+without the pointer rule, sections 2700 to 2703 passed and section 2704
+failed with a held fire at 156 cycles against its bound of 41, which is
+finding P1 of the Trigger Engine Design Review, section 7. On the 1.2 RTL
+all twelve runs pass: puts that no write holds take 6 cycles, held picks at
+most 9, and the fire of section 2704 36 cycles against 38 (run put_bench).
+
+The 1.2 RTL is not in a layout (Trigger Engine Specification, section 9), so
+its bench runs in CI on the patched copy only, and the netlist simulation
+and the mutant check of a 1.2 level were not run. Section 2704 does not
+reach its bound, exercises only writes to the held fire's own SRAM, and does
+the same on every seed. A bound of 10 cycles for two forced writes in one
+wait is stated but not reached by the bench.

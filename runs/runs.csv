@@ -20,3 +20,5 @@ walker_eco_4,1.1 walker hold,eco_2_groute,6.2,,12.2,,,,,,repair kept to the chan
 walker_eco_5,1.1 walker hold,eco_5_final,2.1,0.0,13.4,,0,48900,7683.5,0.541,1.0 hold net tied off; patch of 953 cells; routed; whole sign-off passes but record (setup +17.4 ps at SS; hold +13.0 ps at FF; 1963 added 163 moved)
 release_1_1,1.0 and 1.1 walker hold,eco_5_final,2.1,0.0,13.4,3,0,48900,7683.5,0.541,release 1.1 from a clean clone of 4f5960c; all four levels SIGNOFF PASS in one make signoff RECORD=1 (78 min); 1.1 base setup +17.4 ps and 1.1 ECO +21.3 ps at SS; hold +13.0 ps at FF; 1963 and 2061 cells added
 release_1_1_bars,1.0 and 1.1 walker hold,eco_5_final,2.1,0.0,13.4,3,0,48900,7683.5,0.541,release bars over all four 1.1 levels from a clean clone of f39ae93; make signoff RELEASE=1 passed 12 of 12 in 88 min; record check 18 of 18 on each 1.1 level
+spare_stage,1.1 walker hold with spares,spare_3_final,7.4,0.0,13.4,,0,50356,7828.8,0.543,89 clusters 1358 spare cells in fill of both 1.1 levels; tie nets routed with other wires held; development sign-off passed but frozen (spare flops as added; fixed) and record
+metal_reach,1.2 put-field hold on spare levels,patch,,,,,,,,,gate-level patch 257 gates (96 compares) and 140 load pins; 9 clusters within 25 um hold 18 compare cells; metal-only ECO not made
