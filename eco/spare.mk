@@ -99,3 +99,16 @@ spare-early: $(WALKER_SYNTH)
 	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_spare_early
 	signoff run $(SPARE_ECO_CONFIG) -D start=$(WALKER_ECO_BUILD) -D walker=$(WALKER_BUILD) -D build=$(SPARE_ECO_BUILD) \
 	  -j $(SOURCE_THREADS) --early $(WALKER_SYNTH) --out $(BUILD)/signoff_eco_spare_early
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The spare clusters of the 1.2 base over its macros and logic cells
+SPARE_PICTURE = doc/trigger_engine_spare_layout.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_BASE_BUILD)/final/final.def $(SPARE_BASE_BUILD)/spare/spare.json scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< --spares $(SPARE_BASE_BUILD)/spare/spare.json \
+	  $(addprefix --lef ,$(LEF_FILES)) --png $(SPARE_PICTURE)
+	@test -s $(SPARE_PICTURE) && test $$(stat -c %s $(SPARE_PICTURE)) -lt 300000
