@@ -290,7 +290,7 @@ def check_chains(design):
     if plain:
         failures.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     if not scan_flops:
-        return failures + ["no scan flops"], 0
+        return failures + ["no scan flops"], 0, 0
 
     pin_of = {}
     for net, connections in design.nets.items():
@@ -302,6 +302,20 @@ def check_chains(design):
         for instance, pin in connections:
             loads.setdefault(net, []).append((instance.replace("\\", ""), pin))
     flops = {name.replace("\\", "") for name in scan_flops}
+
+    # A spare flop has its clock tied low and drives nothing, and stands on
+    # no chain by the spare plan.
+    tied = {instance.replace("\\", "") for instance, master in design.masters.items()
+            if master.startswith("TIELO")}
+    spares = set()
+    for flop in flops:
+        clock = pin_of.get((flop, "CLK"))
+        output = pin_of.get((flop, "QN"))
+        clock_tied = any(instance in tied for instance, pin in loads.get(clock, []))
+        drives = [item for item in loads.get(output, []) if item != (flop, "QN")]
+        if clock_tied and not drives:
+            spares.add(flop)
+    flops -= spares
 
     buffers = {name.replace("\\", "") for name, master in design.masters.items()
                if master.startswith(("BUF", "INV", "HB", "CKINV"))}
@@ -362,7 +376,9 @@ def check_chains(design):
     missing = flops - seen
     if missing:
         failures.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
-    return failures, len(seen)
+    if spares & seen:
+        failures.append(f"spare flops with a tied clock stand in a chain, such as {sorted(spares & seen)[0]}")
+    return failures, len(seen), len(spares)
 
 
 # =============================================================================
@@ -436,8 +452,9 @@ def main():
     else:
         record("placement", [], f"{len(placed.components)} components")
     if args.chains:
-        chain_failures, count = check_chains(placed)
-        record("scan chains", chain_failures, f"{count} flops in {SCAN_CHAINS} chains")
+        chain_failures, count, spare_count = check_chains(placed)
+        record("scan chains", chain_failures, f"{count} flops in {SCAN_CHAINS} chains"
+               + (f", {spare_count} spare flops on none" if spare_count else ""))
 
     passed = 0
     for name, failures, figure in results:

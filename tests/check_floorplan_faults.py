@@ -118,11 +118,25 @@ def break_chain(text):
     return re.sub(r"(- scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ SI \)", r"\1", text, count=1)
 
 
+def tied_clock_flop(text):
+    # A scan flop with its clock tied low, as a spare has, that drives logic
+    # is no spare, so it must stand in a chain.
+    x, y = re.search(r"^ROW \S+ \S+ (\d+) (\d+) ", text, re.M).groups()
+    load = re.search(r"^\s*- (\S+) INVx1_\S+ ", text, re.M).group(1)
+    cells = (f"    - planted_tie TIELOx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;\n"
+             f"    - planted_flop SDFHx1_ASAP7_75t_L + PLACED ( {x} {y} ) N ;\n")
+    nets = ("    - planted_clock ( planted_tie L ) ( planted_flop CLK ) ( planted_flop D ) ;\n"
+            f"    - planted_out ( planted_flop QN ) ( {load} A ) ;\n")
+    text = re.sub(r"^(COMPONENTS \d+ ;\n)", lambda match: match.group(1) + cells, text, count=1, flags=re.M)
+    return re.sub(r"^(NETS \d+ ;\n)", lambda match: match.group(1) + nets, text, count=1, flags=re.M)
+
+
 BASE_FAULTS = [
     ("rotated macro", rotate_macro, "only R0 (N) and MY (FN) are allowed", "base"),
     ("pin on the wrong edge", move_pin, "pin launch_valid is on the south edge", "base"),
     ("missing M7 band", drop_band, "M7 routing blockages, expected 2", "base"),
     ("broken scan chain", break_chain, "chain 0 holds no flop", "base"),
+    ("tied-clock flop driving logic", tied_clock_flop, "scan flops are in no chain, such as planted_flop", "base"),
 ]
 
 
