@@ -31,6 +31,22 @@ trigger_engine_eco,setup_slack_ns,0.035953
 trigger_engine_eco,synth_cells,39856
 trigger_engine_eco,timed_endpoints,50892
 trigger_engine_eco,wire_length_um,637399
+trigger_engine_eco_spare,bench_event_to_put_cycles,6
+trigger_engine_eco_spare,bench_launches_per_cycle,1
+trigger_engine_eco_spare,bench_updates_per_cycle,2
+trigger_engine_eco_spare,cell_area_um2,7828.8
+trigger_engine_eco_spare,core_area_um2,60548.8
+trigger_engine_eco_spare,die_area_um2,62783.4
+trigger_engine_eco_spare,excepted_endpoints,27342
+trigger_engine_eco_spare,exceptions,14
+trigger_engine_eco_spare,hold_slack_ns,0.012961
+trigger_engine_eco_spare,max_delays_ns,11
+trigger_engine_eco_spare,period_ns,1.17647
+trigger_engine_eco_spare,power_mw,95.1238
+trigger_engine_eco_spare,setup_slack_ns,0.021365
+trigger_engine_eco_spare,synth_cells,48998
+trigger_engine_eco_spare,timed_endpoints,50892
+trigger_engine_eco_spare,wire_length_um,667128
 trigger_engine_eco_walker,bench_event_to_put_cycles,6
 trigger_engine_eco_walker,bench_launches_per_cycle,1
 trigger_engine_eco_walker,bench_updates_per_cycle,2
@@ -47,6 +63,22 @@ trigger_engine_eco_walker,setup_slack_ns,0.021321
 trigger_engine_eco_walker,synth_cells,39601
 trigger_engine_eco_walker,timed_endpoints,50892
 trigger_engine_eco_walker,wire_length_um,665324
+trigger_engine_spare,bench_event_to_put_cycles,6
+trigger_engine_spare,bench_launches_per_cycle,1
+trigger_engine_spare,bench_updates_per_cycle,2
+trigger_engine_spare,cell_area_um2,7819.05
+trigger_engine_spare,core_area_um2,60548.8
+trigger_engine_spare,die_area_um2,62783.4
+trigger_engine_spare,excepted_endpoints,27342
+trigger_engine_spare,exceptions,14
+trigger_engine_spare,hold_slack_ns,0.012961
+trigger_engine_spare,max_delays_ns,11
+trigger_engine_spare,period_ns,1.17647
+trigger_engine_spare,power_mw,95.1042
+trigger_engine_spare,setup_slack_ns,0.016051
+trigger_engine_spare,synth_cells,48900
+trigger_engine_spare,timed_endpoints,50892
+trigger_engine_spare,wire_length_um,658210
 trigger_engine_walker,bench_event_to_put_cycles,6
 trigger_engine_walker,bench_launches_per_cycle,1
 trigger_engine_walker,bench_updates_per_cycle,2
