@@ -90,3 +90,25 @@ put-early: $(PUT_SYNTH)
 	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_metal_early
 	signoff run $(METAL_ECO_CONFIG) -D start=$(SPARE_ECO_BUILD) -D put=$(PUT_BUILD) -D build=$(METAL_ECO_BUILD) \
 	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_eco_metal_early
+
+# =============================================================================
+# Fire pick to put-field read path
+# =============================================================================
+
+# The 1.1 and the 1.2 RTL, each placed from its netlist by the base's flow
+# in a folder of its own, and the pick's placed slack to the put-field SRAM
+# pins of each, as a placement estimate. The 1.2 RTL has no routed layout.
+PUT_PATH_BUILD = build/put_path
+
+.PHONY: put-read-path
+put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
+	@mkdir -p $(PUT_PATH_BUILD)
+	@for rtl in walker put; do \
+	  build=$(PUT_PATH_BUILD)/$$rtl; \
+	  $(MAKE) --no-print-directory placed BUILD=$$build RTL_FILES="$(addprefix build/$$rtl/source/,$(RTL_FILES))" \
+	    > $(PUT_PATH_BUILD)/$$rtl.log 2>&1 || { tail -20 $(PUT_PATH_BUILD)/$$rtl.log; exit 1; }; \
+	  FLOW_STAGE=put_path FLOW_IN=$$build/results/6_placed.odb FLOW_REPORTS=$$build \
+	    READ_PATH_SRAM=put CLOCK_TREE_BUILT=0 \
+	    $(call layout,flow/read_path.tcl,$$build/put_path.log); \
+	  echo "$$rtl RTL: $$(grep 'fire pick' $$build/put_path.log)"; \
+	done

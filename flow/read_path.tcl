@@ -1,5 +1,5 @@
 # =============================================================================
-# read_path.tcl    the fire pick's path to the trigger-word SRAMs
+# read_path.tcl    the fire pick's path to the descriptor SRAMs
 # =============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -8,10 +8,13 @@ set reports $::env(FLOW_REPORTS)
 set stage   $::env(FLOW_STAGE)
 
 # From the pick's registers, the round-robin mask and the fired flags, to
-# the address and enable pins of the trigger-word SRAMs
+# the address and enable pins of the trigger-word SRAMs, or of the put-field
+# SRAMs with READ_PATH_SRAM=put
+set sram [expr {[info exists ::env(READ_PATH_SRAM)] ? $::env(READ_PATH_SRAM) : "trigger"}]
+set kind [dict get {trigger trigger-word put put-field} $sram]
 set pick [get_cells {u_fire_picker.priority_mask* u_trigger_table.g_entry*.u_entry.fired*}]
 set read_pins {}
-foreach pin [get_pins -of_objects [get_cells *u_trigger_ram.u_macro]] {
+foreach pin [get_pins -of_objects [get_cells *u_${sram}_ram.u_macro]] {
   if {[regexp {/(addr_in|ce_in)} [get_full_name $pin]]} {
     lappend read_pins $pin
   }
@@ -20,4 +23,4 @@ foreach pin [get_pins -of_objects [get_cells *u_trigger_ram.u_macro]] {
 estimate_parasitics -placement
 report_checks -path_delay max -from $pick -to $read_pins -group_path_count 3 -digits 1 > $reports/$stage.rpt
 set slack [sta::format_time [[lindex [find_timing_paths -path_delay max -from $pick -to $read_pins] 0] slack] 3]
-puts "$stage: fire pick to trigger-word SRAM pins, placement estimate, slack $slack ps"
+puts "$stage: fire pick to $kind SRAM pins, placement estimate, slack $slack ps"

@@ -22,3 +22,4 @@ release_1_1,1.0 and 1.1 walker hold,eco_5_final,2.1,0.0,13.4,3,0,48900,7683.5,0.
 release_1_1_bars,1.0 and 1.1 walker hold,eco_5_final,2.1,0.0,13.4,3,0,48900,7683.5,0.541,release bars over all four 1.1 levels from a clean clone of f39ae93; make signoff RELEASE=1 passed 12 of 12 in 88 min; record check 18 of 18 on each 1.1 level
 spare_stage,1.1 walker hold with spares,spare_3_final,7.4,0.0,13.4,,0,50356,7828.8,0.543,89 clusters 1358 spare cells in fill of both 1.1 levels; tie nets routed with other wires held; development sign-off passed but frozen (spare flops as added; fixed) and record
 metal_reach,1.2 put-field hold on spare levels,patch,,,,,,,,,gate-level patch 257 gates (96 compares) and 140 load pins; 9 clusters within 25 um hold 18 compare cells; metal-only ECO not made
+put_read_path,1.1 and 1.2 RTL placed from scratch,6_placed,49.6,0.0,24.2,,,43976,7125.2,0.532,fire pick to put-field SRAM pins +101.8 ps (1.1) and +195.9 ps (1.2) at placement; figures in the row are the 1.2 placement's
