@@ -20,10 +20,10 @@ Cells at placement              43,523          43,976
 
 On both, the worst path starts at an entry's fired flag and runs through the
 round-robin select and the descriptor select to a put-field SRAM's address.
-The 1.2 hold is decoded from the command register and the wait counter,
-which are registers, and ANDed with each entry's fired flag ahead of the
-round-robin, so it adds no level on that path, and its 8-to-1 select of the
-hold by the entry's descriptor bits starts at registers as well. The two
-placements differ in more than the change, so the difference of 94 ps is
-mostly placement noise rather than a gain of the change. The hold's own
-path from the command register into the picker was not reported.
+The 1.2 hold is decoded from the command register, the wait counter and
+each entry's descriptor bits, which are all registers, and it meets the
+fired flag as a side input of the request ahead of the round-robin. The two
+placements differ in more than the change, so the difference of 94 ps
+cannot be credited to it without a path-by-path comparison, which was not
+made. The hold's own path from the command register into the picker was not
+reported.
