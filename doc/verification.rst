@@ -856,8 +856,9 @@ all twelve runs pass: puts that no write holds take 6 cycles, held picks at
 most 9, and the fire of section 2704 36 cycles against 38 (run put_bench).
 
 The 1.2 RTL is not in a layout (Trigger Engine Specification, section 9), so
-its bench runs in CI on the patched copy only, and the netlist simulation
-and the mutant check of a 1.2 level were not run. Section 2704 does not
+its bench runs in CI on the patched copy only, and no netlist simulation of
+it was run. Its mutant check caught 29 of 30 mutants and 19 of 20 in control
+logic, with survivors 7 and 105 of section 9 (run put_bench). Section 2704 does not
 reach its bound, exercises only writes to the held fire's own SRAM, and does
 the same on every seed. A bound of 10 cycles for two forced writes in one
 wait is stated but not reached by the bench.

@@ -80,5 +80,16 @@ Besides the 1.1 RTL and the draft, three faulty copies of the 1.2 RTL were
 run: a forced write dropped when another SRAM is read in its cycle (the
 put-fields check fails in 2700 to 2702), no put-field hold at all (the
 ``DISARM`` behind the write comes too early in every section), and a hold
-of two cycles (2703 fails with 10 cycles against 9). The netlist simulation
-and the mutant check of the 1.2 RTL were not run in this run.
+of two cycles (2703 fails with 10 cycles against 9).
+
+6. Mutants
+==========
+
+The sign-off command's source checks then ran on the 1.2 copy with the
+metal level's configuration (``--only lock,design,bench,coverage,mutants``,
+4 threads, 12 minutes). Lines and branches are covered fully, and the mutant
+check caught 29 of 30 mutants and 19 of 20 in control logic. Survivors 7 (a
+clock gate's test enable stuck at 1) and 105 (an entry's armed flag in the
+read-issued branch) are those of release 1.1 (Trigger Engine Verification,
+section 9). The netlist simulation of the 1.2 RTL was not run, because it
+has no layout.
