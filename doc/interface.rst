@@ -357,6 +357,17 @@ Command and cycle                      Walker reads held
 ``ARM`` forced                         every read: the ``ARM`` takes the walker
 =====================================  =========================================
 
+The holds of the fire pick are listed below.
+
+=====================================  =========================================
+Command and cycle                      Picks held
+=====================================  =========================================
+``WRITE_PUT`` forced                   of the entries whose descriptors are in
+                                       the written put-field SRAM; the
+                                       round-robin pointer stays
+Any other                              none
+=====================================  =========================================
+
 A walk whose read cannot issue in the cycle of its pick joins a queue. Queued
 walks are read ahead of a pick's own successor, one a cycle, round-robin by
 entry: the queue's pointer starts at entry 0 after reset and moves to one past

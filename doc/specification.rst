@@ -379,8 +379,11 @@ change as the first fix to be made in metal. A forced put-field write holds
 only the picks of the entries whose descriptors are in its own put-field
 SRAM, and the round-robin pointer stays in its cycle (Trigger Engine
 Interface Specification, sections 4.3, 7.3 and 8). The hold comes from the
-command register alone. The RTL change is a patch on the 1.1 copy, and the
-bench and the Murphi cycle model hold the rule. On the spare databases'
+command register alone. A put of another put-field SRAM keeps the bound of
+8 cycles, and a put of the written SRAM comes at most one cycle later for
+each forced write to it during its wait, 9 cycles for one write and 10 for
+two. The RTL change is a patch on the 1.1 copy, and the bench and the Murphi
+cycle model hold the rule. On the spare databases'
 own netlists, the change needs 257 gates, 96 of them one-bit compares,
 because no net gives an entry's descriptor bits 2:0 against the command's,
 and only 9 spare clusters lie within 25 um of the fire picker. The metal-only
