@@ -62,3 +62,22 @@ tie cells. Setup fell by 1.3 ps on the base against run release_1_1_bars
 beside the worst paths. Leakage rose by 0.0016 mW on each. The stage's own
 report (``reports/spare.rpt``) gives the spares by type, the changes and the
 histogram of distances.
+
+The stage's report on the 1.2 base of the release run (run release_1_2,
+``build/trigger_engine_spare/reports/spare.rpt``) holds the lines below,
+between which it lists the spares by type.
+::
+
+   cells added 1358, removed 5016 (5016 fillers), moved 0, resized 0
+   nets rerouted or new 89, of which spare tie nets 89
+   nets removed 0
+   spare cells 1358 in 89 clusters
+   logic cells 48900: distance to the nearest cluster centre, um
+       0 to   5    11251   23.01%
+       5 to  10    23136   47.31%
+      10 to  15    13329   27.26%
+      15 to  20     1184    2.42%
+      20 to  25        0    0.00%
+      25 to  30        0    0.00%
+      30 and more      0    0.00%
+     median 7.8, 99th percentile 15.9, worst 19.2
