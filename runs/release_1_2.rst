@@ -88,3 +88,10 @@ levels on the development build, whose layouts equal those of these runs
 metal_reach). Global routing of the base left 3 gcell edges over capacity
 before detailed routing, as in every release, and the spare levels keep
 that routing.
+
+4. Continuous Integration
+=========================
+
+``.ci/run`` on a clean clone of commit 3c6e441, with an empty HOME, passed
+13 of 13 steps in 866 seconds, among them the source checks of the 1.2 copy
+and ``--early`` of both spare and both metal levels.
