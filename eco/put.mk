@@ -6,7 +6,7 @@
 # with the walker patches and then the put-field hold patches applied.
 PUT_BUILD   ?= build/put
 PUT_SOURCE   = build/put/source
-PUT_PATCHES  = $(WALKER_PATCHES) eco/put/rtl.patch eco/put/tb.patch
+PUT_PATCHES  = $(WALKER_PATCHES) eco/put/rtl.patch eco/put/tb.patch eco/put/tb_bounds.patch
 PUT_DESIGN   = eco/put/design.json
 PUT_RTL      = $(addprefix $(PUT_SOURCE)/,$(RTL_FILES))
 PUT_BENCH    = $(PUT_SOURCE)/tb/trigger_engine_tb.sv
