@@ -794,8 +794,9 @@ are those of section 9.
 
 Release 1.2 holds only the picks of the put-field SRAM that a forced
 ``WRITE_PUT`` addresses, and keeps the round-robin pointer in that cycle
-(``eco/put/rtl.patch``). The testbench patch of the release
-(``eco/put/tb.patch``, applied after the 1.1 patch) adds five directed
+(``eco/put/rtl.patch``). The testbench patches of the release
+(``eco/put/tb.patch`` and ``eco/put/tb_bounds.patch``, applied after the
+1.1 patch) add seven directed
 procedures at the end of the ``chains`` run, after the 1.1 checks, each from
 a core reset. As in section 12, every event and command is taken at a
 planned edge. The fire completed at edge t is picked at edge t + 5, and the
@@ -836,6 +837,27 @@ Fire held at its turn   2704     Self-linked loops in 30 entries are picked
                                  to its SRAM in its wait (the 8-cycle bound
                                  and ``ENTRIES`` - 3 more picks). A fire in
                                  entry 17 (SRAM 1) must come within 8.
+Two writes in one       2705     In each of the eight SRAMs, three fires in
+wait                             entries 0 to 2 fall due together in SRAM k,
+                                 just after the pick of a helper in entry 3.
+                                 With ``WRITE_WAIT`` at 1, a write to
+                                 SRAM k is forced where all three are held,
+                                 and a second one three cycles later, after
+                                 two picks, where the last fire is held
+                                 again. That fire must come within 10 cycles
+                                 and must reach 10, or the trial did not hold
+                                 it twice. In some trials, by seed, the first
+                                 fire lies in another SRAM and falls due a
+                                 cycle later.
+Fire at its turn        2706     In each of the eight SRAMs, two fires ahead,
+beside a held pick               then a fire T in another SRAM and a fire H
+                                 in SRAM k, in either order, all due
+                                 together. A write to SRAM k at
+                                 ``WRITE_WAIT`` 1 is forced at the turn of T,
+                                 or of H just ahead of it. T must come within
+                                 8 cycles, and H within 9, ahead of a fire
+                                 of another SRAM that falls due in the cycle
+                                 after the write.
 ======================  =======  ============================================
 
 Each procedure checks that every descriptor is launched exactly once, that
@@ -848,17 +870,29 @@ enter the ``event_to_put_cycles`` figure. Held picks stay out of it, with a
 
 On the release 1.1 RTL, sections 2700 to 2702 fail (the first put over the
 bound takes 9 cycles, and the figure of the ``chains`` run is 17 cycles),
-and section 2704 fails with a put from SRAM 1 at 9 cycles. On the 1.2 draft
-without the pointer rule, sections 2700 to 2703 passed and section 2704
-failed with a held fire at 156 cycles against its bound of 41, which is
-finding P1 of the Trigger Engine Design Review, section 7. On the 1.2 RTL
-all twelve runs pass: puts that no write holds take 6 cycles, held picks at
-most 9, and the fire of section 2704 36 cycles against 38 (run put_bench).
+section 2704 fails with a put from SRAM 1 at 9 cycles, and section 2706
+fails in every SRAM, with T at 9 or 10 cycles against its bound of 8.
+Section 2705 passes on the 1.1 RTL, because no fire of another SRAM is due
+in its forced cycles, so pausing every pick there delays nothing more. On
+the 1.2 draft without the pointer rule, section 2704 failed with a held fire
+at 156 cycles against its bound of 41, which is finding P1 of the Trigger
+Engine Design Review, section 7. A copy of the 1.2 RTL whose pointer moves
+in the forced cycle fails section 2706 where H is ahead of T, with H at 10
+cycles against 9. A copy whose hold lasts two cycles fails sections 2700
+to 2703 and 2705, the latter with the twice-held fire at 11 cycles against
+10, and section 2706 when run alone, with H at 10 cycles against 9. A
+copy that holds the picks of every SRAM fails as the 1.1 RTL does. On the
+1.2 RTL all twelve runs pass: puts that no write holds take 6 cycles, picks
+held once at most 9, the fire held twice exactly 10 in every SRAM, T 8 and
+H 9 in every SRAM of section 2706, and the fire of section 2704 36 cycles
+against 38 (runs put_bench and put_bounds).
 
 The 1.2 RTL is not in a layout (Trigger Engine Specification, section 9), so
 its bench runs in CI on the patched copy only, and no netlist simulation of
 it was run. Its mutant check caught 29 of 30 mutants and 19 of 20 in control
-logic, with survivors 7 and 105 of section 9 (run put_bench). Section 2704 does not
-reach its bound, exercises only writes to the held fire's own SRAM, and does
-the same on every seed. A bound of 10 cycles for two forced writes in one
-wait is stated but not reached by the bench.
+logic, with survivors 7 and 105 of section 9 (run put_bench), before
+sections 2705 and 2706 were added. Section 2704 does not reach its bound
+and does the same on every seed. Section 2705 cannot tell a hold of the
+written SRAM from a pause of every pick, which section 2706 checks, and
+sections 2705 and 2706 hold each fire with at most two writes, one trial
+per SRAM, at ``WRITE_WAIT`` 1 only.
