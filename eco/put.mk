@@ -1,5 +1,5 @@
 # =============================================================================
-# put.mk    release 1.2 put-field hold, a metal-only ECO on the spare levels
+# put.mk    put-field hold of releases 1.2 and 1.3
 # =============================================================================
 
 # The 1.0 and 1.1 sources stay as they are. The 1.2 RTL and bench are a copy
@@ -54,12 +54,15 @@ $(PUT_SYNTH): $(STAMPS)/put_synth.inputs
 
 # The patch of each spare level, derived on its own netlist, and the spares
 # within 25 um of the logic that it joins. The step fails when they are too
-# few, which is where release 1.2 stands (signoff/pending).
-METAL_BASE_BUILD  = build/trigger_engine_metal
-METAL_ECO_BUILD   = build/trigger_engine_eco_metal
-METAL_BASE_CONFIG = signoff/trigger_engine_metal.toml
-METAL_ECO_CONFIG  = signoff/trigger_engine_eco_metal.toml
+# few, which is where release 1.2 stood (run metal_reach).
+METAL_BASE_BUILD  = build/metal_reach/base
+METAL_ECO_BUILD   = build/metal_reach/eco
 METAL_REACH_UM    = 25
+
+PUT_BASE_BUILD  = build/trigger_engine_put
+PUT_ECO_BUILD   = build/trigger_engine_eco_put
+PUT_BASE_CONFIG = signoff/trigger_engine_put.toml
+PUT_ECO_CONFIG  = signoff/trigger_engine_eco_put.toml
 
 .PHONY: metal-reach put-signoff-source put-early
 
@@ -79,17 +82,17 @@ metal-reach: $(SPARE_BASE_BUILD)/final/final.def $(SPARE_ECO_BUILD)/final/final.
 # Landing checks
 # =============================================================================
 
-# The 1.2 copy's source checks, and the early sign-off of both metal levels
-# on the 1.2 RTL's netlist, which CI does not place
+# The 1.2 copy's source checks, and the early sign-off of both put levels on
+# the 1.2 RTL's netlist, which CI does not place
 put-signoff-source: $(PUT_SOURCE)/.patched
-	signoff run $(METAL_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(METAL_BASE_BUILD) \
+	signoff run $(PUT_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_BASE_BUILD) \
 	  -j $(SOURCE_THREADS) --only lock,design,bench --out $(BUILD)/signoff_put_source
 
 put-early: $(PUT_SYNTH)
-	signoff run $(METAL_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(METAL_BASE_BUILD) \
-	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_metal_early
-	signoff run $(METAL_ECO_CONFIG) -D start=$(SPARE_ECO_BUILD) -D put=$(PUT_BUILD) -D build=$(METAL_ECO_BUILD) \
-	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_eco_metal_early
+	signoff run $(PUT_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_BASE_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_put_early
+	signoff run $(PUT_ECO_CONFIG) -D start=$(SPARE_ECO_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_ECO_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_eco_put_early
 
 # =============================================================================
 # Fire pick to put-field read path
@@ -112,3 +115,4 @@ put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
 	    $(call layout,flow/read_path.tcl,$$build/put_path.log); \
 	  echo "$$rtl RTL: $$(grep 'fire pick' $$build/put_path.log)"; \
 	done
+

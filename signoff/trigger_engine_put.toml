@@ -1,16 +1,16 @@
 # =============================================================================
-# trigger_engine_metal.toml    metal-only put-field hold ECO on the spare base
+# trigger_engine_put.toml    put-field hold ECO on the spare base
 # =============================================================================
 
 include = "signoff/trigger_engine.limits.toml"
-name    = "trigger_engine_metal"
+name    = "trigger_engine_put"
 design  = "eco/put/design.json"
 
 # make passes its own folders with -D.
 [vars]
 start  = "build/trigger_engine_spare"
 put    = "build/put"
-build  = "build/trigger_engine_metal"
+build  = "build/trigger_engine_put"
 
 # The resynthesized 1.2 RTL is the reference of the equivalence check.
 [files]
@@ -24,9 +24,9 @@ gds   = "$build/final/final.gds"
 
 [frozen]
 start  = "$start/final/final.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M5", "V4", "M6", "V5", "M7", "V6"]
-reason = "a metal-only functional ECO on the spare base: spare cells are rewired and only the changed nets are routed, on M2 to M4, so the base layers, pins, outline, clock tree and the masks from V4 up stay"
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M6", "V5", "M7", "V6"]
+reason = "a base-layer functional ECO on the spare base: new cells go into fill and used spares are rewired, no start cell is moved or removed, and only the changed nets are routed, on M2 to M5, so the pins, outline, clock tree and the masks from V5 up stay"
 
 # -----------------------------------------------------------------------------
 # Macros
