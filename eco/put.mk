@@ -64,7 +64,7 @@ PUT_ECO_BUILD   = build/trigger_engine_eco_put
 PUT_BASE_CONFIG = signoff/trigger_engine_put.toml
 PUT_ECO_CONFIG  = signoff/trigger_engine_eco_put.toml
 
-.PHONY: metal-reach put-signoff-source put-early
+.PHONY: metal-reach put-patch put-signoff-source put-early
 
 metal-reach: $(SPARE_BASE_BUILD)/final/final.def $(SPARE_ECO_BUILD)/final/final.def
 	@mkdir -p $(METAL_BASE_BUILD)/reports $(METAL_ECO_BUILD)/reports
@@ -116,3 +116,60 @@ put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
 	  echo "$$rtl RTL: $$(grep 'fire pick' $$build/put_path.log)"; \
 	done
 
+# =============================================================================
+# Base-layer patch of release 1.3
+# =============================================================================
+
+# The gate-level patch of each spare level, derived on its own netlist by
+# function and proved against the 1.2 RTL's netlist, and the setup bound of
+# its fired-flag masks on the spare level's own routed database. Both steps
+# fail where release 1.3 stands (signoff/pending).
+.PHONY: put-timing
+
+put-patch: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/final/final.def $(SPARE_ECO_BUILD)/final/final.def $(WALKER_PYTHON)
+	@status=0; for level in BASE ECO; do \
+	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_BASE_BUILD);; \
+	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_ECO_BUILD);; esac; \
+	  mkdir -p $$out/patch; \
+	  PYTHONPATH=$(WALKER_BUILD)/python python3 scripts/hold_patch.py --netlist $$spare/final/final.v \
+	    --new $(PUT_SYNTH) --def $$spare/final/final.def --hold eco/put/hold.py \
+	    $(addprefix --lef ,$(WALKER_LEF)) $(addprefix --liberty ,$(WALKER_LIBERTY)) \
+	    --json $$out/patch/patch.json > $$out/patch/patch.log 2>&1 || status=1; \
+	  echo "== $$spare"; grep -E "^(hold|versions|  still|pointer|proof|patch)" $$out/patch/patch.log; \
+	done; exit $$status
+
+put-timing: $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/results/spare_3_final.odb
+	@status=0; for level in BASE ECO; do \
+	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_BASE_BUILD); budgets=;; \
+	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_ECO_BUILD); \
+	                        budgets="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)";; esac; \
+	  test -s $$out/patch/patch.json || { echo "put-timing: no $$out/patch/patch.json, run make put-patch"; exit 1; }; \
+	  pins="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["hold_driver_pins"]))' $$out/patch/patch.json)"; \
+	  env $$budgets FLOW_STAGE=hold_arrival FLOW_IN=$$spare/results/spare_3_final.odb FLOW_REPORTS=$$out/patch \
+	    CLOCK_TREE_BUILT=1 HOLD_PINS="$$pins" \
+	    $(call layout,flow/hold_arrival.tcl,$$out/patch/hold_arrival.log) || exit 1; \
+	  echo "== $$spare"; python3 scripts/hold_bound.py $$out/patch/hold_arrival.log > $$out/patch/hold_bound.rpt || status=1; \
+	  cat $$out/patch/hold_bound.rpt; \
+	done; exit $$status
+
+# The patch as copies of the 1.2 netlist's changed cones, placed into the
+# spare base with the walker ECO's placement and repair step, for the setup
+# figure at global route that such a patch reaches. No routed level is made
+# from it.
+PUT_CONE_BUILD = build/put_cone
+
+.PHONY: put-cone
+put-cone: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(WALKER_PYTHON)
+	@mkdir -p $(PUT_CONE_BUILD)/results $(PUT_CONE_BUILD)/reports $(PUT_CONE_BUILD)/final
+	PYTHONPATH=$(WALKER_BUILD)/python python3 scripts/functional_patch.py --new $(PUT_SYNTH) \
+	  --database $(SPARE_BASE_BUILD)/final/final.v --tie eco/put/hold.py --prefix eco_put \
+	  $(addprefix --lef ,$(WALKER_LEF)) $(addprefix --liberty ,$(WALKER_LIBERTY)) \
+	  --tcl $(PUT_CONE_BUILD)/patch.tcl --json $(PUT_CONE_BUILD)/patch.json > $(PUT_CONE_BUILD)/patch.log 2>&1 \
+	  || { tail -5 $(PUT_CONE_BUILD)/patch.log; exit 1; }
+	@tail -1 $(PUT_CONE_BUILD)/patch.log
+	FLOW_LIBERTY_FAST="$(LIBERTY_FAST)" CLOCK_TREE_BUILT=1 FLOW_RESULTS=$(PUT_CONE_BUILD)/results \
+	  FLOW_REPORTS=$(PUT_CONE_BUILD)/reports FLOW_FINAL=$(PUT_CONE_BUILD)/final ECO_RESULTS=$(PUT_CONE_BUILD)/results \
+	  ECO_REPORTS=$(PUT_CONE_BUILD)/reports WALKER_PATCH=$(PUT_CONE_BUILD)/patch.tcl \
+	  FLOW_STAGE=eco_place FLOW_IN=$(SPARE_BASE_BUILD)/results/spare_3_final.odb \
+	  $(call layout,eco/walker_place.tcl,$(PUT_CONE_BUILD)/place.log)
+	@grep "^eco" $(PUT_CONE_BUILD)/place.log
