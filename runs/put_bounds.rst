@@ -63,8 +63,18 @@ and section 2706 checks that difference. Section 2706 catches the moving
 pointer only in the trials where the held fire is ahead of the other one,
 which are SRAMs 1, 3, 5 and 7 on seed 1. Both sections run at
 ``WRITE_WAIT`` 1 only, one trial per SRAM, with at most two writes for a
-fire. The mutant check and coverage were not rerun with the new sections,
-and no netlist simulation of the 1.2 RTL exists, because it has no layout.
+fire. No netlist simulation of the 1.2 RTL exists, because it has no
+layout.
+
+5. Coverage and Mutants
+=======================
+
+The source checks then ran on the put level's configuration with the new
+sections (``--only lock,design,bench,coverage,mutants``, 4 threads, 6.8
+minutes). Lines and branches are covered fully, and the mutant check
+caught 29 of 30 mutants and 19 of 20 in control logic. Survivors 7 (a clock
+gate's test enable stuck at 1) and 105 (an entry's armed flag in the
+read-issued branch) are those of runs put_bench and release_1_1.
 The cycle model still leaves out the resume order of held picks: it holds
 one entry and stands in for the others' picks with a count, so the order
 would need a round-robin pointer and an entry on each side of the held one.
