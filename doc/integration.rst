@@ -372,9 +372,13 @@ their inputs are tied (development sign-off runs of both spare levels).
 The put-field hold of release 1.2 (Trigger Engine Interface Specification,
 section 7.3) is specified, and the RTL patch, bench and model hold it, but
 it is not in the 1.2 databases, because its metal-only ECO needs more
-spares near the fire picker than the plan placed there (``signoff/pending``).
+spares near the fire picker than the plan placed there, and the base-layer
+ECO of release 1.3 did not close with placement frozen (``signoff/pending``).
 A forced ``WRITE_PUT`` therefore still pauses every pick for one cycle in
-the delivered layouts, as in 1.1. ``make handoff`` writes the 1.2 views to
+the delivered layouts, as in 1.1. No 1.3 database is delivered: nothing
+changes at the ports, and the NIC top takes the 1.2 spare databases,
+``trigger_engine_spare`` for the current top and ``trigger_engine_eco_spare``
+for the revised top. ``make handoff`` writes the 1.2 views to
 the ``handoff/`` folders of ``build/trigger_engine_spare`` and
 ``build/trigger_engine_eco_spare``.
 

@@ -388,8 +388,21 @@ own netlists, the change needs 257 gates, 96 of them one-bit compares,
 because no net gives an entry's descriptor bits 2:0 against the command's,
 and only 9 spare clusters lie within 25 um of the fire picker. The metal-only
 ECO is therefore not made, and the release 1.2 layouts are the 1.1 logic
-with spares. The item stays open with its figures, together with what the
-spare plan would need for it.
+with spares.
+
+Release 1.3 was to make the change a base-layer ECO on both spare
+databases, with placement, clock tree and the masks from M6 up frozen, and
+was not made. With the ``DISARM`` compare of descriptor bits 2:1 reused,
+the core of the change is one compare and one and-or mask for each entry,
+but synthesis shared the 1.1 hold and the fired flags between the picker
+and the put-field write's grant and addresses, so the patch also needs
+hundreds of cloned picker gates, and 139 endpoints still differ after
+them. The hold is the compare of the command's wait count with
+``WRITE_WAIT`` and settles about 595 ps into the 1,176 ps cycle, so a mask
+in front of each fired flag misses setup on the picker's paths by at least
+66 to 71 ps. The change needs the hold in a register of its own or a
+rebuilt picker, and both break what release 1.3 freezes (run put_patch).
+The item stays open with its figures.
 
 
 10. Spare Cells
@@ -488,3 +501,24 @@ would reorder the chains that the test patterns and the scan check follow.
 A fix that uses it must connect its clock to a leaf of the clock tree and
 add it to a chain, which changes the tree and the chains and is listed as
 an exception of that fix.
+
+10.4 Fixes over the Entries
+---------------------------
+
+A fix that changes what the fire picker sees of each armed-trigger entry
+needs a gate or two for each of the 32 entries, all in one place, because
+every entry's fired flag is read by the picker in about 30 by 25 um around
+(128, 85) um. The release 1.2 put-field hold is such a fix. Run metal_reach
+found 9 clusters with 18 compare cells within 25 um of that place, against
+the 96 one-bit compares that it counted, and run put_patch found that the
+``DISARM`` compare of every entry already gives descriptor bits 2:1, so the
+fix needs one compare and one and-or mask for each entry, 32 of each in
+that place, against 18 compare cells and 18 and-or-invert cells there.
+
+No spare was used by release 1.3, because its ECO was not made, so the mix
+and the clusters are unchanged. A replacement in kind would keep the mix as
+it is, and that is the right mix for the rest of the block, whose fixes are
+few gates at one place. A richer mix over the picker alone would not make
+the put-field hold fit either: the hold settles about 595 ps into the
+cycle, and a mask in front of each fired flag then misses setup on the
+picker's paths whatever cells it uses (run put_patch).

@@ -890,8 +890,8 @@ against 38 (runs put_bench and put_bounds).
 The 1.2 RTL is not in a layout (Trigger Engine Specification, section 9), so
 its bench runs in CI on the patched copy only, and no netlist simulation of
 it was run. Its mutant check caught 29 of 30 mutants and 19 of 20 in control
-logic, with survivors 7 and 105 of section 9 (run put_bench), before
-sections 2705 and 2706 were added. Section 2704 does not reach its bound
+logic, with survivors 7 and 105 of section 9, before and after sections
+2705 and 2706 were added (runs put_bench and put_bounds). Section 2704 does not reach its bound
 and does the same on every seed. Section 2705 cannot tell a hold of the
 written SRAM from a pause of every pick, which section 2706 checks, and
 sections 2705 and 2706 hold each fire with at most two writes, one trial
