@@ -111,7 +111,13 @@ placement cannot close setup unless the hold comes about 90 ps earlier,
 which needs its compare (``wait_count`` against ``WRITE_WAIT``) in a
 register of its own, or the paths from the fired flags get that much
 faster, which needs the picker rebuilt. The first adds a flop on the frozen
-clock tree, and the second moves or removes start cells.
+clock tree, and the second moves or removes start cells. A copy of the
+hold's compare in new fast cells beside the picker was not tried. By
+estimate (three levels of SLVT and-or gates of about 25 ps from registers
+that settle at about 430 ps, and one buffer to reach 32 masks) it would
+settle near 530 ps, which still leaves entry 27 a few picoseconds short
+before the masks' own wires and loads, and it would not cure the shared
+logic of section 2.
 
 4. Copied Cones for Comparison
 ==============================
