@@ -394,10 +394,10 @@ Release 1.3 was to make the change a base-layer ECO on both spare
 databases, with placement, clock tree and the masks from M6 up frozen, and
 was not made. With the ``DISARM`` compare of descriptor bits 2:1 reused,
 the core of the change is one compare and one and-or mask for each entry,
-but synthesis shared the 1.1 hold and the fired flags between the picker
-and the put-field write's grant and addresses, so the patch also needs
-hundreds of cloned picker gates, and 139 endpoints still differ after
-them. The hold is the compare of the command's wait count with
+but the picker also reads parts of the 1.1 hold (its forced compare and
+write decode) through other nets than the hold's own, and the fired flags
+are shared with the entries' own state, so the patch also needs hundreds of
+cloned picker gates, and 372 endpoints still differ after them. The hold is the compare of the command's wait count with
 ``WRITE_WAIT`` and settles about 595 ps into the 1,176 ps cycle, so a mask
 in front of each fired flag misses setup on the picker's paths by at least
 66 to 71 ps. The change needs the hold in a register of its own or a

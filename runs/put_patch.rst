@@ -70,9 +70,16 @@ below from the base.
    still differs: u_descriptor_store.g_ram[*].u_put_ram.u_gate.u_icg/ENA x8
    still differs: u_trigger_table.g_entry[*].u_entry.armed$_DFFE_PP_/D x3
 
-The put-field SRAMs' address and enable pins take the pick of the same
-cycle and the write's grant, which the netlist computes with the hold
-folded into both, so no mix of the two versions four gates deep gives them.
+The cause shows in a scratch session on the same netlist (not committed).
+The 1.1 hold is not a cut of the netlist: besides the 19 nets of its whole
+function, 443 nets that the ``wait_count`` registers reach without passing
+through them lie in the cone of the picked descriptor, so synthesis let the
+picker read parts of the hold (the forced compare and the write decode)
+apart. With the hold's nets tied and every fired flag masked, the picker
+still sees part of the hold, and on one random state it selected entries 1
+and 13 together where the 1.2 netlist picks entry 1. The put-field SRAMs'
+address and enable pins take that pick, so no mix of the two versions four
+gates deep gives them.
 By then 560 gates (base) and 572 (revised top) were cloned, more than twice
 the 257 of run metal_reach. The SAT proof of the result then finds 372 of
 the 12,635 endpoints different on each level, the 171 above and 201 that
