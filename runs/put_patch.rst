@@ -146,7 +146,37 @@ This removes 1,988 start cells, and its repair leaves setup 181.7 ps short
 at global route. It is further from closing than the 1.1 walker ECO was at
 the same step, and it breaks the frozen placement by construction.
 
-5. Not Done
+5. A New Implementation for Comparison
+======================================
+
+The 1.2 RTL was also taken through the base's whole flow from scratch, as
+a measure of what a new implementation would give. The placed database of
+run put_read_path was routed with ``make final gds
+BUILD=build/put_path/put`` and the 1.2 copy's RTL files (one minute to the
+final database), and the whole sign-off command ran on it with a
+configuration outside the repository that includes the project's limits,
+names the 1.2 RTL and the layout's own netlist, and freezes nothing (27
+minutes, 7 threads). It passed 28 checks and failed only the record check,
+because no record row exists for such a level. The main figures are listed
+below, beside the 1.2 base.
+
+=================================  ==================  ==================
+Figure                             New implementation  1.2 base (spare)
+=================================  ==================  ==================
+Setup at SS                        +72.1 ps            +16.1 ps
+Hold at FF                         +12.5 ps            +13.0 ps
+Static IR drop                     0.63%               0.63%
+DRC violations                     0                   0
+Placed cells                       46,759              50,258
+Mutants caught                     29 of 30, 19 of 20  29 of 30, 19 of 20
+=================================  ==================  ==================
+
+It has no spare cells, and its placement, clock tree and wiring are all
+new, so it breaks everything that release 1.3 freezes, and its pins and
+port budgets were not compared with the 1.2 databases'. It shows only that
+the 1.2 RTL closes timing when the picker is built for it.
+
+6. Not Done
 ===========
 
 No cell was added to a database, no spare was used, and no net was routed.
@@ -159,3 +189,11 @@ the spare base (from the development build's sign-off run, not committed)
 read 95.5 ps through entry 27's fired flag, the flag at 464.6 ps and the
 hold's first net at 593.0 ps, which gives a bound of -52.9 ps for that
 entry, about 18 ps less negative than the flow's, with the same result.
+
+7. Landing Check
+================
+
+A clean clone of commit d2e96e4 with an empty ``HOME`` ran ``.ci/run``: 13
+of 13 steps passed in 843 s, among them the 1.2 copy's source checks on the
+put level (``put-signoff-source``) and the early sign-off of both put levels
+(``put-early``).
