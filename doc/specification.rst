@@ -402,7 +402,14 @@ cloned picker gates, and 372 endpoints still differ after them. The hold is the 
 in front of each fired flag misses setup on the picker's paths by at least
 66 to 71 ps. The change needs the hold in a register of its own or a
 rebuilt picker, and both break what release 1.3 freezes (run put_patch).
-The item stays open with its figures.
+Built the other way round, as a select on the hold after the picker
+(``hold ? held function : 1.1 function`` at each changed endpoint, with the
+hold's own loads in the picker tied to their value with the hold false),
+the change keeps every start cell and is proved equal to the 1.2 RTL's
+netlist on both spare databases, but it is a second fire picker with its
+descriptor paths, about 2,100 cells, and its wires need M6 over the picker:
+with the masks from V5 up held, global routing is 5,462 gcell edges short
+on M2 and M4 (run put_select). The item stays open with its figures.
 
 
 10. Spare Cells
@@ -515,10 +522,14 @@ the 96 one-bit compares that it counted, and run put_patch found that the
 fix needs one compare and one and-or mask for each entry, 32 of each in
 that place, against 18 compare cells and 18 and-or-invert cells there.
 
-No spare was used by release 1.3, because its ECO was not made, so the mix
-and the clusters are unchanged. A replacement in kind would keep the mix as
-it is, and that is the right mix for the rest of the block, whose fixes are
-few gates at one place. A richer mix over the picker alone would not make
-the put-field hold fit either: the hold settles about 595 ps into the
-cycle, and a mask in front of each fired flag then misses setup on the
-picker's paths whatever cells it uses (run put_patch).
+No spare of a delivered layout was used by release 1.3, because its ECO
+was not made, so the mix and the clusters are unchanged. The placement step
+of run put_select mapped 132 new cells of the late-select patch onto free
+spares within 10 um on each spare level (57 ``BUF``, 29 ``INV``, 11
+``AND2``, 10 ``AO22`` and 25 others on the base) and replaced each in kind
+beside it, so the mix stays as it is. That is the right mix for the rest of
+the block, whose fixes are few gates at one place. A richer mix over the
+picker alone would not make the put-field hold fit either: the hold settles
+about 595 ps into the cycle, so a mask in front of each fired flag misses
+setup whatever cells it uses (run put_patch), and the late select needs
+about 2,100 cells, far more than any cluster holds (run put_select).
