@@ -56,7 +56,11 @@ endpoints' pins.
 Before any gate is written, the script proves for each changed endpoint
 that the tied database equals the 1.2 netlist when the hold is false and
 that the held netlist equals it when the hold is true. It then proves every
-endpoint of the patched netlist equal to the 1.2 netlist.
+endpoint of the patched netlist equal to the 1.2 netlist. Given the 1.1
+netlist in place of the held netlist, as a bad input, it stops at the first
+of those proofs ("u_chain_walker.stage_arm$_DFFE_PP_/D of the held netlist
+differs from the 1.2 netlist while the hold is true"); the proof of the
+whole patched netlist stopped the inner-net variant of section 5.
 ::
 
    hold: first net _11611_ (complement), 19 nets in its tree
@@ -167,6 +171,15 @@ committed step:
 * M2 to M6, every net that reaches no layer above M6 routed again (32,650
   nets): 811 violations after three passes, and 616 after a second call,
   where the router stopped because the count no longer fell.
+
+* The same, with the new cells spread to 0.5 and padded by a site on each
+  side (setup -101.5 ps at global route on the base): 732 violations after
+  three passes, where the router stopped; 666 of them lie between nets that
+  it routed itself, mostly end-of-line keep-out and spacing.
+* For comparison, the same routing of the spare base without the patch
+  (48,467 nets routed again on M2 to M6, those reaching M7 held) ended with
+  no violation after eleven passes, so the method itself routes clean and
+  the violations come with the patch's cells and nets over the picker.
 
 So the patch does not route with V5 and M6 held, and did not route clean
 in these attempts with them open either.
