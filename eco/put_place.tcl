@@ -5,9 +5,11 @@
 # Release 1.3: the late-select patch of scripts/hold_select.py goes into a
 # routed spare level. Every cell of the level keeps its place; the new
 # cells go into fill beside their loads. Repair may size and buffer the new
-# cells only; an existing cell may change only its threshold voltage, in
-# its own footprint, where setup needs it, and each such change is listed.
-# The changed nets are written for the held routing step (held_route.tcl).
+# cells only; an existing cell may then change its master within its own
+# footprint (the threshold voltage swaps of setup repair, and a few drive
+# changes of the same width), and each such change is listed. A start cell
+# that repair shifts to make room is put back. The changed nets and the new
+# cells are written for the held routing step (held_route.tcl).
 
 source $::env(FLOW_DIR)/load.tcl
 
