@@ -91,9 +91,11 @@ The new cells take their SLVT flavour, are drawn to the least wire length
 from the locked start cells and then spread to a density of 0.65, and are
 legalized into the fill. Repair sizes and buffers new cells only; an
 existing cell may then change its threshold voltage in its own footprint
-where setup needs it. Repair moved some start cells to make room (273 on
-the base), and the step puts each one back and legalizes the new cells
-around it, so that every start cell stands where it stood. New cells of a
+where setup needs it (a few took another drive of the same width: 7 on
+the base, 5 on the revised top). Repair moved some start cells to make
+room (273 on the base, 179 on the revised top), and the step puts each one
+back and legalizes the new cells around it, so that every start cell
+stands where it stood. New cells of a
 spare's function take a free spare within 10 um where their slack on the
 global route's wires is at least 60 ps, and each spare used is replaced in
 kind beside it.
