@@ -223,3 +223,10 @@ report's histogram was not made again. Release 1.2's layouts stay the
 delivered ones. The scratch routing variants of section 4 and the global
 route checks are not committed steps; their inputs are the committed
 placement step's DEF and net lists.
+
+8. Landing Check
+================
+
+A clean clone of commit 489e352 with an empty ``HOME`` ran ``.ci/run``: 13
+of 13 steps passed in 880 s (an earlier clone of 4266eca: 13 of 13 in
+854 s). The later commits change comments and this record only.
