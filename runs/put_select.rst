@@ -177,7 +177,11 @@ committed step:
 * The same, with the new cells spread to 0.5 and padded by a site on each
   side (setup -101.5 ps at global route on the base): 732 violations after
   three passes, where the router stopped; 666 of them lie between nets that
-  it routed itself, mostly end-of-line keep-out and spacing.
+  it routed itself, mostly end-of-line keep-out and spacing, and 665 of the
+  707 located in the report fall in one window of 20 by 40 um, x 120 to 140
+  and y 60 to 100 um, over the fire picker, where the new cells fill the
+  gaps between the 1.1 picker's cells. A next attempt would keep the new
+  cells out of that window; it was not made.
 * For comparison, the same routing of the spare base without the patch
   (48,467 nets routed again on M2 to M6, those reaching M7 held) ended with
   no violation after eleven passes, so the method itself routes clean and
