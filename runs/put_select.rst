@@ -180,8 +180,12 @@ committed step:
   it routed itself, mostly end-of-line keep-out and spacing, and 665 of the
   707 located in the report fall in one window of 20 by 40 um, x 120 to 140
   and y 60 to 100 um, over the fire picker, where the new cells fill the
-  gaps between the 1.1 picker's cells. A next attempt would keep the new
-  cells out of that window; it was not made.
+  gaps between the 1.1 picker's cells.
+* The same at a density of 0.65, with the new cells kept out of that window
+  by a placement blockage at each legalization: setup fell to -349.9 ps at
+  global route on the base (the cells stand further from their loads), and
+  detailed routing (M2 to M6, every net below M7 routed again) began at
+  81,340 violations and stopped at 6,430, so the blockage made both worse.
 * For comparison, the same routing of the spare base without the patch
   (48,467 nets routed again on M2 to M6, those reaching M7 held) ended with
   no violation after eleven passes, so the method itself routes clean and
