@@ -70,12 +70,17 @@ FP_SETTINGS = {"utilization": $(FP_UTILIZATION), "aspect": $(FP_ASPECT), "core_m
   "clock_gap": $(PIN_CLOCK_GAP), "event_pin_span": $(PIN_EVENT_SPAN), "event_gap": $(PIN_EVENT_GAP), \
   "pin_length": $(PIN_LENGTH), "pin_width": $(PIN_WIDTH)}
 
-INPUTS_geometry   = $(SYNTH_NETLIST) scripts/floorplan.py scripts/lefcells.py $(LEF_FILES)
+# The floorplan is drawn from the area of this netlist. A later revision
+# of the RTL keeps the outline, macro places and pins by naming the
+# netlist of the revision whose floorplan it takes.
+GEOMETRY_NETLIST ?= $(SYNTH_NETLIST)
+
+INPUTS_geometry   = $(GEOMETRY_NETLIST) scripts/floorplan.py scripts/lefcells.py $(LEF_FILES)
 SETTINGS_geometry = '$(FP_SETTINGS)'
 
 $(GEOMETRY): $(STAMPS)/geometry.inputs
 	@mkdir -p $(FP_DIR)
-	python3 scripts/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
+	python3 scripts/floorplan.py --netlist $(GEOMETRY_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
 	  --settings '$(FP_SETTINGS)' --tcl $@ --json $(FP_DIR)/geometry.json
 
 # =============================================================================

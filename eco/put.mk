@@ -49,38 +49,6 @@ $(PUT_SYNTH): $(STAMPS)/put_synth.inputs
 	$(call synthesize,$@,$(PUT_BUILD)/synth/reports,$(PUT_BUILD)/synth/stages,$(PUT_BUILD)/logs/1_synth.log)
 
 # =============================================================================
-# Held branch of the release 1.3 ECO
-# =============================================================================
-
-# The 1.2 RTL with the put-field hold's condition (put_write_valid & forced)
-# taken as true, synthesized by the same script. It is no design: its
-# netlist gives the picker's function in the cycles of a forced put-field
-# write, which the ECO selects there (scripts/hold_select.py).
-PUT_HELD_BUILD  ?= build/put_held
-PUT_HELD_SOURCE  = $(PUT_HELD_BUILD)/source
-PUT_HELD_RTL     = $(addprefix $(PUT_HELD_SOURCE)/,$(RTL_FILES))
-PUT_HELD_SYNTH   = $(PUT_HELD_BUILD)/synth/synth.v
-
-INPUTS_put_held_source   = $(PUT_SOURCE)/.patched $(PUT_RTL) eco/put/held.patch
-SETTINGS_put_held_source =
-
-$(PUT_HELD_SOURCE)/.patched: $(STAMPS)/put_held_source.inputs
-	rm -rf $(PUT_HELD_SOURCE) && mkdir -p $(PUT_HELD_SOURCE)/rtl
-	cp $(PUT_RTL) $(PUT_HELD_SOURCE)/rtl/
-	patch -p1 --fuzz=0 -d $(PUT_HELD_SOURCE) < eco/put/held.patch
-	touch $@
-
-$(PUT_HELD_RTL): $(PUT_HELD_SOURCE)/.patched
-
-INPUTS_put_held_synth   = $(PUT_HELD_SOURCE)/.patched $(PUT_HELD_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW)
-SETTINGS_put_held_synth = $(TOP) $(THREADS)
-
-$(PUT_HELD_SYNTH): private RTL_FILES := $(PUT_HELD_RTL)
-$(PUT_HELD_SYNTH): $(STAMPS)/put_held_synth.inputs
-	@mkdir -p $(PUT_HELD_BUILD)/synth/reports $(PUT_HELD_BUILD)/logs
-	$(call synthesize,$@,$(PUT_HELD_BUILD)/synth/reports,$(PUT_HELD_BUILD)/synth/stages,$(PUT_HELD_BUILD)/logs/1_synth.log)
-
-# =============================================================================
 # Metal-only patch against the spares in reach
 # =============================================================================
 
@@ -93,8 +61,15 @@ METAL_REACH_UM    = 25
 
 PUT_BASE_BUILD  = build/trigger_engine_put
 PUT_ECO_BUILD   = build/trigger_engine_eco_put
-PUT_BASE_CONFIG = signoff/trigger_engine_put.toml
-PUT_ECO_CONFIG  = signoff/trigger_engine_eco_put.toml
+PUT_BASE_DESIGN = trigger_engine_put
+PUT_ECO_DESIGN  = trigger_engine_eco_put
+PUT_BASE_CONFIG = signoff/$(PUT_BASE_DESIGN).toml
+PUT_ECO_CONFIG  = signoff/$(PUT_ECO_DESIGN).toml
+
+# The mask form of the placement-frozen patch (run put_patch) writes here,
+# beside the levels, not into them.
+PUT_PATCH_BASE_BUILD = build/put_patch/base
+PUT_PATCH_ECO_BUILD  = build/put_patch/eco
 
 .PHONY: metal-reach put-patch put-signoff-source put-early
 
@@ -123,7 +98,7 @@ put-signoff-source: $(PUT_SOURCE)/.patched
 put-early: $(PUT_SYNTH)
 	signoff run $(PUT_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_BASE_BUILD) \
 	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_put_early
-	signoff run $(PUT_ECO_CONFIG) -D start=$(SPARE_ECO_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_ECO_BUILD) \
+	signoff run $(PUT_ECO_CONFIG) -D base=$(PUT_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_ECO_BUILD) \
 	  -j $(SOURCE_THREADS) --early $(PUT_SYNTH) --out $(BUILD)/signoff_eco_put_early
 
 # =============================================================================
@@ -148,6 +123,20 @@ put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
 	  echo "$$rtl RTL: $$(grep 'fire pick' $$build/put_path.log)"; \
 	done
 
+# The same path on the routed 1.2 and 1.3 levels, timed at the slow corner on
+# the flow's own extraction, for a like-for-like figure beside sign-off's.
+.PHONY: put-read-path-routed
+put-read-path-routed: $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/results/spare_3_final.odb \
+                      $(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_ECO_FINAL)
+	@mkdir -p $(PUT_PATH_BUILD)/routed
+	@for database in $^; do \
+	  level=$$(basename $$(dirname $$(dirname $$database))); budgets=; \
+	  case $$level in *eco*) budgets="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)";; esac; \
+	  env $$budgets FLOW_STAGE=$$level FLOW_IN=$$database FLOW_REPORTS=$(PUT_PATH_BUILD)/routed READ_PATH_SRAM=put \
+	    READ_PATH_ROUTED=1 CLOCK_TREE_BUILT=1 $(call layout,flow/read_path.tcl,$(PUT_PATH_BUILD)/routed/$$level.log) || exit 1; \
+	  grep 'fire pick' $(PUT_PATH_BUILD)/routed/$$level.log; \
+	done
+
 # =============================================================================
 # Base-layer patch of release 1.3
 # =============================================================================
@@ -160,8 +149,8 @@ put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
 
 put-patch: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/final/final.def $(SPARE_ECO_BUILD)/final/final.def $(WALKER_PYTHON)
 	@status=0; for level in BASE ECO; do \
-	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_BASE_BUILD);; \
-	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_ECO_BUILD);; esac; \
+	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_PATCH_BASE_BUILD);; \
+	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_PATCH_ECO_BUILD);; esac; \
 	  mkdir -p $$out/patch; \
 	  PYTHONPATH=$(WALKER_BUILD)/python python3 scripts/hold_patch.py --netlist $$spare/final/final.v \
 	    --new $(PUT_SYNTH) --def $$spare/final/final.def --hold eco/put/hold.py \
@@ -172,8 +161,8 @@ put-patch: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/final/final.def $(SPARE_ECO_BUILD)/f
 
 put-timing: $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/results/spare_3_final.odb
 	@status=0; for level in BASE ECO; do \
-	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_BASE_BUILD); budgets=;; \
-	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_ECO_BUILD); \
+	  case $$level in BASE) spare=$(SPARE_BASE_BUILD); out=$(PUT_PATCH_BASE_BUILD); budgets=;; \
+	                  ECO)  spare=$(SPARE_ECO_BUILD);  out=$(PUT_PATCH_ECO_BUILD); \
 	                        budgets="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)";; esac; \
 	  test -s $$out/patch/patch.json || { echo "put-timing: no $$out/patch/patch.json, run make put-patch"; exit 1; }; \
 	  pins="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["hold_driver_pins"]))' $$out/patch/patch.json)"; \
@@ -206,113 +195,87 @@ put-cone: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(WALKER_PY
 	  $(call layout,eco/walker_place.tcl,$(PUT_CONE_BUILD)/place.log)
 	@grep "^eco" $(PUT_CONE_BUILD)/place.log
 
+
 # =============================================================================
-# Release 1.3: the late-select ECO on both spare levels
+# Release 1.3: the 1.2 RTL as a new implementation on the 1.2 floorplan
 # =============================================================================
 
-# One scripted stage, run on each spare level: the patch by function
-# (scripts/hold_select.py), the new cells placed into fill with every start
-# cell kept (eco/put_place.tcl), the changed nets routed on M2 to M5 with
-# every other wire held (eco/held_route.tcl, scripts/splice_nets.py), then
-# the final database and the GDS. Where release 1.3 stands, the routing step
-# stops: its global route overflows on M2 and M4 (run put_select), so the
-# put levels have no layout.
-PUT_PREFIX = eco_put
-PUT_LAYERS = M2-M5
+# The base's whole flow, from synthesis to the final database, in a folder of
+# its own, on the 1.2 RTL. One input differs from the base's: the floorplan
+# is drawn from the area of the 1.0 netlist, which drew the 1.0 floorplan that
+# releases 1.1 and 1.2 kept, so that outline, macro places and orientations,
+# power grid, M7 reserved bands and pins are those of the 1.2 databases
+# (checked by scripts/compare_floorplan.py). The sub-make reruns a stage only
+# when its inputs' content changes.
+PUT_FLOW_BUILD = build/put_base
+PUT_FLOW_FINAL = $(PUT_FLOW_BUILD)/results/10_final.odb
 
-# The patch: selects at the changed endpoints (scripts/hold_select.py), or at
-# inner nets of the picker (scripts/hold_cut.py), which run put_select found
-# no smaller once the endpoints that still differ take selects of their own.
-PUT_PATCH_SCRIPT = scripts/hold_select.py
+.PHONY: put-flow
+put-flow: $(PUT_FLOW_FINAL)
 
-# A new cell takes a free spare of its function within this reach when its
-# setup slack on the global route's wires leaves this margin for the
-# spare's smaller LVT cell and longer wires.
-PUT_SETUP_MARGIN   = 10
+# The sub-make's own rules build the folder, so it does not take this one.
+ifneq ($(BUILD),$(PUT_FLOW_BUILD))
+$(PUT_FLOW_FINAL): FORCE $(PUT_SOURCE)/.patched $(SYNTH_NETLIST)
+	+$(MAKE) --no-print-directory final BUILD=$(PUT_FLOW_BUILD) RTL_FILES="$(PUT_RTL)" \
+	  GEOMETRY_NETLIST=$(SYNTH_NETLIST)
+endif
 
-# The new cells are spread to this density around the locked start cells,
-# routes considered, after their least-wire-length places.
-PUT_SPREAD_DENSITY = 0.65
-PUT_SPARE_REACH_UM = 10
-PUT_SPARE_SLACK_PS = 60
+$(PUT_FLOW_BUILD)/final/final.def $(PUT_FLOW_BUILD)/final/final.v: $(PUT_FLOW_FINAL)
 
-define put_level
-INPUTS_$(1)_select   = $(3)/final/final.v $(PUT_SYNTH) $(PUT_HELD_SYNTH) eco/put/hold.py $(PUT_PATCH_SCRIPT) \
-                       scripts/functional_patch.py $(WALKER_LEF) $(WALKER_LIBERTY)
-SETTINGS_$(1)_select = $(PUT_PREFIX)
+# The spares of specification section 10 go in by the 1.2 spare stage, into
+# the fill of the routed database: the same plan, script and reach rule as
+# the 1.2 levels, with nothing of the routed base moved.
+$(eval $(call spare_level,PUT_BASE,$(PUT_BASE_BUILD),$(PUT_FLOW_FINAL),$(PUT_FLOW_BUILD)/final/final.def,,))
 
-$(2)/patch/patch.tcl: $(STAMPS)/$(1)_select.inputs $(WALKER_PYTHON)
-	@mkdir -p $(2)/patch $(2)/logs
-	PYTHONPATH=$(WALKER_BUILD)/python python3 $(PUT_PATCH_SCRIPT) --database $(3)/final/final.v \
-	  --new $(PUT_SYNTH) --held $(PUT_HELD_SYNTH) --hold eco/put/hold.py --prefix $(PUT_PREFIX) \
-	  $(addprefix --lef ,$(WALKER_LEF)) $(addprefix --liberty ,$(WALKER_LIBERTY)) \
-	  --tcl $$@.tmp --json $(2)/patch/patch.json > $(2)/logs/put_patch.log 2>&1 \
-	  || { tail -30 $(2)/logs/put_patch.log; exit 1; }
-	mv $$@.tmp $$@
-	@grep -E "^(hold|ties|endpoints|candidates|cut|patch|proof)" $(2)/logs/put_patch.log
+# The revised top: the port ECO stage of release 1.0 (eco/eco.mk) on the
+# routed trigger_engine_put database, in a sub-make whose ECO starts there.
+PUT_ECO_FINAL = $(PUT_ECO_BUILD)/results/eco_5_final.odb
 
-$(2)/results/put_1_place.odb $(2)/results/put_3_final.odb: private export CLOCK_TREE_BUILT = 1
-$(2)/results/put_1_place.odb $(2)/results/put_3_final.odb: private export FLOW_LIBERTY_FAST = $(LIBERTY_FAST)
-$(if $(4),$(2)/results/put_1_place.odb $(2)/results/put_3_final.odb: private export EVENT_INPUT_PS = $(4))
-$(if $(5),$(2)/results/put_1_place.odb $(2)/results/put_3_final.odb: private export LAUNCH_OUTPUT_PS = $(5))
-$(2)/results/put_1_place.odb $(2)/results/put_2_route.def $(2)/results/put_3_final.odb: private export FLOW_RESULTS = $(2)/results
-$(2)/results/put_1_place.odb $(2)/results/put_2_route.def $(2)/results/put_3_final.odb: private export FLOW_REPORTS = $(2)/reports
-$(2)/results/put_1_place.odb $(2)/results/put_2_route.def $(2)/results/put_3_final.odb: private export FLOW_FINAL = $(2)/final
+# As for the flow, the sub-make's own rules build the folder.
+ifneq ($(ECO_BUILD),$(PUT_ECO_BUILD))
+$(PUT_ECO_FINAL): $(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_BASE_BUILD)/final/final.def eco/launch_pins.py \
+                  eco/eco_place.tcl eco/eco_route.tcl $(ROUTE_HOOK) $(FLOW_COMMON)
+	+$(MAKE) --no-print-directory eco ECO_BUILD=$(PUT_ECO_BUILD) \
+	  ECO_BASE_ODB=$(PUT_BASE_BUILD)/results/spare_3_final.odb ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
 
-INPUTS_$(1)_place   = $(3)/results/spare_3_final.odb $(2)/patch/patch.tcl eco/put_place.tcl eco/put_spares.tcl \
-                      $(FLOW_COMMON)
-SETTINGS_$(1)_place = $(PUT_PREFIX) $(4) $(5) $(PUT_SETUP_MARGIN) $(PUT_SPREAD_DENSITY) $(PUT_SPARE_REACH_UM) $(PUT_SPARE_SLACK_PS)
+$(PUT_ECO_BUILD)/final/final.def $(PUT_ECO_BUILD)/final/final.v: $(PUT_ECO_FINAL)
 
-$(2)/results/put_1_place.odb: $(STAMPS)/$(1)_place.inputs
-	@mkdir -p $(2)/results $(2)/reports $(2)/final
-	FLOW_STAGE=put_1_place FLOW_IN=$(3)/results/spare_3_final.odb PUT_PATCH=$(2)/patch/patch.tcl \
-	  PUT_PREFIX=$(PUT_PREFIX) PUT_SPARES_TCL=eco/put_spares.tcl PUT_SPARE_REACH_UM=$(PUT_SPARE_REACH_UM) \
-	  PUT_SPARE_SLACK_PS=$(PUT_SPARE_SLACK_PS) PUT_SETUP_MARGIN=$(PUT_SETUP_MARGIN) \
-	  PUT_SPREAD_DENSITY=$(PUT_SPREAD_DENSITY) $$(call layout,eco/put_place.tcl,$(2)/logs/put_place.log)
-	@grep "^put" $(2)/logs/put_place.log
-
-$(2)/results/put_1_place.def $(2)/results/put_1_place.nets $(2)/results/put_1_place.insts $(2)/final/final.v: \
-  $(2)/results/put_1_place.odb
-
-INPUTS_$(1)_route   = $(2)/results/put_1_place.def $(2)/results/put_1_place.nets $(2)/results/put_1_place.insts \
-                      eco/held_route.tcl $(LEF_FILES)
-SETTINGS_$(1)_route = $(PUT_LAYERS) $(DRT_END_ITER)
-
-$(2)/results/put_2_route.def: $(STAMPS)/$(1)_route.inputs
-	FLOW_STAGE=put_2_route FLOW_IN=$(2)/results/put_1_place.def FLOW_OUT=$$@ \
-	  ROUTE_NETS=$(2)/results/put_1_place.nets HELD_ROUTE_LAYERS=$(PUT_LAYERS) \
-	  HELD_CLEAR_INSTS=$(2)/results/put_1_place.insts $$(call layout,eco/held_route.tcl,$(2)/logs/put_route.log)
-	@grep "^held\|Total wire length\|violations" $(2)/logs/put_route.log | tail -4
-
-$(2)/final/final.def: $(2)/results/put_2_route.def scripts/splice_nets.py
-	python3 scripts/splice_nets.py --def $(2)/results/put_1_place.def --routed $$< \
-	  --nets $(2)/results/put_2_route.def.nets --out $$@
-
-$(2)/results/put_3_final.odb: $(2)/final/final.def eco/held_final.tcl $(FLOW_COMMON)
-	FLOW_STAGE=put_3_final FLOW_IN=$(2)/final/final.def \
-	  $$(call layout,eco/held_final.tcl,$(2)/logs/put_final.log)
-	@cat $(2)/reports/put_3_final.summary
-
-$(2)/final/final.gds: $(2)/final/final.def scripts/stream_gds.py
-	klayout -zz -rd def_file=$(2)/final/final.def -rd tech=$(GDS_TECH) -rd lef="$(LEF_FILES)" \
-	  -rd gds="$(CELL_GDS)" -rd allow_empty='$(GDS_EMPTY)' -rd top=$(TOP) -rd output=$$@ \
-	  -r scripts/stream_gds.py > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; rm -f $$@; exit 1; }
-	@tail -1 $(2)/logs/gds.log
-endef
-
-$(eval $(call put_level,PUT_BASE,$(PUT_BASE_BUILD),$(SPARE_BASE_BUILD),,))
-$(eval $(call put_level,PUT_ECO,$(PUT_ECO_BUILD),$(SPARE_ECO_BUILD),$(ECO_EVENT_INPUT_PS),$(ECO_LAUNCH_OUTPUT_PS)))
+$(PUT_ECO_BUILD)/final/final.gds: $(PUT_ECO_FINAL) scripts/stream_gds.py
+	+$(MAKE) --no-print-directory eco-gds ECO_BUILD=$(PUT_ECO_BUILD) \
+	  ECO_BASE_ODB=$(PUT_BASE_BUILD)/results/spare_3_final.odb ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
+endif
 
 .PHONY: put-base put-eco
-put-base: $(addprefix $(PUT_BASE_BUILD)/,final/final.def final/final.v final/final.gds results/put_3_final.odb)
-put-eco:  $(addprefix $(PUT_ECO_BUILD)/,final/final.def final/final.v final/final.gds results/put_3_final.odb)
+put-base: $(addprefix $(PUT_BASE_BUILD)/,final/final.def final/final.v final/final.gds results/spare_3_final.odb reports/spare.rpt)
+put-eco:  $(addprefix $(PUT_ECO_BUILD)/,final/final.def final/final.v final/final.gds)
 
-# The placed patch of the base over the layout, new cells and used spares
-# marked. It shows the placement step only, since no put level is routed.
-PUT_PICTURE = doc/trigger_engine_put_placement.png
+# The routed base with its spare clusters marked
+PUT_PICTURE = doc/trigger_engine_put_layout.png
 
 .PHONY: put-picture
-put-picture: $(PUT_BASE_BUILD)/results/put_1_place.def scripts/put_picture.py
-	$(PYTHON_EXE) scripts/put_picture.py --start $(SPARE_BASE_BUILD)/final/final.def --def $< \
-	  --spares-used $(PUT_BASE_BUILD)/reports/put_spares.txt $(addprefix --lef ,$(LEF_FILES)) --png $(PUT_PICTURE)
+put-picture: $(PUT_BASE_BUILD)/final/final.def $(PUT_BASE_BUILD)/spare/spare.json scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< --spares $(PUT_BASE_BUILD)/spare/spare.json \
+	  $(addprefix --lef ,$(LEF_FILES)) --png $(PUT_PICTURE)
 	@test -s $(PUT_PICTURE) && test $$(stat -c %s $(PUT_PICTURE)) -lt 300000
+
+# =============================================================================
+# Floorplan against the 1.2 levels
+# =============================================================================
+
+# Outline, macro places and orientations, pins with their order, M7 reserved
+# bands and power grid of a layout against the 1.2 level of the same pins.
+# A layout that is itself a 1.2 database has a reference that make builds.
+COMPARE_REFERENCE ?= $(SPARE_BASE_BUILD)/final/final.def
+
+.PHONY: compare-floorplan test-compare-floorplan
+compare-floorplan: $(FINAL_DEF) $(COMPARE_REFERENCE)
+	@mkdir -p $(CHECKS)
+	python3 scripts/compare_floorplan.py --def $(FINAL_DEF) --reference $(COMPARE_REFERENCE) \
+	  > $(CHECKS)/compare_floorplan.rpt || { cat $(CHECKS)/compare_floorplan.rpt; exit 1; }
+	@cat $(CHECKS)/compare_floorplan.rpt
+
+test-compare-floorplan: $(FINAL_DEF) $(COMPARE_REFERENCE)
+	@mkdir -p $(CHECKS)
+	python3 tests/compare_floorplan_faults.py --def $(FINAL_DEF) --reference $(COMPARE_REFERENCE) \
+	  --work $(CHECKS)/compare_faults > $(CHECKS)/compare_faults.rpt || { cat $(CHECKS)/compare_faults.rpt; exit 1; }
+	@cat $(CHECKS)/compare_faults.rpt

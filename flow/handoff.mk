@@ -7,7 +7,7 @@ HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
 .PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-        handoff-views
+        put-base-handoff put-eco-handoff handoff-views
 
 # =============================================================================
 # Levels
@@ -16,7 +16,8 @@ SDC_VIEWS       = constraints/func_views.sdc
 # Each level's views come from its final DEF, netlist and GDS, in a sub-make
 # of its own. The ECO's constraints take the revised top level's budgets. A
 # kept layout is taken as it is (release.mk).
-handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff
+handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
+         put-base-handoff put-eco-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
@@ -45,6 +46,16 @@ spare-base-handoff:
 spare-eco-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(SPARE_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(SPARE_ECO_LAYOUT) HANDOFF_LOGS=$(SPARE_ECO_BUILD)/logs HANDOFF_LEVEL=spare-eco \
+	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
+
+# Release 1.3: the 1.2 RTL's new implementation and its revised top
+put-base-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PUT_BASE_BUILD)/handoff \
+	  HANDOFF_FINAL=$(PUT_BASE_LAYOUT) HANDOFF_LOGS=$(PUT_BASE_BUILD)/logs HANDOFF_LEVEL=put-base
+
+put-eco-handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PUT_ECO_BUILD)/handoff \
+	  HANDOFF_FINAL=$(PUT_ECO_LAYOUT) HANDOFF_LOGS=$(PUT_ECO_BUILD)/logs HANDOFF_LEVEL=put-eco \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 HANDOFF         ?= $(BUILD)/handoff

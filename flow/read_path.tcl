@@ -20,7 +20,15 @@ foreach pin [get_pins -of_objects [get_cells *u_${sram}_ram.u_macro]] {
   }
 }
 
-estimate_parasitics -placement
+# A routed database is timed on its extracted wires with READ_PATH_ROUTED=1.
+set routed [expr {[info exists ::env(READ_PATH_ROUTED)] && $::env(READ_PATH_ROUTED)}]
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+  set wires "extracted wires"
+} else {
+  estimate_parasitics -placement
+  set wires "placement estimate"
+}
 report_checks -path_delay max -from $pick -to $read_pins -group_path_count 3 -digits 1 > $reports/$stage.rpt
 set slack [sta::format_time [[lindex [find_timing_paths -path_delay max -from $pick -to $read_pins] 0] slack] 3]
-puts "$stage: fire pick to $kind SRAM pins, placement estimate, slack $slack ps"
+puts "$stage: fire pick to $kind SRAM pins, $wires, slack $slack ps"

@@ -19,7 +19,7 @@ SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if
 
 # LEVELS chooses the levels whose sign-off runs. Their layouts need those
 # that they start from, which make builds in any case.
-ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco
+ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco
 LEVELS       ?= $(ALL_LEVELS)
 ifneq ($(filter-out $(ALL_LEVELS),$(LEVELS)),)
 $(error LEVELS may hold only $(ALL_LEVELS))
@@ -51,6 +51,8 @@ WALKER_BASE_LAYOUT = $(call layout_folder,$(WALKER_BASE_BUILD)/final,$(WALKER_BA
 WALKER_ECO_LAYOUT  = $(call layout_folder,$(WALKER_ECO_BUILD)/final,$(WALKER_ECO_BUILD)/results/eco_5_final.odb)
 SPARE_BASE_LAYOUT  = $(call layout_folder,$(SPARE_BASE_BUILD)/final,$(SPARE_BASE_BUILD)/results/spare_3_final.odb)
 SPARE_ECO_LAYOUT   = $(call layout_folder,$(SPARE_ECO_BUILD)/final,$(SPARE_ECO_BUILD)/results/spare_3_final.odb)
+PUT_BASE_LAYOUT    = $(call layout_folder,$(PUT_BASE_BUILD)/final,$(PUT_BASE_BUILD)/results/spare_3_final.odb)
+PUT_ECO_LAYOUT     = $(call layout_folder,$(PUT_ECO_BUILD)/final,$(PUT_ECO_BUILD)/results/eco_5_final.odb)
 
 # =============================================================================
 # Steps
@@ -71,6 +73,11 @@ spare-base-layout: $(addprefix $(SPARE_BASE_LAYOUT)/,$(FINAL_FILES)) \
 
 spare-eco-layout: $(addprefix $(SPARE_ECO_LAYOUT)/,$(FINAL_FILES)) \
                   $(if $(findstring /.,$(SPARE_ECO_LAYOUT)),,$(SPARE_ECO_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/reports/spare.rpt)
+
+put-base-layout: $(addprefix $(PUT_BASE_LAYOUT)/,$(FINAL_FILES)) \
+                 $(if $(findstring /.,$(PUT_BASE_LAYOUT)),,$(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_BASE_BUILD)/reports/spare.rpt)
+
+put-eco-layout: $(addprefix $(PUT_ECO_LAYOUT)/,$(FINAL_FILES))
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -121,6 +128,23 @@ spare-eco-signoff: $(SPARE_ECO_LAYOUT)/final.def $(SPARE_ECO_LAYOUT)/final.gds $
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(SPARE_ECO_DESIGN)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(SPARE_ECO_DESIGN))
 
+# The levels of release 1.3 name the 1.2 RTL, whose source copy and
+# netlist they need. The base's pins and outline are frozen against the 1.2
+# base, and the revised top against the base.
+put-base-signoff: $(PUT_BASE_LAYOUT)/final.def $(PUT_BASE_LAYOUT)/final.gds $(SPARE_BASE_LAYOUT)/final.def \
+                  $(PUT_SOURCE)/.patched $(PUT_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(PUT_BASE_CONFIG) -D start=$(SPARE_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_BASE_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(PUT_BASE_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(PUT_BASE_DESIGN))
+
+put-eco-signoff: $(PUT_ECO_LAYOUT)/final.def $(PUT_ECO_LAYOUT)/final.gds $(PUT_BASE_LAYOUT)/final.def \
+                 $(PUT_SOURCE)/.patched $(PUT_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(PUT_ECO_CONFIG) -D base=$(PUT_BASE_BUILD) -D put=$(PUT_BUILD) -D build=$(PUT_ECO_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(PUT_ECO_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(PUT_ECO_DESIGN))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -150,6 +174,18 @@ spare-base-checks: $(WALKER_SOURCE)/.patched
 spare-eco-checks:
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan \
 	  $(call level_checks,$(SPARE_ECO_LAYOUT),$(SPARE_ECO_BUILD)/checks,eco)
+
+# The put levels are also compared with the 1.2 floorplan, and the base's
+# comparison must fail on faults planted in its own layout.
+put-base-checks: $(PUT_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
+	  RESET_RTL_FILES="$(PUT_RTL)" COMPARE_REFERENCE=$(SPARE_BASE_LAYOUT)/final.def \
+	  $(call level_checks,$(PUT_BASE_LAYOUT),$(PUT_BASE_BUILD)/checks,base)
+
+put-eco-checks:
+	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
+	  COMPARE_REFERENCE=$(SPARE_ECO_LAYOUT)/final.def \
+	  $(call level_checks,$(PUT_ECO_LAYOUT),$(PUT_ECO_BUILD)/checks,eco)
 
 # =============================================================================
 # Release

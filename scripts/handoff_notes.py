@@ -25,6 +25,11 @@ LEVELS = {
     "spare-base": ("release 1.2 base", "the release 1.1 base layout with the spare cells of release 1.2"),
     "spare-eco": ("release 1.2 ECO", "the release 1.1 ECO layout with the spare cells of release 1.2, which keeps "
                   "the revised top's launch pins on the east half of the south edge"),
+    "put-base": ("release 1.3 base", "a new layout of the 1.2 RTL on the 1.2 floorplan, with the spare cells of "
+                 "release 1.2; outline, pins and pin order are those of release 1.2, and placement, clock tree "
+                 "and wiring are new"),
+    "put-eco": ("release 1.3 ECO", "the release 1.3 base with the launch port ECO, which moves the launch pins "
+                "to the east half of the south edge"),
 }
 
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# trigger_engine_eco_put.toml    put-field hold ECO on the spare revised top
+# trigger_engine_eco_put.toml    launch port ECO on trigger_engine_put
 # =============================================================================
 
 include = "signoff/trigger_engine.limits.toml"
@@ -8,7 +8,7 @@ design  = "eco/put/design.json"
 
 # make passes its own folders with -D.
 [vars]
-start  = "build/trigger_engine_eco_spare"
+base   = "build/trigger_engine_put"
 put    = "build/put"
 build  = "build/trigger_engine_eco_put"
 
@@ -19,14 +19,14 @@ def   = "$build/final/final.def"
 gds   = "$build/final/final.gds"
 
 # -----------------------------------------------------------------------------
-# Frozen start
+# Frozen base
 # -----------------------------------------------------------------------------
 
 [frozen]
-start  = "$start/final/final.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M6", "V5", "M7", "V6"]
-reason = "a base-layer functional ECO on the spare revised top: new cells go into fill and used spares are rewired, no start cell is moved or removed, and only the changed nets are routed, on M2 to M5, so the pins, outline, clock tree and the masks from V5 up stay"
+start  = "$base/final/final.def"
+keep   = ["logic", "pins", "outline", "clock_tree"]
+except = ["launch_valid", "launch_ready", "launch_data*"]
+reason = "the revised top level moves the launch port to the east half of the south edge"
 
 # -----------------------------------------------------------------------------
 # Port budgets of the revised top level

@@ -1,5 +1,5 @@
 # =============================================================================
-# trigger_engine_put.toml    put-field hold ECO on the spare base
+# trigger_engine_put.toml    1.2 RTL on the 1.2 floorplan
 # =============================================================================
 
 include = "signoff/trigger_engine.limits.toml"
@@ -19,14 +19,13 @@ def   = "$build/final/final.def"
 gds   = "$build/final/final.gds"
 
 # -----------------------------------------------------------------------------
-# Frozen start
+# Frozen floorplan
 # -----------------------------------------------------------------------------
 
 [frozen]
 start  = "$start/final/final.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M6", "V5", "M7", "V6"]
-reason = "a base-layer functional ECO on the spare base: new cells go into fill and used spares are rewired, no start cell is moved or removed, and only the changed nets are routed, on M2 to M5, so the pins, outline, clock tree and the masks from V5 up stay"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a new implementation of the 1.2 RTL on the floorplan of the 1.2 base, so that the NIC top keeps its outline, pins and pin order; placement, clock tree and wiring are new"
 
 # -----------------------------------------------------------------------------
 # Macros
