@@ -229,20 +229,30 @@ $(eval $(call spare_level,PUT_BASE,$(PUT_BASE_BUILD),$(PUT_FLOW_FINAL),$(PUT_FLO
 
 # The revised top: the port ECO stage of release 1.0 (eco/eco.mk) on the
 # routed trigger_engine_put database, in a sub-make whose ECO starts there.
+# The spare stage reads its final database from DEF, which keeps the supply
+# connections but not their rules, so the ECO's new fill would join no
+# supply. The power grid's rules go into a copy that the ECO starts from.
 PUT_ECO_FINAL = $(PUT_ECO_BUILD)/results/eco_5_final.odb
+PUT_ECO_START = $(PUT_ECO_BUILD)/start/put_base.odb
+
+$(PUT_ECO_START): $(PUT_BASE_BUILD)/results/spare_3_final.odb eco/supply_rules.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(PUT_ECO_BUILD)/logs
+	FLOW_STAGE=supply_rules FLOW_IN=$< FLOW_OUT=$@ CLOCK_TREE_BUILT=1 \
+	  $(call layout,eco/supply_rules.tcl,$(PUT_ECO_BUILD)/logs/supply_rules.log)
+	@grep "^supply" $(PUT_ECO_BUILD)/logs/supply_rules.log
 
 # As for the flow, the sub-make's own rules build the folder.
 ifneq ($(ECO_BUILD),$(PUT_ECO_BUILD))
-$(PUT_ECO_FINAL): $(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_BASE_BUILD)/final/final.def eco/launch_pins.py \
+$(PUT_ECO_FINAL): $(PUT_ECO_START) $(PUT_BASE_BUILD)/final/final.def eco/launch_pins.py \
                   eco/eco_place.tcl eco/eco_route.tcl $(ROUTE_HOOK) $(FLOW_COMMON)
 	+$(MAKE) --no-print-directory eco ECO_BUILD=$(PUT_ECO_BUILD) \
-	  ECO_BASE_ODB=$(PUT_BASE_BUILD)/results/spare_3_final.odb ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
+	  ECO_BASE_ODB=$(PUT_ECO_START) ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
 
 $(PUT_ECO_BUILD)/final/final.def $(PUT_ECO_BUILD)/final/final.v: $(PUT_ECO_FINAL)
 
 $(PUT_ECO_BUILD)/final/final.gds: $(PUT_ECO_FINAL) scripts/stream_gds.py
 	+$(MAKE) --no-print-directory eco-gds ECO_BUILD=$(PUT_ECO_BUILD) \
-	  ECO_BASE_ODB=$(PUT_BASE_BUILD)/results/spare_3_final.odb ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
+	  ECO_BASE_ODB=$(PUT_ECO_START) ECO_BASE_DEF=$(PUT_BASE_BUILD)/final/final.def
 endif
 
 .PHONY: put-base put-eco
