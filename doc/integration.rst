@@ -13,10 +13,13 @@ supplies from straps on M7. Two vertical bands of M7 are left free for the
 NIC top level's buses, and nothing of the block lies above M7. What is seen
 at the ports is specified in the Trigger Engine Interface Specification.
 
-Release 1.0 delivered two databases, and release 1.1 adds two more, listed
-below. Release 1.1 is a functional ECO of the walker hold on each routed 1.0
-database (section 7). All four come from run release_1_1 and passed sign-off
-against the same limits.
+Release 1.0 delivered two databases, and each later release adds two more,
+listed below. Release 1.1 is a functional ECO of the walker hold on each
+routed 1.0 database (section 10), release 1.2 adds spare cells to both 1.1
+databases (section 11), and release 1.3 is a new implementation of the
+release 1.2 RTL on the same floorplan (section 12). Every database passed
+sign-off against the same limits. The NIC top takes the release 1.3
+databases.
 
 ==============  ==========================================  ======================
 Revision        Top level                                   Build folder
@@ -31,6 +34,9 @@ ECO revision    revised top: launch port on the east half   ``build/trigger_engi
                 ECO
 1.2 base        as the 1.1 base, with spare cells           ``build/trigger_engine_spare``
 1.2 ECO         as the 1.1 ECO, with spare cells            ``build/trigger_engine_eco_spare``
+1.3 base        current top: the 1.2 RTL, new layout on     ``build/trigger_engine_put``
+                the 1.2 floorplan, with spare cells
+1.3 ECO         revised top: the port ECO on the 1.3 base   ``build/trigger_engine_eco_put``
 ==============  ==========================================  ======================
 
 The ECO revision is the base's routed database with 146 cells moved
@@ -333,8 +339,8 @@ and skew, power and drop              revision
 ====================================  =========================================
 
 
-7. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 changes which cycles the walker reads trigger words in
 (Trigger Engine Interface Specification, sections 4.3, 7.3 and 8): a
@@ -356,8 +362,8 @@ arc changes in kind, and the port slacks of section 6 were not measured again
 on the 1.1 databases with estimated wires. The sign-off runs of release 1.1
 met every port budget on extracted wires (run release_1_1).
 
-8. Release 1.2
-==============
+11. Release 1.2
+===============
 
 Release 1.2 adds spare cells to both routed 1.1 databases (Trigger Engine
 Specification, section 10). Each spare takes the place of filler cells, and
@@ -375,10 +381,33 @@ it is not in the 1.2 databases, because its metal-only ECO needs more
 spares near the fire picker than the plan placed there, and the base-layer
 ECO of release 1.3 did not close with placement frozen (``signoff/pending``).
 A forced ``WRITE_PUT`` therefore still pauses every pick for one cycle in
-the delivered layouts, as in 1.1. No 1.3 database is delivered: nothing
-changes at the ports, and the NIC top takes the 1.2 spare databases,
-``trigger_engine_spare`` for the current top and ``trigger_engine_eco_spare``
-for the revised top. ``make handoff`` writes the 1.2 views to
-the ``handoff/`` folders of ``build/trigger_engine_spare`` and
-``build/trigger_engine_eco_spare``.
+the 1.2 databases, as in 1.1. Release 1.3 delivers the hold (section 12).
+``make handoff`` writes the 1.2 views to the ``handoff/`` folders of
+``build/trigger_engine_spare`` and ``build/trigger_engine_eco_spare``.
+
+12. Release 1.3
+===============
+
+Release 1.3 puts the put-field hold of release 1.2 into the layouts: a
+forced ``WRITE_PUT`` holds only the picks of its own put-field SRAM, so a
+put of another put-field SRAM leaves at most 8 cycles after its completing
+event, and a put of the written SRAM at most one cycle later for each
+forced write to it during its wait (Trigger Engine Interface Specification,
+sections 7.3 and 8). Commands, events, puts and registers keep their
+formats and rules otherwise.
+
+The NIC top takes the two release 1.3 databases, ``trigger_engine_put`` for
+the current top and ``trigger_engine_eco_put`` for the revised top. The
+base is a new implementation of the 1.2 RTL on the 1.2 floorplan. Its
+outline, pins, pin order, macros, power grid and M7 reserved bands are those
+of the 1.2 base, which the sign-off command's frozen check (pins, pin order,
+outline) and the project's floorplan comparison confirm, and its port
+budgets are unchanged. The revised top is made from it by the port ECO of
+release 1.0, so its launch pins stand where the 1.2 revised top has them,
+with the revised budgets. Placement, clock tree and wiring are new in
+both, so the clock latency, port slacks and power of the earlier sections
+do not carry over: the top must read the new timing, parasitic and abstract
+views, which ``make handoff`` writes to the ``handoff/`` folders of
+``build/trigger_engine_put`` and ``build/trigger_engine_eco_put``. The
+figures of both levels are listed in the README and in run release_1_3.
 

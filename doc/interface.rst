@@ -335,9 +335,10 @@ written put-field SRAM are not picked, the other entries are picked as
 usual, and the pointer does not move, so a held entry keeps its turn. A fire
 therefore waits at most ``ENTRIES`` - 1 picks and one cycle for each forced
 put-field write to its own SRAM during its wait. Release 1.1 paused every
-pick in that cycle. This hold is the release 1.2 RTL. The release 1.2
-layouts are the release 1.1 logic with spare cells, and still pause every
-pick (Trigger Engine Specification, section 9). The pick issues the put
+pick in that cycle. This hold is the release 1.2 RTL, and the release 1.3
+layouts are built from it, so the bounds of section 8 hold for them. The
+release 1.2 layouts are the release 1.1 logic with spare cells, and still
+pause every pick (Trigger Engine Specification, section 9). The pick issues the put
 of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed.

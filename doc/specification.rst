@@ -390,27 +390,36 @@ and only 9 spare clusters lie within 25 um of the fire picker. The metal-only
 ECO is therefore not made, and the release 1.2 layouts are the 1.1 logic
 with spares.
 
-Release 1.3 was to make the change a base-layer ECO on both spare
-databases, with placement, clock tree and the masks from M6 up frozen, and
-was not made. With the ``DISARM`` compare of descriptor bits 2:1 reused,
-the core of the change is one compare and one and-or mask for each entry,
-but the picker also reads parts of the 1.1 hold (its forced compare and
-write decode) through other nets than the hold's own, and the fired flags
-are shared with the entries' own state, so the patch also needs hundreds of
-cloned picker gates, and 372 endpoints still differ after them. The hold is the compare of the command's wait count with
-``WRITE_WAIT`` and settles about 595 ps into the 1,176 ps cycle, so a mask
-in front of each fired flag misses setup on the picker's paths by at least
-66 to 71 ps. The change needs the hold in a register of its own or a
-rebuilt picker, and both break what release 1.3 freezes (run put_patch).
-Built the other way round, as a select on the hold after the picker
-(``hold ? held function : 1.1 function`` at each changed endpoint, with the
-hold's own loads in the picker tied to their value with the hold false),
-the change keeps every start cell and is proved equal to the 1.2 RTL's
-netlist on both spare databases, but it is a second fire picker with its
-descriptor paths, about 2,100 cells, and its wires need M6 over the picker:
-with the masks from V5 up held, global routing is 5,462 gcell edges short
-on M2 and M4 (run put_select). The item stays open with its figures.
+Release 1.3 puts the put-field hold into both layouts by a new
+implementation of the 1.2 RTL on the 1.2 floorplan. The base is the 1.2 RTL
+taken through the base's flow from synthesis, with the floorplan drawn from
+the 1.0 netlist's area, so that outline, macro places and orientations,
+power grid, M7 reserved bands and every pin with its order are those of the
+1.2 databases. The spares of section 10 are then added by the 1.2 spare
+stage, and the revised top is made from the routed base by the port ECO of
+release 1.0, with logic and clock tree frozen against it. Placement, clock
+tree and wiring are new, so the NIC top reads the block's new timing and
+abstract views (Trigger Engine Integration Notes, section 12).
 
+The change was first tried as an ECO of the 1.2 databases with placement
+and clock tree frozen, and was not made that way. It shows what any fix of
+the picker's per-entry logic costs as an ECO. It needs a mask for each of
+the 32 entries, all beside the picker, because every entry's fired flag is
+read there. The hold that the masks take is the compare of the command's
+wait count with ``WRITE_WAIT`` and settles about 595 ps into the 1,176 ps
+cycle, so a mask in front of each fired flag misses setup by 66 to 71 ps.
+Synthesis also shared the hold's parts (the forced compare and the write
+decode) with the picker's own logic, so the 1.1 hold is no cut of the
+netlist, and 372 endpoints still differed after 560 cloned gates (run
+put_patch). Built instead as a select on the hold after the picker, the
+patch was proved equal to the 1.2 RTL's netlist, but it is a second picker
+of about 2,100 cells whose wires need M6 over the picker (run put_select).
+
+The next change to the picker's per-entry logic should plan for this. A
+hold or enable that the fix may need should come from a register, so that
+it is early in the cycle, and a fix whose inputs synthesis shares with
+other logic should be planned as a new implementation from the start,
+with the floorplan kept as here.
 
 10. Spare Cells
 ===============
@@ -491,6 +500,21 @@ one type at one place can therefore use N spares of that type within about
 with some wire between the spares. A fix that needs more gates of one kind
 in one place than that, or a register, must use a base-layer change.
 
+The release 1.3 base (``make put-base``, run put_layout) is a new placement of the 1.2 RTL,
+and the same plan gives 90 clusters there, with 1,373 cells, 2.9% of its
+46,913 logic cells. Every logic cell is within 19.4 um of a cluster, and
+the median distance is 8.1 um. The distances are listed below.
+
+==============  =======  ======
+Distance, um    Cells    Share
+==============  =======  ======
+0 to 5          10,214   21.8%
+5 to 10         21,266   45.3%
+10 to 15        14,836   31.6%
+15 to 20        597      1.3%
+20 to 25        0        0.0%
+==============  =======  ======
+
 10.3 Placement and Tie-off
 --------------------------
 
@@ -515,21 +539,24 @@ an exception of that fix.
 A fix that changes what the fire picker sees of each armed-trigger entry
 needs a gate or two for each of the 32 entries, all in one place, because
 every entry's fired flag is read by the picker in about 30 by 25 um around
-(128, 85) um. The release 1.2 put-field hold is such a fix. Run metal_reach
+(128, 85) um in the 1.2 layouts. The release 1.2 put-field hold is such a fix. Run metal_reach
 found 9 clusters with 18 compare cells within 25 um of that place, against
 the 96 one-bit compares that it counted, and run put_patch found that the
 ``DISARM`` compare of every entry already gives descriptor bits 2:1, so the
 fix needs one compare and one and-or mask for each entry, 32 of each in
 that place, against 18 compare cells and 18 and-or-invert cells there.
 
-No spare of a delivered layout was used by release 1.3, because its ECO
-was not made, so the mix and the clusters are unchanged. The placement step
-of run put_select mapped 132 new cells of the late-select patch onto free
-spares within 10 um on each spare level (57 ``BUF``, 29 ``INV``, 11
-``AND2``, 10 ``AO22`` and 25 others on the base) and replaced each in kind
-beside it, so the mix stays as it is. That is the right mix for the rest of
-the block, whose fixes are few gates at one place. A richer mix over the
-picker alone would not make the put-field hold fit either: the hold settles
-about 595 ps into the cycle, so a mask in front of each fired flag misses
-setup whatever cells it uses (run put_patch), and the late select needs
-about 2,100 cells, far more than any cluster holds (run put_select).
+As an ECO, such a fix costs three things, which the attempts of release
+1.3 met (section 9). It needs a mask for each entry beside the picker, more
+cells of one kind in one place than the clusters there hold. Its hold
+settles about 595 ps into the cycle, so a mask in front of each fired flag
+misses setup whatever cells it uses (run put_patch). And synthesis shared
+the hold's parts with the picker's own logic, so the patch also needs
+clones of picker gates, or a second picker of about 2,100 cells (run
+put_select). No richer mix over the picker removes the second and third, so
+the mix stays as it is, the right one for the rest of the block, whose fixes
+are few gates at one place. The next change of this kind should register
+its hold in the RTL or be planned as a new implementation.
+
+Release 1.3 used no spare. Its base is a new implementation, and the spare
+stage placed the clusters anew in its fill (section 10.2).
