@@ -127,7 +127,7 @@ put-read-path: $(WALKER_SOURCE)/.patched $(PUT_SOURCE)/.patched
 # the flow's own extraction, for a like-for-like figure beside sign-off's.
 .PHONY: put-read-path-routed
 put-read-path-routed: $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(SPARE_ECO_BUILD)/results/spare_3_final.odb \
-                      $(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_ECO_FINAL)
+                      $(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_ECO_BUILD)/results/eco_5_final.odb
 	@mkdir -p $(PUT_PATH_BUILD)/routed
 	@for database in $^; do \
 	  level=$$(basename $$(dirname $$(dirname $$database))); budgets=; \
