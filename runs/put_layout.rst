@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 Run put_layout: the 1.2 RTL as a New Implementation on the 1.2 Floorplan
-=====================================================================
+========================================================================
 
 1. Runs
 =======
@@ -70,21 +70,21 @@ the 1.2 base, and those of the revised top equal to the 1.2 revised top.
 It failed on each of five faults planted in the new base's own DEF, as
 listed below.
 
-====================  ===================================================
-Fault                 Comparison's report
-====================  ===================================================
-Macro flipped         ``macro u_descriptor_store.g_ram\[0\].u_put_ram.u_macro:
-                      ('fakeram_256x128', 199584, 14160, 'N') against (...,
-                      'FN')``
-Two event pins        ``pin order on the north edge differs from pin 2``
-swapped
-Reserved band         ``reserved bands [... ( 44120 0 ) ...] against [...
-narrowed              ( 39800 0 ) ...]``
-M6 stripe shifted     ``power grid of VDD: 1 shapes only in the layout and
-                      1 only in the reference, on M6``
-Die 0.27 um taller    ``outline ( 0 0 ) ( 317088 198270 ) against ( 0 0 )
-                      ( 317088 198000 )``
-====================  ===================================================
+================  ==========================================================
+Fault             Comparison's report
+================  ==========================================================
+Macro flipped     ``macro u_descriptor_store.g_ram\[0\].u_put_ram.u_macro:
+                  ('fakeram_256x128', 199584, 14160, 'N') against (...,
+                  'FN')``
+Pins swapped      ``pin order on the north edge differs from pin 2``, for
+                  ``tx_event_data[0]`` and ``[1]`` trading places
+Band narrowed     ``reserved bands [... ( 44120 0 ) ...] against [...
+                  ( 39800 0 ) ...]``, the west band 4.32 um narrower
+Stripe shifted    ``power grid of VDD: 1 shapes only in the layout and 1
+                  only in the reference, on M6``
+Die taller        ``outline ( 0 0 ) ( 317088 198270 ) against ( 0 0 )
+                  ( 317088 198000 )``
+================  ==========================================================
 
 4. Worst Setup Paths
 ====================
