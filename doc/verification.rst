@@ -887,9 +887,11 @@ held once at most 9, the fire held twice exactly 10 in every SRAM, T 8 and
 H 9 in every SRAM of section 2706, and the fire of section 2704 36 cycles
 against 38 (runs put_bench and put_bounds).
 
-The 1.2 RTL is not in a layout (Trigger Engine Specification, section 9), so
-its bench runs in CI on the patched copy only, and no netlist simulation of
-it was run. Its mutant check caught 29 of 30 mutants and 19 of 20 in control
+The 1.2 RTL is in the release 1.3 layouts (Trigger Engine Specification,
+section 9). Its bench runs in CI on the patched copy, and the sign-off
+command's netlist simulation ran all twelve runs, from four start states
+each, on its resynthesized netlist and on the final netlist of both 1.3
+levels, and passed (run put_layout). Its mutant check caught 29 of 30 mutants and 19 of 20 in control
 logic, with survivors 7 and 105 of section 9, before and after sections
 2705 and 2706 were added (runs put_bench and put_bounds). Section 2704 does not reach its bound
 and does the same on every seed. Section 2705 cannot tell a hold of the
