@@ -31,6 +31,22 @@ trigger_engine_eco,setup_slack_ns,0.035953
 trigger_engine_eco,synth_cells,39856
 trigger_engine_eco,timed_endpoints,50892
 trigger_engine_eco,wire_length_um,637399
+trigger_engine_eco_put,bench_event_to_put_cycles,6
+trigger_engine_eco_put,bench_launches_per_cycle,1
+trigger_engine_eco_put,bench_updates_per_cycle,2
+trigger_engine_eco_put,cell_area_um2,7647.31
+trigger_engine_eco_put,core_area_um2,60548.8
+trigger_engine_eco_put,die_area_um2,62783.4
+trigger_engine_eco_put,excepted_endpoints,27342
+trigger_engine_eco_put,exceptions,14
+trigger_engine_eco_put,hold_slack_ns,0.012938
+trigger_engine_eco_put,max_delays_ns,11
+trigger_engine_eco_put,period_ns,1.17647
+trigger_engine_eco_put,power_mw,94.8937
+trigger_engine_eco_put,setup_slack_ns,0.033489
+trigger_engine_eco_put,synth_cells,39979
+trigger_engine_eco_put,timed_endpoints,50892
+trigger_engine_eco_put,wire_length_um,637478
 trigger_engine_eco_spare,bench_event_to_put_cycles,6
 trigger_engine_eco_spare,bench_launches_per_cycle,1
 trigger_engine_eco_spare,bench_updates_per_cycle,2
@@ -63,6 +79,22 @@ trigger_engine_eco_walker,setup_slack_ns,0.021321
 trigger_engine_eco_walker,synth_cells,39601
 trigger_engine_eco_walker,timed_endpoints,50892
 trigger_engine_eco_walker,wire_length_um,665324
+trigger_engine_put,bench_event_to_put_cycles,6
+trigger_engine_put,bench_launches_per_cycle,1
+trigger_engine_put,bench_updates_per_cycle,2
+trigger_engine_put,cell_area_um2,7647.31
+trigger_engine_put,core_area_um2,60548.8
+trigger_engine_put,die_area_um2,62783.4
+trigger_engine_put,excepted_endpoints,27342
+trigger_engine_put,exceptions,14
+trigger_engine_put,hold_slack_ns,0.012938
+trigger_engine_put,max_delays_ns,11
+trigger_engine_put,period_ns,1.17647
+trigger_engine_put,power_mw,94.8754
+trigger_engine_put,setup_slack_ns,0.033491
+trigger_engine_put,synth_cells,39979
+trigger_engine_put,timed_endpoints,50892
+trigger_engine_put,wire_length_um,628709
 trigger_engine_spare,bench_event_to_put_cycles,6
 trigger_engine_spare,bench_launches_per_cycle,1
 trigger_engine_spare,bench_updates_per_cycle,2
