@@ -500,10 +500,10 @@ one type at one place can therefore use N spares of that type within about
 with some wire between the spares. A fix that needs more gates of one kind
 in one place than that, or a register, must use a base-layer change.
 
-The release 1.3 base (``make put-base``, run put_layout) is a new placement of the 1.2 RTL,
-and the same plan gives 90 clusters there, with 1,373 cells, 2.9% of its
-46,913 logic cells. Every logic cell is within 19.4 um of a cluster, and
-the median distance is 8.1 um. The distances are listed below.
+The release 1.3 base (``make put-base``, run put_layout) is a new placement
+of the 1.2 RTL, and the same plan gives 90 clusters there, with 1,373 cells,
+2.9% of its 46,913 logic cells. Every logic cell is within 19.4 um of a
+cluster, and the median distance is 8.1 um. The distances are listed below.
 
 ==============  =======  ======
 Distance, um    Cells    Share
@@ -539,12 +539,13 @@ an exception of that fix.
 A fix that changes what the fire picker sees of each armed-trigger entry
 needs a gate or two for each of the 32 entries, all in one place, because
 every entry's fired flag is read by the picker in about 30 by 25 um around
-(128, 85) um in the 1.2 layouts. The release 1.2 put-field hold is such a fix. Run metal_reach
-found 9 clusters with 18 compare cells within 25 um of that place, against
-the 96 one-bit compares that it counted, and run put_patch found that the
-``DISARM`` compare of every entry already gives descriptor bits 2:1, so the
-fix needs one compare and one and-or mask for each entry, 32 of each in
-that place, against 18 compare cells and 18 and-or-invert cells there.
+(128, 85) um in the 1.2 layouts. The release 1.2 put-field hold is such a
+fix. Run metal_reach found 9 clusters with 18 compare cells within 25 um of
+that place, against the 96 one-bit compares that it counted, and run
+put_patch found that the ``DISARM`` compare of every entry already gives
+descriptor bits 2:1, so the fix needs one compare and one and-or mask for
+each entry, 32 of each in that place, against 18 compare cells and 18
+and-or-invert cells there.
 
 As an ECO, such a fix costs three things, which the attempts of release
 1.3 met (section 9). It needs a mask for each entry beside the picker, more
