@@ -409,5 +409,23 @@ both, so the clock latency, port slacks and power of the earlier sections
 do not carry over: the top must read the new timing, parasitic and abstract
 views, which ``make handoff`` writes to the ``handoff/`` folders of
 ``build/trigger_engine_put`` and ``build/trigger_engine_eco_put``. The
-figures of both levels are listed in the README and in run release_1_3.
+figures that the top reads differently are listed below, from sign-off's
+extracted timing and power of the release run of run release_1_3. Both
+levels have the same tree, and their figures agree to 0.1 ps and 0.02 mW.
+
+================================  ==============  ==============
+Figure                            1.0 base        1.3 base
+================================  ==============  ==============
+``clk`` latency, SS (ps)          336.0           362.2
+``clk`` latency, TT (ps)          249.7           269.0
+``clk`` latency, FF (ps)          199.9           215.2
+``ring_clk`` latency, TT (ps)     75.6            75.2
+Port skew at SS (ps)              20.7            18.1
+Total power, workload at TT (mW)  95.0            94.9
+Leakage at TT (mW)                3.22            3.22
+Worst static drop                 0.63%           0.63%
+================================  ==============  ==============
+
+The clock reaches the 1.3 registers about 26 ps later at SS than the 1.0
+registers, so a top balanced to the earlier views must be balanced again.
 
