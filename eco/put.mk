@@ -273,8 +273,8 @@ put-picture: $(PUT_BASE_BUILD)/final/final.def $(PUT_BASE_BUILD)/spare/spare.jso
 # =============================================================================
 
 # Outline, macro places and orientations, pins with their order, M7 reserved
-# bands and power grid of a layout against the 1.2 level of the same pins.
-# A layout that is itself a 1.2 database has a reference that make builds.
+# bands and power grid of a layout against the 1.2 level of the same top.
+# The reference is the 1.2 base unless the caller names another.
 COMPARE_REFERENCE ?= $(SPARE_BASE_BUILD)/final/final.def
 
 .PHONY: compare-floorplan test-compare-floorplan
