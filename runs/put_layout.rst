@@ -17,7 +17,8 @@ The flow's settings are the base's, with one input changed: the floorplan
 is drawn from the area of the 1.0 netlist, which drew the floorplan that
 releases 1.1 and 1.2 kept (``GEOMETRY_NETLIST``). Drawn from the 1.2
 netlist's own area, as run put_read_path did, the die came out 0.096 um
-taller and every macro and pin moved with it. With the 1.0 netlist the
+taller, and the upper macro rows and most west and north pins moved with
+it. With the 1.0 netlist the
 geometry file is byte for byte the base's.
 
 2. Attempts
