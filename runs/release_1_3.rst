@@ -100,4 +100,5 @@ over capacity before detailed routing (``signoff/pending``,
 ``.ci/run`` on a clean clone of commit 1840e5f, with an empty HOME, passed
 13 of 13 steps in 780 seconds, among them the source checks of the 1.2 copy
 and ``--early`` of both 1.3 levels on the 1.2 RTL's netlist. The same on
-commit f4cb2ae, after the release run, passed 13 of 13 in 1,002 seconds.
+commit f4cb2ae, after the release run, passed 13 of 13 in 1,002 seconds,
+and on commit 4a4e606 13 of 13 in 926 seconds.
