@@ -18,7 +18,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 GEOMETRY      = $(FP_DIR)/geometry.tcl
 
 .PHONY: all synth floorplan global repair detail placed ci early equiv check-design check-floorplan \
-        test-check-floorplan test-check-floorplan-eco signoff-source ci-source ci-layout tools-present \
+        test-check-floorplan test-check-floorplan-eco test-floorplan-fit signoff-source ci-source ci-layout tools-present \
         eco-margin base-margin ir-estimate picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 # Floorplan
 # =============================================================================
 
-FP_SETTINGS = {"utilization": $(FP_UTILIZATION), "aspect": $(FP_ASPECT), "core_margin": $(FP_CORE_MARGIN), \
+FP_SETTINGS = {"die": "$(FP_DIE)", "core": "$(FP_CORE)", "max_utilization": $(FP_MAX_UTILIZATION), \
   "halo": $(FP_HALO), "south_strip": $(FP_SOUTH_STRIP), "sram_channel": $(FP_SRAM_CHANNEL), \
   "bank_channel": $(FP_BANK_CHANNEL), "west_intake": $(FP_WEST_INTAKE), "east_output": $(FP_EAST_OUTPUT), \
   "north_intake": $(FP_NORTH_INTAKE), "m7_width": $(PDN_M7_WIDTH), "m7_spacing": $(PDN_M7_SPACING), \
@@ -70,17 +70,12 @@ FP_SETTINGS = {"utilization": $(FP_UTILIZATION), "aspect": $(FP_ASPECT), "core_m
   "clock_gap": $(PIN_CLOCK_GAP), "event_pin_span": $(PIN_EVENT_SPAN), "event_gap": $(PIN_EVENT_GAP), \
   "pin_length": $(PIN_LENGTH), "pin_width": $(PIN_WIDTH)}
 
-# The floorplan is drawn from the area of this netlist. A later revision
-# of the RTL keeps the outline, macro places and pins by naming the
-# netlist of the revision whose floorplan it takes.
-GEOMETRY_NETLIST ?= $(SYNTH_NETLIST)
-
-INPUTS_geometry   = $(GEOMETRY_NETLIST) scripts/floorplan.py scripts/lefcells.py $(LEF_FILES)
+INPUTS_geometry   = $(SYNTH_NETLIST) scripts/floorplan.py scripts/lefcells.py $(LEF_FILES)
 SETTINGS_geometry = '$(FP_SETTINGS)'
 
 $(GEOMETRY): $(STAMPS)/geometry.inputs
 	@mkdir -p $(FP_DIR)
-	python3 scripts/floorplan.py --netlist $(GEOMETRY_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
+	python3 scripts/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
 	  --settings '$(FP_SETTINGS)' --tcl $@ --json $(FP_DIR)/geometry.json
 
 # =============================================================================
@@ -179,6 +174,19 @@ test-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECK_DEF)
 test-check-floorplan-eco: $(RESULTS)/2_floorplan.def $(CHECK_DEF) eco/launch_pins.py
 	python3 tests/check_floorplan_faults.py --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) \
 	  --work $(BUILD)/check_faults_eco $(CHECK_ARGS) --level eco
+
+# The level's netlist in a core 100 um narrower, on which the floorplan must
+# stop before it writes any geometry
+FIT_DIR = $(BUILD)/floorplan_fit
+
+test-floorplan-fit: private FP_CORE = 2.160 2.160 214.928 195.840
+test-floorplan-fit: $(SYNTH_NETLIST)
+	@rm -rf $(FIT_DIR) && mkdir -p $(FIT_DIR)
+	python3 scripts/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(LEF_FILES)) \
+	  --settings '$(FP_SETTINGS)' --tcl $(FIT_DIR)/geometry.tcl --json $(FIT_DIR)/geometry.json \
+	  2> $(FIT_DIR)/floorplan.log; test $$? -eq 1
+	@cat $(FIT_DIR)/floorplan.log
+	@grep -q "over the bound" $(FIT_DIR)/floorplan.log && test ! -e $(FIT_DIR)/geometry.tcl
 
 export EQUIV_TOP          = $(TOP)
 export EQUIV_THREADS      = $(THREADS)

@@ -240,11 +240,11 @@ the storage.
 6.2 Floorplan
 -------------
 
-The core area is the floorplan netlist's standard cells and macros over 0.52,
-at an aspect ratio of 1.6, with a margin of 2.16 um from core to die. The
-floorplan netlist is the synthesized netlist after the scan swap, so the scan
-flops are counted. The outline of the released design that this derivation
-gives is listed below (floorplan stage of run release_1_0, on the RTL with the
+The core area was derived as the floorplan netlist's standard cells and
+macros over 0.52, at an aspect ratio of 1.6, with a margin of 2.16 um from
+core to die. The floorplan netlist is the synthesized netlist after the scan
+swap, so the scan flops are counted. The outline that this derivation gave
+is listed below (floorplan stage of run release_1_0, on the RTL with the
 walk queue fix of the Trigger Engine Design Review, section 5). The plan's
 estimate of about 5,700 um² of cells and a die of about 306 um by 191 um is
 superseded by it.
@@ -268,6 +268,13 @@ The specification's die area limit is 63,000 um², so the outline leaves
 316.656 x 197.856 um (run layout_02). Placement, the clock tree and repair
 then add about 7,700 cells (47,592 at the end of run release_1_0), which raise
 the utilization to 0.539 inside the same outline.
+
+The NIC top has fixed this outline, so the die and the core are committed
+floorplan settings, and every level's floorplan is drawn in them. A level's
+own netlist gives the pins and the utilization that the floorplan reports.
+The floorplan stops when the netlist's cells and macros fill more than 0.54
+of the core, which is the top of the floorplan check's range of 0.50 to
+0.54.
 
 Two rows of 84 um SRAMs take 168 um of the 193.7 um core height. The macro halos
 are therefore 2 um, set in the macro script, and a strip of at least 10 um is
@@ -392,8 +399,8 @@ with spares.
 
 Release 1.3 puts the put-field hold into both layouts by a new
 implementation of the 1.2 RTL on the 1.2 floorplan. The base is the 1.2 RTL
-taken through the base's flow from synthesis, with the floorplan drawn from
-the 1.0 netlist's area, so that outline, macro places and orientations,
+taken through the base's flow from synthesis, in the committed outline and
+core of section 6.2, so that outline, macro places and orientations,
 power grid, M7 reserved bands and every pin with its order are those of the
 1.2 databases. The spares of section 10 are then added by the 1.2 spare
 stage, and the revised top is made from the routed base by the port ECO of

@@ -201,12 +201,11 @@ put-cone: $(PUT_SYNTH) $(SPARE_BASE_BUILD)/results/spare_3_final.odb $(WALKER_PY
 # =============================================================================
 
 # The base's whole flow, from synthesis to the final database, in a folder of
-# its own, on the 1.2 RTL. One input differs from the base's: the floorplan
-# is drawn from the area of the 1.0 netlist, which drew the 1.0 floorplan that
-# releases 1.1 and 1.2 kept, so that outline, macro places and orientations,
-# power grid, M7 reserved bands and pins are those of the 1.2 databases
-# (checked by scripts/compare_floorplan.py). The sub-make reruns a stage only
-# when its inputs' content changes.
+# its own, on the 1.2 RTL. The outline and core are committed floorplan
+# settings, so outline, macro places and orientations, power grid, M7
+# reserved bands and pins are those of the 1.2 databases (checked by
+# scripts/compare_floorplan.py). The sub-make reruns a stage only when its
+# inputs' content changes.
 PUT_FLOW_BUILD = build/put_base
 PUT_FLOW_FINAL = $(PUT_FLOW_BUILD)/results/10_final.odb
 
@@ -215,9 +214,8 @@ put-flow: $(PUT_FLOW_FINAL)
 
 # The sub-make's own rules build the folder, so it does not take this one.
 ifneq ($(BUILD),$(PUT_FLOW_BUILD))
-$(PUT_FLOW_FINAL): FORCE $(PUT_SOURCE)/.patched $(SYNTH_NETLIST)
-	+$(MAKE) --no-print-directory final BUILD=$(PUT_FLOW_BUILD) RTL_FILES="$(PUT_RTL)" \
-	  GEOMETRY_NETLIST=$(SYNTH_NETLIST)
+$(PUT_FLOW_FINAL): FORCE $(PUT_SOURCE)/.patched
+	+$(MAKE) --no-print-directory final BUILD=$(PUT_FLOW_BUILD) RTL_FILES="$(PUT_RTL)"
 endif
 
 $(PUT_FLOW_BUILD)/final/final.def $(PUT_FLOW_BUILD)/final/final.v: $(PUT_FLOW_FINAL)

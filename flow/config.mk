@@ -49,9 +49,16 @@ SLVT_MAX_SHARE = 0.32
 # Floorplan
 # =============================================================================
 
-FP_UTILIZATION  = 0.52
-FP_ASPECT       = 1.6
-FP_CORE_MARGIN  = 2.16
+# The outline is fixed by the NIC top. It was drawn from the 1.0 netlist at
+# the utilization and aspect below, which the floorplan check takes as its
+# targets. A netlist whose cells and macros fill more of the core than
+# FP_MAX_UTILIZATION, the top of that check's range, stops the floorplan.
+FP_DIE             = 0 0 317.088 198.000
+FP_CORE            = 2.160 2.160 314.928 195.840
+FP_UTILIZATION     = 0.52
+FP_ASPECT          = 1.6
+FP_MAX_UTILIZATION = 0.54
+
 FP_HALO         = 2
 FP_SOUTH_STRIP  = 10
 FP_SRAM_CHANNEL = 12

@@ -49,6 +49,13 @@ def fail(message):
     sys.exit(1)
 
 
+def box(text, name):
+    values = [float(value) for value in text.split()]
+    if len(values) != 4:
+        fail(f"the {name} needs four figures, x0 y0 x1 y1, not '{text}'")
+    return tuple(values)
+
+
 # =============================================================================
 # Netlist
 # =============================================================================
@@ -90,21 +97,6 @@ def read_netlist(path, sizes):
     if unknown:
         fail(f"no LEF size for {sorted(unknown)[:5]}")
     return ports, cells, cell_area, macro_area
-
-
-# =============================================================================
-# Outline
-# =============================================================================
-
-def outline(area, aspect, margin):
-    # Die width = aspect * height; the core is the die less the margin.
-    a = aspect
-    b = -2 * margin * (1 + aspect)
-    c = 4 * margin * margin - area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    height = snap_up(height, Y_GRID)
-    width = snap_up(aspect * height, X_GRID)
-    return width, height
 
 
 # =============================================================================
@@ -280,15 +272,23 @@ def main():
     sizes = read_lef_sizes(args.lef)
     ports, cells, cell_area, macro_area = read_netlist(args.netlist, sizes)
 
-    utilization = settings["utilization"]
-    aspect = settings["aspect"]
-    margin = settings["core_margin"]
     halo = settings["halo"]
     strip = settings["south_strip"]
 
-    die_width, die_height = outline((cell_area + macro_area) / utilization, aspect, margin)
-    core = (margin, margin, die_width - margin, die_height - margin)
+    # Outline and core
+    die = box(settings["die"], "die")
+    core = box(settings["core"], "core")
+    if die[:2] != (0.0, 0.0):
+        fail(f"the die must start at 0 0, not {die[0]:g} {die[1]:g}")
+    if not (die[0] < core[0] < core[2] < die[2] and die[1] < core[1] < core[3] < die[3]):
+        fail(f"core {settings['core']} is not inside die {settings['die']}")
+    die_width, die_height = die[2], die[3]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    utilization = (cell_area + macro_area) / core_area
+    if utilization > settings["max_utilization"]:
+        fail(f"{cells} cells of {cell_area:.0f} um2 and macros of {macro_area:.0f} um2 fill {utilization:.3f} "
+             f"of the {core_area:.0f} um2 core, over the bound of {settings['max_utilization']}")
 
     # Macro columns and rows
     sram_width, sram_height = sizes[TRIGGER_MASTER]
@@ -367,7 +367,7 @@ def main():
         "die_um": [round(die_width, 3), round(die_height, 3)],
         "core_um": [round(value, 3) for value in core],
         "core_area_um2": round(core_area, 1),
-        "utilization": round((cell_area + macro_area) / core_area, 4),
+        "utilization": round(utilization, 4),
         "aspect": round(die_width / die_height, 4),
         "halo_um": halo,
         "south_strip_um": strip,
