@@ -69,7 +69,16 @@ File                            Content
 ``trigger_engine_shift.sdc``    scan shift constraints as read on the block
 ``trigger_engine.v``            final netlist, without taps and fillers
 ``trigger_engine.gds``          final layout
+``rtl/*.sv``                    the RTL that the level was synthesized from
+``tb/trigger_engine_tb.sv``     the testbench that its sign-off ran
 ==============================  =============================================
+
+The RTL and testbench are those named by the design file of the level's
+sign-off configuration. The releases after 1.0 keep their RTL in the
+repository as patches, applied at build time, so these copies give the top
+level the RTL as built. ``README.txt`` lists the RTL files in compile order
+and the testbench, each with its SHA-256, and the target also fails when
+one of them is missing or differs from the file it was copied from.
 
 Each timing model is written in a session that holds its corner alone, so
 that no model takes another corner's clock-to-output, and from the

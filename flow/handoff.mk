@@ -7,55 +7,62 @@ HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
 .PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-        put-base-handoff put-eco-handoff handoff-views
+        put-base-handoff put-eco-handoff handoff-views handoff-sources
 
 # =============================================================================
 # Levels
 # =============================================================================
 
 # Each level's views come from its final DEF, netlist and GDS, in a sub-make
-# of its own. The ECO's constraints take the revised top level's budgets. A
-# kept layout is taken as it is (release.mk).
+# of its own, and its RTL and testbench from the design that its sign-off
+# configuration names. The ECO's constraints take the revised top level's
+# budgets. A kept layout is taken as it is (release.mk).
 handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
          put-base-handoff put-eco-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
-	  HANDOFF_LOGS=$(LOGS) HANDOFF_LEVEL=base
+	  HANDOFF_LOGS=$(LOGS) HANDOFF_LEVEL=base HANDOFF_CONFIG=$(SIGNOFF_CONFIG)
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_BUILD)/handoff HANDOFF_FINAL=$(ECO_LAYOUT) \
-	  HANDOFF_LOGS=$(ECO_LOGS) HANDOFF_LEVEL=eco \
+	  HANDOFF_LOGS=$(ECO_LOGS) HANDOFF_LEVEL=eco HANDOFF_CONFIG=$(ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 # Release 1.1: both levels with the walker hold ECO
-walker-base-handoff:
+walker-base-handoff: $(WALKER_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(WALKER_BASE_BUILD)/handoff \
-	  HANDOFF_FINAL=$(WALKER_BASE_LAYOUT) HANDOFF_LOGS=$(WALKER_BASE_BUILD)/logs HANDOFF_LEVEL=walker-base
+	  HANDOFF_FINAL=$(WALKER_BASE_LAYOUT) HANDOFF_LOGS=$(WALKER_BASE_BUILD)/logs HANDOFF_LEVEL=walker-base \
+	  HANDOFF_CONFIG=$(WALKER_BASE_CONFIG)
 
-walker-eco-handoff:
+walker-eco-handoff: $(WALKER_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(WALKER_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(WALKER_ECO_LAYOUT) HANDOFF_LOGS=$(WALKER_ECO_BUILD)/logs HANDOFF_LEVEL=walker-eco \
+	  HANDOFF_CONFIG=$(WALKER_ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 # Release 1.2: both 1.1 levels with spare cells
-spare-base-handoff:
+spare-base-handoff: $(WALKER_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(SPARE_BASE_BUILD)/handoff \
-	  HANDOFF_FINAL=$(SPARE_BASE_LAYOUT) HANDOFF_LOGS=$(SPARE_BASE_BUILD)/logs HANDOFF_LEVEL=spare-base
+	  HANDOFF_FINAL=$(SPARE_BASE_LAYOUT) HANDOFF_LOGS=$(SPARE_BASE_BUILD)/logs HANDOFF_LEVEL=spare-base \
+	  HANDOFF_CONFIG=$(SPARE_BASE_CONFIG)
 
-spare-eco-handoff:
+spare-eco-handoff: $(WALKER_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(SPARE_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(SPARE_ECO_LAYOUT) HANDOFF_LOGS=$(SPARE_ECO_BUILD)/logs HANDOFF_LEVEL=spare-eco \
+	  HANDOFF_CONFIG=$(SPARE_ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 # Release 1.3: the 1.2 RTL's new implementation and its revised top
-put-base-handoff:
+put-base-handoff: $(PUT_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PUT_BASE_BUILD)/handoff \
-	  HANDOFF_FINAL=$(PUT_BASE_LAYOUT) HANDOFF_LOGS=$(PUT_BASE_BUILD)/logs HANDOFF_LEVEL=put-base
+	  HANDOFF_FINAL=$(PUT_BASE_LAYOUT) HANDOFF_LOGS=$(PUT_BASE_BUILD)/logs HANDOFF_LEVEL=put-base \
+	  HANDOFF_CONFIG=$(PUT_BASE_CONFIG)
 
-put-eco-handoff:
+put-eco-handoff: $(PUT_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PUT_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(PUT_ECO_LAYOUT) HANDOFF_LOGS=$(PUT_ECO_BUILD)/logs HANDOFF_LEVEL=put-eco \
+	  HANDOFF_CONFIG=$(PUT_ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 HANDOFF         ?= $(BUILD)/handoff
@@ -63,6 +70,7 @@ HANDOFF_FINAL   ?= $(BASE_LAYOUT)
 HANDOFF_LOGS    ?= $(LOGS)
 HANDOFF_LEVEL   ?= base
 HANDOFF_BUDGETS ?=
+HANDOFF_CONFIG  ?= $(SIGNOFF_CONFIG)
 HANDOFF_DEF      = $(HANDOFF_FINAL)/final.def
 
 # =============================================================================
@@ -83,9 +91,9 @@ HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).gds 
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) $(HANDOFF)/README.txt
 
-handoff-views: $(HANDOFF_VIEWS)
-	@for view in $^; do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
-	@ls -l $^
+handoff-views: $(HANDOFF_VIEWS) handoff-sources
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF)/rtl $(HANDOFF)/tb
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF_DEF) flow/handoff.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -117,8 +125,40 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# =============================================================================
+# RTL and testbench
+# =============================================================================
+
+# The RTL that the level was synthesized from and its testbench, as the
+# design file of its sign-off configuration lists them. The later levels'
+# RTL exists only as the patched copy in the build folder, so the files are
+# copied again on every run.
+HANDOFF_DESIGN ?= $(shell python3 -c "import sys, tomllib; print(tomllib.load(open(sys.argv[1], 'rb'))['design'])" \
+                    $(HANDOFF_CONFIG))
+
+# $(call design_files,key)
+design_files = python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print(' '.join($(1)))" \
+  $(HANDOFF_DESIGN)
+
+handoff-sources:
+	@test -f "$(HANDOFF_DESIGN)" || { echo "handoff: $(HANDOFF_CONFIG) names no design file"; exit 1; }
+	@rm -rf $(HANDOFF)/rtl $(HANDOFF)/tb && mkdir -p $(HANDOFF)/rtl $(HANDOFF)/tb
+	@rtl="$$($(call design_files,design['files']))" && bench="$$($(call design_files,design['bench']['files']))" \
+	  || exit 1; \
+	for file in $$rtl $$bench; do \
+	  test -s $$file || { echo "handoff: $$file, named in $(HANDOFF_DESIGN), is missing or empty"; exit 1; }; \
+	done; \
+	cp $$rtl $(HANDOFF)/rtl/ && cp $$bench $(HANDOFF)/tb/ && \
+	echo "handoff: $(HANDOFF_DESIGN) gives $$(ls $(HANDOFF)/rtl | wc -l) RTL and $$(ls $(HANDOFF)/tb | wc -l) testbench files"
+
+# =============================================================================
+# Notes
+# =============================================================================
+
 # The notes give the level, the port budgets read back from the written
-# constraints and what rests on the SRAMs' typical view.
-$(HANDOFF)/README.txt: $(filter-out %/README.txt,$(HANDOFF_VIEWS)) scripts/handoff_notes.py
+# constraints, what rests on the SRAMs' typical view, and the RTL and
+# testbench with their hashes.
+$(HANDOFF)/README.txt: $(filter-out %/README.txt,$(HANDOFF_VIEWS)) scripts/handoff_notes.py handoff-sources
 	python3 scripts/handoff_notes.py --folder $(HANDOFF) --top $(TOP) --level $(HANDOFF_LEVEL) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(HANDOFF_BUDGETS:%=--expect %) --output $@
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) $(HANDOFF_BUDGETS:%=--expect %) \
+	  --design $(HANDOFF_DESIGN) --output $@

@@ -4,6 +4,8 @@
 # =============================================================================
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import sys
@@ -85,6 +87,34 @@ def paragraph(text):
 
 
 # =============================================================================
+# RTL and testbench
+# =============================================================================
+
+def design_sources(folder, design_path):
+    design = json.load(open(design_path))
+    groups = [("rtl", design["files"]), ("tb", design["bench"]["files"])]
+    sources = []
+    for subfolder, paths in groups:
+        if not paths:
+            fail(f"{design_path} names no {subfolder} files")
+        names = [os.path.basename(path) for path in paths]
+        if len(set(names)) != len(names):
+            fail(f"{design_path} names two {subfolder} files of the same name")
+        for path, name in zip(paths, names):
+            if not os.path.isfile(path):
+                fail(f"{path}, named in {design_path}, is missing")
+            copy = os.path.join(folder, subfolder, name)
+            if not os.path.isfile(copy):
+                fail(f"{copy} is missing")
+            content = open(copy, "rb").read()
+            if content != open(path, "rb").read():
+                fail(f"{copy} differs from {path}")
+            sources.append((f"{subfolder}/{name}", hashlib.sha256(content).hexdigest()))
+    patched = any(path.startswith("build/") for _, paths in groups for path in paths)
+    return sources, patched
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -96,6 +126,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--expect", action="append", default=[], help="NAME=PS, a budget the level must carry")
+    parser.add_argument("--design", required=True, help="the level's design file, naming its RTL and testbench")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -131,6 +162,8 @@ def main():
             fail(f"{args.top}_func.sdc gives {sorted(found)} ps where {name} is {value}")
         print(f"handoff_notes.py: {name} {value} ps on every matching port of {args.top}_func.sdc")
 
+    sources, patched = design_sources(args.folder, args.design)
+
     # Notes
     name, description = LEVELS[args.level]
     title = f"{args.top} hand-off views, {name} level"
@@ -159,6 +192,18 @@ def main():
     width = max(len(row[0]) for row in rows)
     for ports, direction, value in rows:
         lines.append(f"  {ports:{width}}  {direction:6}  {value:7.1f} ps")
+    lines.append("")
+
+    lines += ["RTL and testbench", "-----------------", ""]
+    note = ("The folders rtl and tb hold the RTL that the level was synthesized from and the testbench that "
+            "its sign-off ran. They are listed below with their SHA-256, the RTL in compile order.")
+    if patched:
+        note += (" The repository holds this level's RTL and testbench as patches, applied at build time, so "
+                 "these are the patched files as built.")
+    lines += paragraph(note)
+    width = max(len(name) for name, _ in sources)
+    for name, digest in sources:
+        lines.append(f"  {name:{width}}  {digest}")
     lines.append("")
 
     open(args.output, "w").write("\n".join(lines))
