@@ -46,8 +46,8 @@ The figures of the development sign-off runs are listed below, beside the
 ==============================  ==============  ==============  ==============  ==============
 Figure                          1.3 base        1.3 ECO         1.2 base, ECO   put_fresh
 ==============================  ==============  ==============  ==============  ==============
-Setup at SS                     +33.5 ps        +33.5 ps        +16.1, +21.4    +72.1 ps
-Hold at SS, FF                  +33.5, +12.9    +33.5, +12.9    +35.2, +13.0    \-, +12.5
+Setup at SS                     +33.49 ps       +33.49 ps       +16.1, +21.4    +72.1 ps
+Hold at SS, FF                  +33.51, +12.94  +33.51, +12.94  +35.2, +13.0    \-, +12.5
 Static IR drop                  0.63%           0.63%           0.63%           0.63%
 Clock-pin slew, TT              41.1 ps         41.1 ps         43.4, 43.9 ps   \-
 SLVT share (own check)          7.92%           7.92%           11.38, 11.54%   \-

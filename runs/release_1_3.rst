@@ -102,3 +102,43 @@ over capacity before detailed routing (``signoff/pending``,
 and ``--early`` of both 1.3 levels on the 1.2 RTL's netlist. The same on
 commit f4cb2ae, after the release run, passed 13 of 13 in 1,002 seconds,
 and on commit 4a4e606 13 of 13 in 926 seconds.
+
+5. Timing Corner Lines
+======================
+
+Setup and hold at SS both round to +33.5 ps at both levels, so the tables of
+this record and of run put_layout give the same figure twice. They are two
+paths with two slacks, as the sign-off command's slack check of the record
+run shows (``report.json`` of each level, check ``slack``, func and shift
+at every corner). Setup at SS is +33.49 ps on the update bus to entry 16's
+fired flag, and hold at SS is +33.51 ps on the scan input of a ring bridge
+register. The tables were right to the tenth and now give the hundredth.
+The lines of the base are listed below::
+
+   PASS  setup/func/SS    0.033491 ns, u_update_bus.bus0_value[2]$_DFF_P_/QN to u_trigger_table.g_entry[16].u_entry.fired$_DFFE_PP_/D
+   PASS  hold/func/SS     0.033513 ns, u_ring_bridge.held_read_data[30]$_DFFE_PP_/QN to u_ring_bridge.access_address[7]$_DFFE_PP_/SI
+   PASS  setup/func/TT    0.31091 ns, u_descriptor_store.g_ram[0].u_trigger_ram.u_macro/rd_out[50] to u_trigger_table.g_entry[1].u_entry.send_owed$_DFF_P_/D
+   PASS  hold/func/TT     0.020635 ns, u_command_intake.wait_count[4]$_DFFE_PP_/QN to u_command_intake.wait_count[5]$_DFFE_PP_/SI
+   PASS  setup/func/FF    0.40378 ns, launch_ready to u_launch_unit.credits_used[2]$_DFF_P_/D
+   PASS  hold/func/FF     0.012938 ns, u_command_intake.main_data[141]$_DFFE_PP_/QN to u_command_intake.main_data[138]$_DFFE_PP_/SI
+   PASS  setup/shift/SS   0.57142 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/SS    0.033513 ns, u_ring_bridge.held_read_data[30]$_DFFE_PP_/QN to u_ring_bridge.access_address[7]$_DFFE_PP_/SI
+   PASS  setup/shift/TT   0.68231 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/TT    0.020635 ns, u_command_intake.wait_count[4]$_DFFE_PP_/QN to u_command_intake.wait_count[5]$_DFFE_PP_/SI
+   PASS  setup/shift/FF   0.74401 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/FF    0.012938 ns, u_command_intake.main_data[141]$_DFFE_PP_/QN to u_command_intake.main_data[138]$_DFFE_PP_/SI
+
+The lines of the revised top are listed below::
+
+   PASS  setup/func/SS    0.033489 ns, u_update_bus.bus0_value[2]$_DFF_P_/QN to u_trigger_table.g_entry[16].u_entry.fired$_DFFE_PP_/D
+   PASS  hold/func/SS     0.033513 ns, u_ring_bridge.held_read_data[30]$_DFFE_PP_/QN to u_ring_bridge.access_address[7]$_DFFE_PP_/SI
+   PASS  setup/func/TT    0.29249 ns, rx_event_data[1] to u_event_intake.main_data[33]$_DFFE_PP_/D
+   PASS  hold/func/TT     0.020635 ns, u_command_intake.wait_count[4]$_DFFE_PP_/QN to u_command_intake.wait_count[5]$_DFFE_PP_/SI
+   PASS  setup/func/FF    0.34024 ns, rx_event_data[1] to u_event_intake.main_data[33]$_DFFE_PP_/D
+   PASS  hold/func/FF     0.012938 ns, u_command_intake.main_data[141]$_DFFE_PP_/QN to u_command_intake.main_data[138]$_DFFE_PP_/SI
+   PASS  setup/shift/SS   0.5698 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/SS    0.033513 ns, u_ring_bridge.held_read_data[30]$_DFFE_PP_/QN to u_ring_bridge.access_address[7]$_DFFE_PP_/SI
+   PASS  setup/shift/TT   0.6825 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/TT    0.020635 ns, u_command_intake.wait_count[4]$_DFFE_PP_/QN to u_command_intake.wait_count[5]$_DFFE_PP_/SI
+   PASS  setup/shift/FF   0.74324 ns, rst_n to u_core_reset_ring.u_sync.stage[0]$_DFF_P_/D
+   PASS  hold/shift/FF    0.012938 ns, u_command_intake.main_data[141]$_DFFE_PP_/QN to u_command_intake.main_data[138]$_DFFE_PP_/SI
