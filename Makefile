@@ -299,5 +299,6 @@ include flow/layout.mk
 -include eco/walker.mk
 -include eco/spare.mk
 -include eco/put.mk
+-include eco/arm.mk
 include flow/release.mk
 -include flow/handoff.mk
