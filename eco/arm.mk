@@ -47,3 +47,122 @@ $(ARM_SYNTH): $(STAMPS)/arm_synth.inputs
 	$(call synthesize,$@,$(ARM_BUILD)/synth/reports,$(ARM_BUILD)/synth/stages,$(ARM_BUILD)/logs/1_synth.log)
 	python3 scripts/vt_mix.py $@ --max-share $(SLVT_MAX_SHARE) > $(ARM_BUILD)/synth/reports/vt_mix.rpt; \
 	  status=$$?; cat $(ARM_BUILD)/synth/reports/vt_mix.rpt; exit $$status
+
+# =============================================================================
+# Levels
+# =============================================================================
+
+ARM_BASE_BUILD  = build/trigger_engine_arm
+ARM_ECO_BUILD   = build/trigger_engine_eco_arm
+ARM_BASE_DESIGN = trigger_engine_arm
+ARM_ECO_DESIGN  = trigger_engine_eco_arm
+ARM_BASE_CONFIG = signoff/$(ARM_BASE_DESIGN).toml
+ARM_ECO_CONFIG  = signoff/$(ARM_ECO_DESIGN).toml
+
+# The 1.4 RTL adds about 7,300 cells to the 1.2 netlist, which no ECO of the
+# routed 1.3 databases can take within the ceiling of 2,500 cells
+# (signoff/pending, arm_walker_eco). Both levels are therefore made by the
+# route of release 1.3: the base's whole flow on the committed floorplan,
+# the 1.2 spare stage, and the port ECO stage for the revised top.
+ARM_FLOW_BUILD = build/arm_base
+ARM_FLOW_FINAL = $(ARM_FLOW_BUILD)/results/10_final.odb
+
+.PHONY: arm-flow
+arm-flow: $(ARM_FLOW_FINAL)
+
+# The sub-make's own rules build the folder, so it does not take this one.
+ifneq ($(BUILD),$(ARM_FLOW_BUILD))
+$(ARM_FLOW_FINAL): FORCE $(ARM_SOURCE)/.patched
+	+$(MAKE) --no-print-directory final BUILD=$(ARM_FLOW_BUILD) RTL_FILES="$(ARM_RTL)"
+endif
+
+$(ARM_FLOW_BUILD)/final/final.def $(ARM_FLOW_BUILD)/final/final.v: $(ARM_FLOW_FINAL)
+
+# Spares by the 1.2 spare stage into the routed database's fill
+$(eval $(call spare_level,ARM_BASE,$(ARM_BASE_BUILD),$(ARM_FLOW_FINAL),$(ARM_FLOW_BUILD)/final/final.def,,))
+
+# The revised top, from a copy that takes the power grid's connection rules
+# back (see the same step in eco/put.mk)
+ARM_ECO_FINAL = $(ARM_ECO_BUILD)/results/eco_5_final.odb
+ARM_ECO_START = $(ARM_ECO_BUILD)/start/arm_base.odb
+
+$(ARM_ECO_START): $(ARM_BASE_BUILD)/results/spare_3_final.odb eco/supply_rules.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(ARM_ECO_BUILD)/logs
+	FLOW_STAGE=supply_rules FLOW_IN=$< FLOW_OUT=$@ CLOCK_TREE_BUILT=1 \
+	  $(call layout,eco/supply_rules.tcl,$(ARM_ECO_BUILD)/logs/supply_rules.log)
+	@grep "^supply" $(ARM_ECO_BUILD)/logs/supply_rules.log
+
+ifneq ($(ECO_BUILD),$(ARM_ECO_BUILD))
+$(ARM_ECO_FINAL): $(ARM_ECO_START) $(ARM_BASE_BUILD)/final/final.def eco/launch_pins.py \
+                  eco/eco_place.tcl eco/eco_route.tcl $(ROUTE_HOOK) $(FLOW_COMMON)
+	+$(MAKE) --no-print-directory eco ECO_BUILD=$(ARM_ECO_BUILD) \
+	  ECO_BASE_ODB=$(ARM_ECO_START) ECO_BASE_DEF=$(ARM_BASE_BUILD)/final/final.def
+
+$(ARM_ECO_BUILD)/final/final.def $(ARM_ECO_BUILD)/final/final.v: $(ARM_ECO_FINAL)
+
+$(ARM_ECO_BUILD)/final/final.gds: $(ARM_ECO_FINAL) scripts/stream_gds.py
+	+$(MAKE) --no-print-directory eco-gds ECO_BUILD=$(ARM_ECO_BUILD) \
+	  ECO_BASE_ODB=$(ARM_ECO_START) ECO_BASE_DEF=$(ARM_BASE_BUILD)/final/final.def
+endif
+
+.PHONY: arm-base arm-eco
+arm-base: $(addprefix $(ARM_BASE_BUILD)/,final/final.def final/final.v final/final.gds results/spare_3_final.odb reports/spare.rpt)
+arm-eco:  $(addprefix $(ARM_ECO_BUILD)/,final/final.def final/final.v final/final.gds)
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+# The 1.4 copy's source checks with coverage and mutants, and the early
+# sign-off of both arm levels on the 1.4 RTL's netlist, which CI does not
+# place
+.PHONY: arm-signoff-source arm-early
+
+arm-signoff-source: $(ARM_SOURCE)/.patched
+	signoff run $(ARM_BASE_CONFIG) -D start=$(PUT_BASE_BUILD) -D arm=$(ARM_BUILD) -D build=$(ARM_BASE_BUILD) \
+	  -j $(SOURCE_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_arm_source
+
+arm-early: $(ARM_SYNTH)
+	signoff run $(ARM_BASE_CONFIG) -D start=$(PUT_BASE_BUILD) -D arm=$(ARM_BUILD) -D build=$(ARM_BASE_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(ARM_SYNTH) --out $(BUILD)/signoff_arm_early
+	signoff run $(ARM_ECO_CONFIG) -D base=$(ARM_BASE_BUILD) -D arm=$(ARM_BUILD) -D build=$(ARM_ECO_BUILD) \
+	  -j $(SOURCE_THREADS) --early $(ARM_SYNTH) --out $(BUILD)/signoff_eco_arm_early
+
+# =============================================================================
+# Fire pick to trigger-word read path
+# =============================================================================
+
+# The pick's slack to the trigger-word SRAM pins on the routed 1.3 and 1.4
+# bases, before their spares, timed at the slow corner on the flow's own
+# extraction
+ARM_PATH_BUILD = build/arm_path
+
+.PHONY: arm-read-path-routed
+arm-read-path-routed: $(PUT_FLOW_FINAL) $(ARM_FLOW_FINAL)
+	@mkdir -p $(ARM_PATH_BUILD)
+	@for database in $^; do \
+	  level=$$(basename $$(dirname $$(dirname $$database))); \
+	  FLOW_STAGE=$$level FLOW_IN=$$database FLOW_REPORTS=$(ARM_PATH_BUILD) READ_PATH_SRAM=trigger \
+	    READ_PATH_ROUTED=1 CLOCK_TREE_BUILT=1 $(call layout,flow/read_path.tcl,$(ARM_PATH_BUILD)/$$level.log) || exit 1; \
+	  echo "$$level: $$(grep 'fire pick' $(ARM_PATH_BUILD)/$$level.log)"; \
+	done
+
+# =============================================================================
+# Cone patch on the routed 1.3 levels
+# =============================================================================
+
+# The 1.1 method, copies of the changed cones into each routed 1.3 database,
+# as the measure of an ECO of the 1.4 RTL. It stops where run arm_layout
+# records (signoff/pending, arm_walker_eco).
+ARM_PATCH_BUILD = build/arm_patch
+
+.PHONY: arm-patch
+arm-patch: $(ARM_SYNTH) $(PUT_BASE_BUILD)/final/final.v $(PUT_ECO_BUILD)/final/final.v $(WALKER_PYTHON)
+	@status=0; for level in $(PUT_BASE_BUILD) $(PUT_ECO_BUILD); do \
+	  out=$(ARM_PATCH_BUILD)/$$(basename $$level); mkdir -p $$out; \
+	  PYTHONPATH=$(WALKER_BUILD)/python python3 scripts/functional_patch.py --new $(ARM_SYNTH) \
+	    --database $$level/final/final.v --prefix eco_arm \
+	    $(addprefix --lef ,$(WALKER_LEF)) $(addprefix --liberty ,$(WALKER_LIBERTY)) \
+	    --tcl $$out/patch.tcl --json $$out/patch.json > $$out/patch.log 2>&1 || status=1; \
+	  echo "== $$level"; cut -c1-240 $$out/patch.log | tail -2; \
+	done; exit $$status

@@ -7,7 +7,7 @@ HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
 .PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-        put-base-handoff put-eco-handoff handoff-views handoff-sources
+        put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff handoff-views handoff-sources
 
 # =============================================================================
 # Levels
@@ -18,7 +18,7 @@ SDC_VIEWS       = constraints/func_views.sdc
 # configuration names. The ECO's constraints take the revised top level's
 # budgets. A kept layout is taken as it is (release.mk).
 handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-         put-base-handoff put-eco-handoff
+         put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
@@ -63,6 +63,18 @@ put-eco-handoff: $(PUT_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(PUT_ECO_BUILD)/handoff \
 	  HANDOFF_FINAL=$(PUT_ECO_LAYOUT) HANDOFF_LOGS=$(PUT_ECO_BUILD)/logs HANDOFF_LEVEL=put-eco \
 	  HANDOFF_CONFIG=$(PUT_ECO_CONFIG) \
+	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
+
+# Release 1.4: the 1.4 RTL's new implementation and its revised top
+arm-base-handoff: $(ARM_SOURCE)/.patched
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ARM_BASE_BUILD)/handoff \
+	  HANDOFF_FINAL=$(ARM_BASE_LAYOUT) HANDOFF_LOGS=$(ARM_BASE_BUILD)/logs HANDOFF_LEVEL=arm-base \
+	  HANDOFF_CONFIG=$(ARM_BASE_CONFIG)
+
+arm-eco-handoff: $(ARM_SOURCE)/.patched
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ARM_ECO_BUILD)/handoff \
+	  HANDOFF_FINAL=$(ARM_ECO_LAYOUT) HANDOFF_LOGS=$(ARM_ECO_BUILD)/logs HANDOFF_LEVEL=arm-eco \
+	  HANDOFF_CONFIG=$(ARM_ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
 
 HANDOFF         ?= $(BUILD)/handoff

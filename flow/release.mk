@@ -19,7 +19,7 @@ SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if
 
 # LEVELS chooses the levels whose sign-off runs. Their layouts need those
 # that they start from, which make builds in any case.
-ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco
+ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco arm-base arm-eco
 LEVELS       ?= $(ALL_LEVELS)
 ifneq ($(filter-out $(ALL_LEVELS),$(LEVELS)),)
 $(error LEVELS may hold only $(ALL_LEVELS))
@@ -53,6 +53,8 @@ SPARE_BASE_LAYOUT  = $(call layout_folder,$(SPARE_BASE_BUILD)/final,$(SPARE_BASE
 SPARE_ECO_LAYOUT   = $(call layout_folder,$(SPARE_ECO_BUILD)/final,$(SPARE_ECO_BUILD)/results/spare_3_final.odb)
 PUT_BASE_LAYOUT    = $(call layout_folder,$(PUT_BASE_BUILD)/final,$(PUT_BASE_BUILD)/results/spare_3_final.odb)
 PUT_ECO_LAYOUT     = $(call layout_folder,$(PUT_ECO_BUILD)/final,$(PUT_ECO_BUILD)/results/eco_5_final.odb)
+ARM_BASE_LAYOUT    = $(call layout_folder,$(ARM_BASE_BUILD)/final,$(ARM_BASE_BUILD)/results/spare_3_final.odb)
+ARM_ECO_LAYOUT     = $(call layout_folder,$(ARM_ECO_BUILD)/final,$(ARM_ECO_BUILD)/results/eco_5_final.odb)
 
 # =============================================================================
 # Steps
@@ -78,6 +80,11 @@ put-base-layout: $(addprefix $(PUT_BASE_LAYOUT)/,$(FINAL_FILES)) \
                  $(if $(findstring /.,$(PUT_BASE_LAYOUT)),,$(PUT_BASE_BUILD)/results/spare_3_final.odb $(PUT_BASE_BUILD)/reports/spare.rpt)
 
 put-eco-layout: $(addprefix $(PUT_ECO_LAYOUT)/,$(FINAL_FILES))
+
+arm-base-layout: $(addprefix $(ARM_BASE_LAYOUT)/,$(FINAL_FILES)) \
+                 $(if $(findstring /.,$(ARM_BASE_LAYOUT)),,$(ARM_BASE_BUILD)/results/spare_3_final.odb $(ARM_BASE_BUILD)/reports/spare.rpt)
+
+arm-eco-layout: $(addprefix $(ARM_ECO_LAYOUT)/,$(FINAL_FILES))
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -145,6 +152,22 @@ put-eco-signoff: $(PUT_ECO_LAYOUT)/final.def $(PUT_ECO_LAYOUT)/final.gds $(PUT_B
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(PUT_ECO_DESIGN)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(PUT_ECO_DESIGN))
 
+# The levels of release 1.4 name the 1.4 RTL. The base's pins and outline
+# are frozen against the 1.3 base, and the revised top against the base.
+arm-base-signoff: $(ARM_BASE_LAYOUT)/final.def $(ARM_BASE_LAYOUT)/final.gds $(PUT_BASE_LAYOUT)/final.def \
+                  $(ARM_SOURCE)/.patched $(ARM_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ARM_BASE_CONFIG) -D start=$(PUT_BASE_BUILD) -D arm=$(ARM_BUILD) -D build=$(ARM_BASE_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(ARM_BASE_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(ARM_BASE_DESIGN))
+
+arm-eco-signoff: $(ARM_ECO_LAYOUT)/final.def $(ARM_ECO_LAYOUT)/final.gds $(ARM_BASE_LAYOUT)/final.def \
+                 $(ARM_SOURCE)/.patched $(ARM_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(ARM_ECO_CONFIG) -D base=$(ARM_BASE_BUILD) -D arm=$(ARM_BUILD) -D build=$(ARM_ECO_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(ARM_ECO_DESIGN))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -186,6 +209,17 @@ put-eco-checks:
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
 	  COMPARE_REFERENCE=$(SPARE_ECO_LAYOUT)/final.def \
 	  $(call level_checks,$(PUT_ECO_LAYOUT),$(PUT_ECO_BUILD)/checks,eco)
+
+# The arm levels are compared with the 1.3 floorplan, which is the 1.2 one.
+arm-base-checks: $(ARM_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
+	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(PUT_BASE_LAYOUT)/final.def \
+	  $(call level_checks,$(ARM_BASE_LAYOUT),$(ARM_BASE_BUILD)/checks,base)
+
+arm-eco-checks:
+	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
+	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def \
+	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
 
 # =============================================================================
 # Release

@@ -32,6 +32,11 @@ LEVELS = {
                  "and wiring are new"),
     "put-eco": ("release 1.3 ECO", "the release 1.3 base with the launch port ECO, which moves the launch pins "
                 "to the east half of the south edge"),
+    "arm-base": ("release 1.4 base", "a new layout of the 1.4 RTL, with its second walker read, on the 1.2 "
+                 "floorplan, with the spare cells of release 1.2; outline, pins and pin order are those of "
+                 "release 1.3, and placement, clock tree and wiring are new"),
+    "arm-eco": ("release 1.4 ECO", "the release 1.4 base with the launch port ECO, which moves the launch pins "
+                "to the east half of the south edge"),
 }
 
 
