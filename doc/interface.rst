@@ -219,11 +219,12 @@ the bound in the ``CONFIG`` register (16 after reset).
   cycles, after which it takes its bank and the transmit port's slot for one
   cycle. An event that it delays meets a bank conflict.
 * An ``ARM`` holds the port until its entry is installed or it is refused, so
-  a later ``DISARM`` of the same descriptor always finds it. The walker takes
-  the ``ARM`` in a cycle in which it reads no successor. It waits at most
-  ``WRITE_WAIT`` cycles, after which it takes the walker ahead of the queue of
-  fired entries, and the entry picked in that cycle joins the queue (section
-  7.3).
+  a later ``DISARM`` of the same descriptor always finds it. The walker's
+  queue read takes the ``ARM`` in a cycle in which no walk is queued and the
+  pick's successor is not read from the ``ARM``'s trigger-word SRAM. It waits
+  at most ``WRITE_WAIT`` cycles. When forced, it takes the queue read ahead of
+  the queued walks, and holds the walker's direct read of its own
+  trigger-word SRAM for that cycle (section 7.3).
 * A ``DISARM`` takes effect at the edge after its transfer.
 
 One exception to the order of transfer concerns a ``WRITE_COUNTER`` followed
@@ -343,11 +344,14 @@ of the entry's descriptor and starts the walk: if the
 next link is valid, the successor's trigger word is read and installed in the
 same entry, otherwise the entry is freed.
 
-The walker reads one trigger word a cycle. It takes the next queued walk, if
-any, else the successor of the pick in that cycle, else a head ``ARM``; a forced
-``ARM`` goes first (section 4.3). The read issues unless a command holds the
-trigger-word SRAM that it addresses. The holds are listed below. A command
-holds no other SRAM, so reads of the other seven SRAMs go on in its cycle.
+The walker reads up to two trigger words a cycle, from two different
+trigger-word SRAMs. The direct read takes the successor of the pick in that
+cycle. The queue read takes the next queued walk, if any, else a head
+``ARM``, and a forced ``ARM`` goes ahead of the queued walks (section 4.3).
+The direct read issues unless a command holds its SRAM. The queue read
+issues unless a command holds its SRAM or the direct read of that cycle
+reads it. The holds are listed below. A command holds no other SRAM, so
+reads of the other seven SRAMs go on in its cycle.
 
 =====================================  =========================================
 Command and cycle                      Walker reads held
@@ -355,7 +359,9 @@ Command and cycle                      Walker reads held
 ``WRITE_LINK``, write cycle            of the SRAM of the link's descriptor
 ``WRITE_LINK`` forced, read cycle      of the SRAM of the link's descriptor
 ``WRITE_TRIGGER`` forced               of the SRAM of the written descriptor
-``ARM`` forced                         every read: the ``ARM`` takes the walker
+``ARM`` forced                         the direct read of the SRAM of the
+                                       armed descriptor, which the ``ARM``
+                                       reads
 =====================================  =========================================
 
 The holds of the fire pick are listed below.
@@ -369,15 +375,23 @@ Command and cycle                      Picks held
 Any other                              none
 =====================================  =========================================
 
-A walk whose read cannot issue in the cycle of its pick joins a queue. Queued
-walks are read ahead of a pick's own successor, one a cycle, round-robin by
-entry: the queue's pointer starts at entry 0 after reset and moves to one past
-the entry read. A queued walk whose SRAM is held stays next, and the pointer
-does not move. A queued walk therefore waits at most ``ENTRIES`` - 1 reads of
-other queued walks, besides the cycles in which its own SRAM is held. While
-the queue holds a walk, every new pick's walk joins it. Release 1.0 held every
-walker read in each of the cycles of the table, whatever SRAM the command
-addressed. A chain that loops runs until it is
+A walk whose direct read is held in the cycle of its pick joins a queue.
+Queued walks are read by the queue read, one a cycle, round-robin by entry:
+the queue's pointer starts at entry 0 after reset and moves to one past the
+entry read. A queued walk whose SRAM is held, or read by the direct read of
+that cycle, stays next, and the pointer does not move. A queued walk
+therefore waits at most ``ENTRIES`` - 1 reads of other queued walks, besides
+the cycles in which its own SRAM is held or read directly. A pick's walk
+reads its successor directly whether or not the queue holds a walk, so a
+walk is late only when a command holds its own trigger-word SRAM in the
+cycle of its pick. The two reads of a cycle install at the next edge, each
+compared with the same three edges of bus history, and never into the same
+entry: a walk installs into its own entry and an ``ARM`` into a free one.
+Release 1.0 held every walker read in each of the cycles of the table,
+whatever SRAM the command addressed. Releases 1.0 to 1.3 read one trigger
+word a cycle, a forced ``ARM`` took the walker and the pick of its cycle
+joined the queue, and every pick's walk joined a queue that held a walk.
+A chain that loops runs until it is
 disarmed. ``FIRES`` counts picks and ``LAUNCHES`` counts puts that leave the
 port.
 
@@ -437,11 +451,14 @@ the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
 its fire and its pick, that no forced put-field write to its own put-field
-SRAM and no forced ``ARM`` delays, and whose walk is not queued behind a
-walk that a true conflict (below) or a forced ``ARM`` delayed. Descriptor
-commands to other trigger-word and put-field SRAMs than the ones that its
-walk and its put read do not delay it, forced or not. A flag set by a probe
-is not counted.
+SRAM delays, and whose walk meets no true conflict (below). Commands to
+other trigger-word and put-field SRAMs than the ones that its walk and its
+put read do not delay it, forced or not, and neither does a walk that a
+true conflict delayed. A forced ``ARM`` delays only a walk of its own
+trigger-word SRAM, which is a true conflict. A flag set by a probe is not
+counted. Releases 1.0 to 1.3 also excluded a put that a forced ``ARM``
+delayed, and a walk queued behind a delayed walk (Trigger Engine Design
+Review, findings V2 and W1).
 
 A forced put-field write to the put-field SRAM of a fired entry holds its
 pick for one cycle and keeps its turn, so the put comes at most one cycle
@@ -450,28 +467,29 @@ for one write, and at most 10 for two, which needs a ``WRITE_WAIT`` of 1.
 Forced writes are at least ``WRITE_WAIT`` + 2 cycles apart.
 
 A true conflict is a command that holds the trigger-word SRAM of a walk in the
-cycle of its read (section 7.3). The walk is then read in the first cycle in
-which its SRAM is free and no queued walk is ahead of it: with the walker
-otherwise idle, one cycle later, or two after a forced ``WRITE_LINK``. Every
-walk queued behind it waits as long. An
+cycle of its pick (section 7.3), a forced ``ARM`` of a descriptor in that
+SRAM among them. The walk is then read by the queue read in the first cycle
+in which its SRAM is neither held nor read directly and no queued walk is
+ahead of it: with no other walk queued and no direct read of its SRAM, one
+cycle later, or two after a forced ``WRITE_LINK``. An
 install compares only the bus updates of the three edges before it, so the
 late install can miss the update of the completing event, and the entry's
-flag is then set by its probe. With the walker otherwise idle and the probe's
-bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
+flag is then set by its probe. With no other walk queued, no direct read of
+its SRAM in those cycles and the probe's bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
 d - k, where the read is d cycles late and the completing event came k cycles
 after the predecessor's, whenever k is less than d, and at most 8 otherwise.
-A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more. A walk
-queued behind such a walk, or a held walk with another queued walk ahead of
-it, lost its completing update in the same way and took 16 and 17 cycles in
-the cases measured (Trigger Engine Design Review, section 6), as release 1.0
-did in the same cases.
+A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more. A held
+walk with another queued walk ahead of it is read after that walk, and took
+17 cycles in the case measured (Trigger Engine Design Review, section 6,
+W2).
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
 bound therefore also holds when the completing event arrives while the entry's
 predecessor is being walked, provided the predecessor was picked at the edge
-after its fire flag, the walker was idle, and no other fire is picked ahead
-of the successor.
+after its fire flag, its walk met no true conflict, and no other fire is
+picked ahead of the successor. Releases 1.0 to 1.3 also needed the walker
+otherwise idle, because a queued walk or a forced ``ARM`` delayed the walk.
 
 9. Register Ring
 ================

@@ -428,6 +428,53 @@ it is early in the cycle, and a fix whose inputs synthesis shares with
 other logic should be planned as a new implementation from the start,
 with the floorplan kept as here.
 
+Release 1.4 gives the walker a second read, so that a forced ``ARM``
+delays no walk of another SRAM (Trigger Engine Interface Specification,
+sections 4.3, 7.3 and 8). In releases 1.0 to 1.3 the walker read one
+trigger word a cycle, and at one pick with a successor a cycle it had no
+cycle to spare. A forced ``ARM`` took the walker, the pick of that cycle
+joined the queue, and every later pick's walk joined it while the queue
+held a walk. A walk one cycle late installs one edge late, and the
+successor that the same event completed then puts 9 cycles after the event
+with a fourth edge of bus history, and 17 with three, where its flag waits
+for a probe (Trigger Engine Design Review, V2). A deeper history therefore
+does not meet the bound of 8, and neither does an ``ARM`` that waits for an
+idle walker cycle, because chains at one put a cycle may leave none, and a
+waiting ``ARM`` would hold the command port, and any ``DISARM`` behind it,
+for as long. Holding the pick in the ``ARM``'s cycle instead delays a fire
+that has two fires picked ahead of it to 9 cycles.
+
+The walker therefore reads two words a cycle from two different SRAMs. The
+direct read takes the pick's successor, and only a command on its own SRAM
+holds it. The queue read takes the queued walks and the head ``ARM``s and
+yields its SRAM to the direct read, and a forced ``ARM`` holds only the
+direct read of its own SRAM. The table takes two installs at one edge, each
+compared with the three edges of bus history. The choice of the queue read
+comes from registers, so the pick's path to the trigger-word SRAM address
+gains only the select of each SRAM's address between the two reads. The
+cost is listed below, from the synthesis of the 1.2 and the 1.4 RTL with
+the same script (``make put-synth arm-synth``).
+
+=====================================  ==============  ==============
+Part                                   Cells, 1.2      Cells, 1.4
+=====================================  ==============  ==============
+Whole netlist                          39,979          47,234
+Flops                                  8,957           9,001
+Two-input and-or cells (AO32)          6,591           10,751
+Cell area, standard cells and macros   30,336 um²      31,182 um²
+=====================================  ==============  ==============
+
+Most of the 7,255 cells are the install select of each entry, which takes
+each of the 139 field bits from the direct or the queue read (32 x 139 =
+4,448 selects), the queue read's history compare (12 counter compares and
+12 threshold compares of 48 bits) and its word select from the eight SRAMs.
+The 44 new flops are the queue read's stage (valid, ``ARM`` flag, entry
+select and descriptor). The area grows by 2.8%, and the cells of the
+layout by about 7,300, against the 2,500 cells that an ECO of a routed
+database may add or move, so release 1.4 is a new implementation of both
+levels by the route of release 1.3, on the same floorplan
+(``signoff/pending``, ``arm_walker_eco``).
+
 10. Spare Cells
 ===============
 
