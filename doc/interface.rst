@@ -348,9 +348,10 @@ The walker reads up to two trigger words a cycle, from two different
 trigger-word SRAMs. The direct read takes the successor of the pick in that
 cycle. The queue read takes the next queued walk, if any, else a head
 ``ARM``, and a forced ``ARM`` goes ahead of the queued walks (section 4.3).
-The direct read issues unless a command holds its SRAM. The queue read
-issues unless a command holds its SRAM or the direct read of that cycle
-reads it. The holds are listed below. A command holds no other SRAM, so
+The queue read of a queued walk issues unless a command holds its SRAM,
+and takes that SRAM ahead of the direct read. The direct read issues unless
+a command holds its SRAM or the queue read takes it. A head ``ARM`` that is
+not forced yields its SRAM to the direct read. The holds are listed below. A command holds no other SRAM, so
 reads of the other seven SRAMs go on in its cycle.
 
 =====================================  =========================================
@@ -375,16 +376,18 @@ Command and cycle                      Picks held
 Any other                              none
 =====================================  =========================================
 
-A walk whose direct read is held in the cycle of its pick joins a queue.
-Queued walks are read by the queue read, one a cycle, round-robin by entry:
-the queue's pointer starts at entry 0 after reset and moves to one past the
-entry read. A queued walk whose SRAM is held, or read by the direct read of
-that cycle, stays next, and the pointer does not move. A queued walk
-therefore waits at most ``ENTRIES`` - 1 reads of other queued walks, besides
-the cycles in which its own SRAM is held or read directly. A pick's walk
-reads its successor directly whether or not the queue holds a walk, so a
-walk is late only when a command holds its own trigger-word SRAM in the
-cycle of its pick. The two reads of a cycle install at the next edge, each
+A walk whose direct read does not issue in the cycle of its pick joins a
+queue. Queued walks are read by the queue read, one a cycle, round-robin by
+entry: the queue's pointer starts at entry 0 after reset and moves to one
+past the entry read. A queued walk whose SRAM is held stays next, and the
+pointer does not move. A queued walk therefore waits at most ``ENTRIES`` - 1
+reads of other queued walks, besides the cycles in which its own SRAM is
+held and those that a forced ``ARM`` takes. A pick's walk reads its
+successor directly whether or not the queue holds a walk, so a walk is late
+only when its own trigger-word SRAM is held by a command in the cycle of its
+pick, or is taken by the queue read of a walk in the same SRAM. A walk is
+queued only after a command's hold, so the second case follows a hold of
+the same SRAM while its picks go on. The two reads of a cycle install at the next edge, each
 compared with the same three edges of bus history, and never into the same
 entry: a walk installs into its own entry and an ``ARM`` into a free one.
 Release 1.0 held every walker read in each of the cycles of the table,
@@ -451,11 +454,11 @@ the event that sets an entry's last missing reached flag, to the edge at which
 the put stands on the port with ``launch_valid`` high. It holds for an event
 that meets no bank conflict, whose fire has at most two fires picked between
 its fire and its pick, that no forced put-field write to its own put-field
-SRAM delays, and whose walk meets no true conflict (below). Commands to
-other trigger-word and put-field SRAMs than the ones that its walk and its
-put read do not delay it, forced or not, and neither does a walk that a
-true conflict delayed. A forced ``ARM`` delays only a walk of its own
-trigger-word SRAM, which is a true conflict. A flag set by a probe is not
+SRAM delays, and whose walk meets no conflict on its own trigger-word SRAM
+(below). Commands to other trigger-word and put-field SRAMs than the ones
+that its walk and its put read do not delay it, forced or not, and neither
+does a walk of another SRAM that such a conflict delayed. A forced ``ARM``
+delays only a walk of its own trigger-word SRAM, which is a true conflict. A flag set by a probe is not
 counted. Releases 1.0 to 1.3 also excluded a put that a forced ``ARM``
 delayed, and a walk queued behind a delayed walk (Trigger Engine Design
 Review, findings V2 and W1).
@@ -466,16 +469,19 @@ later for each such write during its wait: at most 9 cycles after its event
 for one write, and at most 10 for two, which needs a ``WRITE_WAIT`` of 1.
 Forced writes are at least ``WRITE_WAIT`` + 2 cycles apart.
 
-A true conflict is a command that holds the trigger-word SRAM of a walk in the
-cycle of its pick (section 7.3), a forced ``ARM`` of a descriptor in that
-SRAM among them. The walk is then read by the queue read in the first cycle
-in which its SRAM is neither held nor read directly and no queued walk is
-ahead of it: with no other walk queued and no direct read of its SRAM, one
-cycle later, or two after a forced ``WRITE_LINK``. An
+A walk meets a conflict on its own trigger-word SRAM when a command holds
+that SRAM in the cycle of its pick (a true conflict, section 7.3, a forced
+``ARM`` of a descriptor in that SRAM among them), or when the queue read
+takes that SRAM for a queued walk in that cycle. Both are bank conflicts of
+the trigger-word SRAM, which reads one word a cycle. The walk is then read
+by the queue read in the first cycle in which its SRAM is not held, no
+queued walk is ahead of it and no forced ``ARM`` takes the queue read: with
+no other walk queued, one cycle later, or two after a forced
+``WRITE_LINK``. An
 install compares only the bus updates of the three edges before it, so the
 late install can miss the update of the completing event, and the entry's
-flag is then set by its probe. With no other walk queued, no direct read of
-its SRAM in those cycles and the probe's bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
+flag is then set by its probe. With no other walk queued and the probe's
+bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
 d - k, where the read is d cycles late and the completing event came k cycles
 after the predecessor's, whenever k is less than d, and at most 8 otherwise.
 A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more. A held

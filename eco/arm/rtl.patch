@@ -23,7 +23,7 @@
    output logic                      refused_arm,
  
    input  logic                      bus0_valid,
-@@ -88,23 +93,30 @@
+@@ -88,23 +93,29 @@
    logic [ENTRIES-1:0]        pending_ahead;
    logic [ENTRIES-1:0]        pending_candidates;
    logic [10:0]               pending_next;
@@ -42,7 +42,6 @@
 +  logic                      queue_arm;
 +  logic [10:0]               queue_descriptor;
 +  logic [2:0]                queue_ram;
-+  logic                      queue_blocked;
 +  logic [7:0]                direct_owns;
  
    logic                      stage_valid;
@@ -61,7 +60,7 @@
    logic [ENTRIES-1:0]        free_select;
  
    logic                      bus0_delay1_valid;
-@@ -123,12 +135,9 @@
+@@ -123,12 +134,9 @@
    logic [5:0]                history_valid;
    logic [5:0][9:0]           history_counter;
    logic [5:0][47:0]          history_value;
@@ -77,7 +76,7 @@
  
    logic [1:0][ENTRIES-1:0]        probe_owed;
    logic [1:0][ENTRIES-1:0]        probe_forced;
-@@ -153,12 +162,14 @@
+@@ -153,12 +161,15 @@
    // Read selection
    // ---------------------------------------------------------------------------
  
@@ -88,13 +87,14 @@
 -  // and every later pick's walk joins it, so queued walks are read
 -  // round-robin: a fixed order let low entries that refire starve the rest.
 +  // The walker reads two trigger words a cycle from two different SRAMs. The
-+  // direct read takes the successor of the pick in its own cycle, and only a
-+  // command holding that SRAM delays it; the walk then joins the queue. The
-+  // queue read takes the queued walks round-robin, else a head arm, and yields
-+  // its SRAM to the direct read. An arm forced after WRITE_WAIT cycles goes
-+  // ahead of the queue and holds the direct read of its own SRAM (the command
-+  // intake adds that SRAM to the hold), so it never delays a walk of another
-+  // SRAM.
++  // direct read takes the successor of the pick in its own cycle. The queue
++  // read takes the queued walks round-robin, else a head arm. A queued walk
++  // has its SRAM ahead of the direct read, so it waits only for commands; the
++  // direct walk of that SRAM then joins the queue. A head arm yields its SRAM
++  // to the direct read until it is forced after WRITE_WAIT cycles. It then
++  // goes ahead of the queue and holds the direct read of its own SRAM (the
++  // command intake adds that SRAM to the hold), so it delays no direct read
++  // of another SRAM.
    assign any_pending        = |entry_pending;
    assign pending_ahead      = entry_pending & pending_mask;
    assign pending_candidates = (|pending_ahead) ? pending_ahead : entry_pending;
@@ -107,7 +107,7 @@
        pending_mask <= ~(pending_select | (pending_select - 1'b1));
      end
    end
-@@ -179,80 +190,92 @@
+@@ -179,80 +190,93 @@
      end
    end
  
@@ -137,7 +137,7 @@
 -    end
 +  assign direct_request = pick_valid & pick_next_valid;
 +  assign direct_ram     = pick_next_descriptor[2:0];
-+  assign direct_read    = direct_request & ~read_hold[direct_ram];
++  assign direct_read    = direct_request & ~read_hold[direct_ram] & ~(queue_read & (queue_ram == direct_ram));
 +
 +  // The queue's choice comes from registers, so it is settled before the pick.
 +  assign arm_first        = arm_valid & arm_forced;
@@ -146,13 +146,14 @@
 +  assign queue_descriptor = queue_arm ? arm_descriptor : pending_next;
 +  assign queue_ram        = queue_descriptor[2:0];
 +  assign queue_request    = any_pending & ~arm_first;
-+  assign queue_blocked    = read_hold[queue_ram] | (direct_request & (direct_ram == queue_ram));
-+  assign queue_read       = queue_request & ~queue_blocked;
++  assign queue_read       = queue_request & ~read_hold[queue_ram];
 +  assign arm_read         = arm_valid & (arm_first | (~any_pending & ~(direct_request & (direct_ram == arm_ram))));
 +
-+  // An SRAM takes the direct read's address unless a forced arm holds it.
++  // An SRAM takes the direct read's address unless a queued walk or a forced
++  // arm takes it.
 +  for (genvar ram = 0; ram < 8; ram++) begin : g_read
-+    assign direct_owns[ram]          = direct_request & (direct_ram == ram) & ~(arm_first & (arm_ram == ram));
++    assign direct_owns[ram]          = direct_request & (direct_ram == ram) & ~(arm_first & (arm_ram == ram))
++                                     & ~(queue_read & (queue_ram == ram));
 +    assign trigger_read_enable[ram]  = (direct_read & (direct_ram == ram))
 +                                     | (queue_read & (queue_ram == ram))
 +                                     | (arm_read & (arm_ram == ram));
@@ -250,7 +251,7 @@
      end
    end
  
-@@ -294,22 +317,39 @@
+@@ -294,22 +318,39 @@
    assign history_value   = {bus1_delay2_value, bus1_delay1_value, bus1_value,
                              bus0_delay2_value, bus0_delay1_value, bus0_value};
  
