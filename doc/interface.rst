@@ -380,14 +380,19 @@ A walk whose direct read does not issue in the cycle of its pick joins a
 queue. Queued walks are read by the queue read, one a cycle, round-robin by
 entry: the queue's pointer starts at entry 0 after reset and moves to one
 past the entry read. A queued walk whose SRAM is held stays next, and the
-pointer does not move. A queued walk therefore waits at most ``ENTRIES`` - 1
-reads of other queued walks, besides the cycles in which its own SRAM is
-held and those that a forced ``ARM`` takes. A pick's walk reads its
+pointer does not move, so the walks behind it wait too. A queued walk
+therefore waits at most ``ENTRIES`` - 1 reads of other queued walks,
+besides the cycles in which its own SRAM or the SRAM of a queued walk ahead
+of it is held, and those that a forced ``ARM`` takes. A pick's walk reads its
 successor directly whether or not the queue holds a walk, so a walk is late
 only when its own trigger-word SRAM is held by a command in the cycle of its
 pick, or is taken by the queue read of a walk in the same SRAM. A walk is
 queued only after a command's hold, so the second case follows a hold of
-the same SRAM while its picks go on. The two reads of a cycle install at the next edge, each
+the same SRAM. While that SRAM is picked in every cycle, its queue does not
+drain, each further hold of it adds a walk, and each walk of it is one cycle
+late for every walk queued ahead of it. While any walk is queued, a head
+``ARM`` waits its ``WRITE_WAIT`` cycles and is forced. Walks of the other
+SRAMs are read in the cycles of their picks throughout. The two reads of a cycle install at the next edge, each
 compared with the same three edges of bus history, and never into the same
 entry: a walk installs into its own entry and an ``ARM`` into a free one.
 Release 1.0 held every walker read in each of the cycles of the table,
@@ -480,14 +485,17 @@ no other walk queued, one cycle later, or two after a forced
 ``WRITE_LINK``. An
 install compares only the bus updates of the three edges before it, so the
 late install can miss the update of the completing event, and the entry's
-flag is then set by its probe. With no other walk queued and the probe's
-bank idle, the event-to-put latency of such a walk is at most 16 cycles: 14 +
-d - k, where the read is d cycles late and the completing event came k cycles
-after the predecessor's, whenever k is less than d, and at most 8 otherwise.
-A busy bank delays the probe by up to ``PROBE_WAIT`` cycles more. A held
-walk with another queued walk ahead of it is read after that walk, and took
-17 cycles in the case measured (Trigger Engine Design Review, section 6,
-W2).
+flag is then set by its probe. With the probe's bank idle, the
+event-to-put latency of such a walk is 14 + d - k + n, where the read is d
+cycles late, the completing event came k cycles after the predecessor's,
+and n installs owe probes that the probe's side serves first, whenever k is
+less than d, and at most 8 otherwise. With no other walk queued, n is 0 for
+a held command and the latency at most 16 cycles. A forced ``ARM``'s own
+install comes one edge ahead of the walk that it held, so n is 1 and the
+walk took 17 cycles, and each walk queued ahead adds one install, which
+gave 16 to 18 cycles in the cases measured (Trigger Engine Design Review,
+sections 6 and 8, W2, A4 and A8). A busy bank delays the probe by up to
+``PROBE_WAIT`` cycles more.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The

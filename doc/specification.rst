@@ -445,32 +445,36 @@ for as long. Holding the pick in the ``ARM``'s cycle instead delays a fire
 that has two fires picked ahead of it to 9 cycles.
 
 The walker therefore reads two words a cycle from two different SRAMs. The
-direct read takes the pick's successor, and only a command on its own SRAM
-holds it. The queue read takes the queued walks and the head ``ARM``s and
-yields its SRAM to the direct read, and a forced ``ARM`` holds only the
-direct read of its own SRAM. The table takes two installs at one edge, each
-compared with the three edges of bus history. The choice of the queue read
-comes from registers, so the pick's path to the trigger-word SRAM address
-gains only the select of each SRAM's address between the two reads. The
-cost is listed below, from the synthesis of the 1.2 and the 1.4 RTL with
-the same script (``make put-synth arm-synth``).
+direct read takes the pick's successor. The queue read takes the queued
+walks, which have their SRAM ahead of the direct read, so that no queued
+walk can starve, and else a head ``ARM``, which yields its SRAM to the
+direct read until it is forced. A forced ``ARM`` holds only the direct read
+of its own SRAM. A walk is therefore late only after a hold of its own SRAM
+(Trigger Engine Interface Specification, section 7.3). The table takes two
+installs at one edge, each compared with the three edges of bus history.
+The choice of the queue read comes from registers and the command's hold,
+so the pick's path to the trigger-word SRAM address gains the select of
+each SRAM's address between the two reads and a compare of the pick's SRAM
+with the queue's. The cost is listed below, from the synthesis of the 1.2
+and the 1.4 RTL with the same script (``make put-synth arm-synth``).
 
 =====================================  ==============  ==============
 Part                                   Cells, 1.2      Cells, 1.4
 =====================================  ==============  ==============
-Whole netlist                          39,979          47,234
+Whole netlist                          39,979          47,124
 Flops                                  8,957           9,001
-Two-input and-or cells (AO32)          6,591           10,751
-Cell area, standard cells and macros   30,336 um²      31,182 um²
+And-or cells (AO32)                    6,591           11,003
+Cell area, standard cells and macros   30,336 um²      31,159 um²
 =====================================  ==============  ==============
 
-Most of the 7,255 cells are the install select of each entry, which takes
+Most of the 7,145 cells are the install select of each entry, which takes
 each of the 139 field bits from the direct or the queue read (32 x 139 =
 4,448 selects), the queue read's history compare (12 counter compares and
 12 threshold compares of 48 bits) and its word select from the eight SRAMs.
 The 44 new flops are the queue read's stage (valid, ``ARM`` flag, entry
-select and descriptor). The area grows by 2.8%, and the cells of the
-layout by about 7,300, against the 2,500 cells that an ECO of a routed
+select and descriptor). The area grows by 2.7%, and the logic cells of the
+layout by 9,214 (56,127 against 46,913 on the 1.3 base, run arm_layout),
+against the 2,500 cells that an ECO of a routed
 database may add or move, so release 1.4 is a new implementation of both
 levels by the route of release 1.3, on the same floorplan
 (``signoff/pending``, ``arm_walker_eco``).

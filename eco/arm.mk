@@ -59,7 +59,7 @@ ARM_ECO_DESIGN  = trigger_engine_eco_arm
 ARM_BASE_CONFIG = signoff/$(ARM_BASE_DESIGN).toml
 ARM_ECO_CONFIG  = signoff/$(ARM_ECO_DESIGN).toml
 
-# The 1.4 RTL adds about 7,300 cells to the 1.2 netlist, which no ECO of the
+# The 1.4 RTL adds about 7,100 cells to the 1.2 netlist, which no ECO of the
 # routed 1.3 databases can take within the ceiling of 2,500 cells
 # (signoff/pending, arm_walker_eco). Both levels are therefore made by the
 # route of release 1.3: the base's whole flow on the committed floorplan,
