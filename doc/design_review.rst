@@ -390,9 +390,11 @@ model found the fault of V1 as well (Trigger Engine Ordering Models, section
        queue, so a chained put came 17 cycles after its event with no SRAM
        conflict. Release 1.0 gives the same.
      - low to medium
-     - The interface specification, section 8, excludes a put that a forced
-       ``ARM`` delays from the 8-cycle bound.
-     - None in the bench (open)
+     - Fixed in release 1.4 by a second walker read: a forced ``ARM`` holds
+       only the direct read of its own SRAM (section 8). Until then the
+       interface specification excluded such a put from the 8-cycle bound.
+     - ``chains`` sections 2800 to 2807, which fail on the 1.2 RTL at 15 to
+       461 cycles and pass on the 1.4 RTL at 8 (run arm_bench)
 
 The patch was revised after the review. The walker now chooses its read as
 in release 1.0 without the hold, and a pick no longer passes a held queue
@@ -426,9 +428,10 @@ latency statement again, and are listed below.
        cycles after its event (17 behind a forced ``WRITE_LINK``). Release
        1.0 gives the same figures.
      - medium
-     - The interface specification, section 8, excludes a walk queued behind
-       a delayed walk from the 8-cycle bound and gives the figures measured.
-     - None in the bench (open)
+     - Fixed in release 1.4 for walks of other SRAMs, which the second read
+       reads in their pick cycle. A walk of the held walk's own SRAM meets a
+       conflict on that SRAM and stays excluded (section 8, A7).
+     - ``chains`` sections 2806 and 2807 (run arm_bench)
    * - W2
      - A held walk with an older queued walk ahead of it is read after that
        walk, not in the first cycle in which its SRAM is free, and its put
@@ -592,3 +595,130 @@ hold on every entry ahead of the round-robin, on the path from the pick to
 the put-field SRAM address. The ECO's cell count, routed slack and
 equivalence, a run on the netlist, and a ``WRITE_WAIT`` changed during a wait
 were not tried either.
+
+8. Review of the Second Walker Read (Release 1.4)
+=================================================
+
+Release 1.4 gives the walker a second read a cycle, so that a forced
+``ARM`` delays no walk of another SRAM (finding V2). A review with no part
+in the change read its first draft against the Trigger Engine Interface
+Specification, sections 4.3, 7.3 and 8, and the cycle model, and simulated
+the whole block outside the repository with monitors of its own: directed
+trials, and a random stress of 80 rounds of about 96,000 cycles on the 1.4
+draft and 40 on the 1.2 RTL. The monitors checked the installs of each edge,
+the reads of held SRAMs, the command grants, the ``WRITE_LINK`` read data,
+the entry that an ``ARM`` takes and the queue's pointer, and caught three
+planted faults. They found no fault in that bookkeeping over 243,920 picks,
+13,287 edges with two installs and 1,075 forced ``ARM`` commands. In that draft the
+direct read won an SRAM that a queued walk also wanted. The findings are
+A1 to A6 below.
+
+The RTL was revised for A1 and A2: a queued walk now takes its SRAM ahead of
+the direct read. A second review with no part in the change reran the first
+review's trials and stress on the revision (320 rounds in four groups, one
+with loops mostly in SRAM 0), with the monitors adapted to the revised rule
+and a queue-wait monitor added. It found no bookkeeping fault, six planted
+faults were caught, and its findings are A7 to A10. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - In the draft, a queued walk waited while direct reads kept taking its
+       SRAM. Two self-loops in SRAM 0 were picked in alternate cycles, and a
+       forced ``ARM`` of SRAM 0 queued the walk of entry 0, which was never
+       read. With 12 loops a queued walk waited 775 cycles, until the
+       ``DISARM`` commands. A forced ``WRITE_TRIGGER`` gave the same, and a
+       ``WRITE_LINK`` stream 294 cycles. Release 1.2 gives at most 13 to 14
+       cycles between puts.
+     - high
+     - A queued walk takes its SRAM ahead of the direct read, unless a
+       command holds it, and the direct walk of that SRAM joins the queue.
+       The second review's trials then waited at most 11 to 12 cycles in
+       the queue, with gaps of 13 to 14 cycles between a loop's puts.
+     - Both reviews' trials; bench section listed in Trigger Engine
+       Verification, section 14
+   * - A2
+     - In the draft, a queued walk of an idle SRAM waited behind a starved
+       head: a walk of SRAM 1 was not read for 782 cycles.
+     - medium
+     - As A1. What remains is the head waiting for a command's hold of its
+       own SRAM (A9).
+     - Both reviews' trials (816 cycles before the fix, 26 after)
+   * - A3
+     - A forced ``ARM`` of another SRAM takes the queue read ahead of a
+       queued walk, which is then one cycle later.
+     - low
+     - None. The interface specification, sections 7.3 and 8, counts those
+       cycles in a queued walk's wait. Queued walks met a conflict on their
+       own SRAM first.
+     - Second review's stress
+   * - A4
+     - A forced ``ARM`` that holds a walk of its own SRAM, with k = 0, gave
+       17 cycles from event to put, over the 16 of a held walk. The
+       ``ARM``'s own install comes one edge ahead and owes probes that the
+       probe's side serves first. A forced ``WRITE_TRIGGER`` in the same
+       place gives 15.
+     - low to medium
+     - The interface specification, section 8, gives a late walk 14 + d -
+       k + n cycles, n counting the installs whose probes go first, and
+       names the forced ``ARM``'s 17.
+     - Bench section listed in Trigger Engine Verification, section 14
+   * - A5
+     - The first draft changed no document, so the interface specification
+       still gave the release 1.2 rule.
+     - low
+     - Interface specification sections 4.3, 7.3 and 8, specification
+       section 9 and the ordering models were brought to the 1.4 rule.
+     - Documents
+   * - A6
+     - The bench did not tell the 1.4 draft from the 1.2 RTL, and the
+       ``ARM`` commands of section 2300 were taken at once under the 1.4 rule (13
+       forced on 1.2, 1 on 1.4).
+     - low
+     - Sections 2800 to 2807 fail on the 1.2 RTL, and a variant of 2300
+       keeps its ``ARM`` commands waiting.
+     - Run arm_bench; Trigger Engine Verification, section 14
+   * - A7
+     - One command's hold of an SRAM that is picked in every cycle leaves a
+       queue that does not drain: with 3 loops in SRAM 0 one forced ``ARM``
+       refused 1,475 of 1,500 direct reads, each further hold adds a walk,
+       and while a walk is queued every ``ARM`` of any SRAM waits its full
+       ``WRITE_WAIT`` and is forced. Release 1.2 behaves the same, for every
+       SRAM.
+     - medium
+     - None in the RTL, because the SRAM reads one word a cycle. The
+       interface specification, sections 4.3, 7.3 and 8, states it, and
+       walks of other SRAMs stay on time.
+     - Second review's trials (13,508 picks of other SRAMs, none late)
+   * - A8
+     - A late walk takes one more cycle for each install just ahead of it:
+       16 with one walk queued ahead and 17 and 18 with two, against 15
+       and 16 by 14 + d - k. Release 1.2 gives the same.
+     - low to medium
+     - As A4.
+     - Bench section listed in Trigger Engine Verification, section 14
+   * - A9
+     - A queued walk waits while the head waits for a command's hold of its
+       own SRAM, up to 4 cycles for one walk and 16 in all in the trials.
+     - low
+     - The interface specification, section 7.3, counts the holds of the
+       SRAMs of walks ahead in the wait.
+     - Second review's trials
+   * - A10
+     - Specification section 9, one sentence of interface specification
+       section 8, and the ordering models still gave the draft's rule.
+     - low
+     - Brought to the revised rule.
+     - Documents
+
+Neither review checked layout, timing or the netlist, a ``launch_ready``
+stall, a core reset during a queued walk, or a ``WRITE_WAIT`` changed during
+a wait.
