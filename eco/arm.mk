@@ -166,3 +166,16 @@ arm-patch: $(ARM_SYNTH) $(PUT_BASE_BUILD)/final/final.v $(PUT_ECO_BUILD)/final/f
 	    --tcl $$out/patch.tcl --json $$out/patch.json > $$out/patch.log 2>&1 || status=1; \
 	  echo "== $$level"; cut -c1-240 $$out/patch.log | tail -2; \
 	done; exit $$status
+
+# The worst paths into and out of the queue read's stage on both final
+# databases, timed at the slow corner on the flow's own extraction
+.PHONY: arm-queue-path
+arm-queue-path: $(ARM_BASE_BUILD)/results/spare_3_final.odb $(ARM_ECO_FINAL)
+	@mkdir -p $(ARM_PATH_BUILD)
+	@for database in $^; do \
+	  level=$$(basename $$(dirname $$(dirname $$database))); budgets=; \
+	  case $$level in *eco*) budgets="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)";; esac; \
+	  env $$budgets FLOW_STAGE=$$level FLOW_IN=$$database FLOW_REPORTS=$(ARM_PATH_BUILD) CLOCK_TREE_BUILT=1 \
+	    $(call layout,flow/queue_path.tcl,$(ARM_PATH_BUILD)/$$level.queue.log) || exit 1; \
+	  grep 'queue read' $(ARM_PATH_BUILD)/$$level.queue.log; \
+	done
