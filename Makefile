@@ -227,7 +227,10 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # and the early sign-off, each lane on threads of its own. Every step runs,
 # so that one failure hides no other, and a lane's output is printed when
 # the lane ends.
-CI_SOURCE_STEPS = signoff-source walker-signoff-source walker-early spare-early put-signoff-source put-early
+# The early runs of the 1.1 and 1.2 levels (walker-early, spare-early) left
+# CI with release 1.4, whose levels take their time; make signoff still runs
+# those levels whole.
+CI_SOURCE_STEPS = signoff-source walker-signoff-source put-signoff-source put-early arm-signoff-source arm-early
 CI_LAYOUT_STEPS = global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
 CI_STEPS        = $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_STATUS       = $(BUILD)/ci_status
