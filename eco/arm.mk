@@ -179,3 +179,18 @@ arm-queue-path: $(ARM_BASE_BUILD)/results/spare_3_final.odb $(ARM_ECO_FINAL)
 	    $(call layout,flow/queue_path.tcl,$(ARM_PATH_BUILD)/$$level.queue.log) || exit 1; \
 	  grep 'queue read' $(ARM_PATH_BUILD)/$$level.queue.log; \
 	done
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The routed 1.4 base with the queue read's logic and the spare clusters
+# marked
+ARM_PICTURE = doc/trigger_engine_arm_layout.png
+
+.PHONY: arm-picture
+arm-picture: $(ARM_BASE_BUILD)/final/final.def $(ARM_BASE_BUILD)/final/final.v $(ARM_BASE_BUILD)/spare/spare.json \
+             scripts/arm_picture.py
+	$(PYTHON_EXE) scripts/arm_picture.py --def $(ARM_BASE_BUILD)/final/final.def --netlist $(ARM_BASE_BUILD)/final/final.v \
+	  --spares $(ARM_BASE_BUILD)/spare/spare.json $(addprefix --lef ,$(LEF_FILES)) --png $(ARM_PICTURE)
+	@test -s $(ARM_PICTURE) && test $$(stat -c %s $(ARM_PICTURE)) -lt 300000
