@@ -438,3 +438,43 @@ Worst static drop                 0.63%           0.63%
 The clock reaches the 1.3 registers about 26 ps later at SS than the 1.0
 registers, so a top balanced to the earlier views must be balanced again.
 
+13. Release 1.4
+===============
+
+Release 1.4 gives the walker a second read, so that a forced ``ARM`` delays
+no walk of another trigger-word SRAM, and a completion event reaches its
+chained put within 8 cycles whenever its walk and put meet no bank conflict
+(Trigger Engine Interface Specification, sections 4.3, 7.3 and 8). Commands,
+events, puts and registers keep their formats. Only the cycles in which a
+walk is read, and in which an ``ARM`` is taken, change.
+
+The NIC top takes the two release 1.4 databases, ``trigger_engine_arm`` for
+the current top and ``trigger_engine_eco_arm`` for the revised top. The base
+is a new implementation of the 1.4 RTL on the committed floorplan, so its
+outline, pins, pin order, macros, power grid and M7 reserved bands are those
+of the 1.3 base (frozen check and floorplan comparison), and its port
+budgets are unchanged. The revised top is the port ECO of release 1.0 on it,
+with the revised budgets. Placement, clock tree and wiring are new in both,
+so the top must read the new timing, parasitic and abstract views again,
+which ``make handoff`` writes to the ``handoff/`` folders of
+``build/trigger_engine_arm`` and ``build/trigger_engine_eco_arm``, with the
+1.4 RTL and testbench beside the netlist. The figures that the top reads
+differently are listed below, from the development sign-off runs of run
+arm_layout. Both levels have the same tree.
+
+================================  ==============  ==============
+Figure                            1.3 base        1.4 base
+================================  ==============  ==============
+``clk`` latency, SS (ps)          362.2           344.2
+``clk`` latency, TT (ps)          269.0           255.2
+``clk`` latency, FF (ps)          215.2           203.7
+``ring_clk`` latency, TT (ps)     75.2            58.5
+Port skew at SS (ps)              18.1            22.1
+Total power, workload at TT (mW)  94.9            95.2
+Leakage at TT (mW)                3.22            3.26
+Worst static drop                 0.63%           0.62%
+================================  ==============  ==============
+
+The clock reaches the 1.4 registers about 18 ps earlier at SS than the 1.3
+registers, so a top balanced to the 1.3 views must be balanced again.
+
