@@ -16,10 +16,11 @@ Engine Interface Specification, sections 4, 5, 7 and 10. ``make model`` runs
 them with Rumur, outside CI.
 
 The cycle model also holds the trigger-word and put-field SRAMs of the chain,
-the walker hold of release 1.1 (section 4.2) and the put-field hold of
-release 1.2 (section 4.4). It runs in two configurations. The counter check
-has counter writes, and the walker check has descriptor writes and the picks
-and walks of other entries.
+the walker of release 1.4 with its second read and the holds of release 1.1
+(section 4.2), and the put-field hold of release 1.2 (section 4.4). It runs
+in two configurations. The counter check has counter writes, and the walker
+check has descriptor writes, arms into other entries and the picks and walks
+of other entries.
 
 Each model has a constant ``PLAN_RULES`` that selects the earlier rules of the
 Trigger Engine Architecture, section 4: probes without an install tag, a
@@ -28,8 +29,9 @@ counter write that waits without bound. ``make model`` requires each model to
 pass with the specification's rules and to fail with the earlier ones on a
 named property, so that every run also shows that the checks can fail. The
 walker check must also fail with the walker hold of release 1.0
-(``RELEASE_1_0_HOLD``) and with the put-field hold of release 1.1
-(``RELEASE_1_1_PUT_HOLD``).
+(``RELEASE_1_0_HOLD``), with the put-field hold of release 1.1
+(``RELEASE_1_1_PUT_HOLD``) and with the one-read walker and forced ``ARM`` of
+releases 1.0 to 1.2 (``RELEASE_1_2_ARM``).
 
 2. Properties
 =============
@@ -55,9 +57,14 @@ pick, and no install of one disarmed before
 it
 A probe result that its install did not        error         error
 issue
-A walk waits only for a command on its own     not modelled  assertion
-SRAM, a walk read ahead of it, a forced                      (walker check)
-``ARM`` or a queue head held on its own SRAM
+A walk is read in its pick cycle unless a      not modelled  error
+command holds its SRAM or the queue read                     (walker check)
+takes it
+A queued walk is read in the first cycle in    not modelled  error
+which no command holds its SRAM, unless a                    (walker check)
+forced ``ARM`` or a queued walk ahead of it
+takes the queue read
+No two walker reads of one SRAM in a cycle     not modelled  assertion
 No walker read of a trigger-word SRAM that a   not modelled  assertion
 descriptor write holds or takes                              (walker check)
 A pick waits only for a forced put-field       not modelled  assertion
@@ -79,16 +86,45 @@ which is the oldest word that the install compares. A value is in the window
 when the bank applied it after the window opened, or when it was the
 counter's value then. The message model also counts a value still travelling
 to the table, because its queues have no fixed latency. "Quiet" means that no
-command, bank word, probe, fire, walk or put is pending. For a walk that waits
-in the queue, or whose pick a forced put-field write pauses, the window opens
-at the bus word loaded two edges before its read (D12, D14).
+command, bank word, probe, fire, walk or put is pending. For a walk that
+meets a conflict on its own SRAM at its pick, or whose pick a forced
+put-field write pauses, the window opens at the bus word loaded two edges
+before its read (D12, D14). A conflict on its own SRAM is a command's hold
+of that SRAM or the queue read of a walk in it, as in the Interface
+Specification, section 8. A walk that joins the queue without such a
+conflict, which only the older rules allow, keeps the window of its pick, so
+its put is still checked against the 8-cycle bound (D17).
+
+A late read that the two walker properties above do not allow stops the run
+with the cause of the delay, as listed below. ``make model`` expects the
+first two from the older rules (section 4.2). The last comes from the first
+draft of the release 1.4 rule (section 5).
+
+===============================================  ==============================
+Cause of the late read                           Message
+===============================================  ==============================
+A descriptor write holds the other SRAM, for a   walk delayed by a hold on
+pick or a queued walk                            another SRAM
+A forced ``ARM`` of the other SRAM takes the     walk delayed by a forced arm
+walker from a pick                               of another SRAM
+The queue holds a walk, for a pick               walk queued behind a delayed
+                                                 walk
+The direct read takes the SRAM of a queued walk  queued walk not read with its
+                                                 SRAM free
+===============================================  ==============================
 
 The walker check must reach each of the cases below, and a case that is not
 reached fails the run:
 
-* a pick queued behind a queue head held on its own SRAM,
+* a pick read past a queued walk of another entry held on its own SRAM,
+* a pick while the queue holds a walk of another entry,
 * a walk read while a command holds the other SRAM,
 * a walk held on its own SRAM,
+* a pick beside a forced ``ARM`` of the other SRAM,
+* a walk held by a forced ``ARM`` of its own SRAM,
+* a queued walk read beside a direct read,
+* a pick of this entry whose SRAM the queue read takes,
+* an ``ARM`` read beside a direct read,
 * a pick paused by a forced put-field write to its own SRAM,
 * a pick of this entry, and one of another entry, while a forced put-field
   write takes the other SRAM.
@@ -189,32 +225,101 @@ A port takes an event only when its register was free before the edge, so one
 port gives at most one event every other cycle. Two ports still keep the bank
 busy in every cycle.
 
-4.2 Walker Hold
----------------
+4.2 Walker Reads and Holds
+--------------------------
 
-The walker reads one trigger word a cycle, for a pick's successor, a queued
-walk or an ``ARM``. D0 lies in trigger-word SRAM 0 and D1 in SRAM 1, so one
-bit stands for ``descriptor[2:0]``. A ``WRITE_TRIGGER`` or ``WRITE_LINK`` of
-the model addresses a descriptor outside the chain in either SRAM and writes
-the word that it already holds, so it changes only the timing of the walker.
-Walks of other entries are known only by the SRAM of their successor. Such a
-walk is read or joins the queue, and its install is not modelled.
+The walker reads up to two trigger words a cycle, from different trigger-word
+SRAMs, by the release 1.4 rule (Trigger Engine Interface Specification,
+sections 4.3 and 7.3). The direct read takes the successor of the pick of
+the cycle. Beside it, the queue read takes a forced ``ARM``, else the next
+queued walk, round-robin by entry, else a head ``ARM``. D0 lies in
+trigger-word SRAM 0 and D1 in SRAM 1, so one bit stands for
+``descriptor[2:0]``. A ``WRITE_TRIGGER`` or ``WRITE_LINK`` of the model
+addresses a descriptor outside the chain in either SRAM and writes the word
+that it already holds, so it changes only the timing of the walker. Walks of
+other entries are known only by the SRAM of their successor. Such a walk is
+read or joins the queue, and its install is not modelled.
 
-The hold is that of release 1.1 (Trigger Engine Interface Specification,
-sections 4.3 and 7.3). A forced ``WRITE_TRIGGER``, the read cycle of a forced
-``WRITE_LINK`` and the write cycle of every ``WRITE_LINK`` hold the walker's
-reads of the command's own SRAM, and reads of the other SRAM issue. The
-walker chooses its read as in release 1.0 without the hold: a queued walk
-first, round-robin, else the pick's successor, else an ``ARM``. The read then
-issues unless its SRAM is held. A held pick joins the queue. A held queue
-head stays next, and the pick in its cycle joins the queue behind it.
-``RELEASE_1_0_HOLD`` holds the reads of both SRAMs instead, as release 1.0
-does.
+The holds are those of release 1.1 with the forced ``ARM`` added. Each holds
+only reads of the command's own SRAM, in the cycles listed below.
+
+=================================  ============================================
+Command and cycle                  Reads held
+=================================  ============================================
+``WRITE_LINK``, write cycle        both reads of the link's SRAM
+``WRITE_LINK`` forced, read cycle  both reads of the link's SRAM
+``WRITE_TRIGGER`` forced           both reads of the written descriptor's SRAM
+``ARM`` forced                     the direct read of the ``ARM``'s SRAM, and
+                                   the queue read, which the ``ARM`` takes
+=================================  ============================================
+
+The queue read of a queued walk takes its SRAM ahead of the direct read,
+unless a command holds that SRAM. The queue head is chosen round-robin, and
+a head that is held stays next, so no queued walk passes it (D10). The
+direct read issues unless a command holds its SRAM or the queue read takes
+it. Otherwise the pick's walk joins the queue, and either case is a
+conflict on its own SRAM, as the Interface Specification, section 8, counts
+it. A pick of any other SRAM is read in its pick cycle, whatever the queue
+holds. An ``ARM`` that is not forced is read only with the queue empty and
+its SRAM free of the direct read. A descriptor write that is not forced
+waits for a cycle in which neither read uses its SRAM. A walk of this entry
+and an ``ARM`` into another entry can be installed at one edge.
+
+A walk that joins the queue on a conflict of its own SRAM may be late, and
+the window of its install opens again at its read (D12). A copy of the model
+that reports a pick whose SRAM the queue read takes as a late read stops on
+a walk queued behind a delayed walk (section 5).
+
+The rule as first specified let the direct read win the SRAM. A queued walk
+then waited for every pick of its SRAM, and a walk queued behind a forced
+``ARM`` could stay in the queue while picks of its SRAM went on (C13, and
+finding A1 of the Trigger Engine Design Review, section 8). The model no
+longer holds that rule. A copy with the direct read first stops on a queued
+walk not read with its SRAM free (section 5).
+
+An ``ARM`` waits in the command register until the walker reads it. In the
+walker check an ``ARM`` that finds this entry taken is read into another
+entry, whose install is not modelled, so that a forced ``ARM`` can meet a
+pick of this entry. Its wait counts every cycle in which it is not read, and
+after ``WRITE_WAIT`` such cycles it is forced (D13, D16). With the release
+1.4 rule only a direct read of its own SRAM or a queued walk keeps an ``ARM``
+waiting, so a forced ``ARM`` meets a pick of this entry only after a cycle in
+which a pick of another entry read the ``ARM``'s SRAM or the queue held a
+walk. A pick queued behind a delayed walk, which only the older rule gives,
+needs one queued walk of another entry, delayed by a forced ``ARM`` or a
+descriptor write of its SRAM. The sizes of the release 1.2 walker check reach
+both cases, so no size was added.
+
+Each switch below puts back one older rule and keeps the other rules of
+release 1.4, so that each expected failure shows one rule.
+
+========================  ==================================  ================
+Switch                    Rule put back                       Expected failure
+========================  ==================================  ================
+``RELEASE_1_0_HOLD``      a descriptor write holds the reads  walk delayed by
+                          of both SRAMs (release 1.0)         a hold on
+                                                              another SRAM
+``RELEASE_1_1_PUT_HOLD``  a forced ``WRITE_PUT`` pauses       pick delayed by
+                          every pick (release 1.1)            a forced
+                                                              put-field write
+                                                              to another SRAM
+``RELEASE_1_2_ARM``       one read a cycle, queued walks      walk delayed by
+                          first, then the pick, then an       a forced arm of
+                          ``ARM``. A forced ``ARM`` takes     another SRAM
+                          the walker, and every pick joins
+                          the queue while it holds a walk
+                          (releases 1.0 to 1.2)
+========================  ==================================  ================
+
+Up to release 1.3 ``RELEASE_1_0_HOLD`` ran on the one-read walker of release
+1.1. It now runs on the walker of release 1.4, in which a hold of the other
+SRAM is the only cause of a late read without a conflict on the walk's own
+SRAM, and it fails on the same message.
 
 The counter check keeps the commands of section 4.1. The walker check
-(``WALKER_CHECK``) takes descriptor writes and picks of other entries in
-place of counter writes, because the state space does not allow both in one
-run. The sizes that differ are listed below.
+(``WALKER_CHECK``) takes descriptor writes, arms into other entries and
+picks of other entries in place of counter writes, because the state space
+does not allow both in one run. The sizes that differ are listed below.
 
 ==========================  ===================  ============================
 Item                        Counter check        Walker check
@@ -228,13 +333,15 @@ Picks of other entries      none                 2 in a run, never in the
                                                  or of a command's transfer
 Queued walks of other       none                 1
 entries
+``ARM`` that finds this     refused at once      read into another entry
+entry taken
 ``WRITE_WAIT``              2 cycles             1 cycle
 ``PROBE_WAIT``              2 cycles             2 cycles
 ==========================  ===================  ============================
 
 ``WRITE_WAIT`` is 1 in the walker check because the walker seldom reads one
-SRAM in two cycles running, and a descriptor write would otherwise not be
-forced within the run.
+SRAM in two cycles running, and a descriptor write or ``ARM`` would
+otherwise not be forced within the run.
 
 4.3 Probe Issue
 ---------------
@@ -329,70 +436,123 @@ at edge 7, and its put stands 6 cycles after it.
 ==========
 
 The results below are from one run of ``make model`` with Rumur v2025.02.02
-on two threads, with the install edge of section 4.5 and the put-field hold of
-section 4.4. A run that must fail stops at its first counterexample, after a
-number of states that varies from run to run with two threads. The whole run
-took 8 minutes.
+on two threads, with the release 1.4 walker of section 4.2. A run that must
+fail stops at its first counterexample, after a number of states that varies
+from run to run with two threads. The whole run took 7 minutes 21 seconds,
+while other jobs loaded the machine, and no run came near the 300-second
+limit of ``make model``. After comments in the cycle model were reworded,
+``make model`` ran the cycle model twice more. Both runs gave the same
+passing states, in 151 and 174 seconds and in 159 and 178 seconds, and the
+same failures.
 
-==============  =============  ==========  ===========  ========  ==========
-Model           Rules          States      Rules fired  Time (s)  Result
-==============  =============  ==========  ===========  ========  ==========
-message         specification  2,767,193   12,523,308   19        pass
-cycle, counter  specification  3,477,829   11,403,423   170       pass
-cycle, walker   release 1.2    2,619,472   16,782,604   183       pass
-message         earlier        33,638      89,336       <1        fails, M1
-cycle, counter  earlier        22,319      29,175       <1        fails, C2
-cycle, walker   release 1.0    714,385     2,959,569    27        fails, C9
+==============  ==============  ==========  ===========  ========  ==========
+Model           Rules           States      Rules fired  Time (s)  Result
+==============  ==============  ==========  ===========  ========  ==========
+message         specification   2,767,193   12,523,308   18        pass
+cycle, counter  specification   3,477,829   11,403,423   157       pass
+cycle, walker   release 1.4     2,698,758   17,172,118   185       pass
+message         earlier         32,302      85,515       <1        fails, M1
+cycle, counter  earlier         23,041      30,121       <1        fails, C2
+cycle, walker   release 1.0     15,050      34,408       <1        fails, C9
                 walker hold
-cycle, walker   release 1.1    705,464     2,934,903    27        fails, C10
+cycle, walker   release 1.1     730,393     3,024,977    27        fails, C10
                 put hold
-==============  =============  ==========  ===========  ========  ==========
+cycle, walker   release 1.2     130         182          <1        fails, C11
+                forced ``ARM``
+==============  ==============  ==========  ===========  ========  ==========
 
 The failing runs stop on the properties named in ``make model``: a put of a
 descriptor disarmed before its pick (message), a counter write held past its
-bound (counter check), a walk delayed by a hold on another SRAM and a pick
-delayed by a forced put-field write to another SRAM (walker check). The
-counter check with the earlier rules stopped on C1 until the install edge was
-corrected. C1 cannot occur now, because a ``DISARM`` transferred after the
-``ARM`` has left the command register takes effect after the install
-(section 7.4).
+bound (counter check), a walk delayed by a hold on another SRAM, a pick
+delayed by a forced put-field write to another SRAM and a walk delayed by a
+forced arm of another SRAM (walker check). The release 1.0 run stops four
+edges into the run, on a pick of another entry whose successor is in SRAM 1
+while a forced ``WRITE_TRIGGER`` holds SRAM 0, because the property of a
+late read covers the picks of other entries as well. C9 is the same case
+for the pick of D0. The counter check with the earlier rules stopped on C1
+until the install edge was corrected. C1 cannot occur now, because a
+``DISARM`` transferred after the ``ARM`` has left the command register takes
+effect after the install (section 7.4).
 
-The install edge and the new commands changed the sizes of the passing runs.
-They are listed below against the runs of release 1.1.
+The sizes of the passing runs are listed below against those of the model
+with the release 1.2 walker. The counter check runs the same states as
+before. The walker check gains the ``ARM`` read into another entry and the
+second read. The check of queued walks adds no state.
 
 ==============  ==================  ==================
-Check           Release 1.1         Now
+Check           Release 1.2 walker  Release 1.4 walker
 ==============  ==================  ==================
-counter         4,163,072 in 181 s  3,477,829 in 170 s
-walker          3,040,134 in 157 s  2,619,472 in 183 s
+counter         3,477,829 in 170 s  3,477,829 in 157 s
+walker          2,619,472 in 183 s  2,698,758 in 185 s
 ==============  ==================  ==================
 
 Before release 1.1 the counter check passed with 3,390,521 states in 122 s.
+In release 1.1 the counter check passed with 4,163,072 states in 181 s and
+the walker check with 3,040,134 states in 157 s.
 
-Five more runs, each on its own and outside ``make model``, were seen to fail
-with the current model as listed below. Three of them ran at once.
+The runs below were made on two threads, each on a copy of the model with
+the change named, one at a time beside the run of ``make model`` or beside
+another run of the walker check.
 
-=====================================  =========  ===========  ========  ===========
-Change                                 States     Rules fired  Time (s)  Fails on
-=====================================  =========  ===========  ========  ===========
-``HELD_LATENCY_AS_WRITTEN`` set        2,542,546  15,876,341   180       event to
-(walker check)                                                           put bound
-                                                                         (C8)
-``LATENCY_AS_WRITTEN`` set (counter    2,505,829  7,391,367    109       event to
-check)                                                                   put bound
-                                                                         (C7)
-``LITERAL_HISTORY`` set (counter       473,242    970,462      17        reached
-check)                                                                   flag not
-                                                                         seen (C6)
-The pick's read ignores the walker     11,316     23,790       <1        walker
-hold (walker check)                                                      read of a
-                                                                         held SRAM
-The pick ignores the put-field hold    704,476    2,966,074    27        put-field
-(walker check)                                                           read of an
-                                                                         SRAM that a
-                                                                         forced
-                                                                         write takes
-=====================================  =========  ===========  ========  ===========
+======================================  =========  ===========  ========  =============
+Change                                  States     Rules fired  Time (s)  Stops on
+======================================  =========  ===========  ========  =============
+``HELD_LATENCY_AS_WRITTEN`` set         2,619,638  16,250,334   177       event to put
+(walker check)                                                            bound (C8)
+``LATENCY_AS_WRITTEN`` set (counter     2,512,286  7,423,803    96        event to put
+check)                                                                    bound (C7)
+``LITERAL_HISTORY`` set (counter        483,056    986,471      12        reached flag
+check)                                                                    not seen (C6)
+The pick's read ignores every hold      165        226          <1        two walker
+(walker check)                                                            reads of one
+                                                                          SRAM
+The pick's read ignores the holds of    14,379     33,182       1         walker read
+descriptor writes (walker check)                                          of an SRAM
+                                                                          that a
+                                                                          command
+                                                                          holds
+The pick ignores the put-field hold     728,811    3,051,250    28        put-field
+(walker check)                                                            read of an
+                                                                          SRAM that a
+                                                                          forced write
+                                                                          takes
+``RELEASE_1_2_ARM`` set, forced         728,659    3,025,977    27        walk queued
+``ARM`` case not reported                                                 behind a
+                                                                          delayed walk
+                                                                          (C12)
+``RELEASE_1_2_ARM`` set, late read      2,749,822  17,397,102   188       covers of the
+of a pick not reported                                                    second read
+                                                                          only
+One pick of another entry in a run      1,555,532  8,050,728    89        none, passes
+(walker check)
+The direct read wins the SRAM, as in    730,350    3,050,504    29        queued walk
+the first draft of release 1.4                                            not read with
+(walker check)                                                            its SRAM free
+                                                                          (C13)
+A pick whose SRAM the queue read        734,062    3,066,767    28        walk queued
+takes is reported as a late read                                          behind a
+(walker check)                                                            delayed walk
+======================================  =========  ===========  ========  =============
+
+With the late read of a pick not reported, the release 1.2 walker met the
+8-cycle bound in every state of the walker check, and the run stopped only
+on the three cases of section 2 that need two reads in a cycle. A cover
+added to a copy of that run showed that a walk of D0 that met no conflict on
+its own SRAM was read from the queue in 155,746 transitions, and stayed in
+it past the cycle after its pick in only 20. The latency half of the
+property was therefore not seen to fail, and C11 and C12 show the old rule
+by the late read alone (section 8). With one pick of another entry
+every case of section 2 is still reached. The two picks of the earlier
+walker check were kept, because they add orders of picks and queued walks
+and the run stays under 5 minutes.
+
+The copy with the direct read first shows that the check of queued walks
+can fail. It stops seven edges into the run, on C13. The one-read walker of
+release 1.2 reads the queue first, so it cannot fail that check. The copy in
+which a pick whose SRAM the queue read takes is reported as late stops at
+the same edge, on the same inputs. There the queue read takes SRAM 1 and the
+walk of D0 joins the queue, which section 8 of the Interface Specification
+counts as a conflict on its own SRAM.
 
 The data check was also seen to fail once: with the bypass from the operation
 two ahead removed, a probe that enters the bank two edges after an event
@@ -403,8 +563,9 @@ reads the value before that event.
 
 The models needed the decisions below where the Interface Specification was
 silent, or for D2 wrong. D7, D9 and D10 are now stated in the Interface
-Specification, sections 7.2, 4.3 and 7.3. D11, D12, D14 and D15 only limit
-what the cycle model checks.
+Specification, sections 7.2, 4.3 and 7.3. D11, D12 and D14 to D17 only
+limit what the cycle model checks. D10, D13 and D16 to D20 were revised or
+added with the walker of release 1.4.
 
 ====  =======================================  ================================
 No.   Case                                     Decision
@@ -442,9 +603,11 @@ D9    Cycles in which a descriptor write       The forced write or link read
                                                ``WRITE_WAIT``, and every link
                                                write, from the command
                                                register alone
-D10   Queued walk or pick behind a queue       It waits in the queue, even
-      head that waits for its own SRAM         when its own SRAM is free:
-                                               no walk passes the held head
+D10   Queued walk behind a queue head that     It waits in the queue, even
+      waits for its own SRAM                   when its own SRAM is free:
+                                               no queued walk passes the
+                                               head. A pick of another SRAM
+                                               is read beside it
 D11   Pick of another entry                    Never in the cycle of this
                                                entry's pick, so this entry's
                                                pick comes at the edge after
@@ -458,9 +621,12 @@ D12   History window of a queued walk          Opens at the bus word loaded
                                                is met before it
 D13   Wait of an ``ARM``                       Counts only the cycles in which
                                                the walker keeps it from a free
-                                               entry. An ``ARM`` forced in
-                                               that way takes the walker ahead
-                                               of queued walks
+                                               entry, which in the walker
+                                               check is every cycle in which
+                                               it is not read. A forced
+                                               ``ARM`` takes the queue read
+                                               ahead of queued walks and holds
+                                               the direct read of its own SRAM
 D14   Pick of this entry paused by a forced    Its put is outside the 8-cycle
       put-field write to its own SRAM          bound, and the window of its
                                                successor opens again as in
@@ -469,6 +635,30 @@ D15   Fire of another entry in a put-field     Picked in a later cycle chosen
       SRAM that a forced write holds           by the inputs, so the pick
                                                order after the pause is not
                                                checked
+D16   ``ARM`` that finds this entry taken      Refused at once in the counter
+                                               check. In the walker check it
+                                               is read into another entry,
+                                               whose install is not modelled
+D17   History window of a walk queued          Stays at its pick, so its put
+      without a hold on its own SRAM (older    is checked against the 8-cycle
+      rules only)                              bound as if it had been read
+                                               in its pick cycle
+D18   Queue pointer in a cycle with a direct   Only a queue read moves it. The
+      read                                     direct read leaves it where it
+                                               is
+D19   Cause named by a late read of a walk     For a pick, a hold of another
+                                               SRAM first, then a forced
+                                               ``ARM``, then the queue. For a
+                                               queued walk, a hold of another
+                                               SRAM, else the direct read.
+                                               Each older rule then stops on
+                                               its own message
+D20   Older rules                              Each ``RELEASE`` switch puts
+                                               back one rule and keeps the
+                                               release 1.4 walker otherwise,
+                                               so ``RELEASE_1_0_HOLD`` no
+                                               longer runs on the one-read
+                                               walker
 ====  =======================================  ================================
 
 D2 differs from the RTL, which counts every bus word in the install's three
@@ -486,12 +676,16 @@ The counterexamples are listed below. C6, C7 and M4 show that rules of the
 Interface Specification (sections 7.1, 8 and 7.5) are wrong or incomplete as
 written, and C8 that the latency first drafted for release 1.1 was wrong. C9
 is the fault of the release 1.0 walker hold (finding U3), and C10 the cost
-of the release 1.1 put-field hold that the release 1.2 draft removes. The
-others show faults of the earlier rules that the specification already
-fixes. Each must become a directed test, which for C6, C7 and M4 checks the
-amended rule. C8 and C9 are checked by sections 2600 to 2603 of the
-``chains`` run (Trigger Engine Verification, section 12). No testbench
-section checks C10 yet.
+of the release 1.1 put-field hold that the release 1.2 draft removes. C11
+and C12 are the delays of the one-read walker of releases 1.0 to 1.2
+(findings V2 and W1 of the Trigger Engine Design Review, section 6), which
+the second read of release 1.4 removes. C13 is the wait of a queued walk
+under the first draft of release 1.4, in which the direct read won the SRAM
+(finding A1 of the same review, section 8). The others show faults of the
+earlier rules that the specification already fixes. Each must become a
+directed test, which for C6, C7 and M4 checks the amended rule. C8 and C9
+are checked by sections 2600 to 2603 of the ``chains`` run (Trigger Engine
+Verification, section 12). No testbench section checks C10 yet.
 
 The edges in the tables of C1 to C8 were taken from the model before the
 install edge was corrected (section 4.5), so every install in them comes one
@@ -526,6 +720,13 @@ C9    release 1.0     a forced ``WRITE_TRIGGER`` to SRAM 0 holds a pick whose
       hold            successor is in SRAM 1 (U3)
 C10   release 1.1     a forced ``WRITE_PUT`` to put-field SRAM 1 pauses the
       put hold        pick of D0, whose put fields are in SRAM 0
+C11   release 1.2     a forced ``ARM`` of SRAM 0 takes the walker, and a
+      forced ``ARM``  pick whose successor is in SRAM 1 joins the queue
+C12   release 1.2     the pick of D0 joins the queue behind a walk of
+      queue           another entry that a forced ``ARM`` of its own SRAM
+                      held
+C13   release 1.4     the direct read of D1 takes SRAM 1 from a queued walk
+      draft           that no command holds
 ====  ==============  ======================================================
 
 In the tables below, counters are c0 and c1, ``E c0=2`` is an event that
@@ -721,8 +922,8 @@ held cycle, so at most 10. ``HELD_LATENCY_AS_WRITTEN`` checks that
 statement. The edges below take 13 cycles with one held cycle. They come from
 an earlier walker check with a ``WRITE_WAIT`` of 2 and one pick of another
 entry (1,649,641 states, 78 s), and use neither a forced write nor such a
-pick. The walker check of section 4.2 fails in the same way on a forced
-``WRITE_TRIGGER`` to the successor's SRAM (section 5). The event that
+pick. The walker check of section 4.2 fails in the same way, in its run of
+section 5 on a forced ``WRITE_LINK`` to the successor's SRAM. The event that
 completes D1 (``E c1=2``) is accepted at edge 4 and meets no bank conflict.
 
 ====  ==============================  ==============  ========================
@@ -788,6 +989,91 @@ stops there on the property that a pick waits only for a forced put-field
 write to its own SRAM. With the release 1.2 rule D0 is picked at edge 7 and
 the write is granted in the same cycle.
 
+7.14 C11, release 1.2 forced ``ARM``
+------------------------------------
+
+The head ``ARM`` of D0 (SRAM 0) is in the command register at edge 0. The
+edges below make it forced and let it take the walker from a pick of
+another entry. This is the trace of ``make model``.
+
+====  =====================  ===================  ==========================
+Edge  Command register       Pick                 Walker
+====  =====================  ===================  ==========================
+1     ``ARM`` D0 waits       another entry,       reads the pick's
+                             successor in SRAM 0  successor from SRAM 0
+2     ``ARM`` D0 forced      another entry,       reads ``ARM`` D0, and the
+                             successor in SRAM 1  pick's walk joins the
+                                                  queue
+====  =====================  ===================  ==========================
+
+The walk of edge 2 meets no hold of SRAM 1, and the walker check stops on a
+walk delayed by a forced arm of another SRAM. With the release 1.4 rule the
+forced ``ARM`` takes the queue read and holds only SRAM 0, and the successor
+is read from SRAM 1 beside it at edge 2. The passing run reaches the same
+case for a pick of D0 and reads D1 beside the ``ARM``.
+
+7.15 C12, release 1.2 queue
+---------------------------
+
+The edges below queue the walk of D0 behind a walk of another entry that a
+forced ``ARM`` of its own SRAM held. They come from the run with the forced
+``ARM`` case not reported (section 5).
+
+====  ===============================  ===================================
+Edge  Ports, commands and picks        Entry and walker
+====  ===============================  ===================================
+1     rx c0                            head ``ARM`` of D0 read
+2     tx c1                            D0 installed
+4     ``ARM`` D0, for another entry    bus word c0 = 1
+5     pick of another entry,           bus word c1 = 1; the walker reads
+      successor in SRAM 0              SRAM 0 for the pick, so the
+                                       ``ARM`` waits
+6     pick of another entry,           the forced ``ARM`` takes the walker,
+      successor in SRAM 0              and the pick's walk joins the
+                                       queue; D0 fires
+7                                      D0 picked, successor D1 in SRAM 1;
+                                       the queued walk is read, and the
+                                       walk of D0 joins the queue behind it
+====  ===============================  ===================================
+
+The walk of edge 6 meets a true conflict, but the walk of D0 at edge 7 meets
+none, and the walker check stops on a walk queued behind a delayed walk.
+With the release 1.4 rule D1 is read from SRAM 1 at edge 7 and the queued
+walk from SRAM 0 beside it.
+
+7.16 C13, direct read first
+---------------------------
+
+The first draft of the release 1.4 rule gave an SRAM that both reads want to
+the direct read. The edges below leave a walk of another entry in the queue
+while its SRAM is free of commands. They are the trace of the copy with the
+direct read first (section 5).
+
+====  ===============================  ===================================
+Edge  Ports, commands and picks        Entry and walker
+====  ===============================  ===================================
+1     rx c0                            head ``ARM`` of D0 read
+2     tx c1                            D0 installed
+4     ``ARM`` D1, for another entry
+5     pick of another entry,           the direct read takes SRAM 1, so
+      successor in SRAM 1              the ``ARM`` waits
+6     pick of another entry,           the forced ``ARM`` takes the queue
+      successor in SRAM 1              read and holds the direct read of
+                                       SRAM 1, so the pick's walk joins
+                                       the queue; D0 fires
+7                                      D0 picked, successor D1 in SRAM 1;
+                                       the direct read takes SRAM 1 and
+                                       the queued walk waits
+====  ===============================  ===================================
+
+No command holds SRAM 1 at edge 7, and the walker check stops on a queued
+walk not read with its SRAM free. A pick of SRAM 1 in every later cycle
+would keep the walk in the queue for as long, and a walk of another SRAM
+queued behind it would wait too. With the release 1.4 rule the queue read
+takes SRAM 1 at edge 7. The walk of D0 then joins the queue, which is a
+conflict on its own SRAM, and it is read one cycle later when no command
+holds SRAM 1.
+
 8. What the Models Leave Out
 ============================
 
@@ -798,11 +1084,30 @@ The models leave out the items below. The testbench covers them.
   picks and walks of other entries only by the SRAMs of their put fields and
   successor, with at most one of them in the queue and two picks in a run, so
   the round-robin order of the queue is checked only between this entry and
-  one other. Their installs, fires and probes are left out, and so is the
+  one other. Their installs, fires and probes are left out, and so are the
   order in which fires of other entries paused by a put-field write are
-  picked (D15).
+  picked (D15) and the install of an ``ARM`` read into another entry.
 * Six of the eight trigger-word and put-field SRAMs, so a command on a third
-  SRAM while two walks wait on two others.
+  SRAM while two walks wait on two others, and the two reads of a cycle
+  beside a hold of a third SRAM.
+* The latencies of findings V2 and W1 of the Trigger Engine Design Review,
+  section 6 (17 and 16 cycles), and the 14 + d - k + n cycles of a late walk
+  in the Interface Specification, section 8, among them the 17 cycles of a
+  walk behind the install of the forced ``ARM`` that held it (findings A4
+  and A8 of the same review, section 8). With the late
+  read not reported, the release 1.2 walker met the 8-cycle bound in the
+  walker check (section 5), so the model shows the old rule by the late read
+  alone.
+* Long waits in the queue. The check of queued walks is made cycle by
+  cycle, with at most one queued walk of another entry, so it does not reach
+  the bound of ``ENTRIES`` - 1 reads of other queued walks, or a queue that
+  does not drain while its SRAM is picked in every cycle and forces every
+  ``ARM`` meanwhile (finding A7). A walk is ahead of another by the
+  round-robin order of entries, not by age, so a walk of another entry
+  queued later can be read first, as the Interface Specification, section
+  7.3, allows.
+* The first draft of the release 1.4 rule, in which the direct read won the
+  SRAM. It was run only on a copy of the model (section 5).
 * A fire of another entry picked ahead of this entry's fire, so the pick
   delay of the Interface Specification, section 8, is not checked with holds.
 * More than one bank in the cycle model, so the two update buses and a
@@ -822,7 +1127,9 @@ The models leave out the items below. The testbench covers them.
   read an SRAM in a held cycle.
 * The put itself, which the model takes to stand at the port one edge after
   its pick, bad commands, status registers and ``TABLE_FULL``.
-* An ``ARM`` that the walker reads while this entry is taken, which the block
-  refuses at its install. The model refuses it at once while the entry is
-  armed or fired, and keeps it waiting while the entry walks.
+* In the counter check, an ``ARM`` that the walker reads while this entry is
+  taken, which the block installs in another entry or refuses at its
+  install. The counter check refuses it at once while the entry is armed or
+  fired, and keeps it waiting while the entry walks. The walker check reads
+  it into another entry (D16) and never refuses it.
 * Resets, the sweep, the register ring and scan.

@@ -11,20 +11,25 @@ const
   LITERAL_HISTORY    : false;
   LATENCY_AS_WRITTEN : false;
 
-  -- RELEASE_1_0_HOLD holds the walker's reads of every trigger-word SRAM
-  -- for a descriptor write, as release 1.0 does. RELEASE_1_1_PUT_HOLD pauses
-  -- every pick for a forced put-field write, as release 1.1 does.
+  -- Each RELEASE switch puts back one older rule and leaves the others at
+  -- release 1.4. RELEASE_1_0_HOLD holds the walker's reads of every
+  -- trigger-word SRAM for a descriptor write. RELEASE_1_1_PUT_HOLD pauses
+  -- every pick for a forced put-field write. RELEASE_1_2_ARM gives the walker
+  -- one read a cycle, queued walks first, lets a forced ARM take it and queues
+  -- every pick while the queue holds a walk.
   -- HELD_LATENCY_AS_WRITTEN checks a walk held on its own SRAM against 8
   -- cycles plus the cycles it was held, from the window opened at its
   -- predecessor's fire.
   RELEASE_1_0_HOLD        : false;
   RELEASE_1_1_PUT_HOLD    : false;
+  RELEASE_1_2_ARM         : false;
   HELD_LATENCY_AS_WRITTEN : false;
 
   -- WALKER_CHECK takes descriptor writes to either trigger-word or put-field
-  -- SRAM and picks of other entries in place of counter writes. It cuts
-  -- WRITE_WAIT to 1, because the walker seldom reads one SRAM in two cycles
-  -- running, and a forced descriptor write would otherwise be out of reach.
+  -- SRAM, picks of other entries and arms into other entries in place of
+  -- counter writes. It cuts WRITE_WAIT to 1, because the walker seldom reads
+  -- one SRAM in two cycles running, and a forced descriptor write or ARM
+  -- would otherwise be out of reach.
   WALKER_CHECK            : false;
 
   -- PROBE_WAIT and WRITE_WAIT stand for the CONFIG fields (64 and 16 after
@@ -105,6 +110,7 @@ type
     descriptor : DescriptorId;
     successor  : DescriptorId;
     walk_step  : 0..1;   -- 0 while the walk is queued
+    held       : boolean;   -- conflict on its own SRAM at its pick
     next_valid : boolean;
     generation : Generation;
     reached    : array [Slot] of boolean;
@@ -258,14 +264,30 @@ begin
   endif;
 end;
 
-function held(k : Sram) : boolean;
+-- The walker takes an ARM for this entry only while the entry is free. In
+-- the walker check an ARM that finds it taken goes to another entry.
+function arm_waiting() : boolean;
 begin
-  return command_holds() & (RELEASE_1_0_HOLD | command.index = k);
+  return command.opcode = ARM & (WALKER_CHECK | entry.state = FREE);
 end;
 
+function arm_forced() : boolean;
+begin
+  return arm_waiting() & command.wait = WRITE_WAIT;
+end;
+
+-- A forced ARM holds the direct read of its own SRAM. With RELEASE_1_2_ARM
+-- it takes the walker instead, which the read choice handles.
+function held(k : Sram) : boolean;
+begin
+  return (command_holds() & (RELEASE_1_0_HOLD | command.index = k))
+       | (arm_forced() & command.index = k);
+end;
+
+-- True conflict: a command holds the SRAM itself
 function conflict(k : Sram) : boolean;
 begin
-  return command_holds() & command.index = k;
+  return (command_holds() | arm_forced()) & command.index = k;
 end;
 
 function put_forced() : boolean;
@@ -283,6 +305,19 @@ end;
 function put_conflict(k : Sram) : boolean;
 begin
   return put_forced() & command.index = k;
+end;
+
+-- A queued walk of SRAM k that is not read may wait only for a command on k,
+-- a forced ARM or a walk ahead of it in the round-robin order.
+procedure check_queued_wait(k : Sram; behind : boolean);
+begin
+  if !conflict(k) & !arm_forced() & !behind then
+    if held(k) then
+      error "walk delayed by a hold on another SRAM";
+    else
+      error "queued walk not read with its SRAM free";
+    endif;
+  endif;
 end;
 
 -- A pick of another entry stands in the command input, so it never comes
@@ -366,6 +401,7 @@ begin
   undefine entry.descriptor;
   undefine entry.successor;
   undefine entry.walk_step;
+  undefine entry.held;
   undefine entry.next_valid;
   undefine entry.reached;
   undefine entry.seen;
@@ -538,6 +574,7 @@ begin
   entry.descriptor := d;
   undefine entry.successor;
   undefine entry.walk_step;
+  undefine entry.held;
   entry.next_valid := trigger[d].next_valid;
   entry.no_put := false;
   if !PLAN_RULES then
@@ -817,16 +854,13 @@ var
   head_sram     : Sram;
   picked_sram   : Sram;
   pick_request  : boolean;
-  pending_held  : boolean;
   pending_read  : boolean;
   direct_read   : boolean;
-  arm_first     : boolean;
   arm_read      : boolean;
+  used          : array [Sram] of boolean;
   own_read      : boolean;
-  other_read    : boolean;
-  walker_reads  : boolean;
-  read_sram     : Sram;
-  reads_here    : boolean;
+  own_held      : boolean;
+  pick_yields   : boolean;
   own_pick      : boolean;
   pick_paused   : boolean;
   put_read      : boolean;
@@ -889,10 +923,7 @@ begin
     endif;
   endif;
 
-  -- Walker read: queued walks round-robin, then the pick, then an arm, each
-  -- chosen without the hold. A read whose own SRAM is held is not issued: a
-  -- held pick joins the queue, and a held queue head stays next, while the
-  -- pick in its cycle joins the queue behind it.
+  -- Walker reads
   any_pending := queue_wanted | other_queued;
   head_other := other_queued & (!queue_wanted | other_first);
   if head_other then
@@ -906,41 +937,88 @@ begin
   elsif other_pick(input) then
     picked_sram := pick_sram(input);
   endif;
-  arm_first := command.opcode = ARM & entry.state = FREE;
-  if arm_first then
-    arm_first := command.wait = WRITE_WAIT;
-  endif;
-
-  pending_held := false;
-  if any_pending then
-    pending_held := held(head_sram);
-  endif;
-  pending_read := any_pending & !pending_held & !arm_first;
+  for k : Sram do
+    used[k] := false;
+  end;
   direct_read := false;
-  if !any_pending & !arm_first & pick_request then
-    direct_read := !held(picked_sram);
-  endif;
-  arm_read := command.opcode = ARM & (arm_first | (!any_pending & !pick_request));
+  pending_read := false;
+  arm_read := false;
 
-  own_read := (queue_wanted & pending_read & !head_other) | (pick_wanted & direct_read);
-  other_read := (pending_read & head_other) | (other_pick(input) & direct_read);
-  walker_reads := pending_read | direct_read;
+  -- Release 1.2: one read a cycle, a forced arm first, then the queue head,
+  -- then the pick, then an arm. A held queue head stays next, and the pick
+  -- of its cycle joins the queue behind it.
+  if RELEASE_1_2_ARM then
+    if arm_forced() then
+      arm_read := true;
+    elsif any_pending then
+      pending_read := !held(head_sram);
+    elsif pick_request then
+      direct_read := !held(picked_sram);
+    else
+      arm_read := arm_waiting();
+    endif;
+    if direct_read then
+      used[picked_sram] := true;
+    endif;
+
+  -- Release 1.4: the queue read takes a forced arm, else the queue head,
+  -- which has its SRAM ahead of the direct read. An arm that is not forced
+  -- waits for an empty queue and yields its SRAM to the direct read.
+  else
+    if arm_forced() then
+      arm_read := true;
+    elsif any_pending then
+      pending_read := !held(head_sram);
+    endif;
+    if pick_request then
+      direct_read := !held(picked_sram) & !(pending_read & head_sram = picked_sram);
+      used[picked_sram] := direct_read;
+    endif;
+    if arm_waiting() & !arm_forced() & !any_pending then
+      arm_read := !used[command.index];
+    endif;
+  endif;
+
   if pending_read then
-    read_sram := head_sram;
-  elsif direct_read then
-    read_sram := picked_sram;
+    assert !used[head_sram] "two walker reads of one SRAM";
+    used[head_sram] := true;
+  elsif arm_read then
+    assert !used[command.index] "two walker reads of one SRAM";
+    used[command.index] := true;
+  endif;
+  pick_yields := false;
+  if pick_request & pending_read then
+    pick_yields := head_sram = picked_sram;
+  endif;
+  own_read := (queue_wanted & pending_read & !head_other) | (pick_wanted & direct_read);
+  own_held := pick_wanted & (conflict(own_sram) | pick_yields);
+
+  -- A walk is read in its pick cycle unless a command holds its SRAM or the
+  -- queue read takes it.
+  if pick_request & !direct_read & !pick_yields then
+    if !conflict(picked_sram) then
+      if held(picked_sram) then
+        error "walk delayed by a hold on another SRAM";
+      elsif arm_forced() then
+        error "walk delayed by a forced arm of another SRAM";
+      else
+        error "walk queued behind a delayed walk";
+      endif;
+    endif;
   endif;
 
-  -- A walk waits only for a command on its own SRAM, for another walk read
-  -- ahead of it, or behind a queue head that waits for its own SRAM.
-  if (pick_wanted | queue_wanted) & !own_read then
-    assert conflict(own_sram) | arm_first | other_read
-           | (head_other & conflict(head_sram))
-      "walk delayed by a hold on another SRAM";
+  -- Queued walks
+  if queue_wanted & !own_read then
+    check_queued_wait(own_sram, head_other);
+  endif;
+  if other_queued & !(pending_read & head_other) then
+    check_queued_wait(other_sram, !head_other);
+  endif;
 
-    -- As written, a walk held on its own SRAM with the walker otherwise idle
-    -- may take one cycle more for each held cycle.
-    if HELD_LATENCY_AS_WRITTEN & !isundefined(next_age) then
+  -- As written, a walk held on its own SRAM with the walker otherwise idle
+  -- may take one cycle more for each held cycle.
+  if HELD_LATENCY_AS_WRITTEN & (pick_wanted | queue_wanted) & !own_read then
+    if !isundefined(next_age) then
       if conflict(own_sram) & !other_queued & !other_pick(input) then
         next_age := next_age - 1;
       else
@@ -950,12 +1028,24 @@ begin
   endif;
 
   -- Cases that the walker check must reach
-  cover "pick queued behind a queue head held on its own SRAM"
-    !WALKER_CHECK | (pick_wanted & !own_read & head_other & conflict(head_sram));
+  cover "pick read past a queue head held on its own SRAM"
+    !WALKER_CHECK | (pick_wanted & own_read & other_queued & conflict(other_sram));
+  cover "pick while the queue holds a walk"
+    !WALKER_CHECK | (pick_wanted & other_queued);
   cover "walk read while a command holds the other SRAM"
     !WALKER_CHECK | (own_read & command_holds() & !conflict(own_sram));
   cover "walk held on its own SRAM"
     !WALKER_CHECK | ((pick_wanted | queue_wanted) & !own_read & conflict(own_sram));
+  cover "pick beside a forced arm of the other SRAM"
+    !WALKER_CHECK | (pick_wanted & arm_forced() & own_sram != command.index);
+  cover "walk held by a forced arm of its own SRAM"
+    !WALKER_CHECK | (pick_request & arm_forced() & picked_sram = command.index);
+  cover "queued walk read beside a direct read"
+    !WALKER_CHECK | (pending_read & direct_read);
+  cover "pick yields its SRAM to a queued walk"
+    !WALKER_CHECK | (pick_wanted & pick_yields);
+  cover "arm read beside a direct read"
+    !WALKER_CHECK | (arm_read & direct_read);
   cover "pick held on its own put-field SRAM"
     !WALKER_CHECK | pick_paused;
   cover "pick while a forced put-field write takes the other SRAM"
@@ -1235,12 +1325,8 @@ begin
 
   -- Descriptor write granted its SRAM, or held
   if descriptor_write() then
-    reads_here := false;
-    if walker_reads then
-      reads_here := read_sram = command.index;
-    endif;
-    assert !(reads_here & command_holds()) "walker read of an SRAM that a command holds";
-    if !reads_here then
+    assert !(used[command.index] & command_holds()) "walker read of an SRAM that a command holds";
+    if !used[command.index] then
       if command.opcode = WRITE_LINK & !command.link_write then
         command.link_write := true;
       else
@@ -1280,7 +1366,12 @@ begin
       if entry.next_valid then
         entry.state := WALKING;
         entry.successor := trigger[entry.descriptor].next;
-        entry.walk_step := own_read ? 1 : 0;
+        if own_read then
+          entry.walk_step := 1;
+        else
+          entry.walk_step := 0;
+          entry.held := own_held;
+        endif;
         undefine entry.no_put;
       else
         free_entry();
@@ -1290,6 +1381,7 @@ begin
     if entry.walk_step = 0 then
       if own_read then
         entry.walk_step := 1;
+        undefine entry.held;
       endif;
     else
       install(entry.successor, window);
@@ -1306,14 +1398,21 @@ begin
     endif;
   endswitch;
 
-  -- An arm that finds the entry taken is refused
-  if command.opcode = ARM & (was = ARMED | was = FIRED) then
+  -- In the walker check an arm read while the entry is taken installs in
+  -- another entry, whose install is not modelled. In the counter check it is
+  -- refused at once.
+  if command.opcode = ARM & arm_read then
     undefine arm_age;
     clear_command();
   endif;
+  if !WALKER_CHECK & command.opcode = ARM & (was = ARMED | was = FIRED) then
+    undefine arm_age;
+    clear_command();
+  endif;
+
   -- The arm's wait counts only the cycles in which the walker keeps it from
   -- a free entry.
-  if command.opcode = ARM & was = FREE then
+  if command.opcode = ARM & (WALKER_CHECK | was = FREE) then
     if command.wait < WRITE_WAIT then
       command.wait := command.wait + 1;
     endif;
@@ -1321,11 +1420,14 @@ begin
 
   -- A held walk's install compares a later window of bus words, so the
   -- window is opened again for the next edge's read. A paused pick moves
-  -- its walk's read in the same way.
+  -- its walk's read in the same way. A walk queued without a conflict on its
+  -- own SRAM keeps the window of its pick, so its put stays under the bound.
   if entry.state = WALKING & !HELD_LATENCY_AS_WRITTEN then
     if entry.walk_step = 0 then
-      undefine next_age;
-      open_window(entry.successor);
+      if entry.held then
+        undefine next_age;
+        open_window(entry.successor);
+      endif;
     endif;
   elsif entry.state = FIRED & pick_paused then
     if entry.next_valid then

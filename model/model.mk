@@ -9,18 +9,20 @@ MODEL_RUMUR   := rumur --threads 2 --deadlock-detection stuck --pack-state off
 # Each model must pass with its current rules and fail on the named property
 # with PLAN_RULES set, which shows that its checks can fail. The cycle model
 # also runs as the walker check, which must fail with the release 1.0 walker
-# hold and with the release 1.1 put-field hold.
+# hold, the release 1.1 put-field hold and the release 1.2 forced ARM.
 MESSAGE_PLAN_ERROR := put of a descriptor disarmed before its pick
 CYCLE_PLAN_ERROR   := counter write held past its bound
 WALKER_1_0_ERROR   := walk delayed by a hold on another SRAM
 PUT_1_1_ERROR      := pick delayed by a forced put-field write to another SRAM
+ARM_1_2_ERROR      := walk delayed by a forced arm of another SRAM
 
 .PHONY: model model-tool
 
 model: $(MODEL_BUILD)/message.pass $(MODEL_BUILD)/cycle.pass \
        $(MODEL_BUILD)/cycle_walker.pass \
        $(MODEL_BUILD)/message_plan.fail $(MODEL_BUILD)/cycle_plan.fail \
-       $(MODEL_BUILD)/cycle_walker_1_0.fail $(MODEL_BUILD)/cycle_walker_put_1_1.fail
+       $(MODEL_BUILD)/cycle_walker_1_0.fail $(MODEL_BUILD)/cycle_walker_put_1_1.fail \
+       $(MODEL_BUILD)/cycle_walker_arm_1_2.fail
 
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found (apt package rumur)"; exit 1; }
@@ -50,6 +52,10 @@ $(MODEL_BUILD)/cycle_walker_put_1_1.m: $(MODEL_BUILD)/cycle_walker.m
 	sed 's/^\(  RELEASE_1_1_PUT_HOLD *: \)false;/\1true;/' $< > $@
 	@grep -q '^  RELEASE_1_1_PUT_HOLD *: true;' $@ || { echo "model: no RELEASE_1_1_PUT_HOLD switch in $<"; exit 1; }
 
+$(MODEL_BUILD)/cycle_walker_arm_1_2.m: $(MODEL_BUILD)/cycle_walker.m
+	sed 's/^\(  RELEASE_1_2_ARM *: \)false;/\1true;/' $< > $@
+	@grep -q '^  RELEASE_1_2_ARM *: true;' $@ || { echo "model: no RELEASE_1_2_ARM switch in $<"; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Checkers
 # -----------------------------------------------------------------------------
@@ -72,6 +78,7 @@ $(MODEL_BUILD)/message_plan.fail:         PLAN_ERROR = $(MESSAGE_PLAN_ERROR)
 $(MODEL_BUILD)/cycle_plan.fail:           PLAN_ERROR = $(CYCLE_PLAN_ERROR)
 $(MODEL_BUILD)/cycle_walker_1_0.fail:     PLAN_ERROR = $(WALKER_1_0_ERROR)
 $(MODEL_BUILD)/cycle_walker_put_1_1.fail: PLAN_ERROR = $(PUT_1_1_ERROR)
+$(MODEL_BUILD)/cycle_walker_arm_1_2.fail: PLAN_ERROR = $(ARM_1_2_ERROR)
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%_checker
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
