@@ -663,13 +663,14 @@ below.
    * - A4
      - A forced ``ARM`` that holds a walk of its own SRAM, with k = 0, gave
        17 cycles from event to put, over the 16 of a held walk. The
-       ``ARM``'s own install comes one edge ahead and owes probes that the
-       probe's side serves first. A forced ``WRITE_TRIGGER`` in the same
-       place gives 15.
+       ``ARM``'s own install, one edge ahead, and a helper's successor, two
+       edges ahead, owe probes that the probe's side serves first. A forced
+       ``WRITE_TRIGGER`` in the same place gives 15.
      - low to medium
      - The interface specification, section 8, gives a late walk 14 + d -
-       k + n cycles, n counting the installs whose probes go first, and
-       names the forced ``ARM``'s 17.
+       k + n cycles, n counting the earlier installs whose probes go first:
+       16 behind a forced ``ARM`` alone (n = 1) and 17 in the review's case
+       (n = 2).
      - Bench section listed in Trigger Engine Verification, section 14
    * - A5
      - The first draft changed no document, so the interface specification

@@ -488,14 +488,16 @@ late install can miss the update of the completing event, and the entry's
 flag is then set by its probe. With the probe's bank idle, the
 event-to-put latency of such a walk is 14 + d - k + n, where the read is d
 cycles late, the completing event came k cycles after the predecessor's,
-and n installs owe probes that the probe's side serves first, whenever k is
-less than d, and at most 8 otherwise. With no other walk queued, n is 0 for
-a held command and the latency at most 16 cycles. A forced ``ARM``'s own
-install comes one edge ahead of the walk that it held, so n is 1 and the
-walk took 17 cycles, and each walk queued ahead adds one install, which
-gave 16 to 18 cycles in the cases measured (Trigger Engine Design Review,
-sections 6 and 8, W2, A4 and A8). A busy bank delays the probe by up to
-``PROBE_WAIT`` cycles more.
+and n counts the earlier installs whose probes are still owed after the
+walk's install and are served first, whenever k is less than d, and at most
+8 otherwise. With the walker otherwise idle, n is 0 and the latency at most
+16 cycles. A forced ``ARM``'s own install is such an install, so a walk
+that a forced ``ARM`` held takes one cycle more than one that a command
+held, and each walk queued ahead can add one. The cases measured gave 16
+and 17 cycles behind a forced ``ARM``, with n of 1 and 2, and 16 to 18
+behind queued walks (Trigger Engine Design Review, sections 6 and 8, W2, A4
+and A8, and Trigger Engine Verification, section 14). A busy bank delays
+the probe by up to ``PROBE_WAIT`` cycles more.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The

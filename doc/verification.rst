@@ -898,3 +898,57 @@ and does the same on every seed. Section 2705 cannot tell a hold of the
 written SRAM from a pause of every pick, which section 2706 checks, and
 sections 2705 and 2706 hold each fire with at most two writes, one trial
 per SRAM, at ``WRITE_WAIT`` 1 only.
+
+14. Release 1.4 Checks
+======================
+
+Release 1.4 gives the walker a second read (``eco/arm/rtl.patch``), so that
+a forced ``ARM`` delays no walk of another trigger-word SRAM. Its testbench
+patch (``eco/arm/tb.patch``, applied after the 1.2 patches) adds directed
+procedures at the end of the ``chains`` run, after the 1.2 checks, each from
+a core reset, with every event and command at a planned edge as in sections
+12 and 13. Every measured successor in sections 2800 to 2807 is complete at
+its install only through the oldest of the install's three edges of bus
+history, so it leaves exactly at the bound of 8 when its walk is read in its
+pick's cycle, and a walk read one cycle late waits for its probe. Every put
+that these sections time adds to ``event_to_put_cycles``, and none is
+excluded, because no walk reads the ``ARM``'s SRAM from its forced edge on.
+
+The procedures are listed below.
+
+======================  =======  ============================================
+Procedure               Section  Checks
+======================  =======  ============================================
+Forced ``ARM`` beside   2800     With ``WRITE_WAIT`` at 1 and at 16, busy
+a pick                  2801     picks read successors in the ``ARM``'s own
+                                 SRAM in each cycle of its wait, so that it
+                                 is forced. A head is picked at the forced
+                                 edge, or one or two edges later, and its
+                                 successor, in each of the other SRAMs, is
+                                 completed by the head's own event. Every
+                                 timed put must come within 8 cycles, and the
+                                 ``ARM`` must wait its whole bound.
+Mixed busy picks        2802     The same, with every other busy pick reading
+                        2803     another SRAM than the ``ARM``'s.
+Stream with forced      2804     Two chains pick and read a successor in
+``ARM`` commands        2805     every cycle for 300 steps with
+                                 ``launch_ready`` high, with 24 (``WRITE_WAIT``
+                                 1) or 11 (16) ``ARM`` commands at random
+                                 gaps and SRAMs. Every step within 8 cycles.
+Walks after a forced    2806     Walks picked in consecutive cycles from the
+``ARM``                 2807     forced edge, with the ``ARM`` in each SRAM in
+                                 turn. Every step within 8 cycles.
+======================  =======  ============================================
+
+The bench cannot see whether an ``ARM`` was forced. Each ``ARM`` has a
+``DISARM`` of a spare descriptor transferred behind it, and the gap to it is
+at least ``WRITE_WAIT`` + 3 cycles only for an ``ARM`` that waited its whole
+bound, and at most ``WRITE_WAIT`` + 10. All eight sections fail on the 1.2
+RTL, with 15 cycles at ``WRITE_WAIT`` 1 and 30 at 16 in V2's case, and the
+streams and queued walks up to 461 and 48 cycles, and all twelve runs pass
+on the 1.4 RTL (run arm_bench). Offsets 1 and 2 of sections 2800 to 2803
+pass on the 1.2 RTL by design. The ``ARM``-wait checks were seen to fail on
+a copy whose ``ARM`` is taken at once and on one whose ``ARM`` is never
+forced. The stress sections never let a forced ``ARM`` meet a walk of its
+own SRAM, and only the transmit port carries their events.
+
