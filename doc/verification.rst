@@ -952,25 +952,26 @@ a copy whose ``ARM`` is taken at once and on one whose ``ARM`` is never
 forced. The stress sections never let a forced ``ARM`` meet a walk of its
 own SRAM, and only the transmit port carries their events.
 
-Sections 2808 to 2812 follow, from the two reviews of the change (Trigger
+Sections 2808 to 2814 follow, from the two reviews of the change (Trigger
 Engine Design Review, section 8). They are listed below.
 
 ======================  =======  ============================================
 Procedure               Section  Checks
 ======================  =======  ============================================
-Loops of one SRAM       2808     Twelve self-linked loops in one trigger-word
-under forced commands   2809     SRAM are picked in every cycle, and twelve
-                                 ``ARM`` commands (2808, ``WRITE_WAIT`` 16)
-                                 or ``WRITE_TRIGGER`` and ``WRITE_LINK``
-                                 commands (2809, ``WRITE_WAIT`` 4) of that
-                                 SRAM are forced among them. The loop held
-                                 by each command must launch again within
-                                 14 cycles of its held put for the first
-                                 command and 27 for the later ones, and
-                                 every loop at least once in every 27
-                                 cycles (interface specification, section
-                                 7.3, with 12 loops).
-Late walks              2810     A head's successor S in SRAM x is held by a
+Loops of one SRAM       2808     Twelve (2808, 2809) or three (2810, 2811)
+under forced commands   2809     self-linked loops in one trigger-word SRAM
+                        2810     are picked in every cycle, and twelve
+                        2811     ``ARM`` commands (``WRITE_WAIT`` 16) or
+                                 ``WRITE_TRIGGER`` and ``WRITE_LINK``
+                                 commands (``WRITE_WAIT`` 4) of that SRAM
+                                 are forced among them. With L loops, the
+                                 loop held by each command must launch
+                                 again within L + 2 cycles of its held put
+                                 for the first command and 2L + 3 for the
+                                 later ones, and every loop at least once in
+                                 every 2L + 3 cycles (interface
+                                 specification, section 7.3).
+Late walks              2812     A head's successor S in SRAM x is held by a
                                  command on x in five ways: a forced
                                  ``ARM`` with a helper whose successor owes
                                  probes, the same with that successor
@@ -984,11 +985,11 @@ Late walks              2810     A head's successor S in SRAM x is held by a
                                  8 for k >= d. These are true conflicts and
                                  stay out of ``event_to_put_cycles``; the
                                  helpers and heads enter it at 8.
-``ARM`` beside picks    2811     Section 2300 with its loops, held descriptor
+``ARM`` beside picks    2813     Section 2300 with its loops, held descriptor
 of its own SRAM                  and armed descriptor in one SRAM, so that
                                  both ``ARM`` commands are forced, with the
                                  checks of section 2300.
-Probe past its wait     2812     In the ``probes`` run, with ``PROBE_WAIT``
+Probe past its wait     2814     In the ``probes`` run, with ``PROBE_WAIT``
                                  0 (128 cycles): for each entry e from 1 to
                                  31, a head's successor installs into e and
                                  an ``ARM`` into e - 1 at one edge, and both
@@ -999,15 +1000,18 @@ Probe past its wait     2812     In the ``probes`` run, with ``PROBE_WAIT``
 ======================  =======  ============================================
 
 On the draft of the change in which the direct read won the SRAM, sections
-2808 and 2809 fail (a held loop launched again after 454 and 231 cycles),
-and 2810 fails in its queued kinds (8 cycles, not 16 and 18). Section 2810
-also failed on copies with four and with two edges of history, and on
-copies whose commands or ``ARM`` commands are forced at once. Section 2812
-fails on the 1.2 RTL, whose walker never installs twice at one edge, and on
-a copy whose receive age wraps past 127 in entry 19, the control mutant
-that survived the first 1.4 bench (``puts 137 and 265 cycles after the
-ARM``). Section 2811 failed on copies whose ``ARM`` is taken at once or
-forced late, and whose ``DISARM`` matches nothing. The bench cannot see the
-queue read, so the held loop's bound is judged on its loop's next put. The
-n of section 2810 was counted from traces of the 1.4 RTL, and section 2812
+2808 to 2811 fail (a held loop launched again after 454 cycles), 2812 fails
+in its queued kinds (8 cycles, not 16 and 18), and 2813 finds loops that
+launch nothing for 217 cycles. Section 2812 also failed on copies with four
+and with two edges of history, and on copies whose commands or ``ARM``
+commands are forced at once. Section 2814 fails on the 1.2 RTL, whose
+walker never installs twice at one edge, and on a copy whose receive age
+wraps past 127 in entry 19, the control mutant that survived the first 1.4
+bench (``puts 137 and 265 cycles after the ARM``). Section 2813 failed on
+copies whose ``ARM`` is taken at once or forced late, and whose ``DISARM``
+matches nothing. The 1.2 RTL passes sections 2808 to 2813. The bench cannot
+see the queue read, so a held loop's bound is judged on its loop's next
+put, and with twelve loops a walk read up to about 10 cycles late would
+pass, where the three-loop trials catch one more than 3 cycles late. The n
+of section 2812 was counted from traces of the 1.4 RTL, and section 2814
 covers the receive age only, in pairs of entries e - 1 and e.

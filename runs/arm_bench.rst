@@ -74,3 +74,42 @@ let a forced ``ARM`` meet a walk of its own SRAM, so the true conflict of a
 forced ``ARM`` and the queue that follows it are not timed here. Offsets 1
 and 2 of sections 2800 to 2803 pass on the 1.2 RTL by design. Only the
 transmit port carries the streams' events.
+
+5. Sections 2808 to 2814
+========================
+
+The reviews of the change (Trigger Engine Design Review, section 8) gave
+five more sections, which ran on the 1.4 RTL, on the draft of commit
+b61bb1d, in which the direct read won the SRAM, and on the copies that
+Trigger Engine Verification, section 14, lists. On the 1.4 RTL all twelve
+runs pass, and the new lines of ``chains`` and ``probes`` are listed below.
+::
+
+   NOTE 12 loops in one SRAM under forced ARMs, WRITE_WAIT 16: held walks
+     launched again within 13 cycles, every loop within 13 (bounds 14 and 27)
+   NOTE late walk, forced ARM of the walk's SRAM: successor event to put
+     17 8 7 6 cycles at k = 0 to 3 (figure 17 <=8 <=8 <=8)
+   NOTE late walk, two walks queued ahead, forced WRITE_LINK: successor event
+     to put 18 17 8 7 cycles at k = 0 to 3 (figure 18 17 <=8 <=8)
+   NOTE event_to_put over 36 true conflicts: worst 18 cycles
+   FIGURE event_to_put_cycles 8
+   NOTE receive probes past their wait, PROBE_WAIT 128: puts 137/138 ...
+     137/138 cycles after the ARM (entries e - 1/e) for e = 1 to 31
+
+On the draft the ``chains`` run fails with 20 errors, all in the new
+sections:
+::
+
+   section 2808: loops in one SRAM under forced ARMs, WRITE_WAIT 16, SRAM 2:
+     the walk of loop 1306 held at cycle 71403 by command 0 (opcode 5)
+     launched again 454 cycles after its put (bound 14) (12 of 12 held walks
+     over)
+   section 2812: late walk, two walks queued ahead, forced WRITE_LINK,
+     ..., k = 0: successor 1305 put 8 cycles after its event, not 18
+
+The sign-off command's source checks of the 1.4 copy at commit de7c425
+(``make arm-signoff-source``) passed the bench (16 of 16 items), coverage
+(583 of 583 lines, 242 of 242 branches) and mutants (29 of 30, and 18 of 20
+in control logic). The survivors are mutants 7 and 105, as in release 1.3,
+and mutant 109 (Trigger Engine Verification, section 9).
+
