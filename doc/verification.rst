@@ -650,6 +650,21 @@ change, but the group there also holds the patched walker, on which the
 proof was not run.
 
 
+9.5 Release 1.4 Draw
+--------------------
+
+The 1.4 RTL changes the walker, so the check drew its control mutants
+anew. On the 1.4 RTL with sections 2800 to 2814 the check caught 29 of 30
+mutants over all modules and 18 of 20 in control logic (``make
+arm-signoff-source``). The survivors were mutants 7 and 105, as in section
+9.3 and 9.2, and mutant 109, ``~link_cut`` stuck at 1 in entry 8's
+queued-walk flag. Section 903 caught 109 on the 1.2 RTL through a walk that
+a link write queued, but under the 1.4 rule a pick's walk is queued only
+when its own SRAM is held or taken by the queue read, so section 2815 was
+written for it (section 14). The draft of the 1.4 RTL drew mutant 110, a
+receive probe age that wraps past 127 in entry 19, which survived until
+section 2814 was written.
+
 10. Not Covered
 ===============
 
@@ -952,7 +967,7 @@ a copy whose ``ARM`` is taken at once and on one whose ``ARM`` is never
 forced. The stress sections never let a forced ``ARM`` meet a walk of its
 own SRAM, and only the transmit port carries their events.
 
-Sections 2808 to 2814 follow, from the two reviews of the change (Trigger
+Sections 2808 to 2815 follow, from the two reviews and the mutant check of the change (Trigger
 Engine Design Review, section 8). They are listed below.
 
 ======================  =======  ============================================
@@ -997,6 +1012,15 @@ Probe past its wait     2814     In the ``probes`` run, with ``PROBE_WAIT``
                                  stream keeps busy. Both must launch once,
                                  128 to 174 cycles after the ``ARM`` and at
                                  most one cycle apart.
+``DISARM`` at the pick  2815     In each trigger-word SRAM x, with
+of a queued walk                 ``WRITE_WAIT`` 1, a forced ``WRITE_LINK`` of
+                                 x queues two walks, and a head in entry 8
+                                 is picked, with next link D in x, while
+                                 the queue read takes x and a ``DISARM`` of
+                                 D acts. Entry 8 must be freed (``STATUS``
+                                 shows only the 5 fillers in use), and D
+                                 must not launch after its ``DISARM`` when a
+                                 later event completes it.
 ======================  =======  ============================================
 
 On the draft of the change in which the direct read won the SRAM, sections
@@ -1015,3 +1039,12 @@ put, and with twelve loops a walk read up to about 10 cycles late would
 pass, where the three-loop trials catch one more than 3 cycles late. The n
 of section 2812 was counted from traces of the 1.4 RTL, and section 2814
 covers the receive age only, in pairs of entries e - 1 and e.
+
+Section 2815 catches the control mutant that survived the bench with
+sections 2800 to 2814, ``~link_cut`` stuck at 1 in entry 8's queued-walk
+flag (section 9.5). On a copy with that mutant the ``chains`` run fails
+with 16 errors, two in each trial (``STATUS reads 00000601 after the
+trial, 6 entries in use, not 5`` and ``successor 1304 launched 177 cycles
+after its DISARM``). The bench cannot see the pick or the queue read at the
+ports, and the section covers entry 8 and the route through a queued walk
+only.

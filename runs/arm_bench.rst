@@ -113,3 +113,26 @@ The sign-off command's source checks of the 1.4 copy at commit de7c425
 in control logic). The survivors are mutants 7 and 105, as in release 1.3,
 and mutant 109 (Trigger Engine Verification, section 9).
 
+6. Section 2815
+===============
+
+Mutant 109 survived the sections above (section 5). Section 2815 picks a
+head in entry 8, whose next link D is disarmed in the cycle of its pick,
+while the queue read takes its SRAM, in each trigger-word SRAM. On the 1.4
+RTL all twelve runs pass, and ``chains`` adds one line:
+::
+
+   NOTE DISARM of the successor of a queued walk: entries in use after the
+     trial 5 5 5 5 5 5 5 5
+
+On a copy with the mutant in entry 8 alone, ``chains`` fails with 16 errors,
+all in section 2815:
+::
+
+   BENCH ERROR cycle 80348 ring 9448 section 2815: DISARM of the successor of
+     a queued walk in entry 8, SRAM 0: STATUS reads 00000601 after the trial,
+     6 entries in use, not 5
+
+The mutant count with section 2815 comes from the record run of release 1.4
+(run release_1_4).
+
