@@ -161,8 +161,12 @@ check-design: $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_LEVEL ?= base
 CHECK_ARGS   = $(addprefix --lef ,$(LEF_FILES)) --config flow/config.mk --limits signoff/$(DESIGN).limits.toml
 
-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECK_DEF)
-	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) \
+# The floorplan that a level's placed design is held to; a level built in a
+# folder of its own names its own.
+FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
+
+check-floorplan: $(FLOORPLAN_DEF) $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(CHECK_DEF) \
 	  $(CHECK_ARGS) --chains --level $(CHECK_LEVEL)
 
 test-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECK_DEF)

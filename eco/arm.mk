@@ -77,6 +77,7 @@ $(ARM_FLOW_FINAL): FORCE $(ARM_SOURCE)/.patched
 endif
 
 $(ARM_FLOW_BUILD)/final/final.def $(ARM_FLOW_BUILD)/final/final.v: $(ARM_FLOW_FINAL)
+$(ARM_FLOW_BUILD)/results/2_floorplan.def: $(ARM_FLOW_FINAL)
 
 # Spares by the 1.2 spare stage into the routed database's fill
 $(eval $(call spare_level,ARM_BASE,$(ARM_BASE_BUILD),$(ARM_FLOW_FINAL),$(ARM_FLOW_BUILD)/final/final.def,,))

@@ -211,14 +211,17 @@ put-eco-checks:
 	  $(call level_checks,$(PUT_ECO_LAYOUT),$(PUT_ECO_BUILD)/checks,eco)
 
 # The arm levels are compared with the 1.3 floorplan, which is the 1.2 one.
-arm-base-checks: $(ARM_SOURCE)/.patched
+# Their floorplan check reads the 1.4 base's own floorplan, because a
+# release of the arm levels alone builds no 1.0 base.
+arm-base-checks: $(ARM_SOURCE)/.patched $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
 	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(PUT_BASE_LAYOUT)/final.def \
+	  FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_BASE_LAYOUT),$(ARM_BASE_BUILD)/checks,base)
 
-arm-eco-checks:
+arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
-	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def \
+	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
 
 # =============================================================================
