@@ -15,6 +15,22 @@ trigger_engine,setup_slack_ns,0.035953
 trigger_engine,synth_cells,39856
 trigger_engine,timed_endpoints,50892
 trigger_engine,wire_length_um,628829
+trigger_engine_arm,bench_event_to_put_cycles,6
+trigger_engine_arm,bench_launches_per_cycle,1
+trigger_engine_arm,bench_updates_per_cycle,2
+trigger_engine_arm,cell_area_um2,8648.52
+trigger_engine_arm,core_area_um2,60548.8
+trigger_engine_arm,die_area_um2,62783.4
+trigger_engine_arm,excepted_endpoints,27474
+trigger_engine_arm,exceptions,14
+trigger_engine_arm,hold_slack_ns,0.012827
+trigger_engine_arm,max_delays_ns,11
+trigger_engine_arm,period_ns,1.17647
+trigger_engine_arm,power_mw,95.2291
+trigger_engine_arm,setup_slack_ns,0.061297
+trigger_engine_arm,synth_cells,47124
+trigger_engine_arm,timed_endpoints,51112
+trigger_engine_arm,wire_length_um,732919
 trigger_engine_eco,bench_event_to_put_cycles,6
 trigger_engine_eco,bench_launches_per_cycle,1
 trigger_engine_eco,bench_updates_per_cycle,2
@@ -31,6 +47,22 @@ trigger_engine_eco,setup_slack_ns,0.035953
 trigger_engine_eco,synth_cells,39856
 trigger_engine_eco,timed_endpoints,50892
 trigger_engine_eco,wire_length_um,637399
+trigger_engine_eco_arm,bench_event_to_put_cycles,6
+trigger_engine_eco_arm,bench_launches_per_cycle,1
+trigger_engine_eco_arm,bench_updates_per_cycle,2
+trigger_engine_eco_arm,cell_area_um2,8648.52
+trigger_engine_eco_arm,core_area_um2,60548.8
+trigger_engine_eco_arm,die_area_um2,62783.4
+trigger_engine_eco_arm,excepted_endpoints,27474
+trigger_engine_eco_arm,exceptions,14
+trigger_engine_eco_arm,hold_slack_ns,0.012827
+trigger_engine_eco_arm,max_delays_ns,11
+trigger_engine_eco_arm,period_ns,1.17647
+trigger_engine_eco_arm,power_mw,95.2564
+trigger_engine_eco_arm,setup_slack_ns,0.061297
+trigger_engine_eco_arm,synth_cells,47124
+trigger_engine_eco_arm,timed_endpoints,51112
+trigger_engine_eco_arm,wire_length_um,745881
 trigger_engine_eco_put,bench_event_to_put_cycles,6
 trigger_engine_eco_put,bench_launches_per_cycle,1
 trigger_engine_eco_put,bench_updates_per_cycle,2
