@@ -32,3 +32,4 @@ put_layout,1.2 put-field hold RTL on the 1.2 floorplan,eco_5_final,33.5,0.0,12.9
 release_1_3,1.2 put-field hold RTL on the 1.2 floorplan,eco_5_final,33.5,0.0,12.9,4,0,48286,7647.3,0.540,release 1.3 from clean clones beside the lock; make signoff RECORD=1 LEVELS=put-base put-eco on 4232f47 6 of 6 in 52 min and RELEASE=1 on db2c901 6 of 6 in 49 min; SIGNOFF PASS at both levels with lock and record; own checks and floorplan comparison pass at both; overflow column base before detailed routing
 arm_bench,forced ARM bench sections on the 1.2 and 1.4 RTL,bench,,,,,,,,,sections 2800 to 2807 in chains: 1.2 RTL fails 8 of 8 (V2 case 15 cycles at WRITE_WAIT 1 and 30 at 16; streams worst 461); 1.4 RTL 12 of 12 runs pass with event_to_put_cycles 8
 arm_layout,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648.5,0.557,new implementation after the ECO measure (7145 cells over the 1.2 netlist; cone patch stops at 45 new register inputs): base flow then the 1.2 spare stage (99 clusters 1510 cells) then the port ECO (146 moved 291 nets rerouted); development sign-off passes all but record at both levels; floorplan comparison equal to both 1.3 levels
+release_1_4,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648.5,0.557,release 1.4 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco on 4e7ce60 in 39 min (sign-off PASS both; own checks failed on a missing floorplan DEF rule and passed after 8f18bf4 in the same build) and RELEASE=1 on 21630d7 6 of 6 in 41 min; SIGNOFF PASS at both levels with lock and record; mutants 29/30 and 19/20
