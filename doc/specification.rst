@@ -237,6 +237,13 @@ counters for every entry, and the launch unit holds the four-place output
 buffer in flops. The descriptor store is mostly wiring, since its SRAMs carry
 the storage.
 
+Release 1.4's second walker read corrects these sizes. At 32 entries its
+netlist has 47,124 cells flat, 7,145 more than the 1.2 RTL's, because each
+entry takes each of its 139 field bits from either read, and its layouts
+hold 56,127 logic cells and 1,510 spare cells (section 9, run arm_layout),
+against about 50,000 planned. The cells fill 53.9% of the core at the
+floorplan, inside the bound of section 6.2.
+
 6.2 Floorplan
 -------------
 
