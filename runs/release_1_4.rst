@@ -118,5 +118,6 @@ layouts equal those of these runs. No top level read them.
 13 of 13 steps in 899 seconds, among them the source checks of the 1.4
 copy with coverage and mutants and ``--early`` of both 1.4 levels. The
 same on commit 21630d7, the release run's, passed 13 of 13 in 1,102
-seconds while the release run shared the machine. The early runs of the
+seconds while the release run shared the machine, and on commit 52b06d2,
+which adds documents only, 13 of 13 in 898 seconds. The early runs of the
 1.1 and 1.2 levels left CI in this release.
