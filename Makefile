@@ -48,7 +48,7 @@ $(KIT)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 # =============================================================================
 
 INPUTS_synth   = $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(LIBERTY_SLOW)
-SETTINGS_synth = $(TOP) $(THREADS)
+SETTINGS_synth = $(TOP) $(THREADS) $(TIMING_SETTINGS)
 
 synth: $(SYNTH_NETLIST)
 
@@ -97,7 +97,7 @@ export PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M
        PDN_M6_OFFSET PDN_M7_WIDTH PDN_M7_SPACING PDN_V6_CUT_PITCH
 
 FLOW_COMMON     = flow/load.tcl flow/save.tcl $(SDC_FLOW) $(SDC_FUNC) $(LEF_FILES) $(LIBERTY_SLOW)
-LAYOUT_SETTINGS = $(THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE)
+LAYOUT_SETTINGS = $(THREADS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(DONT_USE) $(TIMING_SETTINGS)
 
 # $(call stage,name,script,input)
 define stage
@@ -107,7 +107,7 @@ define stage
 endef
 
 INPUTS_floorplan   = $(SYNTH_NETLIST) $(GEOMETRY) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-                     flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+                     flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_PIN_MOVES)
 SETTINGS_floorplan = $(LAYOUT_SETTINGS) $(PLACE_SITE) $(TAP_CELL) $(TAP_DISTANCE) $(PDN_M5_WIDTH) \
                      $(PDN_M5_SPACING) $(PDN_M5_PITCH) $(PDN_M5_OFFSET) $(PDN_M6_WIDTH) $(PDN_M6_SPACING) \
                      $(PDN_M6_PITCH) $(PDN_M6_OFFSET) $(PDN_M7_WIDTH) $(PDN_M7_SPACING) $(PDN_V6_CUT_PITCH)
@@ -307,5 +307,6 @@ include flow/layout.mk
 -include eco/spare.mk
 -include eco/put.mk
 -include eco/arm.mk
+-include eco/fast.mk
 include flow/release.mk
 -include flow/handoff.mk

@@ -2,21 +2,32 @@
 # func.sdc    functional mode constraints of the trigger engine
 # =============================================================================
 
-# The revised top level tightens the event and launch budgets. Setting
-# EVENT_INPUT_PS and LAUNCH_OUTPUT_PS (Tcl or environment) times the base
-# against them without a second file.
+# The revised top level tightens the event and launch budgets, and the 1 GHz
+# grade shortens the core clock's period with every core port budget. A
+# setting of the same name (Tcl or environment; Tcl wins) times a level
+# against them without a second file; unset, each keeps the base's value.
+set clock_period_ps  1176.47
+set command_ps       470
 set event_input_ps   530
+set event_ready_ps   530
 set launch_output_ps 470
-if {[info exists ::env(EVENT_INPUT_PS)]}   { set event_input_ps   $::env(EVENT_INPUT_PS) }
-if {[info exists ::env(LAUNCH_OUTPUT_PS)]} { set launch_output_ps $::env(LAUNCH_OUTPUT_PS) }
-if {[info exists ::EVENT_INPUT_PS]}        { set event_input_ps   $::EVENT_INPUT_PS }
-if {[info exists ::LAUNCH_OUTPUT_PS]}      { set launch_output_ps $::LAUNCH_OUTPUT_PS }
+set launch_ready_ps  470
+set port_input_ps    530
+set port_output_ps   470
+foreach {setting name} {
+  CLOCK_PERIOD_PS clock_period_ps COMMAND_PS command_ps EVENT_INPUT_PS event_input_ps
+  EVENT_READY_PS event_ready_ps LAUNCH_OUTPUT_PS launch_output_ps LAUNCH_READY_PS launch_ready_ps
+  PORT_INPUT_PS port_input_ps PORT_OUTPUT_PS port_output_ps
+} {
+  if {[info exists ::env($setting)] && $::env($setting) ne ""} { set $name $::env($setting) }
+  if {[info exists ::$setting]} { set $name [set ::$setting] }
+}
 
 # =============================================================================
 # Clocks
 # =============================================================================
 
-create_clock -name clk      -period 1176.47 [get_ports clk]
+create_clock -name clk      -period $clock_period_ps [get_ports clk]
 create_clock -name ring_clk -period 10000   [get_ports ring_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -59,9 +70,9 @@ set ring_clock [at_mean_arrival ring_clk]
 # Core clock: command port
 # =============================================================================
 
-set_input_delay  {*}$core_clock -max 470 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$core_clock -max $command_ps [get_ports {cmd_valid cmd_data[*]}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$core_clock -max 470 [get_ports cmd_ready]
+set_output_delay {*}$core_clock -max $command_ps [get_ports cmd_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports cmd_ready]
 
 # =============================================================================
@@ -71,7 +82,7 @@ set_output_delay {*}$core_clock -min 0   [get_ports cmd_ready]
 set event_inputs [get_ports {tx_event_valid tx_event_data[*] rx_event_valid rx_event_data[*]}]
 set_input_delay  {*}$core_clock -max $event_input_ps $event_inputs
 set_input_delay  {*}$core_clock -min 0               $event_inputs
-set_output_delay {*}$core_clock -max 530 [get_ports {tx_event_ready rx_event_ready}]
+set_output_delay {*}$core_clock -max $event_ready_ps [get_ports {tx_event_ready rx_event_ready}]
 set_output_delay {*}$core_clock -min 0   [get_ports {tx_event_ready rx_event_ready}]
 
 # =============================================================================
@@ -80,7 +91,7 @@ set_output_delay {*}$core_clock -min 0   [get_ports {tx_event_ready rx_event_rea
 
 set_output_delay {*}$core_clock -max $launch_output_ps [get_ports {launch_valid launch_data[*]}]
 set_output_delay {*}$core_clock -min 0                 [get_ports {launch_valid launch_data[*]}]
-set_input_delay  {*}$core_clock -max 470 [get_ports launch_ready]
+set_input_delay  {*}$core_clock -max $launch_ready_ps [get_ports launch_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports launch_ready]
 
 # =============================================================================
@@ -95,9 +106,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core_clock -max 530 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay  {*}$core_clock -max $port_input_ps [get_ports [concat scan_en $core_scan_in]]
 set_input_delay  {*}$core_clock -min 0   [get_ports [concat scan_en $core_scan_in]]
-set_output_delay {*}$core_clock -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -max $port_output_ps [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports $core_scan_out]
 
 # =============================================================================

@@ -19,6 +19,13 @@ SDC_FUNC      = constraints/func.sdc
 SDC_SHIFT     = constraints/shift.sdc
 SDC_FLOW      = constraints/flow.sdc
 
+# The core clock's period and port budgets, which constraints/func.sdc reads
+# from the environment; unset, it keeps the base's. The 1 GHz grade sets
+# them on its sub-make's command line (eco/fast.mk).
+TIMING_VARIABLES = CLOCK_PERIOD_PS COMMAND_PS EVENT_INPUT_PS EVENT_READY_PS LAUNCH_OUTPUT_PS LAUNCH_READY_PS \
+                   PORT_INPUT_PS PORT_OUTPUT_PS
+TIMING_SETTINGS  = $(foreach variable,$(TIMING_VARIABLES),$(if $($(variable)),$(variable)=$($(variable))))
+
 # Setup corner: SS, 0.63 V, 100 C. LVT first, SLVT for the critical paths,
 # and the macros last because the first file sets the units.
 LIB_GROUPS    = AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120
