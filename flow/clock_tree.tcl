@@ -58,7 +58,7 @@ report_clock_skew -hold -digits 1 >> $reports/$stage.skew.rpt
 report_checks -path_delay max -digits 1 > $reports/$stage.before_repair.rpt
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 
 detailed_placement
 check_placement -verbose

@@ -127,6 +127,7 @@ PLACE_DENSITY   = 0.60
 PLACE_SEED      = 1
 SCAN_CHAINS     = 16
 SETUP_MARGIN    = 0
+PLACE_ROUTABILITY = 0
 
 # =============================================================================
 # Clock tree
@@ -147,12 +148,18 @@ CTS_BUFFER_DISTANCE = 60
 RING_BUFFER     = BUFx8_ASAP7_75t_L
 HOLD_MARGIN     = 10
 
+# Options of the hold repair from the tree on
+HOLD_REPAIR_OPTIONS =
+
 # =============================================================================
 # Routing
 # =============================================================================
 
 GRT_ADJUSTMENT    = 0.25
 GRT_ADJUSTMENT_M6 = 0.15
+
+# Options of the setup repair on the global route's wires
+GROUTE_REPAIR_OPTIONS =
 
 # The trigger-word read mux takes data from all eight SRAMs of the west
 # column in its first level, so its wires meet where the second pair's

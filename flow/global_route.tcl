@@ -30,8 +30,8 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -digits 1 > $reports/$stage.before_repair.rpt
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(GROUTE_REPAIR_OPTIONS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 file delete -force $reports/$stage.congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
