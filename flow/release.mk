@@ -19,7 +19,7 @@ SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if
 
 # LEVELS chooses the levels whose sign-off runs. Their layouts need those
 # that they start from, which make builds in any case.
-ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco arm-base arm-eco
+ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco arm-base arm-eco fast
 LEVELS       ?= $(ALL_LEVELS)
 ifneq ($(filter-out $(ALL_LEVELS),$(LEVELS)),)
 $(error LEVELS may hold only $(ALL_LEVELS))
@@ -55,6 +55,7 @@ PUT_BASE_LAYOUT    = $(call layout_folder,$(PUT_BASE_BUILD)/final,$(PUT_BASE_BUI
 PUT_ECO_LAYOUT     = $(call layout_folder,$(PUT_ECO_BUILD)/final,$(PUT_ECO_BUILD)/results/eco_5_final.odb)
 ARM_BASE_LAYOUT    = $(call layout_folder,$(ARM_BASE_BUILD)/final,$(ARM_BASE_BUILD)/results/spare_3_final.odb)
 ARM_ECO_LAYOUT     = $(call layout_folder,$(ARM_ECO_BUILD)/final,$(ARM_ECO_BUILD)/results/eco_5_final.odb)
+FAST_LAYOUT        = $(call layout_folder,$(FAST_LEVEL_BUILD)/final,$(FAST_LEVEL_BUILD)/results/spare_3_final.odb)
 
 # =============================================================================
 # Steps
@@ -85,6 +86,9 @@ arm-base-layout: $(addprefix $(ARM_BASE_LAYOUT)/,$(FINAL_FILES)) \
                  $(if $(findstring /.,$(ARM_BASE_LAYOUT)),,$(ARM_BASE_BUILD)/results/spare_3_final.odb $(ARM_BASE_BUILD)/reports/spare.rpt)
 
 arm-eco-layout: $(addprefix $(ARM_ECO_LAYOUT)/,$(FINAL_FILES))
+
+fast-layout: $(addprefix $(FAST_LAYOUT)/,$(FINAL_FILES)) \
+             $(if $(findstring /.,$(FAST_LAYOUT)),,$(FAST_LEVEL_BUILD)/results/spare_3_final.odb $(FAST_LEVEL_BUILD)/reports/spare.rpt)
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -168,6 +172,15 @@ arm-eco-signoff: $(ARM_ECO_LAYOUT)/final.def $(ARM_ECO_LAYOUT)/final.gds $(ARM_B
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(ARM_ECO_DESIGN))
 
+# The 1 GHz grade names its own RTL. Its outline, pins and pin order are
+# frozen against the 1.4 revised top, whose slot it takes.
+fast-signoff: $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.gds $(ARM_ECO_LAYOUT)/final.def \
+              $(FAST_SOURCE)/.patched $(FAST_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(FAST_CONFIG) -D slot=$(ARM_ECO_BUILD) -D fast=$(FAST_BUILD) -D build=$(FAST_LEVEL_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(FAST_LEVEL)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(FAST_LEVEL))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -223,6 +236,15 @@ arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
 	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
+
+# The grade is compared with the 1.4 revised top's floorplan, and its checks
+# time it at its own period. Its launch pins stand where the revised top's
+# do.
+fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan $(FAST_TIMING) \
+	  RESET_RTL_FILES="$(FAST_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def \
+	  FLOORPLAN_DEF=$(FAST_FLOW_BUILD)/results/2_floorplan.def \
+	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,eco)
 
 # =============================================================================
 # Release
