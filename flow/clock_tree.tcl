@@ -22,7 +22,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # the builder from spending skew on data paths.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(CTS_OPTIONS)
 
 # A clock with few registers can be left without a buffer, and the port
 # would then drive its clock pins directly.

@@ -127,7 +127,6 @@ PLACE_DENSITY   = 0.60
 PLACE_SEED      = 1
 SCAN_CHAINS     = 16
 SETUP_MARGIN    = 0
-PLACE_ROUTABILITY = 0
 
 # =============================================================================
 # Clock tree
@@ -145,6 +144,9 @@ CTS_MAX_SKEW    = 40
 # between tree cells, nets that feed clock gates and lower tree levels ran
 # 120 um and reached 88 ps at the slow corner.
 CTS_BUFFER_DISTANCE = 60
+
+# Further options of the tree builder
+CTS_OPTIONS =
 RING_BUFFER     = BUFx8_ASAP7_75t_L
 HOLD_MARGIN     = 10
 
