@@ -2,12 +2,13 @@
 # fast.mk    the 1 GHz speed grade of release 1.5 (trigger_engine_fast)
 # =============================================================================
 
-# The 1.4 sources stay as they are. The grade's RTL is the 1.4 copy with the
-# grade's own patch applied (eco/fast/rtl.patch), and its bench is the 1.4
-# bench unchanged.
+# The 1.4 sources stay as they are. The grade's RTL and bench are those of
+# 1.4. FAST_READ_TREE=1 adds the trigger-word read tree, which was measured
+# and not taken (run fast_layout).
+FAST_READ_TREE ?= 0
 FAST_BUILD   ?= build/fast
 FAST_SOURCE   = build/fast/source
-FAST_PATCHES  = $(ARM_PATCHES) $(wildcard eco/fast/rtl.patch)
+FAST_PATCHES  = $(ARM_PATCHES) $(if $(filter 1,$(FAST_READ_TREE)),eco/fast/read_tree.patch)
 FAST_DESIGN_JSON = eco/fast/design.json
 FAST_RTL      = $(addprefix $(FAST_SOURCE)/,$(RTL_FILES))
 FAST_SYNTH    = $(FAST_BUILD)/synth/synth.v
@@ -77,22 +78,26 @@ FAST_FLOW_FINAL = $(FAST_FLOW_BUILD)/results/10_final.odb
 FAST_PIN_MOVES  = $(FAST_BUILD)/launch_pins.tcl
 
 # Settings of the grade's flow that differ from the base's
-# - placement spreads cells where its route estimate is crowded, because
-#   the 1.000 ns netlist's repairs overflowed the west SRAMs' channels
 # - setup is repaired with a margin from the placement on, so that the
 #   repair on the global route's wires has little left to do, and there it
 #   only sizes and buffers: rebuilt logic cones moved into the same channels
-# - the tree aims at 50 ps at the slow corner with buffers at most 40 um
-#   apart (the 1.4 tree, aimed at 60, reached 78.5 ps on a clock gate's pin)
+# - the global router keeps 15% of each signal layer for the detailed
+#   router, not 25%: the detailed router closed every edge that the base's
+#   reserve left over
+# - the tree aims at 50 ps at the slow corner, with buffers at most 40 um
+#   apart and sink clusters at most 25 um across (the 1.4 tree, aimed at 60,
+#   reached 78.5 ps on a clock gate's pin, behind a leaf net 54 um across)
 # - hold repair keeps 40 ps of setup slack on the paths that it delays, so
 #   that its cells go on short branches near their endpoints (in 1.4 three
 #   hold buffers, 92 ps, stood on the worst setup path's startpoint)
-FAST_SETTINGS = PLACE_ROUTABILITY=1 SETUP_MARGIN=15 GROUTE_REPAIR_OPTIONS=-skip_pin_swap \
-                CTS_MAX_SLEW=50 CTS_BUFFER_DISTANCE=40 HOLD_REPAIR_OPTIONS='-setup_margin 40'
+FAST_SETTINGS = SETUP_MARGIN=15 GROUTE_REPAIR_OPTIONS=-skip_pin_swap \
+                GRT_ADJUSTMENT=0.15 CTS_MAX_SLEW=50 CTS_BUFFER_DISTANCE=40 \
+                CTS_OPTIONS='-sink_clustering_max_diameter 25' HOLD_REPAIR_OPTIONS='-setup_margin 40'
+
 FAST_FLOW_SOURCE ?= $(FAST_SOURCE)
 FAST_FLOW_RTL     = $(addprefix $(FAST_FLOW_SOURCE)/,$(RTL_FILES))
 FAST_FLOW_ARGS    = BUILD=$(FAST_FLOW_BUILD) RTL_FILES="$(FAST_FLOW_RTL)" FLOW_PIN_MOVES=$(FAST_PIN_MOVES) \
-                    $(FAST_TIMING) $(FAST_SETTINGS)
+                    $(FAST_TIMING) $(FAST_SETTINGS) $(FAST_ATTEMPT_SETTINGS)
 
 # The sub-make takes the places as a plain input.
 ifneq ($(BUILD),$(FAST_FLOW_BUILD))
@@ -181,13 +186,19 @@ fast-rtl-equiv: $(FAST_SYNTH) $(ARM_SOURCE)/.patched
 	@tail -2 $(FAST_BUILD)/logs/equiv_rtl.log
 
 # Hold cells on the 20 worst setup paths at the slow corner, on a stage of
-# the grade's flow (extracted wires from the routed stages on)
+# the grade's flow and of the 1.4 base's (extracted wires from the routed
+# stages on)
 FAST_HOLD_STAGE ?= 10_final
 
 .PHONY: fast-hold-report
-fast-hold-report: $(FAST_FLOW_BUILD)/results/$(FAST_HOLD_STAGE).odb flow/hold_on_setup.tcl
+fast-hold-report: $(FAST_FLOW_BUILD)/results/$(FAST_HOLD_STAGE).odb $(ARM_FLOW_BUILD)/results/$(FAST_HOLD_STAGE).odb \
+                  flow/hold_on_setup.tcl
 	@mkdir -p $(FAST_PATHS_BUILD)
 	env $(FAST_TIMING) FLOW_STAGE=fast_$(FAST_HOLD_STAGE) FLOW_IN=$< FLOW_REPORTS=$(FAST_PATHS_BUILD) CLOCK_TREE_BUILT=1 \
 	  $(if $(filter 9_route 10_final,$(FAST_HOLD_STAGE)),PATH_CLASSES_ROUTED=1) \
 	  $(call layout,flow/hold_on_setup.tcl,$(FAST_PATHS_BUILD)/fast_$(FAST_HOLD_STAGE).hold.log)
-	@cat $(FAST_PATHS_BUILD)/fast_$(FAST_HOLD_STAGE).hold_on_setup
+	FLOW_STAGE=arm_$(FAST_HOLD_STAGE) FLOW_IN=$(ARM_FLOW_BUILD)/results/$(FAST_HOLD_STAGE).odb \
+	  FLOW_REPORTS=$(FAST_PATHS_BUILD) CLOCK_TREE_BUILT=1 \
+	  $(if $(filter 9_route 10_final,$(FAST_HOLD_STAGE)),PATH_CLASSES_ROUTED=1) \
+	  $(call layout,flow/hold_on_setup.tcl,$(FAST_PATHS_BUILD)/arm_$(FAST_HOLD_STAGE).hold.log)
+	@tail -n 1 $(FAST_PATHS_BUILD)/fast_$(FAST_HOLD_STAGE).hold_on_setup $(FAST_PATHS_BUILD)/arm_$(FAST_HOLD_STAGE).hold_on_setup
