@@ -86,12 +86,14 @@ FAST_PIN_MOVES  = $(FAST_BUILD)/launch_pins.tcl
 #   reserve left over
 # - the tree aims at 50 ps at the slow corner, with buffers at most 40 um
 #   apart and sink clusters at most 25 um across (the 1.4 tree, aimed at 60,
-#   reached 78.5 ps on a clock gate's pin, behind a leaf net 54 um across)
+#   reached 78.5 ps on a clock gate's pin, behind a leaf net 54 um across),
+#   and within 20 ps of skew: at 40 ps the trigger-word SRAMs' clock came
+#   64 ps after the table's, on the grade's worst path
 # - hold repair keeps 40 ps of setup slack on the paths that it delays, so
 #   that its cells go on short branches near their endpoints (in 1.4 three
 #   hold buffers, 92 ps, stood on the worst setup path's startpoint)
 FAST_SETTINGS = SETUP_MARGIN=15 GROUTE_REPAIR_OPTIONS=-skip_pin_swap \
-                GRT_ADJUSTMENT=0.15 CTS_MAX_SLEW=50 CTS_BUFFER_DISTANCE=40 \
+                GRT_ADJUSTMENT=0.15 CTS_MAX_SLEW=50 CTS_MAX_SKEW=20 CTS_BUFFER_DISTANCE=40 \
                 CTS_OPTIONS='-sink_clustering_max_diameter 25' HOLD_REPAIR_OPTIONS='-setup_margin 40'
 
 FAST_FLOW_SOURCE ?= $(FAST_SOURCE)
