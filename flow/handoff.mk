@@ -7,7 +7,7 @@ HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
 .PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-        put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff handoff-views handoff-sources
+        put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff handoff-views handoff-sources
 
 # =============================================================================
 # Levels
@@ -18,7 +18,7 @@ SDC_VIEWS       = constraints/func_views.sdc
 # configuration names. The ECO's constraints take the revised top level's
 # budgets. A kept layout is taken as it is (release.mk).
 handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-         put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff
+         put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
@@ -76,6 +76,12 @@ arm-eco-handoff: $(ARM_SOURCE)/.patched
 	  HANDOFF_FINAL=$(ARM_ECO_LAYOUT) HANDOFF_LOGS=$(ARM_ECO_BUILD)/logs HANDOFF_LEVEL=arm-eco \
 	  HANDOFF_CONFIG=$(ARM_ECO_CONFIG) \
 	  HANDOFF_BUDGETS="EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)"
+
+# Release 1.5: the 1 GHz grade, at its own period and budgets
+fast-handoff: $(FAST_SOURCE)/.patched
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(FAST_LEVEL_BUILD)/handoff \
+	  HANDOFF_FINAL=$(FAST_LAYOUT) HANDOFF_LOGS=$(FAST_LEVEL_BUILD)/logs HANDOFF_LEVEL=fast \
+	  HANDOFF_CONFIG=$(FAST_CONFIG) HANDOFF_BUDGETS="$(FAST_TIMING)"
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_FINAL   ?= $(BASE_LAYOUT)

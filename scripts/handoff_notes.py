@@ -14,8 +14,13 @@ import textwrap
 # Budgets that a level may be held to, by the variable that sets them in the
 # functional constraints
 BUDGET_PORTS = {
-    "EVENT_INPUT_PS": ("input", re.compile(r"(tx|rx)_event_(valid|data)")),
-    "LAUNCH_OUTPUT_PS": ("output", re.compile(r"launch_(valid|data)")),
+    "COMMAND_PS": [("input", re.compile(r"cmd_(valid|data)")), ("output", re.compile(r"cmd_ready"))],
+    "EVENT_INPUT_PS": [("input", re.compile(r"(tx|rx)_event_(valid|data)"))],
+    "EVENT_READY_PS": [("output", re.compile(r"(tx|rx)_event_ready"))],
+    "LAUNCH_OUTPUT_PS": [("output", re.compile(r"launch_(valid|data)"))],
+    "LAUNCH_READY_PS": [("input", re.compile(r"launch_ready"))],
+    "PORT_INPUT_PS": [("input", re.compile(r"scan_en|scan_in\[(\d|1[0-4])\]$"))],
+    "PORT_OUTPUT_PS": [("output", re.compile(r"scan_out\[(\d|1[0-4])\]$"))],
 }
 
 LEVELS = {
@@ -37,6 +42,9 @@ LEVELS = {
                  "release 1.3, and placement, clock tree and wiring are new"),
     "arm-eco": ("release 1.4 ECO", "the release 1.4 base with the launch port ECO, which moves the launch pins "
                 "to the east half of the south edge"),
+    "fast": ("release 1.5 1 GHz grade", "a new layout of the 1.4 RTL at a core clock of 1.000 ns, in the slot of "
+             "the release 1.4 ECO level: outline, pins, pin order, M7 reserved bands and power grid are those of "
+             "that level, and placement, clock tree and wiring are new"),
 }
 
 
@@ -161,10 +169,18 @@ def main():
     budgets = late_budgets(os.path.join(args.folder, f"{args.top}_func.sdc"))
     for expectation in args.expect:
         name, value = expectation.split("=")
-        direction, ports = BUDGET_PORTS[name]
-        found = {budgets[port][1] for port in budgets if ports.match(port) and budgets[port][0] == direction}
-        if found != {float(value)}:
-            fail(f"{args.top}_func.sdc gives {sorted(found)} ps where {name} is {value}")
+        if name == "CLOCK_PERIOD_PS":
+            found = set(float(period) for period in re.findall(
+                r"^create_clock -name clk -period ([\d.]+)", open(os.path.join(args.folder, f"{args.top}_func.sdc")).read(),
+                re.M))
+            if found != {float(value)}:
+                fail(f"{args.top}_func.sdc gives a core clock period of {sorted(found)} ps where {name} is {value}")
+            print(f"handoff_notes.py: core clock period {value} ps in {args.top}_func.sdc")
+            continue
+        for direction, ports in BUDGET_PORTS[name]:
+            found = {budgets[port][1] for port in budgets if ports.match(port) and budgets[port][0] == direction}
+            if found != {float(value)}:
+                fail(f"{args.top}_func.sdc gives {sorted(found)} ps where {name} is {value}")
         print(f"handoff_notes.py: {name} {value} ps on every matching port of {args.top}_func.sdc")
 
     sources, patched = design_sources(args.folder, args.design)
