@@ -234,7 +234,8 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # The early runs of the 1.1 and 1.2 levels (walker-early, spare-early) left
 # CI with release 1.4, whose levels take their time; make signoff still runs
 # those levels whole.
-CI_SOURCE_STEPS = signoff-source walker-signoff-source put-signoff-source put-early arm-signoff-source arm-early
+CI_SOURCE_STEPS = signoff-source walker-signoff-source put-signoff-source put-early arm-signoff-source arm-early \
+                  fast-early
 CI_LAYOUT_STEPS = global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
 CI_STEPS        = $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_STATUS       = $(BUILD)/ci_status

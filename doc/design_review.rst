@@ -723,3 +723,55 @@ below.
 Neither review checked layout, timing or the netlist, a ``launch_ready``
 stall, a core reset during a queued walk, or a ``WRITE_WAIT`` changed during
 a wait.
+
+9. Layout Items of Release 1.4 (Release 1.5)
+============================================
+
+The review of the 1.4 layouts raised three items, which release 1.5 takes
+on in its 1 GHz grade, ``trigger_engine_fast``. The grade keeps the 1.4 RTL
+and bench, so no register changed and no review of the RTL was needed. The
+items are listed below with their outcome (runs fast_trial and
+fast_layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Hold repair put three hold buffers (92.0 ps) on the startpoint of the
+       1.4 worst setup path, counter bank 6's accumulate. The 20 worst setup
+       paths of the 1.4 base carry 42 hold cells.
+     - medium
+     - Hold repair keeps 40 ps of setup slack on every path that it
+       delays, so its cells go on the short branches. The grade's 20 worst
+       setup paths carry no hold cell.
+     - ``make fast-hold-report``; run fast_layout
+   * - L2
+     - Every tree pin of 1.4 was within 0.5 ps of the project's 60 ps at
+       TT (59.5 ps at counter bank 5's read gate), behind a leaf net 54 um
+       across.
+     - low
+     - The grade's tree aims at 50 ps at SS with buffers at most 40 um
+       apart and sink clusters at most 25 um across, within 20 ps of skew.
+       Its worst tree pin is 51.5 ps at TT (71.0 ps at SS), 8.5 ps under
+       the limit, which is not raised.
+     - Clock tree check of the grade; run fast_layout
+   * - L3
+     - Global route left 3 edges over capacity between the west SRAMs, where
+       the read mux takes the words of all 8 trigger-word SRAMs in its first
+       level.
+     - low
+     - A read tree that reduces each pair first, then each column, was
+       proved equal to the 1.4 RTL (eco/fast/read_tree.patch), and not
+       taken. Its pair level was placed between the rows, not in the pair
+       channels, and three reads of a pair leave 372 wires where its two
+       SRAMs give 256, so the tree overflowed 45 edges and lost 85.7 ps.
+       The grade's router keeps 15% of each layer in reserve, not 25%, and
+       its global route leaves 5 edges over, which the detailed router
+       closes.
+     - Attempts 3 and 6 of run fast_layout; sign-off routing and DRC

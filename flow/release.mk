@@ -237,11 +237,12 @@ arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
 
-# The grade is compared with the 1.4 revised top's floorplan, and its checks
-# time it at its own period. Its launch pins stand where the revised top's
-# do.
+# The grade is compared with the 1.4 revised top's floorplan. Its launch
+# pins stand where the revised top's do. No check here depends on the core
+# clock's period, and the grade's timing settings must not reach the
+# sub-make, whose prerequisites rebuild the 1.4 base's flow.
 fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
-	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan $(FAST_TIMING) \
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan \
 	  RESET_RTL_FILES="$(FAST_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(FAST_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,eco)
