@@ -137,8 +137,12 @@ def check_outline(design, sizes, cell_sizes):
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
         failures.append(f"die aspect {aspect:.3f}, target {ASPECT}")
     core_area = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
+    # The outline was derived from the netlist's cells and macros, so the
+    # floorplan's tap and end cap cells are left out, as they are there.
     used = 0.0
     for master in design.masters.values():
+        if master.startswith("TAPCELL"):
+            continue
         if master not in cell_sizes:
             failures.append(f"no LEF size for {master}")
             break
@@ -317,6 +321,8 @@ def check_chains(design):
             spares.add(flop)
     flops -= spares
 
+    # The bound on buffers in a row only stops a loop: hold repair put eight
+    # buffers on a scan input of the 1 GHz grade.
     buffers = {name.replace("\\", "") for name, master in design.masters.items()
                if master.startswith(("BUF", "INV", "HB", "CKINV"))}
 
@@ -325,7 +331,7 @@ def check_chains(design):
         for instance, pin in loads.get(net, []):
             if pin == "SI" and instance in flops:
                 found.append(instance)
-            elif instance in buffers and pin == "A" and depth < 8:
+            elif instance in buffers and pin == "A" and depth < 32:
                 found += scan_loads(pin_of.get((instance, "Y")), depth + 1)
         return found
 
@@ -334,7 +340,7 @@ def check_chains(design):
         for instance, pin in loads.get(net, []):
             if instance == "PIN":
                 found.append(pin)
-            elif instance in buffers and pin == "A" and depth < 8:
+            elif instance in buffers and pin == "A" and depth < 32:
                 found += port_loads(pin_of.get((instance, "Y")), depth + 1)
         return found
 
