@@ -478,3 +478,60 @@ Worst static drop                 0.63%           0.62%
 The clock reaches the 1.4 registers about 18 ps earlier at SS than the 1.3
 registers, so a top balanced to the 1.3 views must be balanced again.
 
+
+14. Release 1.5: the 1 GHz Grade
+================================
+
+Release 1.5 adds ``trigger_engine_fast``, the 1.4 function with the core
+clock at 1.000 ns, for the NIC's faster speed bin. It is cycle for cycle the
+1.4 design, so commands, events, puts, registers and every bound in cycles
+are those of release 1.4 (Trigger Engine Interface Specification). It takes
+the revised top's slot: outline, pins, pin order, M7 reserved bands, power
+grid and macro places are those of ``trigger_engine_eco_arm`` (frozen check
+and floorplan comparison). The ring clock and scan shift keep their 10 ns.
+
+The core ports keep the revised top's fractions of the period, rounded up
+to 5 ps, as listed below. All count from the mean clock arrival at the
+registers, with the same port driver and load as before.
+
+==========================  ==============  ==============
+Port budget                 Revised top     1 GHz grade
+==========================  ==============  ==============
+Core clock period           1176.47 ps      1000 ps
+``cmd_*`` in and out        470 ps          400 ps
+Event data in               645 ps          550 ps
+Event ready out             530 ps          455 ps
+Launch data out             590 ps          505 ps
+``launch_ready`` in         470 ps          400 ps
+==========================  ==============  ==============
+
+Placement, clock tree and wiring are new, so the top reads the grade's own
+views, which ``make handoff`` (``make fast-handoff`` alone) writes to
+``build/trigger_engine_fast/handoff``: GDS, LEF, a timing model and
+parasitics for SS, TT and FF, each corner written in a session of its own,
+the netlist, the constraints of both modes at the grade's period and
+budgets, and the RTL and testbench as built. The notes beside them check
+the period and every core budget in the written constraints. The figures
+that the top reads differently are listed below, from the grade's
+development sign-off (run fast_layout) and the 1.4 revised top's (run
+arm_layout).
+
+================================  ==============  ==============
+Figure                            1.4 revised     1 GHz grade
+================================  ==============  ==============
+``clk`` latency, SS (ps)          344.2           382.0
+``clk`` latency, TT (ps)          255.2           283.7
+``clk`` latency, FF (ps)          203.7           226.9
+``ring_clk`` latency, TT (ps)     58.5            60.4
+Port skew at SS (ps)              22.1            20.4
+Total power, workload at TT (mW)  95.3            112.4
+SRAM power in it (mW)             87.3            102.2
+Leakage at TT (mW)                3.26            3.38
+Worst static drop                 0.62%           0.73%
+================================  ==============  ==============
+
+Power is the bench's workload on the final netlist with its extracted
+parasitics, at the grade's period, with the SRAMs' sign-off power scaled
+to 1 GHz. The clock reaches the grade's registers about 38 ps later at SS
+than the 1.4 registers, because its tree is held to 20 ps of skew, so a top
+balanced to the 1.4 views must be balanced again.

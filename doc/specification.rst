@@ -626,3 +626,106 @@ its hold in the RTL or be planned as a new implementation.
 
 Release 1.3 used no spare. Its base is a new implementation, and the spare
 stage placed the clusters anew in its fill (section 10.2).
+
+11. The 1 GHz Grade
+===================
+
+11.1 Targets
+------------
+
+Release 1.5 adds the NIC's faster speed bin as the level
+``trigger_engine_fast``: the 1.4 function with the core clock at 1.000 ns,
+in the slot of the revised top (``trigger_engine_eco_arm``). Its outline,
+pins, pin order, M7 reserved bands, power grid and macro places are those
+of that level, and the floorplan comparison holds them equal. No macro
+moved, because the grade closes with the macros where they are. The ring
+clock, scan shift, uncertainty and derates are unchanged. The core ports
+keep the revised top's fractions of the period, rounded up to 5 ps, as
+listed below.
+
+=================================  ====================  ====================
+Budget                             Revised top, 1.4      1 GHz grade
+=================================  ====================  ====================
+Core clock                         1176.47 ps            1000 ps
+Command port, in and out           470 ps                400 ps
+Event data in                      645 ps                550 ps
+Event ready out                    530 ps                455 ps
+Launch data out                    590 ps                505 ps
+``launch_ready`` in                470 ps                400 ps
+Other core ports (scan)            530 ps in, 470 out    550 ps in, 505 out
+=================================  ====================  ====================
+
+The functional constraints take the period and each budget from a setting
+of the same name (``CLOCK_PERIOD_PS``, ``COMMAND_PS`` and so on), which the
+grade's flow, sign-off configuration and hand-off set, and the earlier
+levels leave at their values. The macros' sign-off power is scaled with the
+clock (4.71 mW for each 256x128 SRAM and 2.36 mW for each 128x64 SRAM).
+
+11.2 RTL
+--------
+
+The grade is the 1.4 RTL, cycle for cycle: eco/fast.mk builds its copy from
+the same patches as the 1.4 levels, and its bench is the 1.4 bench. No RTL
+change was needed, because the 1.4 RTL met 1.000 ns at placement in every
+path class (run fast_trial), and after routing once the flow's settings of
+section 11.3 were changed. The worst class is the trigger word, from a
+trigger-word SRAM's read data through the walker's word select and history
+compare into an entry's state (+22.0 ps in the routed flow, 40 cells).
+
+A read tree that reduces each pair of trigger-word SRAMs first
+(eco/fast/read_tree.patch, ``FAST_READ_TREE=1``) was proved equal to the
+1.4 RTL and taken through the flow, and was not kept. It adds 1,043 cells
+and no flop. Its pair level was placed between the SRAM rows rather than in
+the pair channels, and each pair feeds three selections (the direct and the
+queued install and the command's link word), so the pair level gives 372
+wires where the pair's SRAMs give 256. Global route then left 45 edges over,
+and the worst path lost 85.7 ps, with 512 loads on the pair select of each
+read (run fast_layout, attempt 3).
+
+11.3 Layout
+-----------
+
+The grade runs the base's flow stages and the 1.2 spare stage, with the
+settings below changed from the base's. Each was set at a cause that an
+attempt's reports showed (run fast_layout), and the slack is the flow's own
+after routing, at SS.
+
+=============================================  ==========  ===============
+Setting                                        Base        Grade
+=============================================  ==========  ===============
+Setup repair margin                            0 ps        15 ps
+Setup repair on global routes                  all moves   sizing, buffers
+Router reserve, M2 to M7 (M6)                  25% (15%)   15% (15%)
+Tree slew aim at SS                            60 ps       50 ps
+Distance between tree buffers                  60 um       40 um
+Sink clusters across                           free        25 um
+Tree skew bound                                40 ps       20 ps
+Setup slack that hold repair keeps             0 ps        40 ps
+=============================================  ==========  ===============
+
+The base's settings at 1.000 ns overflowed 63 gcell edges after the repair
+on global routes, which rebuilt 821 cones and added 1,121 buffers in the
+channel of the second pair of trigger-word SRAMs. The margin and the
+sizing-only repair cut that to 13 edges and routed at +27.9 ps. The smaller
+reserve left 4 edges over, which the detailed router closes, and the skew
+bound took the trigger-word SRAMs' clock from 64 ps behind the table's to
+within the bound, which gave +22.0 ps against +5.6 ps. The grade's netlist
+has 48,049 cells from synthesis (47,124 at 1.176 ns, the same flops), and
+its layout 61,467 logic cells, 5,340 more than the 1.4 base's, mostly
+repair buffers and larger cells, with 23.5% of them SLVT against 11.4%.
+
+11.4 Clock Tree and Hold
+------------------------
+
+The tree aims at 50 ps at SS, which is about 38 ps at TT, so that every tree
+pin, not only the registers' pins, keeps a margin under the project's 60 ps
+at TT. The worst tree pin of the grade is 51.5 ps at TT (71.0 ps at SS), at
+counter bank 5's read gate, 8.5 ps under the limit. Insertion delay is 332
+to 418 ps at SS, with 86.2 ps of skew over all register pins by the
+project's check on extracted wires (37.9 ps by sign-off's measure). No
+skew is built on purpose.
+
+Hold repair keeps 40 ps of setup slack on every path that it delays, so
+its cells go on the short branches near the endpoints. None of the 20 worst
+setup paths at SS carries a hold cell, against 42 on the 1.4 base's 20
+worst, with three (92.0 ps) on its worst path.

@@ -204,3 +204,17 @@ fast-hold-report: $(FAST_FLOW_BUILD)/results/$(FAST_HOLD_STAGE).odb $(ARM_FLOW_B
 	  $(if $(filter 9_route 10_final,$(FAST_HOLD_STAGE)),PATH_CLASSES_ROUTED=1) \
 	  $(call layout,flow/hold_on_setup.tcl,$(FAST_PATHS_BUILD)/arm_$(FAST_HOLD_STAGE).hold.log)
 	@tail -n 1 $(FAST_PATHS_BUILD)/fast_$(FAST_HOLD_STAGE).hold_on_setup $(FAST_PATHS_BUILD)/arm_$(FAST_HOLD_STAGE).hold_on_setup
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The routed grade with its spares, at 0.6 um a pixel to stay near 200 KB
+FAST_PICTURE = doc/trigger_engine_fast_layout.png
+
+.PHONY: fast-picture
+fast-picture: $(FAST_LEVEL_BUILD)/final/final.def flow/picture.tcl
+	@mkdir -p $(FAST_LEVEL_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FAST_PICTURE) PICTURE_RESOLUTION=0.6 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FAST_LEVEL_BUILD)/logs/picture.log 2>&1
+	@test -s $(FAST_PICTURE) && test $$(stat -c %s $(FAST_PICTURE)) -lt 300000

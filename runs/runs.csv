@@ -33,3 +33,5 @@ release_1_3,1.2 put-field hold RTL on the 1.2 floorplan,eco_5_final,33.5,0.0,12.
 arm_bench,forced ARM bench sections on the 1.2 and 1.4 RTL,bench,,,,,,,,,sections 2800 to 2807 in chains: 1.2 RTL fails 8 of 8 (V2 case 15 cycles at WRITE_WAIT 1 and 30 at 16; streams worst 461); 1.4 RTL 12 of 12 runs pass with event_to_put_cycles 8
 arm_layout,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648.5,0.557,new implementation after the ECO measure (7145 cells over the 1.2 netlist; cone patch stops at 45 new register inputs): base flow then the 1.2 spare stage (99 clusters 1510 cells) then the port ECO (146 moved 291 nets rerouted); development sign-off passes all but record at both levels; floorplan comparison equal to both 1.3 levels
 release_1_4,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648.5,0.557,release 1.4 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco on 4e7ce60 in 39 min (sign-off PASS both; own checks failed on a missing floorplan DEF rule and passed after 8f18bf4 in the same build) and RELEASE=1 on 21630d7 6 of 6 in 41 min; SIGNOFF PASS at both levels with lock and record; mutants 29/30 and 19/20
+fast_trial,1.4 RTL at 1.000 ns (base settings),6_placed,29.3,0.0,19.3,,,55948,8453.4,0.554,synthesis 48049 cells 15.95% SLVT; every path class meets at placement (worst +25.9 trigger word to the table); continued: tree +4.1 and global route +13.4 with 63 edges over (6 before repair); not routed
+fast_layout,1.4 RTL at 1.000 ns (grade settings),10_final,22.0,0.0,14.1,5,0,61467,9110.4,0.564,attempt 8 of 8 (setup margin 15; sizing only on global routes; router reserve 15%; tree 50 ps 40 um 25 um clusters 20 ps skew; hold repair keeps 40 ps setup); spare stage 91 clusters 1388 cells worst reach 20.9 um; development sign-off of the level: setup +20.90 hold +37.52/+13.55 112.4 mW all checks pass but record
