@@ -1048,3 +1048,16 @@ trial, 6 entries in use, not 5`` and ``successor 1304 launched 177 cycles
 after its DISARM``). The bench cannot see the pick or the queue read at the
 ports, and the section covers entry 8 and the route through a queued walk
 only.
+
+15. The 1 GHz Grade
+===================
+
+The 1 GHz grade of release 1.5 is the 1.4 RTL, so the 1.4 bench, its
+cases and the cycle model judge it unchanged, and no section was added.
+Its development sign-off ran every bench run on its RTL copy (16 of 16),
+with 100% of lines and branches covered, 29 of 30 and 19 of 20 mutants
+caught, and the bench on the synthesized and final netlists from three
+random starts and all ones (24 of 24), with the clock at the grade's
+period that its design file gives. The scan shift and reset checks of the project ran on its final
+netlist. The bench's figures are clock counts, so the grade's cycle bounds
+are those of release 1.4.
