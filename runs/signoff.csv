@@ -111,6 +111,22 @@ trigger_engine_eco_walker,setup_slack_ns,0.021321
 trigger_engine_eco_walker,synth_cells,39601
 trigger_engine_eco_walker,timed_endpoints,50892
 trigger_engine_eco_walker,wire_length_um,665324
+trigger_engine_fast,bench_event_to_put_cycles,6
+trigger_engine_fast,bench_launches_per_cycle,1
+trigger_engine_fast,bench_updates_per_cycle,2
+trigger_engine_fast,cell_area_um2,9248.79
+trigger_engine_fast,core_area_um2,60548.8
+trigger_engine_fast,die_area_um2,62783.4
+trigger_engine_fast,excepted_endpoints,27474
+trigger_engine_fast,exceptions,14
+trigger_engine_fast,hold_slack_ns,0.013545
+trigger_engine_fast,max_delays_ns,11
+trigger_engine_fast,period_ns,1
+trigger_engine_fast,power_mw,112.426
+trigger_engine_fast,setup_slack_ns,0.020895
+trigger_engine_fast,synth_cells,48049
+trigger_engine_fast,timed_endpoints,51112
+trigger_engine_fast,wire_length_um,756332
 trigger_engine_put,bench_event_to_put_cycles,6
 trigger_engine_put,bench_launches_per_cycle,1
 trigger_engine_put,bench_updates_per_cycle,2
