@@ -35,3 +35,4 @@ arm_layout,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648
 release_1_4,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,8648.5,0.557,release 1.4 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco on 4e7ce60 in 39 min (sign-off PASS both; own checks failed on a missing floorplan DEF rule and passed after 8f18bf4 in the same build) and RELEASE=1 on 21630d7 6 of 6 in 41 min; SIGNOFF PASS at both levels with lock and record; mutants 29/30 and 19/20
 fast_trial,1.4 RTL at 1.000 ns (base settings),6_placed,29.3,0.0,19.3,,,55948,8453.4,0.554,synthesis 48049 cells 15.95% SLVT; every path class meets at placement (worst +25.9 trigger word to the table); continued: tree +4.1 and global route +13.4 with 63 edges over (6 before repair); not routed
 fast_layout,1.4 RTL at 1.000 ns (grade settings),10_final,22.0,0.0,14.1,5,0,61467,9110.4,0.564,attempt 8 of 8 (setup margin 15; sizing only on global routes; router reserve 15%; tree 50 ps 40 um 25 um clusters 20 ps skew; hold repair keeps 40 ps setup); spare stage 91 clusters 1388 cells worst reach 20.9 um; development sign-off of the level: setup +20.90 hold +37.52/+13.55 112.4 mW all checks pass but record
+release_1_5,1.4 RTL at 1.000 ns (trigger_engine_fast) and the 1.4 levels,spare_3_final,20.9,0.0,13.5,5,0,62855,9248.8,0.567,release 1.5 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco fast on 6cb3934 9 of 9 in 61 min and RELEASE=1 on d5e55de 9 of 9 in 64 min; SIGNOFF PASS at all three levels; 1.4 final DEFs byte for byte those of release_1_4; power 112.4 mW
