@@ -32,6 +32,7 @@ The targets are listed below with the section that derives or measures them.
 Target                             Value
 =================================  =========================================
 Core clock                         1176.47 ps (850 MHz)
+Core clock, 1 GHz grade            1000 ps, budgets in section 11
 Ring clock                         10 ns, asynchronous to the core clock
 Scan shift clock                   10 ns on both clocks
 Setup corner                       SS, 0.63 V, 100 C, 5% OCV (10% on SRAMs)

@@ -125,4 +125,7 @@ was renamed, and was not run again.
 
 ``.ci/run`` on a clean clone of commit 402ea8f, with an empty HOME, passed
 14 of 14 steps in 946 seconds, among them ``--early`` of the grade on its
-synthesized netlist (60 s).
+synthesized netlist (60 s). The same on commit 80f99d7, which adds the runs'
+records and documents to the release run's commit, passed 14 of 14 in 853
+seconds. The early runs of every earlier level that CI ran in release 1.4
+stay, and none was dropped.
