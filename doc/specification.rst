@@ -47,6 +47,7 @@ Ring port budget                   4 ns in and out, on ``ring_clk``
 Vt mix                             SLVT at most 32% of cells, LVT free
 Static IR drop                     at most 3% per rail
 Outline                            1.6:1 rectangle, 52% starting utilization
+Outline, compact derivative        272.160 x 198.000 um, section 12
 Routing layers                     M2 to M7, a third of M7 reserved
 Updates                            two a cycle to different banks
 Launches                           one a cycle
@@ -730,3 +731,175 @@ Hold repair keeps 40 ps of setup slack on every path that it delays, so
 its cells go on the short branches near the endpoints. None of the 20 worst
 setup paths at SS carries a hold cell, against 42 on the 1.4 base's 20
 worst, with three (92.0 ps) on its worst path.
+
+12. The Compact Derivative
+==========================
+
+12.1 Targets
+------------
+
+Release 1.6 adds ``trigger_engine_compact``: the 1.4 revised top
+(``trigger_engine_eco_arm``), cycle for cycle, at 850 MHz with the revised
+top's port budgets, in a slot 44.928 um narrower at the same height. Its RTL
+and bench are those of 1.4. The targets that change are listed below.
+
+=================================  ====================  ====================
+Target                             Revised top, 1.4      Compact derivative
+=================================  ====================  ====================
+Die                                317.088 x 198.000 um  272.160 x 198.000 um
+Die area                           62,783 um² (63,000)   53,888 um² (54,000)
+Core                               312.768 x 193.680 um  267.840 x 193.680 um
+Cells, limit                       150,000               116,000
+West pins                          as placed             the same places
+North and south pins               as placed             same edges and order
+=================================  ====================  ====================
+
+The clocks, budgets, Vt mix, IR drop limit and routing layers are those of
+the revised top. The die is a committed floorplan setting, as for every
+other level, and the core keeps the margin of 2.16 um.
+
+12.2 Floorplan
+--------------
+
+The macros keep their roles and their facing pairs: the trigger-word SRAMs
+in the west column, the put-field SRAMs in the east column and the counter
+banks between them under the event pins. What sets the widths is listed
+below, from west to east, with the revised top's widths beside them.
+
+=====================================  ==========  ==========  ===============================================
+Region                                 Revised     Compact     What sets it
+=====================================  ==========  ==========  ===============================================
+West intake, core edge to halo         14 um       4 um        the west pins' climb from M4 to M6
+West column, 4 SRAMs and 2 channels    95.3 um     87.9 um     SRAM pins, see 12.3
+Centre, halo to halo                   81.7 um     78.6 um     two bank pairs, 77.4 um
+East column                            95.3 um     87.9 um     as the west column
+East strip, halo to core edge          18 um       2 um        no pins on the east edge
+South strip                            10 um       10 um       launch pins, row channel height
+Pair channel                           12.2 um     8.3 um      the rest of the width, see 12.3
+Bank channel                           16.3 um     16.3 um     two banks' pipelines
+Channel between the SRAM rows          11.7 um     11.7 um     die height
+=====================================  ==========  ==========  ===============================================
+
+The revised top moved the launch port to the south edge, so the east strip,
+which held the launch pins' registers beside the east edge, is no longer
+needed. The centre holds the 8 counter banks as two rows of two facing
+pairs, with 16 um bank channels, which need 77.4 um with their halos. A
+single column of four pairs would need 37 um, but it would fill the centre's
+whole height and leave the trigger table, update bus, fire picker and walker
+a strip of about 41 um beside it. The table takes the install words from
+the west column and the update buses from the banks, and its fire pick
+addresses both columns, so it stays in the lower centre, under the banks
+and between the columns, as in the other levels. What is left of the width
+goes to the four pair channels, 8.3 um each. Macro halos stay at 2 um, so a
+pair channel keeps 4.3 um of rows for the first level of the read muxes.
+
+The macro places, in um from the die's origin, are listed below. Every SRAM
+is upright (R0) or mirrored about its vertical axis (MY), so each pair's pins
+face across its channel on M4.
+
+=====================  ==================================================  ==================
+Macros                 x of each column, west to east                      y of the rows
+=====================  ==================================================  ==================
+Trigger-word SRAMs     8.208 (MY), 33.264 (R0), 54.000 (MY), 79.056 (R0)   14.160, 109.824
+Counter banks          102.384 (MY), 127.032 (R0), 139.536 (MY),           118.608, 156.240
+                       164.184 (R0)
+Put-field SRAMs        178.416 (MY), 203.472 (R0), 224.208 (MY),           14.160, 109.824
+                       249.264 (R0)
+=====================  ==================================================  ==================
+
+12.3 Channels and Tracks
+------------------------
+
+Each SRAM's M4 obstruction covers the whole macro, so over an SRAM only M5,
+M6 and M7 carry signals, and M6 is the only horizontal layer there. The
+read data pins of each SRAM lie in its lower 36.6 um. All 1,024 bits of
+trigger-word read data go to the walker's word select in the centre, so
+they cross the west column's east edge. The signal tracks that each
+channel keeps, after the supply straps, the M7 reserved bands and the
+router's reserve of 15%, and the bits that cross it, are listed below
+(scripts/channel_tracks.py on the floorplan's geometry).
+
+===================================================  =====  ==================  ==================  =====
+Channel                                              Width  Revised top         Compact             Bits
+===================================================  =====  ==================  ==================  =====
+West pair channel, vertical (M3, M5, M7)             8.3    288, 199, 38        196, 130, 36        534
+Between the SRAM rows, horizontal (M2, M4, M6)       11.7   137, 206, 114       137, 206, 134
+West column's east edge, each row, M6 alone          84.0   807                 967                 842
+Same, beside a row's read data pins, M6 alone        36.6   357                 417                 512
+East column's west edge, each row, M6 alone          84.0   807                 967                 184
+Bank channel, vertical (M3, M5, M7)                  16.3   384, 263, 194       384, 262, 173       272
+South strip, horizontal (M2, M4, M6)                 12.0   141, 212, 107       141, 212, 128       146
+===================================================  =====  ==================  ==================  =====
+
+The bits that cross each row of the west column are its four SRAMs' read
+data (512), the trigger-word write data (128), the SRAMs' addresses and
+strobes (40), and the command port over the upper row (146) or the
+register ring and scan over the lower row (162). With M6 straps at 5.4 um,
+as in the other levels, each row gives 807 tracks for 842 and 826 bits, and
+the rest crosses in the channel between the rows. There the read data of
+both pairs meet at the centre's edge, which is where the 1.4 and 1.5
+layouts overflowed. The compact derivative therefore puts its M6 straps at
+10.8 um. That gives 967 and 956 tracks a row, so every bit can cross over
+its own row. Beside the read data pins a row still has 417 tracks for 512
+bits, so about 100 bits a row climb on M5 in their pair channel before they
+cross, which its 130 M5 tracks allow. The pair channels carry 534 pins each
+but only their short climbs, because the write data of a pair lands on
+facing pins at the same height and crosses the channel on M4.
+
+12.4 Reserved Bands and Power Grid
+----------------------------------
+
+A third of the M7 tracks is reserved as two vertical bands of routing
+blockage, each a sixth of the die wide (45.36 um), centred over the two
+SRAM columns: 29.304 to 74.664 um and 196.856 to 242.216 um. The M7 supply
+straps stand in runs between the bands, at 11.968 um, with a pair just
+outside each edge of a band, so the M6 straps under a band are fed from both
+sides. M5 straps keep 5.4 um and the SRAM grid's vias to the macros' M4
+bars. M6 straps go from 5.4 um to 10.8 um (section 12.3). The IR drop of
+the revised top was 0.62% against 3%, so half the M6 straps leave room.
+
+12.5 Pins
+---------
+
+The die keeps the height, so the west pins take the revised top's places
+exactly: clock and reset in the middle, the command port in the upper half,
+the register ring and scan in the lower half. The event pins stay on the
+north edge on M5, transmit west of the die's centre and receive east of it,
+in the same order, each group 40 um long with 8 um between them. The launch
+pins stay on the south edge on M5, from 4 um east of the die's centre to 6
+um from the east corner, on M5 tracks two tracks clear of the supply
+straps, in the same order (the port ECO's pin script, on the derivative's
+die). Per edge: west 313 pins, north 68, south 146, east none.
+
+12.6 Clock Tree
+---------------
+
+The clock enters in the middle of the west edge, beside the channel between
+the west SRAM rows, and nearly all of its 8,800 registers are in the centre
+(the table and the bank pipelines) and in the south strip. The tree is
+therefore fed along the row channel into the centre, where its trunk
+branches north to the banks and south over the table. The 24 SRAM clock
+gates stand in the pair and bank channels beside their macros' clock pins.
+The tree builder's slew aim binds at the registers' clock pins at the slow
+corner, and not at the pins of clock gates and tree buffers, which depend
+on the distance between tree cells and on the size of the sink clusters.
+The derivative takes the aim of 50 ps at the registers at SS, at most 40 um
+between tree cells, sink clusters at most 25 um across, and the skew bound
+of 40 ps. Every tree pin is held to 52 ps at TT, 8 ps under the
+project's 60 ps (own clock tree check), and the skew bound leaves the
+insertion delay to the tree's depth, which section 12.8 gives.
+
+12.7 Spare Cells
+----------------
+
+The spares are added after routing by the 1.2 spare stage, with its plan,
+script and reach rule unchanged (section 10): a cluster for each square
+of 16 or more control registers, in the fill of the routed layout.
+
+12.8 Utilization
+----------------
+
+The 1.4 netlist after the scan swap has 47,124 cells of 7,598 um² and the
+macros 24,719 um², which fill 0.623 of the 51,875 um² core. The floorplan
+check holds this level to the range of 0.60 to 0.64, and the floorplan stops
+above 0.64.
