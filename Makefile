@@ -235,7 +235,7 @@ base-margin: $(RESULTS)/$(ECO_STAGE).odb
 # CI with release 1.4, whose levels take their time; make signoff still runs
 # those levels whole.
 CI_SOURCE_STEPS = signoff-source walker-signoff-source put-signoff-source put-early arm-signoff-source arm-early \
-                  fast-early
+                  fast-early compact-early
 CI_LAYOUT_STEPS = global check-design check-floorplan test-check-floorplan test-check-floorplan-eco equiv early
 CI_STEPS        = $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_STATUS       = $(BUILD)/ci_status
@@ -309,5 +309,7 @@ include flow/layout.mk
 -include eco/put.mk
 -include eco/arm.mk
 -include eco/fast.mk
+-include eco/compact.mk
 include flow/release.mk
 -include flow/handoff.mk
+-include flow/views.mk

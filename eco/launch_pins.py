@@ -80,9 +80,16 @@ def main():
     parser.add_argument("--length", type=float, required=True)
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--die-width", type=float,
+                        help="a narrower die on the same core origin and grid, whose straps are those of the DEF")
     args = parser.parse_args()
 
     die, names, straps = read_def(args.def_file)
+    if args.die_width is not None:
+        if args.die_width >= die[2] - die[0]:
+            fail(f"die width {args.die_width} is not narrower than the DEF's {die[2] - die[0]}")
+        die[2] = die[0] + args.die_width
+        straps = [strap for strap in straps if strap[1] < die[2]]
     bits = sorted((name for name in names if PORT_GROUP.match(name)), key=bit_order)
     if len(bits) != 146:
         fail(f"{len(bits)} launch pins, expected 146")

@@ -278,12 +278,12 @@ COMPARE_REFERENCE ?= $(SPARE_BASE_BUILD)/final/final.def
 .PHONY: compare-floorplan test-compare-floorplan
 compare-floorplan: $(FINAL_DEF) $(COMPARE_REFERENCE)
 	@mkdir -p $(CHECKS)
-	python3 scripts/compare_floorplan.py --def $(FINAL_DEF) --reference $(COMPARE_REFERENCE) \
+	python3 scripts/compare_floorplan.py --def $(FINAL_DEF) --reference $(COMPARE_REFERENCE) $(COMPARE_OPTIONS) \
 	  > $(CHECKS)/compare_floorplan.rpt || { cat $(CHECKS)/compare_floorplan.rpt; exit 1; }
 	@cat $(CHECKS)/compare_floorplan.rpt
 
 test-compare-floorplan: $(FINAL_DEF) $(COMPARE_REFERENCE)
 	@mkdir -p $(CHECKS)
 	python3 tests/compare_floorplan_faults.py --def $(FINAL_DEF) --reference $(COMPARE_REFERENCE) \
-	  --work $(CHECKS)/compare_faults > $(CHECKS)/compare_faults.rpt || { cat $(CHECKS)/compare_faults.rpt; exit 1; }
+	  $(if $(findstring --new-outline,$(COMPARE_OPTIONS)),--new-outline) --work $(CHECKS)/compare_faults > $(CHECKS)/compare_faults.rpt || { cat $(CHECKS)/compare_faults.rpt; exit 1; }
 	@cat $(CHECKS)/compare_faults.rpt

@@ -7,7 +7,8 @@ HANDOFF_MODES   = func shift
 SDC_VIEWS       = constraints/func_views.sdc
 
 .PHONY: handoff base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-        put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff handoff-views handoff-sources
+        put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff compact-handoff handoff-views \
+        handoff-sources
 
 # =============================================================================
 # Levels
@@ -18,7 +19,7 @@ SDC_VIEWS       = constraints/func_views.sdc
 # configuration names. The ECO's constraints take the revised top level's
 # budgets. A kept layout is taken as it is (release.mk).
 handoff: base-handoff eco-handoff walker-base-handoff walker-eco-handoff spare-base-handoff spare-eco-handoff \
-         put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff
+         put-base-handoff put-eco-handoff arm-base-handoff arm-eco-handoff fast-handoff compact-handoff
 
 base-handoff:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff HANDOFF_FINAL=$(BASE_LAYOUT) \
@@ -82,6 +83,12 @@ fast-handoff: $(FAST_SOURCE)/.patched
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(FAST_LEVEL_BUILD)/handoff \
 	  HANDOFF_FINAL=$(FAST_LAYOUT) HANDOFF_LOGS=$(FAST_LEVEL_BUILD)/logs HANDOFF_LEVEL=fast \
 	  HANDOFF_CONFIG=$(FAST_CONFIG) HANDOFF_BUDGETS="$(FAST_TIMING)"
+
+# Release 1.6: the compact derivative, at the revised top's budgets
+compact-handoff: $(ARM_SOURCE)/.patched
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(COMPACT_LEVEL_BUILD)/handoff \
+	  HANDOFF_FINAL=$(COMPACT_LAYOUT) HANDOFF_LOGS=$(COMPACT_LEVEL_BUILD)/logs HANDOFF_LEVEL=compact \
+	  HANDOFF_CONFIG=$(COMPACT_CONFIG) HANDOFF_BUDGETS="$(COMPACT_TIMING)"
 
 HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_FINAL   ?= $(BASE_LAYOUT)

@@ -19,7 +19,7 @@ SIGNOFF_RUN  = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RELEASE)),--release) $(if
 
 # LEVELS chooses the levels whose sign-off runs. Their layouts need those
 # that they start from, which make builds in any case.
-ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco arm-base arm-eco fast
+ALL_LEVELS    = base eco walker-base walker-eco spare-base spare-eco put-base put-eco arm-base arm-eco fast compact
 LEVELS       ?= $(ALL_LEVELS)
 ifneq ($(filter-out $(ALL_LEVELS),$(LEVELS)),)
 $(error LEVELS may hold only $(ALL_LEVELS))
@@ -56,6 +56,7 @@ PUT_ECO_LAYOUT     = $(call layout_folder,$(PUT_ECO_BUILD)/final,$(PUT_ECO_BUILD
 ARM_BASE_LAYOUT    = $(call layout_folder,$(ARM_BASE_BUILD)/final,$(ARM_BASE_BUILD)/results/spare_3_final.odb)
 ARM_ECO_LAYOUT     = $(call layout_folder,$(ARM_ECO_BUILD)/final,$(ARM_ECO_BUILD)/results/eco_5_final.odb)
 FAST_LAYOUT        = $(call layout_folder,$(FAST_LEVEL_BUILD)/final,$(FAST_LEVEL_BUILD)/results/spare_3_final.odb)
+COMPACT_LAYOUT     = $(call layout_folder,$(COMPACT_LEVEL_BUILD)/final,$(COMPACT_LEVEL_BUILD)/results/spare_3_final.odb)
 
 # =============================================================================
 # Steps
@@ -89,6 +90,9 @@ arm-eco-layout: $(addprefix $(ARM_ECO_LAYOUT)/,$(FINAL_FILES))
 
 fast-layout: $(addprefix $(FAST_LAYOUT)/,$(FINAL_FILES)) \
              $(if $(findstring /.,$(FAST_LAYOUT)),,$(FAST_LEVEL_BUILD)/results/spare_3_final.odb $(FAST_LEVEL_BUILD)/reports/spare.rpt)
+
+compact-layout: $(addprefix $(COMPACT_LAYOUT)/,$(FINAL_FILES)) \
+                $(if $(findstring /.,$(COMPACT_LAYOUT)),,$(COMPACT_LEVEL_BUILD)/results/spare_3_final.odb $(COMPACT_LEVEL_BUILD)/reports/spare.rpt)
 
 # The command's lines hold no sub-make, so make -n does not start them. An
 # open verdict exits 0, so each step also reads the verdict: only SIGNOFF
@@ -181,6 +185,15 @@ fast-signoff: $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.gds $(ARM_ECO_LAYOUT
 	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(FAST_LEVEL)
 	@$(call verdict_pass,$(SIGNOFF_OUT)/$(FAST_LEVEL))
 
+# The compact derivative names the 1.4 RTL and its own netlist. Its pin
+# order is frozen against the 1.4 revised top.
+compact-signoff: $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/final.gds $(ARM_ECO_LAYOUT)/final.def \
+                 $(ARM_SOURCE)/.patched $(COMPACT_SYNTH)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(COMPACT_CONFIG) -D slot=$(ARM_ECO_BUILD) -D flow=$(COMPACT_FLOW_BUILD) -D build=$(COMPACT_LEVEL_BUILD) \
+	  $(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/$(COMPACT_LEVEL)
+	@$(call verdict_pass,$(SIGNOFF_OUT)/$(COMPACT_LEVEL))
+
 # Each level's checks write into its own build folder. The RTL's reset check
 # runs with the base.
 # $(call level_checks,final folder,checks folder,pin level)
@@ -246,6 +259,15 @@ fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
 	  RESET_RTL_FILES="$(FAST_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(FAST_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,eco)
+
+# The compact derivative is held to its own floorplan and slot, and compared
+# with the revised top: west pins in the same places, the other pins on the
+# same edges in the same order. Its hand-off views are read back in a top.
+compact-checks: $(ARM_SOURCE)/.patched $(COMPACT_FLOW_BUILD)/results/2_floorplan.def
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan \
+	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def COMPARE_OPTIONS="--new-outline --fixed-edges west" \
+	  FLOORPLAN_DEF=$(COMPACT_FLOW_BUILD)/results/2_floorplan.def \
+	  $(call level_checks,$(COMPACT_LAYOUT),$(COMPACT_LEVEL_BUILD)/checks,compact)
 
 # =============================================================================
 # Release

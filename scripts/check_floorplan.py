@@ -40,9 +40,17 @@ BASE_PIN_SIDES = [
 ]
 ECO_PIN_SIDES = BASE_PIN_SIDES[:-1] + [(r"launch_", "south", 0.5, 1.0)]
 
+# The compact derivative has its own slot, with the utilization of that
+# slot's outline. Its launch pins are placed in its floorplan, and it has no
+# east strip: the launch stage stands beside the south pins. Its south strip
+# is 6 um, which widens the channel between the SRAM rows.
 LEVELS = {
-    "base": {"sides": BASE_PIN_SIDES, "moved": None},
-    "eco":  {"sides": ECO_PIN_SIDES, "moved": r"launch_"},
+    "base":    {"sides": BASE_PIN_SIDES, "moved": None, "utilization": UTILIZATION, "aspect": ASPECT,
+                "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
+    "eco":     {"sides": ECO_PIN_SIDES, "moved": r"launch_", "utilization": UTILIZATION, "aspect": ASPECT,
+                "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
+    "compact": {"sides": ECO_PIN_SIDES, "moved": None, "utilization": 0.62, "aspect": 272.16 / 198.0,
+                "south_east": 0.0, "south_strip": 6.0, "derived_outline": False},
 }
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 
@@ -129,13 +137,13 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def check_outline(design, sizes, cell_sizes):
+def check_outline(design, sizes, cell_sizes, target_aspect):
     failures = []
     die_width = design.die[2] - design.die[0]
     die_height = design.die[3] - design.die[1]
     aspect = die_width / die_height
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        failures.append(f"die aspect {aspect:.3f}, target {ASPECT}")
+    if abs(aspect - target_aspect) > ASPECT_TOLERANCE * target_aspect:
+        failures.append(f"die aspect {aspect:.3f}, target {target_aspect:.3f}")
     core_area = (design.core[2] - design.core[0]) * (design.core[3] - design.core[1])
     # The outline was derived from the netlist's cells and macros, so the
     # floorplan's tap and end cap cells are left out, as they are there.
@@ -152,7 +160,7 @@ def check_outline(design, sizes, cell_sizes):
     return failures, aspect, utilization
 
 
-def check_macros(design, sizes):
+def check_macros(design, sizes, south_east, south_strip):
     failures = []
     boxes = macro_boxes(design, sizes)
     if len(boxes) != 24:
@@ -169,9 +177,9 @@ def check_macros(design, sizes):
             failures.append(f"{name} is off the manufacturing grid")
         if abs(y0 / M4_PITCH_UM - round(y0 / M4_PITCH_UM)) > 1e-6:
             failures.append(f"{name} at y {y0:.3f} puts its M4 pins off track")
-        if y0 - core[1] < SOUTH_STRIP_UM + HALO_UM - 1e-6:
+        if y0 - core[1] < south_strip + HALO_UM - 1e-6:
             failures.append(f"{name} reaches into the south strip ({y0 - core[1]:.2f} um from the core edge)")
-        if x1 > core[2] - SOUTH_EAST_UM and y0 < (core[1] + core[3]) / 2:
+        if x1 > core[2] - south_east and y0 < (core[1] + core[3]) / 2:
             failures.append(f"{name} stands in the south-east corner kept for the launch stage")
     names = sorted(boxes)
     for index, first in enumerate(names):
@@ -435,11 +443,15 @@ def main():
     def record(name, failures, figure=""):
         results.append((name, failures, figure))
 
-    outline_failures, aspect, utilization = check_outline(floorplan, sizes, sizes)
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        outline_failures.append(f"floorplan utilization {100 * utilization:.1f} %, target {100 * UTILIZATION:.0f} %")
-    for key, target in (("FP_UTILIZATION", UTILIZATION), ("FP_ASPECT", ASPECT),
-                        ("FP_HALO", HALO_UM), ("FP_SOUTH_STRIP", SOUTH_STRIP_UM)):
+    level = LEVELS[args.level]
+    outline_failures, aspect, utilization = check_outline(floorplan, sizes, sizes, level["aspect"])
+    if abs(utilization - level["utilization"]) > UTILIZATION_TOLERANCE:
+        outline_failures.append(f"floorplan utilization {100 * utilization:.1f} %, "
+                                f"target {100 * level['utilization']:.0f} %")
+    keys = [("FP_HALO", HALO_UM)]
+    if level["derived_outline"]:
+        keys = [("FP_UTILIZATION", UTILIZATION), ("FP_ASPECT", ASPECT), ("FP_SOUTH_STRIP", SOUTH_STRIP_UM)] + keys
+    for key, target in keys:
         value = float(settings.get(key, "nan"))
         if key == "FP_SOUTH_STRIP" and value >= target:
             continue
@@ -448,7 +460,7 @@ def main():
     record("outline", outline_failures, f"aspect {aspect:.3f}, utilization {100 * utilization:.1f} %")
 
     for label, design in (("floorplan", floorplan), ("placed", placed)):
-        macro_failures, boxes = check_macros(design, sizes)
+        macro_failures, boxes = check_macros(design, sizes, level["south_east"], level["south_strip"])
         record(f"macros ({label})", macro_failures, f"{len(boxes)} macros")
     record("pins", check_pins(placed, floorplan, args.level), f"{len(placed.pins)} pins, {args.level} sides")
     record("M7 bands", check_bands(placed, macro_boxes(placed, sizes)), f"{len(placed.m7_straps)} M7 straps")

@@ -95,17 +95,21 @@ def pin_order(layout):
 # Comparison
 # =============================================================================
 
-def compare(layout, reference, except_pins):
+def compare(layout, reference, except_pins, new_outline=False, fixed_edges=()):
     misses = []
 
-    if layout["die"] != reference["die"]:
+    # A level in a new slot keeps only its pins: the places on the fixed
+    # edges, and the edge and order of every other pin.
+    if not new_outline and layout["die"] != reference["die"]:
         misses.append(f"outline {layout['die']} against {reference['die']}")
 
-    for name in sorted(set(layout["macros"]) | set(reference["macros"])):
-        ours, theirs = layout["macros"].get(name), reference["macros"].get(name)
-        if ours != theirs:
-            misses.append(f"macro {name}: {ours} against {theirs}")
+    if not new_outline:
+        for name in sorted(set(layout["macros"]) | set(reference["macros"])):
+            ours, theirs = layout["macros"].get(name), reference["macros"].get(name)
+            if ours != theirs:
+                misses.append(f"macro {name}: {ours} against {theirs}")
 
+    ours_edges = {name: edge for edge, names in pin_order(layout).items() for name in names}
     for name in sorted(set(layout["pins"]) | set(reference["pins"])):
         if any(re.fullmatch(pattern, name) for pattern in except_pins):
             continue
@@ -114,7 +118,7 @@ def compare(layout, reference, except_pins):
             misses.append(f"pin {name} is only in {'the reference' if ours is None else 'the layout'}")
         elif ours[0] != theirs[0]:
             misses.append(f"pin {name}: layer or shape {ours[0][0]} against {theirs[0][0]}")
-        elif ours[1] != theirs[1]:
+        elif ours[1] != theirs[1] and (not new_outline or ours_edges.get(name) in fixed_edges):
             misses.append(f"pin {name}: place {ours[1][0]} against {theirs[1][0]}")
 
     ours_order, theirs_order = pin_order(layout), pin_order(reference)
@@ -124,6 +128,9 @@ def compare(layout, reference, except_pins):
                          min(len(ours_order[edge]), len(theirs_order[edge])))
             misses.append(f"pin order on the {edge} edge differs from pin {first}: "
                           f"{len(ours_order[edge])} pins against {len(theirs_order[edge])}")
+
+    if new_outline:
+        return misses
 
     if layout["blockages"] != reference["blockages"]:
         misses.append(f"reserved bands {layout['blockages']} against {reference['blockages']}")
@@ -142,11 +149,17 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--except-pins", default="", help="pins left out, as regular expressions joined by commas")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="a new slot: compare pin shapes, edges and order only, and places on --fixed-edges")
+    parser.add_argument("--fixed-edges", default="", help="edges whose pins keep their places, joined by commas")
     args = parser.parse_args()
 
     except_pins = [pattern for pattern in args.except_pins.split(",") if pattern]
+    fixed_edges = [edge for edge in args.fixed_edges.split(",") if edge]
+    if any(edge not in ("north", "south", "east", "west") for edge in fixed_edges):
+        fail(f"unknown edge in --fixed-edges {args.fixed_edges}")
     layout, reference = read_def(args.layout), read_def(args.reference)
-    misses = compare(layout, reference, except_pins)
+    misses = compare(layout, reference, except_pins, args.new_outline, fixed_edges)
 
     stripes = sum(len(shapes) for shapes in layout["stripes"].values())
     order = pin_order(layout)
@@ -163,7 +176,11 @@ def main():
     if misses:
         print(f"FLOORPLAN COMPARE FAIL: {len(misses)} differences")
         sys.exit(1)
-    print("FLOORPLAN COMPARE PASS: outline, macros, pins, pin order, reserved bands and power grid equal")
+    if args.new_outline:
+        print(f"FLOORPLAN COMPARE PASS: pin shapes, edges and order equal, places equal on "
+              f"{', '.join(fixed_edges) or 'no edge'}")
+    else:
+        print("FLOORPLAN COMPARE PASS: outline, macros, pins, pin order, reserved bands and power grid equal")
 
 
 if __name__ == "__main__":

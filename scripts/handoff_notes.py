@@ -45,6 +45,10 @@ LEVELS = {
     "fast": ("release 1.5 1 GHz grade", "a new layout of the 1.4 RTL at a core clock of 1.000 ns, in the slot of "
              "the release 1.4 ECO level: outline, pins, pin order, M7 reserved bands and power grid are those of "
              "that level, and placement, clock tree and wiring are new"),
+    "compact": ("release 1.6 compact derivative", "a new layout of the 1.4 RTL at the revised top's budgets, in the "
+                "NIC's slot of 272.160 x 198.000 um: the west pins are where the release 1.4 ECO level has them, the "
+                "event and launch pins on the same edges in the same order, and floorplan, placement, clock tree and "
+                "wiring are new"),
 }
 
 

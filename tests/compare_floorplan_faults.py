@@ -53,6 +53,12 @@ def grow_die(text):
                   lambda match: f"DIEAREA ( 0 0 ) ( {match.group(1)} {int(match.group(2)) + 270} ) ;", text, count=1, flags=re.M)
 
 
+# A west pin one M4 track higher: a new slot keeps the west places.
+def move_west_pin(text):
+    return re.sub(r"(- cmd_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)",
+                  lambda match: f"{match.group(1)}{int(match.group(2)) + 48}", text, count=1, flags=re.S)
+
+
 FAULTS = [
     ("macro_flipped", flip_macro, r"^  macro \S+: \('fakeram_256x128', \d+, \d+, '(N|FN)'\) against"),
     ("pins_swapped", swap_pins, r"^  pin order on the north edge differs"),
@@ -61,18 +67,27 @@ FAULTS = [
     ("die_grown", grow_die, r"^  outline "),
 ]
 
+# A level in a new slot is held to its pins alone.
+NEW_OUTLINE_FAULTS = [
+    ("pins_swapped", swap_pins, r"^  pin order on the north edge differs"),
+    ("west_pin_moved", move_west_pin, r"^  pin cmd_data\[0\]: place "),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description="plant faults in a layout and expect the comparison to fail")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--reference", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--new-outline", action="store_true", help="the comparison of a level in a new slot")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
     text = open(args.layout).read()
+    faults = NEW_OUTLINE_FAULTS if args.new_outline else FAULTS
+    options = ["--new-outline", "--fixed-edges", "west"] if args.new_outline else []
     failures = 0
-    for name, plant, expected in FAULTS:
+    for name, plant, expected in faults:
         planted = plant(text)
         if planted == text:
             print(f"FAULT {name}: not planted")
@@ -81,7 +96,7 @@ def main():
         path = os.path.join(args.work, f"{name}.def")
         with open(path, "w") as out:
             out.write(planted)
-        run = subprocess.run([sys.executable, COMPARE, "--def", path, "--reference", args.reference],
+        run = subprocess.run([sys.executable, COMPARE, "--def", path, "--reference", args.reference] + options,
                              capture_output=True, text=True)
         caught = run.returncode == 1 and re.search(expected, run.stdout, re.M) \
             and "FLOORPLAN COMPARE FAIL" in run.stdout
@@ -92,9 +107,9 @@ def main():
         os.remove(path)
         failures += 0 if caught else 1
     if failures:
-        print(f"COMPARE FAULTS FAIL: {failures} of {len(FAULTS)} faults not caught")
+        print(f"COMPARE FAULTS FAIL: {failures} of {len(faults)} faults not caught")
         sys.exit(1)
-    print(f"COMPARE FAULTS PASS: {len(FAULTS)} of {len(FAULTS)} faults caught")
+    print(f"COMPARE FAULTS PASS: {len(faults)} of {len(faults)} faults caught")
 
 
 if __name__ == "__main__":
