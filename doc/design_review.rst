@@ -775,3 +775,107 @@ fast_layout).
        its global route leaves 5 edges over, which the detailed router
        closes.
      - Attempts 3 and 6 of run fast_layout; sign-off routing and DRC
+
+10. Review of the Compact Floorplan (Release 1.6)
+=================================================
+
+The floorplan of ``trigger_engine_compact`` (Trigger Engine Specification,
+section 12) was reviewed on its first draft, before any placement, against
+the requirements and the locked limits, by a reviewer with no part in it.
+The review worked the track table, the macro pins, the pins of each edge
+and the M7 bands and grid through by hand from the floorplan's geometry,
+the LEFs and the routed 1.4 revised top. It found F1 to F10, listed below
+with their outcome. Nothing of the plan was laid out when it was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The floorplan geometry puts the 146 launch pins on the east edge on
+       M4, as the base's pin plan does, against section 12.5 (south, M5).
+     - high
+     - The floorplan stage places them on the south edge by the port ECO's
+       pin script, on the derivative's die (eco/launch_pins.py with the
+       die's width), before the power grid; section 12.5 says so.
+     - Floorplan check, level compact (pin sides, no pin moved after the
+       floorplan); floorplan comparison with the revised top (edges and
+       order); run compact_layout
+   * - F2
+     - In the routed revised top, 406 nets run vertically through the
+       west column's inner pair channel at mid-row (227 of logic placed
+       there), against 362 tracks of a compact pair channel.
+     - medium
+     - No change before a trial: the trial's global route was read for the
+       pair channels. It left no edge over in any pair channel; the
+       router's tightest area is the west column's inner pair channel under
+       the upper row (113% of what detailed routing fills, 0.3% of the die
+       over 100%). The channels stay open, because the cells that the
+       placer puts there reduce the read data before it crosses.
+     - Run compact_trial (attempts 1 and 2); detailed routing of run
+       compact_layout
+   * - F3
+     - Sections 12.2 and 12.3 say that the pair channels hold the first
+       level of the read muxes, which the 1.4 RTL does not have.
+     - medium
+     - Corrected: the channels hold what the placer puts beside the SRAM
+       pins (parts of the synthesized selects, clock gates, repeaters).
+     - Section 12.2
+   * - F4
+     - The requirements' outline rule is a 1.6:1 rectangle at 52%
+       starting utilization; the derivative is 1.375:1 at 0.623, and the
+       floorplan check measures both.
+     - medium
+     - The slot is the NIC's (locked die area at most 54,000 um²), so the
+       aspect and utilization are the slot's. Section 12.1 lists both as
+       changed targets, the floorplan check holds this level to 1.375 and
+       0.60 to 0.64 at the floorplan, and the floorplan stops above 0.64.
+       The README lists the outline rule as not met by this level.
+     - Floorplan check, level compact, and its failure on the revised top's
+       layout (run compact_layout)
+   * - F5
+     - Column width 87.568 um, not 87.9; the upper row has 406 tracks
+       beside its read data pins, not 417; the revised top's upper row 797
+       tracks, not 807.
+     - low
+     - Corrected, with a line for each row.
+     - Section 12.3
+   * - F6
+     - The east M7 band is 2.664 um off the east column's centre, as it
+       snaps to the strap pitch; it covers the pair channel at x 195.1 um
+       on M7.
+     - low
+     - Worded as over the columns, on the strap pitch.
+     - Floorplan check (bands over a column of 8 SRAMs)
+   * - F7
+     - Section 12.7 restates the spare cluster rule wrongly.
+     - low
+     - It refers to section 10.2.
+     - Spare stage report
+   * - F8
+     - Section 12.6 points to 12.8 for the insertion delay and counts
+       8,800 registers where the netlist has 9,001 flops.
+     - low
+     - Corrected.
+     - Section 12.6
+   * - F9
+     - The track script counted 162 ring and scan bits (165 pins) and bank
+       buses of 70 and 66 bits (68 and 68).
+     - low
+     - Corrected in scripts/channel_tracks.py.
+     - Section 12.3
+   * - F10
+     - With a 4 um west intake, the plan does not say where the command
+       intake and ring node stand.
+     - low
+     - Section 12.2 says so. The placer puts their registers beside their
+       pins: the ring node and bridge in the west intake (x 2 to 8 um),
+       the command intake's there and in the west column's pair channels
+       of the upper row (x 3 to 75 um, y 106 to 190 um, run
+       compact_trial). The command and ring budgets hold them.
+     - ``make compact-paths`` (command class); sign-off port timing

@@ -719,10 +719,12 @@ repair buffers and larger cells, with 23.5% of them SLVT against 11.4%.
 11.4 Clock Tree and Hold
 ------------------------
 
-The tree aims at 50 ps at SS, which is about 38 ps at TT, so that every tree
-pin, not only the registers' pins, keeps a margin under the project's 60 ps
-at TT. The worst tree pin of the grade is 51.5 ps at TT (71.0 ps at SS), at
-counter bank 5's read gate, 8.5 ps under the limit. Insertion delay is 332
+The tree builder's slew aim of 50 ps binds only at the registers' clock pins,
+at the slow corner (its own figure there was 49.4 ps, and 39.5 ps on
+extracted wires). The pins of clock gates and tree buffers are held by the
+distance between tree cells and the size of the sink clusters instead. The
+worst tree pin of the grade is 51.5 ps at TT (71.0 ps at SS), at counter
+bank 5's read gate, 8.5 ps under the project's 60 ps at TT. Insertion delay is 332
 to 418 ps at SS, with 86.2 ps of skew over all register pins by the
 project's check on extracted wires (37.9 ps by sign-off's measure). No
 skew is built on purpose.
@@ -749,49 +751,65 @@ Target                             Revised top, 1.4      Compact derivative
 Die                                317.088 x 198.000 um  272.160 x 198.000 um
 Die area                           62,783 um² (63,000)   53,888 um² (54,000)
 Core                               312.768 x 193.680 um  267.840 x 193.680 um
+Aspect ratio                       1.601                 1.375
+Utilization at the floorplan       0.50 to 0.54          0.60 to 0.64
 Cells, limit                       150,000               116,000
 West pins                          as placed             the same places
 North and south pins               as placed             same edges and order
 =================================  ====================  ====================
 
-The clocks, budgets, Vt mix, IR drop limit and routing layers are those of
-the revised top. The die is a committed floorplan setting, as for every
-other level, and the core keeps the margin of 2.16 um.
+The outline is the NIC's slot, so the aspect ratio and the starting
+utilization are the slot's, not the 1.6:1 at 52% from which the other
+levels' outline was derived (section 6.2). The clocks, budgets, Vt mix, IR
+drop limit and routing layers are those of the revised top. The die is a
+committed floorplan setting, as for every other level, and the core keeps
+the margin of 2.16 um.
 
 12.2 Floorplan
 --------------
 
 The macros keep their roles and their facing pairs: the trigger-word SRAMs
 in the west column, the put-field SRAMs in the east column and the counter
-banks between them under the event pins. What sets the widths is listed
-below, from west to east, with the revised top's widths beside them.
+banks between them under the event pins. What sets each width and height
+is listed below, with the revised top's figure beside it.
 
 =====================================  ==========  ==========  ===============================================
 Region                                 Revised     Compact     What sets it
 =====================================  ==========  ==========  ===============================================
-West intake, core edge to halo         14 um       4 um        the west pins' climb from M4 to M6
-West column, 4 SRAMs and 2 channels    95.3 um     87.9 um     SRAM pins, see 12.3
+West intake, core edge to halo         14.4 um     4.0 um      the west pins' climb from M4 to M6
+West column, 4 SRAMs and 2 channels    95.3 um     87.6 um     SRAM pins, section 12.3
 Centre, halo to halo                   81.7 um     78.6 um     two bank pairs, 77.4 um
-East column                            95.3 um     87.9 um     as the west column
-East strip, halo to core edge          18 um       2 um        no pins on the east edge
-South strip                            10 um       10 um       launch pins, row channel height
-Pair channel                           12.2 um     8.3 um      the rest of the width, see 12.3
+East column                            95.3 um     87.6 um     as the west column
+East strip, halo to core edge          18.0 um     2.0 um      no pins on the east edge
+Pair channel                           12.2 um     8.3 um      the rest of the width, section 12.3
 Bank channel                           16.3 um     16.3 um     two banks' pipelines
-Channel between the SRAM rows          11.7 um     11.7 um     die height
+South strip, core edge to halo         10.0 um     6.0 um      the channel between the SRAM rows
+Channel between the SRAM rows          11.7 um     15.6 um     the read data at the centre's edge
 =====================================  ==========  ==========  ===============================================
 
 The revised top moved the launch port to the south edge, so the east strip,
-which held the launch pins' registers beside the east edge, is no longer
-needed. The centre holds the 8 counter banks as two rows of two facing
-pairs, with 16 um bank channels, which need 77.4 um with their halos. A
-single column of four pairs would need 37 um, but it would fill the centre's
-whole height and leave the trigger table, update bus, fire picker and walker
-a strip of about 41 um beside it. The table takes the install words from
-the west column and the update buses from the banks, and its fire pick
-addresses both columns, so it stays in the lower centre, under the banks
-and between the columns, as in the other levels. What is left of the width
-goes to the four pair channels, 8.3 um each. Macro halos stay at 2 um, so a
-pair channel keeps 4.3 um of rows for the first level of the read muxes.
+which held the launch registers beside the east edge, is no longer needed.
+The centre holds the 8 counter banks as two rows of two facing pairs, with
+16 um bank channels, which need 77.4 um with their halos. A single column
+of four pairs would need 37 um, but it would fill the centre's whole height
+and leave the trigger table, update bus, fire picker and walker a strip of
+about 41 um beside it. The table takes the install words from the west
+column and the update buses from the banks, and its fire pick addresses
+both columns, so it stays in the lower centre, under the banks and between
+the columns, as in the other levels. What is left of the width goes to the
+four pair channels, 8.3 um each. Macro halos stay at 2 um, so a pair
+channel keeps 4.3 um of rows, where the placer puts cells that connect to
+the SRAM pins: parts of the synthesized word and put-field selects, SRAM
+clock gates and repeaters. The command intake and the register ring node
+stand beside their pins, in the west intake and in the west column's pair
+channels.
+
+The south strip is 6 um rather than 10 um. The 4 um go to the channel
+between the SRAM rows, where the read data of the west column meet the
+centre: with the strip at 10 um the trial's global route left one gcell edge
+over at that channel's east end (run compact_trial). The launch registers
+stand in the strip and the east column's pair channels, beside the south
+pins.
 
 The macro places, in um from the die's origin, are listed below. Every SRAM
 is upright (R0) or mirrored about its vertical axis (MY), so each pair's pins
@@ -800,10 +818,10 @@ face across its channel on M4.
 =====================  ==================================================  ==================
 Macros                 x of each column, west to east                      y of the rows
 =====================  ==================================================  ==================
-Trigger-word SRAMs     8.208 (MY), 33.264 (R0), 54.000 (MY), 79.056 (R0)   14.160, 109.824
+Trigger-word SRAMs     8.208 (MY), 33.264 (R0), 54.000 (MY), 79.056 (R0)   10.176, 109.824
 Counter banks          102.384 (MY), 127.032 (R0), 139.536 (MY),           118.608, 156.240
                        164.184 (R0)
-Put-field SRAMs        178.416 (MY), 203.472 (R0), 224.208 (MY),           14.160, 109.824
+Put-field SRAMs        178.416 (MY), 203.472 (R0), 224.208 (MY),           10.176, 109.824
                        249.264 (R0)
 =====================  ==================================================  ==================
 
@@ -817,46 +835,50 @@ trigger-word read data go to the walker's word select in the centre, so
 they cross the west column's east edge. The signal tracks that each
 channel keeps, after the supply straps, the M7 reserved bands and the
 router's reserve of 15%, and the bits that cross it, are listed below
-(scripts/channel_tracks.py on the floorplan's geometry).
+(scripts/channel_tracks.py on each floorplan's geometry; the revised top
+with its M6 straps at 5.4 um, the derivative at 10.8 um).
 
-===================================================  =====  ==================  ==================  =====
-Channel                                              Width  Revised top         Compact             Bits
-===================================================  =====  ==================  ==================  =====
-West pair channel, vertical (M3, M5, M7)             8.3    288, 199, 38        196, 130, 36        534
-Between the SRAM rows, horizontal (M2, M4, M6)       11.7   137, 206, 114       137, 206, 134
-West column's east edge, each row, M6 alone          84.0   807                 967                 842
-Same, beside a row's read data pins, M6 alone        36.6   357                 417                 512
-East column's west edge, each row, M6 alone          84.0   807                 967                 184
-Bank channel, vertical (M3, M5, M7)                  16.3   384, 263, 194       384, 262, 173       272
-South strip, horizontal (M2, M4, M6)                 12.0   141, 212, 107       141, 212, 128       146
-===================================================  =====  ==================  ==================  =====
+=====================================================  =====  ==================  ==================  =====
+Channel                                                Width  Revised top         Compact             Bits
+=====================================================  =====  ==================  ==================  =====
+Inner west pair channel, vertical (M3, M5, M7)         8.3    288, 199, 38        196, 130, 36        534
+Between the SRAM rows, horizontal (M2, M4, M6)         15.6   137, 206, 114       184, 276, 187
+West column's east edge, lower row, M6 alone           84.0   807                 956                 845
+West column's east edge, upper row, M6 alone           84.0   797                 956                 826
+Beside the lower row's read data pins, M6 alone        36.6   357                 411                 512
+Beside the upper row's read data pins, M6 alone        36.6   346                 406                 512
+East column's west edge, each row, M6 alone            84.0   807                 956                 184
+Bank channel, vertical (M3, M5, M7)                    16.3   384, 263, 194       384, 262, 173       272
+South strip, horizontal (M2, M4, M6)                   8.0    141, 212, 107       94, 141, 85         146
+=====================================================  =====  ==================  ==================  =====
 
 The bits that cross each row of the west column are its four SRAMs' read
 data (512), the trigger-word write data (128), the SRAMs' addresses and
 strobes (40), and the command port over the upper row (146) or the
-register ring and scan over the lower row (162). With M6 straps at 5.4 um,
-as in the other levels, each row gives 807 tracks for 842 and 826 bits, and
-the rest crosses in the channel between the rows. There the read data of
-both pairs meet at the centre's edge, which is where the 1.4 and 1.5
+register ring and scan over the lower row (165). With M6 straps at 5.4 um,
+as in the other levels, a row gives 807 or 797 tracks for 845 or 826 bits,
+and the rest crosses in the channel between the rows. There the read data
+of both pairs meet at the centre's edge, which is where the 1.4 and 1.5
 layouts overflowed. The compact derivative therefore puts its M6 straps at
-10.8 um. That gives 967 and 956 tracks a row, so every bit can cross over
-its own row. Beside the read data pins a row still has 417 tracks for 512
-bits, so about 100 bits a row climb on M5 in their pair channel before they
-cross, which its 130 M5 tracks allow. The pair channels carry 534 pins each
-but only their short climbs, because the write data of a pair lands on
-facing pins at the same height and crosses the channel on M4.
+10.8 um, which gives 956 tracks a row, so every bit can cross over its own
+row, and it widens the channel between the rows to 15.6 um. Beside the read
+data pins a row still has 411 or 406 tracks for 512 bits, so about 100 bits
+of a row climb on M5 in their pair channels before they cross, which their
+130 and 138 M5 tracks allow. The write data of a pair lands on facing pins
+at the same height and crosses its channel on M4.
 
 12.4 Reserved Bands and Power Grid
 ----------------------------------
 
 A third of the M7 tracks is reserved as two vertical bands of routing
-blockage, each a sixth of the die wide (45.36 um), centred over the two
-SRAM columns: 29.304 to 74.664 um and 196.856 to 242.216 um. The M7 supply
-straps stand in runs between the bands, at 11.968 um, with a pair just
-outside each edge of a band, so the M6 straps under a band are fed from both
-sides. M5 straps keep 5.4 um and the SRAM grid's vias to the macros' M4
-bars. M6 straps go from 5.4 um to 10.8 um (section 12.3). The IR drop of
-the revised top was 0.62% against 3%, so half the M6 straps leave room.
+blockage, each a sixth of the die wide (45.36 um), over the two SRAM
+columns on the strap pitch: 29.304 to 74.664 um and 196.856 to 242.216 um.
+The M7 supply straps stand in runs between the bands, at 11.968 um, with a
+pair just outside each edge of a band, so the M6 straps under a band are fed
+from both sides. M5 straps keep 5.4 um and the SRAM grid's vias to the
+macros' M4 bars. M6 straps go from 5.4 um to 10.8 um (section 12.3), so
+each SRAM is still crossed by about 8 pairs and each bank by 3. The IR drop
+of the revised top was 0.62% against 3%, so half the M6 straps leave room.
 
 12.5 Pins
 ---------
@@ -868,38 +890,40 @@ north edge on M5, transmit west of the die's centre and receive east of it,
 in the same order, each group 40 um long with 8 um between them. The launch
 pins stay on the south edge on M5, from 4 um east of the die's centre to 6
 um from the east corner, on M5 tracks two tracks clear of the supply
-straps, in the same order (the port ECO's pin script, on the derivative's
-die). Per edge: west 313 pins, north 68, south 146, east none.
+straps, in the same order. The floorplan stage places them there by the
+port ECO's pin script on the derivative's width, before the power grid.
+Per edge: west 313 pins, north 68, south 146, east none.
 
 12.6 Clock Tree
 ---------------
 
 The clock enters in the middle of the west edge, beside the channel between
-the west SRAM rows, and nearly all of its 8,800 registers are in the centre
-(the table and the bank pipelines) and in the south strip. The tree is
+the west SRAM rows, and nearly all of its 9,001 registers are in the centre
+(the table and the bank pipelines) and beside the ports. The tree is
 therefore fed along the row channel into the centre, where its trunk
 branches north to the banks and south over the table. The 24 SRAM clock
-gates stand in the pair and bank channels beside their macros' clock pins.
+gates stand beside their macros' clock pins, at the top of each macro.
 The tree builder's slew aim binds at the registers' clock pins at the slow
 corner, and not at the pins of clock gates and tree buffers, which depend
 on the distance between tree cells and on the size of the sink clusters.
 The derivative takes the aim of 50 ps at the registers at SS, at most 40 um
 between tree cells, sink clusters at most 25 um across, and the skew bound
-of 40 ps. Every tree pin is held to 52 ps at TT, 8 ps under the
-project's 60 ps (own clock tree check), and the skew bound leaves the
-insertion delay to the tree's depth, which section 12.8 gives.
+of 40 ps. Every tree pin is held to 52 ps at TT, 8 ps under the project's
+60 ps (own clock tree check). The tree's depth, insertion delay and skew
+are given in section 12.9.
 
 12.7 Spare Cells
 ----------------
 
 The spares are added after routing by the 1.2 spare stage, with its plan,
-script and reach rule unchanged (section 10): a cluster for each square
-of 16 or more control registers, in the fill of the routed layout.
+script and reach rule unchanged (section 10.2).
 
 12.8 Utilization
 ----------------
 
-The 1.4 netlist after the scan swap has 47,124 cells of 7,598 um² and the
-macros 24,719 um², which fill 0.623 of the 51,875 um² core. The floorplan
-check holds this level to the range of 0.60 to 0.64, and the floorplan stops
-above 0.64.
+The 1.4 netlist at the revised top's budgets, after the scan swap, has
+46,981 cells of 7,595 um² and the macros 24,719 um², which fill 0.623 of
+the 51,875 um² core. The floorplan check holds this level to the range of
+0.60 to 0.64 at the floorplan, and the floorplan stops above 0.64. Layout
+adds repair buffers, the clock tree and spares, so the utilization after
+routing is higher (section 12.9).

@@ -21,7 +21,7 @@ BUSES = {
         ("trigger-word read data, 4 SRAMs", 4 * 128),
         ("trigger-word write data", 128),
         ("trigger-word addresses and strobes, 4 SRAMs", 4 * 10),
-        ("register ring and scan from the west pins", 2 * 65 + 32),
+        ("register ring and scan from the west pins", 2 * 65 + 2 + 33),
     ],
     "west column, upper row, to the centre": [
         ("trigger-word read data, 4 SRAMs", 4 * 128),
@@ -35,8 +35,8 @@ BUSES = {
         ("put-field read descriptor and launch control", 16),
     ],
     "bank channel, to the centre": [
-        ("two banks' results", 2 * 70),
-        ("two banks' operations", 2 * 66),
+        ("two banks' results", 2 * 68),
+        ("two banks' operations", 2 * 68),
     ],
     "south strip, east half, to the launch pins": [
         ("launch port", 146),
