@@ -84,9 +84,11 @@ FAST_PIN_MOVES  = $(FAST_BUILD)/launch_pins.tcl
 # - the global router keeps 15% of each signal layer for the detailed
 #   router, not 25%: the detailed router closed every edge that the base's
 #   reserve left over
-# - the tree aims at 50 ps at the slow corner, with buffers at most 40 um
-#   apart and sink clusters at most 25 um across (the 1.4 tree, aimed at 60,
-#   reached 78.5 ps on a clock gate's pin, behind a leaf net 54 um across),
+# - the tree aims at 50 ps at the registers' clock pins at the slow corner,
+#   which is all that the aim binds, with buffers at most 40 um apart and
+#   sink clusters at most 25 um across to hold the gates' and buffers' pins
+#   (the 1.4 tree, aimed at 60, reached 78.5 ps on a clock gate's pin,
+#   behind a leaf net 54 um across),
 #   and within 20 ps of skew: at 40 ps the trigger-word SRAMs' clock came
 #   64 ps after the table's, on the grade's worst path
 # - hold repair keeps 40 ps of setup slack on the paths that it delays, so
