@@ -249,6 +249,7 @@ arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
 	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
+	$(MAKE) --no-print-directory arm-eco-views
 
 # The grade is compared with the 1.4 revised top's floorplan. Its launch
 # pins stand where the revised top's do. No check here depends on the core
@@ -268,6 +269,7 @@ compact-checks: $(ARM_SOURCE)/.patched $(COMPACT_FLOW_BUILD)/results/2_floorplan
 	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def COMPARE_OPTIONS="--new-outline --fixed-edges west" \
 	  FLOORPLAN_DEF=$(COMPACT_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(COMPACT_LAYOUT),$(COMPACT_LEVEL_BUILD)/checks,compact)
+	$(MAKE) --no-print-directory compact-views
 
 # =============================================================================
 # Release
