@@ -94,16 +94,18 @@ compact-early: $(COMPACT_SYNTH)
 # =============================================================================
 
 # The worst setup path of each class at the slow corner, on a stage of the
-# derivative's flow and of the 1.4 base's
+# derivative's flow (or of an attempt's folder, COMPACT_PATHS_FLOW), beside
+# the 1.4 revised top's routed layout
 COMPACT_PATHS_BUILD ?= build/compact_paths
 COMPACT_PATHS_STAGE ?= 6_placed
+COMPACT_PATHS_FLOW  ?= $(COMPACT_FLOW_BUILD)
 
 # The revised top is timed once, routed, on its extracted wires.
 .PHONY: compact-paths
-compact-paths: $(COMPACT_FLOW_BUILD)/results/$(COMPACT_PATHS_STAGE).odb $(COMPACT_PATHS_BUILD)/eco_arm_final.classes \
+compact-paths: $(COMPACT_PATHS_FLOW)/results/$(COMPACT_PATHS_STAGE).odb $(COMPACT_PATHS_BUILD)/eco_arm_final.classes \
                flow/path_classes.tcl
 	env $(COMPACT_TIMING) FLOW_STAGE=compact_$(COMPACT_PATHS_STAGE) \
-	  FLOW_IN=$(COMPACT_FLOW_BUILD)/results/$(COMPACT_PATHS_STAGE).odb FLOW_REPORTS=$(COMPACT_PATHS_BUILD) \
+	  FLOW_IN=$(COMPACT_PATHS_FLOW)/results/$(COMPACT_PATHS_STAGE).odb FLOW_REPORTS=$(COMPACT_PATHS_BUILD) \
 	  $(if $(filter 6_placed,$(COMPACT_PATHS_STAGE)),,PATH_CLASSES_ROUTED=1 CLOCK_TREE_BUILT=1) \
 	  $(call layout,flow/path_classes.tcl,$(COMPACT_PATHS_BUILD)/compact_$(COMPACT_PATHS_STAGE).log)
 	@paste -d '\n' $(COMPACT_PATHS_BUILD)/compact_$(COMPACT_PATHS_STAGE).classes $(COMPACT_PATHS_BUILD)/eco_arm_final.classes
@@ -127,3 +129,23 @@ compact-picture: $(COMPACT_LEVEL_BUILD)/final/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(COMPACT_PICTURE) PICTURE_RESOLUTION=0.6 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(COMPACT_LEVEL_BUILD)/logs/picture.log 2>&1
 	@test -s $(COMPACT_PICTURE) && test $$(stat -c %s $(COMPACT_PICTURE)) -lt 300000
+
+# The global route's use of the tracks, from its guides, over the placement:
+# the derivative's (or an attempt's) and the 1.4 base's, whose placement the
+# revised top keeps
+COMPACT_CONGESTION = doc/trigger_engine_compact_congestion.png
+
+.PHONY: compact-congestion
+compact-congestion: $(COMPACT_PATHS_FLOW)/results/8_groute.odb flow/guides.tcl scripts/congestion_map.py
+	@mkdir -p $(COMPACT_PATHS_BUILD)
+	@test -s $(ARM_FLOW_BUILD)/results/8_groute.odb || { echo "compact-congestion: make arm-flow first"; exit 1; }
+	FLOW_IN=$< GUIDES_OUT=$(COMPACT_PATHS_BUILD)/compact.guide \
+	  $(call layout,flow/guides.tcl,$(COMPACT_PATHS_BUILD)/compact_guides.log)
+	FLOW_IN=$(ARM_FLOW_BUILD)/results/8_groute.odb GUIDES_OUT=$(COMPACT_PATHS_BUILD)/arm.guide \
+	  $(call layout,flow/guides.tcl,$(COMPACT_PATHS_BUILD)/arm_guides.log)
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(COMPACT_PATHS_FLOW)/results/8_groute.def \
+	  --guides $(COMPACT_PATHS_BUILD)/compact.guide $(addprefix --lef ,$(LEF_FILES)) --reserve 0.15 \
+	  --strap-share M5=0.06,M6=0.06,M7=0.15 --png $(COMPACT_CONGESTION) --title "compact derivative"
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(ARM_FLOW_BUILD)/results/8_groute.def \
+	  --guides $(COMPACT_PATHS_BUILD)/arm.guide $(addprefix --lef ,$(LEF_FILES)) --reserve 0.25 \
+	  --strap-share M5=0.06,M6=0.12,M7=0.15 --png $(COMPACT_PATHS_BUILD)/arm_congestion.png --title "1.4 base"
