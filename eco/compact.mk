@@ -13,7 +13,10 @@ COMPACT_FLOW_FINAL  = $(COMPACT_FLOW_BUILD)/results/10_final.odb
 COMPACT_SYNTH       = $(COMPACT_FLOW_BUILD)/synth/synth.v
 COMPACT_PIN_MOVES   = $(COMPACT_BUILD)/launch_pins.tcl
 
-COMPACT_TIMING = EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)
+# The locked budgets' catch-all holds the scan ports in functional mode at
+# the event and launch budgets too.
+COMPACT_TIMING = EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS) \
+                 PORT_INPUT_PS=$(ECO_EVENT_INPUT_PS) PORT_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)
 
 # Floorplan of specification section 12: the slot's outline, the west
 # intake and east strip cut to the pins' needs, the pair channels from the
@@ -73,7 +76,10 @@ $(COMPACT_FLOW_BUILD)/results/2_floorplan.def: $(COMPACT_FLOW_FINAL)
 
 # Spares by the 1.2 spare stage into the routed database's fill, timed at
 # the revised top's budgets
-$(eval $(call spare_level,COMPACT_LEVEL,$(COMPACT_LEVEL_BUILD),$(COMPACT_FLOW_FINAL),$(COMPACT_FLOW_BUILD)/final/final.def,$(ECO_EVENT_INPUT_PS),$(ECO_LAUNCH_OUTPUT_PS)))
+$(eval $(call spare_level,COMPACT_LEVEL,$(COMPACT_LEVEL_BUILD),$(COMPACT_FLOW_FINAL),$(COMPACT_FLOW_BUILD)/final/final.def,,))
+
+COMPACT_SPARE_STAGES = $(addprefix $(COMPACT_LEVEL_BUILD)/results/,spare_1_place.odb spare_2_route.def spare_3_final.odb)
+$(foreach setting,$(COMPACT_TIMING),$(eval $(COMPACT_SPARE_STAGES): private export $(setting)))
 
 compact: $(addprefix $(COMPACT_LEVEL_BUILD)/,final/final.def final/final.v final/final.gds results/spare_3_final.odb \
            reports/spare.rpt)
@@ -149,3 +155,18 @@ compact-congestion: $(COMPACT_PATHS_FLOW)/results/8_groute.odb flow/guides.tcl s
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(ARM_FLOW_BUILD)/results/8_groute.def \
 	  --guides $(COMPACT_PATHS_BUILD)/arm.guide $(addprefix --lef ,$(LEF_FILES)) --reserve 0.25 \
 	  --strap-share M5=0.06,M6=0.12,M7=0.15 --png $(COMPACT_PATHS_BUILD)/arm_congestion.png --title "1.4 base"
+
+# Where the clock's insertion delay goes, at SS on extracted wires, on a
+# routed database (the derivative's final one unless COMPACT_LATENCY_IN names
+# another)
+COMPACT_LATENCY_IN ?= $(COMPACT_LEVEL_BUILD)/results/spare_3_final.odb
+
+.PHONY: compact-clock-latency
+compact-clock-latency: flow/clock_latency.tcl scripts/clock_latency.py
+	@mkdir -p $(COMPACT_PATHS_BUILD)
+	@test -s $(COMPACT_LATENCY_IN) || { echo "compact-clock-latency: $(COMPACT_LATENCY_IN) is missing"; exit 1; }
+	env $(COMPACT_TIMING) FLOW_STAGE=latency FLOW_IN=$(COMPACT_LATENCY_IN) CLOCK_TREE_BUILT=1 \
+	  LATENCY_REPORT=$(COMPACT_PATHS_BUILD)/clock_latency.rpt \
+	  $(call layout,flow/clock_latency.tcl,$(COMPACT_PATHS_BUILD)/clock_latency.log)
+	python3 scripts/clock_latency.py $(COMPACT_PATHS_BUILD)/clock_latency.rpt
+	@grep -A4 "^Clock clk" $(COMPACT_PATHS_BUILD)/clock_latency.rpt | head -12

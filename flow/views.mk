@@ -75,4 +75,5 @@ arm-eco-views: arm-eco-handoff
 	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(ARM_ECO_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
 
 compact-views: compact-handoff
-	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(COMPACT_LEVEL_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(COMPACT_LEVEL)
+	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(COMPACT_LEVEL_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(COMPACT_LEVEL) \
+	  VIEWS_BUDGETS="$(COMPACT_TIMING)"

@@ -105,3 +105,30 @@ state, between +22.0 and +26.1 ps, and carry no hold cell. The 1.4 base's
 flow gives 51.5 ps at TT on every tree pin (71.0 ps at SS), the worst at
 counter bank 5's read gate, and 86.2 ps of skew at SS over insertion delays
 of 332 to 418 ps.
+
+4. Later Checks (Release 1.6)
+=============================
+
+The read tree's proof was run again under its committed name, ``make
+fast-rtl-equiv FAST_READ_TREE=1``, in a clean clone of commit e3d84af with
+its own build folder. The patched copy synthesized to 49,116 cells, and
+the equivalence check with the 1.4 RTL ended EQUIVALENT: 3,824 of 3,824
+compare points compared, 213 outputs and 3,392 pins of the 24 SRAMs, in
+7.2 s.
+
+The grade's settings said that the tree aims at 50 ps at the slow corner.
+The tree builder's log of the routed flow says what the aim binds::
+
+   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 50.0 ps
+   at the registers (-max_slew and -load_ratio) ...
+   [INFO CTS-0901]  Latency 383.8 - 411.5 ps, skew 27.7 ps, largest slew at a register 49.4 ps
+
+The aim is a limit at the registers' clock pins, on the timer's first
+corner, the slow one, where the builder's own figure is 49.4 ps (39.5 ps on
+extracted wires by the clock tree check). The clock gates' and buffers'
+pins are not bound by it, and reach 71.0 ps at SS (51.5 ps at TT), held
+only by the distance between tree cells and the size of the sink clusters.
+The grade's setting is right, and its comment in eco/fast.mk and section
+11.4 of the specification were corrected to say this. The setting is
+unchanged, so the grade's final DEF is unchanged (run release_1_6 rebuilds
+it byte for byte).

@@ -52,11 +52,12 @@ reason = "the put word's bits 143:139 are zero (Trigger Engine Interface Specifi
 # Modes
 # -----------------------------------------------------------------------------
 
-# The revised top level's event and launch budgets, read by the constraints
+# The revised top level's event and launch budgets, read by the
+# constraints, which the locked catch-all also gives the scan ports
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
-vars = { EVENT_INPUT_PS = "645", LAUNCH_OUTPUT_PS = "590" }
+vars = { EVENT_INPUT_PS = "645", LAUNCH_OUTPUT_PS = "590", PORT_INPUT_PS = "645", PORT_OUTPUT_PS = "590" }
 
 [[mode]]
 name = "shift"
