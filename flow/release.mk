@@ -265,7 +265,7 @@ fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
 # with the revised top: west pins in the same places, the other pins on the
 # same edges in the same order. Its hand-off views are read back in a top.
 compact-checks: $(ARM_SOURCE)/.patched $(COMPACT_FLOW_BUILD)/results/2_floorplan.def
-	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan \
+	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
 	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def COMPARE_OPTIONS="--new-outline --fixed-edges west" \
 	  FLOORPLAN_DEF=$(COMPACT_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(COMPACT_LAYOUT),$(COMPACT_LEVEL_BUILD)/checks,compact)

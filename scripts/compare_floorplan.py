@@ -113,6 +113,9 @@ def compare(layout, reference, except_pins, new_outline=False, fixed_edges=()):
     for name in sorted(set(layout["pins"]) | set(reference["pins"])):
         if any(re.fullmatch(pattern, name) for pattern in except_pins):
             continue
+        # A new slot has a new power grid, whose straps are the supply pins.
+        if new_outline and name in SUPPLY_NETS:
+            continue
         ours, theirs = layout["pins"].get(name), reference["pins"].get(name)
         if ours is None or theirs is None:
             misses.append(f"pin {name} is only in {'the reference' if ours is None else 'the layout'}")
