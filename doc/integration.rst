@@ -535,3 +535,74 @@ parasitics, at the grade's period, with the SRAMs' sign-off power scaled
 to 1 GHz. The clock reaches the grade's registers about 38 ps later at SS
 than the 1.4 registers, because its tree is held to 20 ps of skew, so a top
 balanced to the 1.4 views must be balanced again.
+
+15. Release 1.6: the Compact Derivative
+=======================================
+
+Release 1.6 adds ``trigger_engine_compact`` for the NIC's next floorplan:
+the 1.4 revised top, cycle for cycle, at 850 MHz, in a slot of 272.160 x
+198.000 um (53,888 um²) instead of 317.088 x 198.000 um. Commands, events,
+puts, registers and every bound in cycles are those of release 1.4
+(Trigger Engine Interface Specification), and the ring clock and scan shift
+keep their 10 ns.
+
+The pins keep the revised top's edges, layers and order, as listed below
+(frozen pin order against ``trigger_engine_eco_arm``, and the floorplan
+comparison of the west places). The west pins stand at the revised top's
+places exactly. The north and south pins move with the narrower die.
+
+==========================  ======  =====  ==================================
+Port group                  Edge    Layer  Places
+==========================  ======  =====  ==================================
+Command, clock, reset,      west    M4     as in the revised top
+register ring, scan
+``tx_event_*``              north   M5     x 92.652 to 131.484 um
+``rx_event_*``              north   M5     x 140.652 to 179.484 um
+``launch_*``                south   M5     x 140.508 to 265.740 um
+==========================  ======  =====  ==================================
+
+The core ports keep the revised top's budgets, and the scan ports in
+functional mode take the event and launch budgets, as the locked limits'
+catch-all gives them.
+
+==========================  ==============  ==============
+Port budget                 Revised top     Compact
+==========================  ==============  ==============
+Core clock period           1176.47 ps      1176.47 ps
+``cmd_*`` in and out        470 ps          470 ps
+Event data in               645 ps          645 ps
+Event ready out             530 ps          530 ps
+Launch data out             590 ps          590 ps
+``launch_ready`` in         470 ps          470 ps
+Scan ports, functional      530 ps in,      645 ps in,
+mode                        470 ps out      590 ps out
+==========================  ==============  ==============
+
+The macros, the M7 reserved bands (29.304 to 74.664 um and 196.856 to
+242.216 um, over the two SRAM columns), the power grid and everything inside
+are new (Trigger Engine Specification, section 12), so the top reads the
+level's own views, which ``make handoff`` (``make compact-handoff`` alone)
+writes to ``build/trigger_engine_compact/handoff``, each corner's timing
+model in a session of its own. ``make compact-views`` reads the LEF and
+the SS model back in a one-instance top and compares the port timing with
+the flat block and the sign-off (run compact_layout). The figures that the
+top reads differently are listed below, from the level's development
+sign-off (run compact_layout) and the revised top's (run arm_layout).
+
+================================  ==============  ==============
+Figure                            1.4 revised     Compact
+================================  ==============  ==============
+``clk`` latency, SS (ps)          344.2           348.1
+``clk`` latency, TT (ps)          255.2           257.9
+``clk`` latency, FF (ps)          203.7           205.7
+``ring_clk`` latency, TT (ps)     58.5            79.3
+Port skew at SS (ps)              22.1            17.9
+Total power, workload at TT (mW)  95.3            95.4
+SRAM power in it (mW)             87.3            87.3
+Leakage at TT (mW)                3.26            3.25
+Worst static drop                 0.62%           0.97%
+================================  ==============  ==============
+
+The M6 straps stand 10.8 um apart instead of 5.4 um, which raises the
+static drop to 0.97% against the limit of 3%. The M7 straps, which are the
+block's supply pins, run between the bands at 11.968 um.

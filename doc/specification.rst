@@ -927,3 +927,33 @@ the 51,875 um² core. The floorplan check holds this level to the range of
 0.60 to 0.64 at the floorplan, and the floorplan stops above 0.64. Layout
 adds repair buffers, the clock tree and spares, so the utilization after
 routing is higher (section 12.9).
+
+12.9 Layout and Clock Tree
+--------------------------
+
+The derivative runs the flow stages of 1.4 and the 1.2 spare stage with
+the settings of the 1 GHz grade's tree and hold repair (section 11.3) and a
+router reserve of 15%. Its global route leaves no gcell edge over capacity.
+The figures of its development sign-off are listed below (run
+compact_layout); run release_1_6 gives those of the release.
+
+=================================  ====================  ====================
+Figure                             Revised top, 1.4      Compact derivative
+=================================  ====================  ====================
+Setup at SS                        +61.30 ps             +70.19 ps
+Hold at SS, FF                     +34.77, +12.83 ps     +35.51, +12.58 ps
+Utilization after routing          55.7%                 65.2%
+Cells, of them spares              57,637, 1,510         57,748, 1,297
+Global route overflow              3 edges               0 edges
+Wirelength                         745,881 um            710,264 um
+Power, bench workload              95.26 mW              95.42 mW
+Static IR drop                     0.62%                 0.97%
+=================================  ====================  ====================
+
+The tree of ``clk`` has 9 to 11 levels. Its registers see 298.8 to 383.5 ps
+of insertion delay at SS, with 84.8 ps of skew over all register pins, and
+every tree pin is at most 38.1 ps at TT. The trunk from the pin in the
+middle of the west edge takes 60 to 85% of the latency, the SRAM clock
+gates 17 to 26 ps and the leaf nets at most 3.2 ps. Tree cells 60 um apart
+gave the same depth and 6 to 10 ps less latency at 19 ps of setup slack, so
+the level keeps 40 um.

@@ -1061,3 +1061,15 @@ random starts and all ones (24 of 24), with the clock at the grade's
 period that its design file gives. The scan shift and reset checks of the project ran on its final
 netlist. The bench's figures are clock counts, so the grade's cycle bounds
 are those of release 1.4.
+
+16. The Compact Derivative
+==========================
+
+The compact derivative of release 1.6 is the 1.4 RTL, so the 1.4 bench, its
+cases and the cycle model judge it unchanged, and no section was added. Its
+development sign-off (run compact_layout) ran every bench run on the RTL
+copy (16 of 16), with 100% of lines and branches covered, 29 of 30 and 19
+of 20 mutants caught, and the bench on the synthesized and final netlists
+from three random starts and all ones (24 of 24). The scan shift and reset
+checks of the project ran on its final netlist, and the reset check on its
+RTL.

@@ -36,3 +36,5 @@ release_1_4,1.4 RTL on the 1.3 floorplan,eco_5_final,61.3,0.0,12.8,3,0,57637,864
 fast_trial,1.4 RTL at 1.000 ns (base settings),6_placed,29.3,0.0,19.3,,,55948,8453.4,0.554,synthesis 48049 cells 15.95% SLVT; every path class meets at placement (worst +25.9 trigger word to the table); continued: tree +4.1 and global route +13.4 with 63 edges over (6 before repair); not routed
 fast_layout,1.4 RTL at 1.000 ns (grade settings),10_final,22.0,0.0,14.1,5,0,61467,9110.4,0.564,attempt 8 of 8 (setup margin 15; sizing only on global routes; router reserve 15%; tree 50 ps 40 um 25 um clusters 20 ps skew; hold repair keeps 40 ps setup); spare stage 91 clusters 1388 cells worst reach 20.9 um; development sign-off of the level: setup +20.90 hold +37.52/+13.55 112.4 mW all checks pass but record
 release_1_5,1.4 RTL at 1.000 ns (trigger_engine_fast) and the 1.4 levels,spare_3_final,20.9,0.0,13.5,5,0,62855,9248.8,0.567,release 1.5 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco fast on 6cb3934 9 of 9 in 61 min and RELEASE=1 on d5e55de 9 of 9 in 64 min; SIGNOFF PASS at all three levels; 1.4 final DEFs byte for byte those of release_1_4; power 112.4 mW
+compact_trial,1.4 RTL in the compact slot (272.160 x 198.000 um),8_groute,38.8,0.0,10.6,0,,55897,8640.1,0.650,attempt 1 (south strip 10 um; row channel 11.7 um) +27.2 ps with 1 edge over at the west row channel's mouth; attempt 2 (south strip 6 um; row channel 15.6 um) 0 edges; every path class meets at placement
+compact_layout,1.4 RTL in the compact slot (trigger_engine_compact),spare_3_final,59.2,0.0,13.0,0,0,57748,8717.4,0.652,scan ports at the locked catch-all budgets; spare stage 85 clusters 1297 cells worst reach 18.4 um; development sign-off: setup +70.19 hold +35.51/+12.58 IR 0.97% 95.42 mW; all checks pass but record; own checks and views read-back pass; tree at 60 um between cells not taken
