@@ -58,7 +58,8 @@ Lines of the revised top's release report::
 2. Figures
 ==========
 
-The sign-off figures of both levels are those of the README's table. Both
+The sign-off figures of both levels are those of the release's table in the
+Trigger Engine Release Notes. Both
 frozen checks passed against the final DEF of their 1.1 level: pins, pin
 order, outline, clock tree (with the 23 spare flops excepted) and placement.
 Both equivalence checks proved the final netlist equal to the 1.1 level's

@@ -57,7 +57,8 @@ Lines of the revised top's record report::
 2. Figures
 ==========
 
-The sign-off figures of both levels are those of the README's table and
+The sign-off figures of both levels are those of the release's table in the
+Trigger Engine Release Notes and
 equal those of the development runs of run put_layout. The base's frozen
 check passed against the final DEF of the 1.2 base on pins, pin order and
 outline, and the revised top's against the 1.3 base on logic, pins (the

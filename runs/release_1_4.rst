@@ -9,7 +9,8 @@ Release 1.4 built both of its levels from clean clones and signed them off
 twice. Each clone stood beside the locked limits, so the lock check ran
 too. No step of an earlier level changed in this release, apart from the
 floorplan's committed outline, whose geometry is byte for byte the earlier
-one (section 1.1 of the README), so the earlier levels were not run again.
+one (release 1.4's closed items in the Trigger Engine Release Notes), so
+the earlier levels were not run again.
 The 1.3 base and revised top were built on the way, as the frozen start of
 the 1.4 base and the references of the floorplan comparison, and their
 final DEFs came out byte for byte those of run release_1_3.
