@@ -198,7 +198,11 @@ edges) and SS model in a one-instance top. The model's port slack is within
 4.0 ps of the flat block timed on the views' parasitics in every group, and
 36.4 to 40.0 ps below the sign-off's output slacks, within the check's
 stated band of 50 ps below to 10 ps above (on the revised top 28.0 to 39.1
-ps below).
+ps below). On the revised top's views, ``make test-views-check`` planted
+seven bad views and each failed with its own message: a LEF of the wrong
+size, a LEF pin removed and one renamed, a launch pin moved to the west
+edge and one into the south edge's west half, a launch arc 200 ps slower
+(-205.5 ps from the flat block), and a missing timing model.
 
 6. Not Done
 ===========
