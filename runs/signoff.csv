@@ -31,6 +31,22 @@ trigger_engine_arm,setup_slack_ns,0.061297
 trigger_engine_arm,synth_cells,47124
 trigger_engine_arm,timed_endpoints,51112
 trigger_engine_arm,wire_length_um,732919
+trigger_engine_compact,bench_event_to_put_cycles,6
+trigger_engine_compact,bench_launches_per_cycle,1
+trigger_engine_compact,bench_updates_per_cycle,2
+trigger_engine_compact,cell_area_um2,8717.37
+trigger_engine_compact,core_area_um2,51851.1
+trigger_engine_compact,die_area_um2,53887.7
+trigger_engine_compact,excepted_endpoints,27474
+trigger_engine_compact,exceptions,14
+trigger_engine_compact,hold_slack_ns,0.012583
+trigger_engine_compact,max_delays_ns,11
+trigger_engine_compact,period_ns,1.17647
+trigger_engine_compact,power_mw,95.4198
+trigger_engine_compact,setup_slack_ns,0.070188
+trigger_engine_compact,synth_cells,46981
+trigger_engine_compact,timed_endpoints,51112
+trigger_engine_compact,wire_length_um,710264
 trigger_engine_eco,bench_event_to_put_cycles,6
 trigger_engine_eco,bench_launches_per_cycle,1
 trigger_engine_eco,bench_updates_per_cycle,2
