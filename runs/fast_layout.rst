@@ -117,11 +117,10 @@ compare points compared, 213 outputs and 3,392 pins of the 24 SRAMs, in
 7.2 s.
 
 The grade's settings said that the tree aims at 50 ps at the slow corner.
-The tree builder's log of the routed flow says what the aim binds::
-
-   [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 50.0 ps
-   at the registers (-max_slew and -load_ratio) ...
-   [INFO CTS-0901]  Latency 383.8 - 411.5 ps, skew 27.7 ps, largest slew at a register 49.4 ps
+The tree builder's log of the routed flow says what the aim binds: the
+leaves of the tree aim at 50.0 ps at the registers, where the rows have
+room, and the largest slew at a register is 49.4 ps, with latencies of
+383.8 to 411.5 ps and 27.7 ps of skew.
 
 The aim is a limit at the registers' clock pins, on the timer's first
 corner, the slow one, where the builder's own figure is 49.4 ps (39.5 ps on

@@ -8,13 +8,11 @@ Run groute_03: Global Route at the Read Mux
 Run layout_02 left 7 gcell edges one track over the reserved capacity at
 global route, all on M6. Five stood in the last two gcell columns of the
 second west pair's west SRAM (``g_ram[2]``, x 83.8 to 84.9 um, y 68 to 86 um) and
-two over counter bank 0. The report lines of that run are given below.
-
-::
-
-   [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
-   M6              986244        270963           27.47%             1 /  0 /  7
-   [INFO GRT-9011] Tightest area (135.7, 132.2) (137.9, 134.5) um: 109% of what detailed routing can fill; 0.8% of the die is above 100%.
+two over counter bank 0. The router reported 7 edges over the adjusted
+capacity by one track each, all with free tracks, M6 at 27.47% use (986,244
+tracks, 270,963 taken), and its tightest area at (135.7, 132.2) to (137.9,
+134.5) um, 109% of what detailed routing can fill, with 0.8% of the die
+above 100%.
 
 The route guides of the same placement were counted by net. Of the 989 nets
 that cross the second pair at x = 76 um, 468 are read data of the first pair
@@ -72,14 +70,10 @@ crossing as it was (9 of 12 edges at the second pair). Both together leave
 one edge, on M5 beside the pin edge of ``g_ram[2]`` where the second pair's
 channel meets the channel between the rows. The setup figure at the global
 route (+17.9 ps) is on the threshold compare, as on layout_02, and is +30.6 ps
-after detailed routing. The report lines are given below.
-
-::
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   M5              1554470        212351           13.66%             0 /  1 /  1
-   M6              986244         244831           24.82%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (85.5, 95.8) (87.8, 98.0) um: 106% of what detailed routing can fill; 0.1% of the die is above 100%.
+after detailed routing. The router reported one edge over by one track, on
+M5 (13.66% use), none on M6 (24.82%), and its tightest area at (85.5, 95.8)
+to (87.8, 98.0) um, 106% of what detailed routing can fill, with 0.1% of the
+die above 100%.
 
 The detailed router ended with 0 violations after three rounds. The wire is
 619,084 um with 605,698 vias, against 632,122 um and 612,805 vias on
