@@ -11,7 +11,7 @@ VIEWS_FLAT_DEF    ?= $(VIEWS_LEVEL_BUILD)/final/final.def
 VIEWS_DIE_DEF     ?= $(VIEWS_FLAT_DEF)
 VIEWS_DIE         ?=
 VIEWS_EDGES       ?=
-VIEWS_FLAT        ?= build/signoff/dev_eco_arm
+VIEWS_FLAT        ?= $(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
 VIEWS_BUDGETS     ?= EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)
 VIEWS_WORK        ?= build/views_check/$(notdir $(VIEWS_LEVEL_BUILD))
 VIEWS_FLAT_TIMING ?= $(VIEWS_WORK)/flat.tsv
