@@ -935,7 +935,8 @@ The derivative runs the flow stages of 1.4 and the 1.2 spare stage with
 the settings of the 1 GHz grade's tree and hold repair (section 11.3) and a
 router reserve of 15%. Its global route leaves no gcell edge over capacity.
 The figures of its development sign-off are listed below (run
-compact_layout); run release_1_6 gives those of the release.
+compact_layout), and the record and release runs gave the same (run
+release_1_6).
 
 =================================  ====================  ====================
 Figure                             Revised top, 1.4      Compact derivative

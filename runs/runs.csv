@@ -38,3 +38,4 @@ fast_layout,1.4 RTL at 1.000 ns (grade settings),10_final,22.0,0.0,14.1,5,0,6146
 release_1_5,1.4 RTL at 1.000 ns (trigger_engine_fast) and the 1.4 levels,spare_3_final,20.9,0.0,13.5,5,0,62855,9248.8,0.567,release 1.5 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco fast on 6cb3934 9 of 9 in 61 min and RELEASE=1 on d5e55de 9 of 9 in 64 min; SIGNOFF PASS at all three levels; 1.4 final DEFs byte for byte those of release_1_4; power 112.4 mW
 compact_trial,1.4 RTL in the compact slot (272.160 x 198.000 um),8_groute,38.8,0.0,10.6,0,,55897,8640.1,0.650,attempt 1 (south strip 10 um; row channel 11.7 um) +27.2 ps with 1 edge over at the west row channel's mouth; attempt 2 (south strip 6 um; row channel 15.6 um) 0 edges; every path class meets at placement
 compact_layout,1.4 RTL in the compact slot (trigger_engine_compact),spare_3_final,59.2,0.0,13.0,0,0,57748,8717.4,0.652,scan ports at the locked catch-all budgets; spare stage 85 clusters 1297 cells worst reach 18.4 um; development sign-off: setup +70.19 hold +35.51/+12.58 IR 0.97% 95.42 mW; all checks pass but record; own checks and views read-back pass; tree at 60 um between cells not taken
+release_1_6,1.4 RTL in the compact slot (trigger_engine_compact) with the 1.4 levels and the 1 GHz grade,spare_3_final,59.2,0.0,13.0,0,0,57748,8717.4,0.652,release 1.6 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco fast compact on 86ea944 12 of 12 in 66 min and RELEASE=1 on 81acd36 12 of 12 in 68 min (a first RELEASE=1 run on 30d47e7 stopped when the disk filled in the revised top's checks); SIGNOFF PASS at all four levels; earlier final DEFs byte for byte those of release_1_5; views read-back passes on the revised top and the derivative
