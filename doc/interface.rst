@@ -105,11 +105,11 @@ Ring after ``ring_rst_n`` rises    requests are served from the 5th or 6th
 
 The minimum low time is set by the crossing. Each domain must clear its half
 of the handshake while the other domain still holds its own half in reset.
-The ring side clears its request toggle at most 5 ring edges after the pin
+The ring side clears its request toggle at most 6 ring edges after the pin
 falls, and the core sees the cleared toggle about 4 ns later, while the core
 is still in reset until at least 4 core edges after the pin rises. The
-slowest step is the ring domain's, so the bound is given in ring edges: 5
-edges to clear the toggle, 1 for the synchronizer into the core, and 2 of
+slowest step is the ring domain's, so the bound is given in ring edges: 6
+edges to clear the toggle, 1 for the synchronizer into the core, and 1 of
 margin.
 
 3.3 Core reset
@@ -120,6 +120,9 @@ the walker, the launch FIFO, the command and event skid buffers and the status
 registers. The command and event readies fall before the logic behind them
 enters reset, so every word accepted before ready falls has entered the
 pipeline before the reset clears it. No word is accepted while ready is low.
+A command that has not yet taken its SRAM or bank when the logic enters reset
+is dropped, so a write accepted just before ready falls may or may not land
+(free).
 ``launch_valid`` is low from the time given in section 3.2 until a new put. SRAM contents (descriptors and put fields) are not cleared by a reset and
 keep their values across it. A put picked before the reset may be lost.
 
@@ -133,7 +136,7 @@ power-up, ``ring_out`` can carry words from the random start state.
 --------------
 
 A ring reset (``ring_rst_n`` low) resets the ring node and the crossing. From
-the 4th or 5th ring edge after the pin falls, the ring node forwards every
+the 5th or 6th ring edge after the pin falls, the ring node forwards every
 word from ``ring_in`` to ``ring_out`` unchanged, one ``ring_clk`` cycle later,
 and answers none. A request taken before that edge, and a response that was
 waiting to be sent, are lost. The core is not reset. A register write that was in flight when
@@ -210,7 +213,8 @@ the bound in the ``CONFIG`` register (16 after reset).
   cycle (section 7.3). A forced trigger-word write holds the walker's reads
   of its own trigger-word SRAM for that cycle.
 * A ``WRITE_LINK`` is a read and a write of the trigger word in two
-  consecutive cycles of the SRAM, and holds the port for both. The write always
+  consecutive cycles of the SRAM, and holds the port for both, so the next
+  command is transferred 3 cycles after it at the earliest. The write always
   takes the cycle after the read, and holds the walker's reads of that SRAM in
   its cycle. When forced, the read also takes its cycle and holds the walker's
   reads of that SRAM in it.
@@ -224,7 +228,9 @@ the bound in the ``CONFIG`` register (16 after reset).
   pick's successor is not read from the ``ARM``'s trigger-word SRAM. It waits
   at most ``WRITE_WAIT`` cycles. When forced, it takes the queue read ahead of
   the queued walks, and holds the walker's direct read of its own
-  trigger-word SRAM for that cycle (section 7.3).
+  trigger-word SRAM for that cycle (section 7.3). ``cmd_ready`` is high again
+  2 edges after the ``ARM``'s transfer when the walker takes it at once, and
+  at most ``WRITE_WAIT`` + 3 edges after it otherwise.
 * A ``DISARM`` takes effect at the edge after its transfer.
 
 One exception to the order of transfer concerns a ``WRITE_COUNTER`` followed
@@ -269,13 +275,14 @@ operation a cycle, in this order of priority:
 2. a counter write, which borrows the transmit port's slot,
 3. probes from the walker.
 
-A port whose event loses its bank holds the event, and its ready falls from
-the next cycle until its skid buffer has room again. This is a bank conflict,
-as is a cycle lost to a forced probe or a forced counter write. An event meets
-a bank conflict when its port's ready is low in any of the three cycles after
-its transfer. ``BANK_CONFLICTS`` counts the cycles in which an event port
-waits, two in a cycle in which both ports wait. Two events to one counter in consecutive cycles, or in the same cycle
-from both ports, are both added (same-counter bypass).
+A port whose event loses its bank holds the event and takes one more event
+into its skid buffer. Its ready is low only while the skid buffer is full. An
+event meets a bank conflict when it, or an event ahead of it on its port,
+waits for its bank, because it loses a contest with the other port or because
+a forced probe or forced counter write takes the bank. ``BANK_CONFLICTS``
+counts the cycles in which an event port waits, two in a cycle in which both
+ports wait. Two events to one counter in consecutive cycles, or in the same
+cycle from both ports, are both added (same-counter bypass).
 
 The ``flags`` of every accepted event are ORed into ``EVENT_FLAGS``, the
 transmit port's into bits 5:0 and the receive port's into bits 13:8.
@@ -425,7 +432,8 @@ of the table at that edge:
   installing D.
 
 A fire of D that was picked before that edge still leaves the port. A
-successor installed before that edge is not affected, unless it is D. A disarm
+successor installed before that edge is not affected, unless it is D. An
+entry whose install falls at that edge counts as walking. A disarm
 that matches no entry has no effect. A loop of one or two descriptors
 therefore stops at the disarm of any one of them. A longer loop can pass a
 disarm of a descriptor that its entry neither holds nor links to at that
@@ -497,7 +505,7 @@ held, and each walk queued ahead can add one. The cases measured gave 16
 and 17 cycles behind a forced ``ARM``, with n of 1 and 2, and 16 to 18
 behind queued walks (Trigger Engine Design Review, sections 6 and 8, W2, A4
 and A8, and Trigger Engine Verification, section 14). A busy bank delays
-the probe by up to ``PROBE_WAIT`` cycles more.
+the probe further, up to the bound of a forced probe in section 10.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The
@@ -573,7 +581,8 @@ Address  Name                Type  Content
                                    the age that a wait has reached
 0x02     ``STATUS``          RO    0 sweep done; 1 ``TABLE_FULL`` (sticky,
                                    cleared by a write to ``REFUSED_ARMS``);
-                                   13:8 entries in use
+                                   13:8 entries that are not free (armed,
+                                   fired or walking)
 0x03     ``REFUSED_ARMS``    CNT   arms refused on a full table
 0x04     ``BAD_COMMANDS``    CNT   bad commands
 0x05     ``FIRES``           CNT   fires picked
@@ -582,7 +591,8 @@ Address  Name                Type  Content
 0x08     ``EVENT_FLAGS``     W1C   5:0 transmit flags, 13:8 receive flags
 =======  ==================  ====  ============================================
 
-A write to an RO register is done with status ``OK`` and changes nothing. When
+Bits that the table does not name read 0, and writes to them are ignored. A
+write to an RO register is done with status ``OK`` and changes nothing. When
 a write and an update meet on one register in one cycle, the write acts first
 and the update then: a counter cleared in the cycle of an increment reads 1, a
 flag set in the cycle of its clear stays set, and a refusal in the cycle of
@@ -607,7 +617,9 @@ Where requests meet on one address or resource, the outcome is given below.
      - They apply in the order in which they win the bank. The final value is
        the written value plus the increments of the events that won the bank
        after the write. The order is free for an event accepted between the
-       write's transfer and ``WRITE_WAIT`` + 4 cycles after it.
+       write's transfer and ``WRITE_WAIT`` + 4 cycles after it, and for the
+       last two events that each port accepted before the write's transfer,
+       which a forced write can pass while they wait for the bank.
    * - Counter write that lowers a watched counter
      - A reached flag already set stays set. An ``ARM`` counts the old value
        only as section 4.3 allows. Whether a successor installed in the three
@@ -665,7 +677,10 @@ Where requests meet on one address or resource, the outcome is given below.
        accepted and finds the installed entry.
    * - Forced counter write and forced probe on one bank in one cycle
      - The write goes first. Forced probes go one a cycle, oldest first, so
-       a probe issues at most ``PROBE_WAIT`` + 2 cycles after its install.
+       a forced probe issues at most ``PROBE_WAIT`` + 1 + n cycles after its
+       install, where n counts the forced counter writes of its bank and the
+       older forced probes of its bank or of its side (send or receive), the
+       other probe of its own install among them.
    * - Waiting probes of an entry that fires
      - Cancelled at the fire.
    * - Update of a probe's counter loaded at the edge that starts its issue

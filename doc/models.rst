@@ -585,7 +585,10 @@ D3    Bus slot of a counter write              The write waits for a cycle in
                                                event to that bank waits
 D4    Forced write and forced probe in one     The write goes first. Forced
       cycle                                    probes go one a cycle, oldest
-                                               first, so a probe issues at
+                                               first, with the bound of the
+                                               Interface Specification,
+                                               section 10. With the model's
+                                               one entry a probe issues at
                                                most PROBE_WAIT + 2 cycles
                                                after its install and a met
                                                threshold is reached within

@@ -106,9 +106,10 @@ toggle, listed below in ring edges after the pin falls.
 Step                                        ``ring_clk`` edges
 ==========================================  =============================
 Reset passes the ring synchronizer          3 or 4
+Ring logic reset register                   1
 Ring logic register clears the toggle       1
 Core sees the cleared toggle (2 stages)     under 1 (about 4 ns)
-Margin                                      2
+Margin                                      1
 Minimum low time                            8
 ==========================================  =============================
 
