@@ -879,3 +879,290 @@ with their outcome. Nothing of the plan was laid out when it was read.
        of the upper row (x 3 to 75 um, y 106 to 190 um, run
        compact_trial). The command and ring budgets hold them.
      - ``make compact-paths`` (command class); sign-off port timing
+
+11. Review of the Probe and Disarm Repair (Release 1.7)
+=======================================================
+
+The plan of the release 1.7 repair of the 1.4 RTL masks the pick of an
+entry whose ``DISARM`` acts at the pick edge, and replaces the probe issue
+by an oldest-first forced offer per side and a candidate per bank and side
+for idle bank cycles. A reviewer with no part in the plan read it, without
+the RTL, against the requirements, the Trigger Engine Interface
+Specification, sections 7.2, 7.5, 8, 9.3 and 10, the Trigger Engine
+Specification, sections 5 and 11, and the Trigger Engine Ordering Models,
+decisions D4 and D6. The cases were worked by hand and in a cycle model of the
+planned probe issue written for the review, outside the repository. The
+model follows the plan's words for the offer, the forced issue and the
+candidates, takes one event a cycle on each port, and lets an entry fire 5
+edges after the cycle of its last probe, which gives the 8 cycles from
+install to put of the interface specification, section 8. Its latencies can
+differ from the RTL's by a cycle, so its figures compare the plan with the
+proposed fixes in the same model.
+
+In the cases below, x is an install edge, and a probe issues in cycle c when
+it takes its bank in the cycle that starts at edge c. A probe installed at
+edge x is therefore forced from cycle x + ``PROBE_WAIT``, which is 64 unless
+a case gives another value. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - A bank candidate that gives way at every edge starves a probe whose
+       bank is idle. Self loops in entries 0 to 7 (loop k with its send
+       counter in bank k, its receive counter in bank k + 4 and thresholds
+       0) run at one put a cycle, so each side issues one probe a cycle and
+       comes back to each bank every 8 cycles. Descriptor X is armed into
+       entry 8 at edge x with both counters in bank 4, and no event
+       arrives. Bank 4's candidates are entry 8 from edge x + 1, but the
+       loops in entries 4 (send) and 0 (receive) install again one edge
+       before each turn of bank 4, take the candidate at that edge as the
+       lowest-numbered, issue, and hand it back to entry 8 at the next
+       edge. X's probes are forced in cycles x + 64 and x + 65 and its put
+       stands at x + 71, with bank 4 idle throughout. In the model the
+       32-loop event-rate case (send counter in bank i, receive counter in
+       bank i - 1, 2,000 event pairs on distinct random banks) took up to
+       2,148 cycles with up to 291 bank conflicts, where the repair must
+       give 2,000 cycles and none (trials below).
+     - high
+     - A candidate stays until it issues or its probe is no longer owed,
+       and then passes to the next owed probe of its bank and side after it
+       in entry order, round-robin. The side's bank pointer moves to one
+       past the bank that it took. The plan's allowance that a third probe
+       may wait until it is forced is withdrawn. In the model this gives
+       2,000 cycles, no forced probe and no bank conflict in all 16 runs of
+       the event-rate case, and X puts 12 to 15 cycles after its install.
+     - A ``probes`` section with the eight-loop case at each of 8 install
+       phases, in which X puts within 16 cycles, and the event-rate case in
+       ``workload`` with 32 and 16 entries and no bank conflict
+   * - Q2
+     - A candidate that has issued stays while no other probe of its bank
+       and side is owed, and its owed check passes again at its entry's
+       next install, whose counter can lie in another bank. Descriptor A in
+       entry 0 watches send counter 3 (bank 3) and links to B, whose send
+       counter is 14 (bank 6, threshold 1) and receive counter 1023
+       (threshold 0). Counter 14 holds 0, counter 11 holds 100, and
+       transmit events keep bank 6 busy. A's send probe issues through bank
+       3, and bank 3's send candidate stays entry 0. B installs into entry 0
+       at edge y. In cycle y bank 3 is idle and entry 0 owes a send probe,
+       so bank 3's slot issues B's probe. Read from counter 14, it is a
+       second operation on bank 6 beside a transmit event. Read from bank 3
+       at B's row, it returns counter 11, and B puts although counter 14
+       never reached 1. Candidates that reset to an entry number do the
+       same at the first ``ARM`` after reset.
+     - high
+     - Each candidate carries a valid bit, low after reset and cleared when
+       the candidate issues or its probe stops being owed. The issue check
+       also compares the bank of the entry's counter with the candidate's
+       bank. Both inputs are registers, so the check stays early.
+     - A ``chains`` section with a successor that watches a counter of
+       another, busy bank, and one with the first ``ARM`` after reset on a
+       busy bank, under a bench monitor that fails on two operations in one
+       bank in a cycle
+   * - Q3
+     - The plan's own estimate of the compare tree, about 1,100 ps at SS,
+       is over the 1 GHz grade's period before uncertainty. The grade's
+       stage budget is 1,000 ps less 35 ps of uncertainty and about 30 ps
+       of setup, 935 ps, so the path misses by about 165 ps, where the
+       grade's worst routed path class now closes at +22.0 ps (Trigger
+       Engine Specification, section 11.2). At 850 MHz the tree leaves
+       10 ps of the 1,110 ps stage budget of its section 5 for wires and
+       repair. Every level that carries the 1.4 RTL, the grade among them,
+       must sign off again on the repair.
+     - high
+     - Take the 8-bit compares out of the cycle. Every age counts up
+       together, so the order of the owed probes is the order of their
+       installs. An older-than bit for each pair of entries of a side, set
+       at install from the owed flags (about 2,000 flops at 32 entries),
+       gives the oldest owed probe other than the offer as one wide AND-OR
+       per entry, and only the offer's age is compared with
+       ``PROBE_WAIT``. A tree split over two cycles is the alternative if it
+       keeps one forced issue a cycle per side. The chosen form is
+       synthesized at 1,000 ps before the RTL is written.
+     - Synthesis and placement of the chosen form at 1,000 ps and at the
+       base period, and the offer's path class in the fast grade's run
+   * - Q4
+     - Forced offers wait in one line per side, so an older offer held on
+       another bank holds the side's younger forced probes, and a younger
+       probe of the other side can pass them on their own bank. Banks 2
+       and 4 are busy with events. Four installs owe only receive probes on
+       bank 2, two at edge x and two at x + 1. At x + 2 entry 4 installs
+       owing only a send probe Q on bank 2 and entry 5 owing only a send
+       probe P on bank 4, and at x + 3 entry 6 installs owing only a
+       receive probe Y on bank 4. The receive probes issue in cycles x + 64
+       to x + 67, Q (forced from x + 66) waits behind them and issues at
+       x + 68, and P (forced from x + 66) issues at x + 69. Y, forced from
+       x + 67, takes bank 4 at x + 68, ahead of the older P. Interface
+       specification section 10 gives P at most ``PROBE_WAIT`` + 1 + n
+       cycles after its install (n = 1, for Q), which is cycle x + 68, and
+       says that forced probes go oldest first.
+       An offer that is dropped, or served by the idle-bank path in the
+       cycle in which the previous offer leaves, also leaves a cycle
+       without a forced issue that n does not count. In 500 random runs of
+       the model, 488 of 441,291 forced issues missed the bound as written.
+     - medium
+     - Keep the hardware and restate the rule. Each side issues its forced
+       probes one a cycle, oldest first, and of the two sides' forced
+       offers on one bank the older goes. A forced probe then issues at
+       most ``PROBE_WAIT`` + 1 + n cycles after its install, where n counts
+       the forced counter writes of every bank during its wait and the
+       probes of either side installed at or before its install edge that
+       issue, are dropped or are cancelled during its wait. The same runs
+       gave no miss of the restated bound. Decision D4 follows it. Oldest
+       first on each bank would need a forced offer per bank and side.
+     - A ``probes`` section with the case above, in which P puts within
+       the restated bound and Y puts before it
+   * - Q5
+     - Only candidates are checked against the owed flag in their issue
+       cycle, and the offer is replaced at the edge after it stops being
+       owed. With ``PROBE_WAIT`` 8, an install at edge x owes a receive
+       probe of counter 20 (bank 4), and transmit events keep bank 4 busy.
+       An update of counter 20 loaded at edge x + 7 drops the probe, and
+       its owed flag clears at x + 8. In cycle x + 8 the forced offer is
+       still that probe, so it takes bank 4 from the transmit event, a
+       bank conflict, where section 10 says that a dropped probe does not
+       issue. A fire at edge x + 8, which cancels the waiting probes, gives
+       the same.
+     - medium
+     - The forced offer issues only when its owed flag is set in the issue
+       cycle, as a candidate does. The flag is a register, so the forced
+       decision stays early.
+     - A ``probes`` section with the case above and with the fire at the
+       forced edge, in which no bank conflict is counted
+   * - Q6
+     - Ties and a changed ``PROBE_WAIT`` fall outside the bound as worded.
+       Entries 3 and 7 install at edge x, each owing two probes on busy
+       bank 4. The trees order entry 3 first, but on one bank the send
+       probe wins a tie, so the probes issue as send 3, send 7, receive 3
+       and receive 7 in cycles x + 64 to x + 67. Receive 7 has n = 1 (its
+       own send probe, the others being of equal age), so its bound is
+       x + 66. Separately, ``PROBE_WAIT`` lowered from 64 to 4 at a waiting
+       probe's age of 40 forces it at once, as section 9.3 says, and it
+       issues 41 cycles after its install against a bound of 5.
+     - low
+     - Break a tie on one bank by entry number, with the send probe first
+       within one install, as the trees do, and count probes installed at
+       the same edge, as the wording of Q4 does. Count the bound from the
+       first cycle in which the probe is forced (1 + n cycles), which is
+       ``PROBE_WAIT`` + 1 + n after the install while ``PROBE_WAIT`` stays
+       unchanged.
+     - A ``probes`` section with two installs at one edge on one busy
+       bank, and one with a ``PROBE_WAIT`` write during a wait
+   * - Q7
+     - A waiting counter write marks its bank busy for the candidates. With
+       ``WRITE_WAIT`` 16 and ``PROBE_WAIT`` 8, an install at edge x owes a
+       send probe on bank 3, and a ``WRITE_COUNTER`` to a counter of bank 3
+       waits from x to x + 11 behind a transmit stream to bank 0 and is
+       granted at x + 12, not forced. Bank 3 is idle in cycles x + 1 to
+       x + 7, but the probe is forced at x + 8 and takes bank 3 from a receive
+       event. Section 8 promises no lost event slot for this workload.
+     - low
+     - Mark the write's bank only in a cycle in which the write is granted
+       or forced. The grant depends only on the port registers, which the
+       idle banks already use.
+     - A ``banks`` section with the case above, in which no bank conflict
+       is counted
+
+The trials below were run in the review's model on the plan and on the plan
+with the fix of Q1. Each fix of Q2 to Q7 leaves these figures unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Trial
+     - Plan
+     - Plan with Q1 fixed
+   * - Eight loops at one put a cycle and X armed into entry 8 with both
+       counters in bank 4, no events, at 8 install phases: cycles from
+       install to put
+     - 19 to 78 (71 or more in 6 phases)
+     - 12 to 15
+   * - Event-rate case, 32 loops, 8 seeds: cycles for 2,000 event pairs,
+       bank conflicts, forced probes
+     - 2,081 to 2,148, 156 to 291, 54 to 131
+     - 2,000, 0, 0
+   * - As above with 16 loops
+     - 2,000 to 2,130, 0 to 258, 1 to 7
+     - 2,000, 0, 0
+   * - 31 loops with send counters in bank 2 and receive counters in bank 5,
+       ``PROBE_WAIT`` 64: puts of each loop in 168 cycles
+     - 2 to 19
+     - 5 to 6
+   * - As above, ``PROBE_WAIT`` 1, 4 and 16: puts of each loop, and cycles
+       from install to put of a descriptor then armed into entry 31 with
+       its receive counter in bank 2
+     - 5 to 6, 31
+     - 5 to 6, 31
+   * - 32 loops in put-field SRAM 5, each with one counter for both sides,
+       and one pick held by a forced ``WRITE_PUT``: picks lost
+     - 1
+     - 1
+   * - 32 successors installed one a cycle, all counters in busy bank 4,
+       ``PROBE_WAIT`` 48: cycles from the install of successor j to its put
+     - 56 + j
+     - 56 + j
+
+The cases below were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - ``DISARM`` of A acting at A's pick edge, for a self loop and for a
+       chain from A to B
+     - The mask drops A's request in the cycle before, so no put leaves,
+       ``FIRES`` does not count it and B is not installed (decision D6).
+   * - ``DISARM`` of A acting at the install edge of A's successor, A
+       picked one edge earlier
+     - A's put leaves and the successor is not installed. The mask does not
+       act, since A is walking.
+   * - ``DISARM`` of B acting at the pick edge of A, whose next link is B
+     - A is not masked and its put leaves. B must still not be installed
+       from the read in flight. The plan leaves this path as it is, and the
+       ``chains`` run should hold the case if it does not already.
+   * - A bad ``DISARM`` (index bit 11 set) whose low bits name a fired
+       descriptor, at that descriptor's pick edge
+     - No mask, because the mask reuses the entry's compare that frees it.
+       A test should hold it, since a mask here would delay the put by a
+       cycle.
+   * - Round-robin pointer, launch credit and timing of the mask
+     - A masked entry takes no credit, the pointer moves past the entry
+       picked in its place, and the mask comes from registers beside the
+       put-field hold. A forced ``WRITE_PUT`` and a ``DISARM`` cannot share
+       the command register.
+   * - Forced probes of both sides on one bank with a forced counter write
+     - The write goes, then the older probe (send on a tie), then the
+       other, and each side issues a candidate of another idle bank
+       meanwhile.
+   * - The send side takes the only idle bank that the receive side wants
+     - The receive side issues nothing in that cycle, and no bank takes two
+       operations.
+   * - A probe installed at the edge at which the offer leaves
+     - It reaches the tree a cycle later, and with ``PROBE_WAIT`` 1 it still
+       issues at x + ``PROBE_WAIT``.
+   * - ``PROBE_WAIT`` raised while a forced offer waits
+     - The offer stops being forced until its age reaches the new value,
+       as section 9.3 says.
+   * - 8-bit ages
+     - A probe is forced by age 128, and each cycle of its wait is taken by
+       one of at most 63 older probes or by a forced counter write, which
+       come at least 3 cycles apart. The wait is then at most 95 cycles and
+       the age at most 224. The model's worst was 189, in storms of 64
+       probes on two busy banks with ``PROBE_WAIT`` 128 and a forced write
+       every 3 cycles.
+   * - The 8-cycle bound and the pipeline of specification section 5
+     - Unchanged. Candidates take only idle banks, and a forced probe is a
+       bank conflict, which the bound excludes.
+
+The review did not synthesize or time the
+idle-bank choice, which adds the send and receive bank selects to the
+intake's stage (about 450 ps in specification section 5).
