@@ -2,7 +2,7 @@
 # trigger_engine_eco_arm.toml    launch port ECO on trigger_engine_arm
 # =============================================================================
 
-include = "signoff/trigger_engine.limits.toml"
+include = ["signoff/trigger_engine.limits.toml", "signoff/trigger_engine_eco_arm.limits.toml"]
 name    = "trigger_engine_eco_arm"
 design  = "eco/arm/design.json"
 
@@ -27,20 +27,6 @@ start  = "$base/final/final.def"
 keep   = ["logic", "pins", "outline", "clock_tree"]
 except = ["launch_valid", "launch_ready", "launch_data*"]
 reason = "the revised top level moves the launch port to the east half of the south edge"
-
-# -----------------------------------------------------------------------------
-# Port budgets of the revised top level
-# -----------------------------------------------------------------------------
-
-[[timing.port]]
-name     = ["tx_event_valid", "tx_event_data*", "rx_event_valid", "rx_event_data*"]
-modes    = ["func"]
-input_ns = [0.0, 0.645]
-
-[[timing.port]]
-name      = ["launch_valid", "launch_data*"]
-modes     = ["func"]
-output_ns = [0.0, 0.590]
 
 # -----------------------------------------------------------------------------
 # Macros
