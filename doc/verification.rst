@@ -1073,3 +1073,132 @@ of 20 mutants caught, and the bench on the synthesized and final netlists
 from three random starts and all ones (24 of 24). The scan shift and reset
 checks of the project ran on its final netlist, and the reset check on its
 RTL.
+
+17. Release 1.7 Checks
+======================
+
+Release 1.7 repairs three faults of the 1.4 RTL that tests at its ports
+found: a ``DISARM`` acting at the pick edge of its descriptor let the put
+leave, probes missed the idle cycles of their banks, and forced probes were
+not served oldest first (Trigger Engine Design Review, section 11). The
+testbench patch of the repair (``eco/arm/repair_tb.patch``, applied after
+``eco/arm/tb.patch``) adds five directed procedures, each from a core
+reset. Sections 2900 and 2901 end the ``chains`` run, and sections 2902 to
+2904 end the ``probes`` run. The event-rate case stays out of the
+``workload`` run, whose activity gives the power figure. The rules are
+those of the Trigger Engine Interface Specification, sections 7.2, 7.5, 8
+and 10, with the bound on forced probes of section 10, and of decisions D4
+and D6 of the Trigger Engine Ordering Models.
+
+The procedures are listed below.
+
+======================  =======  ============================================
+Procedure               Section  Checks
+======================  =======  ============================================
+``DISARM`` around the   2900     Descriptor A, linked to B, waits on its
+pick                             send counter alone, so that its event at
+                                 edge E gives its pick at E + 5 and its put
+                                 at E + 6, which a trial without a
+                                 ``DISARM`` must show. A ``DISARM`` of A is
+                                 taken at each edge from E - 1 to E + 9 in
+                                 entry 0, and at E + 4, so that it acts at
+                                 the pick edge, in entries 1 to 31 behind
+                                 fillers. A must launch only for a
+                                 ``DISARM`` taken at E + 5 or later, and B
+                                 must be installed only for one taken at
+                                 E + 6 or later, as ``STATUS`` and an event
+                                 that completes B show.
+Forced ``WRITE_PUT``    2901     32 self loops in put-field SRAM 5 with
+beside loops of its              thresholds of 0 put one a cycle. A
+SRAM                             ``WRITE_PUT`` to one of them at
+                                 ``WRITE_WAIT`` 1, 3, 10 and 32 must be
+                                 forced (the command behind it is taken
+                                 ``WRITE_WAIT`` + 2 cycles later) and must
+                                 cost exactly one pick in the ``WRITE_WAIT``
+                                 + 40 cycles after it. Puts of the written
+                                 descriptor carry the new fields once the
+                                 write has reached the SRAM.
+Event rate beside       2902     32 self loops with thresholds of 0, loop i
+loops that owe probes            with its counters in banks i and i - 1, run
+                                 300 cycles at one put a cycle, and
+                                 ``BANK_CONFLICTS`` is cleared. 2,000
+                                 events follow on each port, one a cycle,
+                                 to two different random banks and to
+                                 counters that no loop watches. They must
+                                 pass in 2,000 cycles, and
+                                 ``BANK_CONFLICTS`` must read 0.
+Forced probes of many   2903     With ``PROBE_WAIT`` 48, heads wait on a
+installs on one bank             quiet counter of bank 1, and each head's
+                                 successor has both counters in bank 4,
+                                 which a transmit stream keeps busy. One
+                                 receive event completes the heads, the
+                                 successors install one a cycle at the
+                                 edges at which their heads' puts stand,
+                                 and all their probes are forced. The k-th
+                                 successor to install must put within
+                                 ``PROBE_WAIT`` + 8 + 2k cycles of its
+                                 install: its receive probe has n = 2k + 1,
+                                 its flag follows the issue within 4 cycles
+                                 and its put the flag by 2. One head alone
+                                 gives k = 0, and the 32 heads then put from
+                                 entry 1 round to entry 0, so the youngest
+                                 successor is in the lowest entry.
+Loops at a short        2904     At ``PROBE_WAIT`` 1 and 4, 31 self loops
+``PROBE_WAIT``                   with thresholds of 0, send counters in bank
+                                 2 and receive counters in bank 5, are
+                                 armed one after the other. Each must put
+                                 at least once in every 128 cycles
+                                 (4 x ``ENTRIES``) from the last ``ARM``,
+                                 and a descriptor then armed into entry 31,
+                                 with its receive counter in bank 2 and its
+                                 send counter in bank 5, must put once,
+                                 within 128 cycles of its ``ARM``.
+======================  =======  ============================================
+
+The bench check of the sign-off command ran the twelve runs on the patched
+copy of the 1.4 RTL with these sections (run repair_bench). Every earlier
+section passes. Each new section fails in the way that the faults give, so
+the ``chains`` run fails with 2 errors and the ``probes`` run with 7, as
+listed below.
+
+=======  ===============================================  =================
+Section  1.4 RTL                                          Required
+=======  ===============================================  =================
+2900     A launched for the ``DISARM`` at E + 4 in each   no put of A
+         of the 32 entries, and B was not installed
+2901     8 picks lost at each ``WRITE_WAIT``              1
+2902     2,159 cycles (transmit 2,147, receive 2,159),    2,000 cycles, 0
+         ``BANK_CONFLICTS`` 306
+2903     alone 55 cycles; with 32 heads the oldest        56 + 2k
+         successor 87 cycles (bound 56), 16 of 32 over
+2904     ``PROBE_WAIT`` 1: loops in entries 7 to 30 put   128
+         nothing in 338 cycles, entry 31's descriptor
+         after 206 cycles; ``PROBE_WAIT`` 4: from entry
+         10, and after 202 cycles
+=======  ===============================================  =================
+
+The first failing lines of the two runs are these::
+
+  BENCH ERROR cycle 95270 ring 11203 section 2900: DISARM around the pick: DISARM at E+4, entry 0: A (descriptor 1308) launched 1 times, expected 0 (32 wrong puts of A, 0 wrong STATUS, 0 wrong puts of B in 43 trials)
+  BENCH ERROR cycle 69174 ring 8134 section 2902: 32 loops owing probes beside two events a cycle: 2000 event pairs took 2159 cycles (transmit 2147, receive 2159), expected 2000
+
+The same run took the draft repair of ``eco/arm/repair.patch`` as it stood
+before its commit. Sections 2900, 2901, 2903 and 2904 pass on it: no put at
+the pick edge in any entry, one pick lost at each ``WRITE_WAIT``,
+successors that put 55 + k cycles after their installs, and loops that put
+at most 35 cycles apart with the descriptor in entry 31 after 35 cycles.
+Section 2902 fails on it with 2,134 cycles and 261 bank conflicts, and the
+exact latencies of section 2812 fail in 7 of its cases, whose successors
+put one or two cycles earlier than the figures of section 14. The new
+sections add 16 us of simulated time to the ``chains`` run and 8 us to
+``probes``, and all twelve runs took 7.7 s of processor time.
+
+The bench holds 32 entries, so the 16-entry cases of the faults are not
+run. Section 2900 disarms the entry's own descriptor only, and not the
+successor at its predecessor's pick edge or a bad ``DISARM`` that names a
+fired descriptor. Section 2902 draws one set of random counters, and
+prints the launch rate during its events without judging it. The bound of
+section 2904 is four times the 35 cycles seen on the draft repair. Section
+2903 judges puts, since a probe's issue cycle is not seen at the ports, and
+no forced counter write enters its n. The cases Q1, Q2 and Q4 to Q7 of the
+Trigger Engine Design Review, section 11, have no section here.
