@@ -323,7 +323,10 @@ from that edge. The walker then owes one probe for each counter whose flag is
 not set. A probe reads the counter through its bank, and its value includes
 every earlier update. A probe waits for a cycle in which its bank is idle. It
 issues anyway after ``PROBE_WAIT`` cycles (64 after reset), which counts as
-a bank conflict for the events it delays. It is dropped when an update of its
+a bank conflict for the events it delays. Each side (send or receive) issues
+at most one probe a cycle. A side's oldest owed probe goes in the first idle
+cycle of its bank, and while its bank is busy a probe of another idle bank
+can go. It is dropped when an update of its
 counter is loaded onto a bus at an edge from its install's edge up to the edge
 before its issue cycle. An update loaded at the edge that starts its issue
 cycle does not drop it (section 10). A probe's value applies only to the
@@ -676,11 +679,15 @@ Where requests meet on one address or resource, the outcome is given below.
      - The ``ARM`` still holds the port, so the ``DISARM`` is not yet
        accepted and finds the installed entry.
    * - Forced counter write and forced probe on one bank in one cycle
-     - The write goes first. Forced probes go one a cycle, oldest first, so
-       a forced probe issues at most ``PROBE_WAIT`` + 1 + n cycles after its
-       install, where n counts the forced counter writes of its bank and the
-       older forced probes of its bank or of its side (send or receive), the
-       other probe of its own install among them.
+     - The write goes first. Each side (send or receive) issues its forced
+       probes one a cycle, oldest first, and of the two sides' forced probes
+       on one bank the older goes, the send probe first within one install.
+       A forced probe therefore issues at most 1 + n cycles after the first
+       cycle in which it is forced, which is ``PROBE_WAIT`` + 1 + n cycles
+       after its install while ``PROBE_WAIT`` is unchanged. n counts the
+       forced counter writes during its wait and the probes of either side,
+       installed at or before its install edge, that issue, are dropped or
+       are cancelled during its wait.
    * - Waiting probes of an entry that fires
      - Cancelled at the fire.
    * - Update of a probe's counter loaded at the edge that starts its issue
