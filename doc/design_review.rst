@@ -931,13 +931,16 @@ a case gives another value. The findings are listed below.
        2,148 cycles with up to 291 bank conflicts, where the repair must
        give 2,000 cycles and none (trials below).
      - high
-     - A candidate stays until it issues or its probe is no longer owed,
-       and then passes to the next owed probe of its bank and side after it
-       in entry order, round-robin. The side's bank pointer moves to one
-       past the bank that it took. The plan's allowance that a third probe
-       may wait until it is forced is withdrawn. In the model this gives
-       2,000 cycles, no forced probe and no bank conflict in all 16 runs of
-       the event-rate case, and X puts 12 to 15 cycles after its install.
+     - Taken in part. A candidate stays until it issues, is no longer owed
+       or its entry installs again, and the lowest-numbered other owed
+       probe of its bank and side follows it at that edge. On the RTL this
+       alone still lost the event-rate case (2,134 cycles, 261 conflicts,
+       bench section 2902), because a side's issues spread over the banks
+       by the rotating pointer and a busy bank's backlog never caught up.
+       The side's oldest owed probe (the offer) therefore also goes first
+       in any idle cycle of its bank, and the candidates take the cycles in
+       which its bank is busy. Section 2902 then gives 2,000 cycles and no
+       conflict (run repair_bench).
      - A ``probes`` section with the eight-loop case at each of 8 install
        phases, in which X puts within 16 cycles, and the event-rate case in
        ``workload`` with 32 and 16 entries and no bank conflict
@@ -957,10 +960,12 @@ a case gives another value. The findings are listed below.
        never reached 1. Candidates that reset to an entry number do the
        same at the first ``ARM`` after reset.
      - high
-     - Each candidate carries a valid bit, low after reset and cleared when
-       the candidate issues or its probe stops being owed. The issue check
-       also compares the bank of the entry's counter with the candidate's
-       bank. Both inputs are registers, so the check stays early.
+     - Taken in another form. A candidate is a bit per entry and side, kept
+       only while the entry owes a probe of that bank (the bank is the live
+       counter's), cleared at the entry's install and low after reset. The
+       probe's address, entry and generation are read from the entry at the
+       issue, never from a stored copy. The forced offer is also replaced
+       when its entry installs again.
      - A ``chains`` section with a successor that watches a counter of
        another, busy bank, and one with the first ``ARM`` after reset on a
        busy bank, under a bench monitor that fails on two operations in one
@@ -976,15 +981,13 @@ a case gives another value. The findings are listed below.
        repair. Every level that carries the 1.4 RTL, the grade among them,
        must sign off again on the repair.
      - high
-     - Take the 8-bit compares out of the cycle. Every age counts up
-       together, so the order of the owed probes is the order of their
-       installs. An older-than bit for each pair of entries of a side, set
-       at install from the owed flags (about 2,000 flops at 32 entries),
-       gives the oldest owed probe other than the offer as one wide AND-OR
-       per entry, and only the offer's age is compared with
-       ``PROBE_WAIT``. A tree split over two cycles is the alternative if it
-       keeps one forced issue a cycle per side. The chosen form is
-       synthesized at 1,000 ps before the RTL is written.
+     - Measured, not changed. The tree carries the bank with the age, so no
+       select follows it. Synthesis of the repaired RTL at 1,000 ps meets
+       the clock by its estimate with 2 ps to spare, and its latest path is
+       the update bus to an entry's armed flag, not the tree; at 1,176 ps
+       the tree is the latest path with 52 ps to spare. The layouts are
+       judged in run repair_layout. An older-than bit per pair of entries
+       would add about 2,000 flops.
      - Synthesis and placement of the chosen form at 1,000 ps and at the
        base period, and the offer's path class in the fast grade's run
    * - Q4
@@ -1007,15 +1010,9 @@ a case gives another value. The findings are listed below.
        without a forced issue that n does not count. In 500 random runs of
        the model, 488 of 441,291 forced issues missed the bound as written.
      - medium
-     - Keep the hardware and restate the rule. Each side issues its forced
-       probes one a cycle, oldest first, and of the two sides' forced
-       offers on one bank the older goes. A forced probe then issues at
-       most ``PROBE_WAIT`` + 1 + n cycles after its install, where n counts
-       the forced counter writes of every bank during its wait and the
-       probes of either side installed at or before its install edge that
-       issue, are dropped or are cancelled during its wait. The same runs
-       gave no miss of the restated bound. Decision D4 follows it. Oldest
-       first on each bank would need a forced offer per bank and side.
+     - Taken. The hardware is kept and Trigger Engine Interface
+       Specification, section 10, states the restated bound. Oldest first
+       on each bank would need a forced offer per bank and side.
      - A ``probes`` section with the case above, in which P puts within
        the restated bound and Y puts before it
    * - Q5
@@ -1030,9 +1027,8 @@ a case gives another value. The findings are listed below.
        issue. A fire at edge x + 8, which cancels the waiting probes, gives
        the same.
      - medium
-     - The forced offer issues only when its owed flag is set in the issue
-       cycle, as a candidate does. The flag is a register, so the forced
-       decision stays early.
+     - Taken. The RTL's offer is valid only while its entry's owed flag is
+       set in the issue cycle.
      - A ``probes`` section with the case above and with the fire at the
        forced edge, in which no bank conflict is counted
    * - Q6
@@ -1046,12 +1042,9 @@ a case gives another value. The findings are listed below.
        probe's age of 40 forces it at once, as section 9.3 says, and it
        issues 41 cycles after its install against a bound of 5.
      - low
-     - Break a tie on one bank by entry number, with the send probe first
-       within one install, as the trees do, and count probes installed at
-       the same edge, as the wording of Q4 does. Count the bound from the
-       first cycle in which the probe is forced (1 + n cycles), which is
-       ``PROBE_WAIT`` + 1 + n after the install while ``PROBE_WAIT`` stays
-       unchanged.
+     - Taken in the wording of section 10: n counts probes installed at the
+       same edge, and the bound counts from the first forced cycle. The
+       tie on one bank goes to the send probe, as before.
      - A ``probes`` section with two installs at one edge on one busy
        bank, and one with a ``PROBE_WAIT`` write during a wait
    * - Q7
@@ -1063,9 +1056,8 @@ a case gives another value. The findings are listed below.
        x + 7, but the probe is forced at x + 8 and takes bank 3 from a receive
        event. Section 8 promises no lost event slot for this workload.
      - low
-     - Mark the write's bank only in a cycle in which the write is granted
-       or forced. The grant depends only on the port registers, which the
-       idle banks already use.
+     - Taken. A bank is idle for probes unless a counter write issues in
+       it.
      - A ``banks`` section with the case above, in which no bank conflict
        is counted
 
@@ -1166,3 +1158,268 @@ The cases below were worked and held.
 The review did not synthesize or time the
 idle-bank choice, which adds the send and receive bank selects to the
 intake's stage (about 450 ps in specification section 5).
+
+12. Review of the Revised Probe Issue (Release 1.7)
+===================================================
+
+After the review of section 11 the probe issue was revised. The Trigger
+Engine Specification, section 13.2, describes it, and the Trigger Engine
+Interface Specification, sections 7.2 and 10, gives its rules. Each side
+offers its oldest owed probe, which goes first in any idle cycle of its
+bank, and keeps a candidate per bank, the lowest-numbered owed probe of that
+bank, which stays until it issues, is no longer owed or its entry installs
+again. When the offer's bank is busy, the side issues the candidate of an
+idle bank, the banks taking turns, and the receive side takes a bank that
+the send side left. A reviewer with no part in the revision read it,
+without the RTL, against the requirements and the interface specification,
+sections 4.3, 7.2, 7.5, 8, 9.3 and 10.
+
+The cases were worked by hand and in a cycle model of the revised probe
+issue written for the review, outside the repository. The model follows
+the words of specification section 13.2. A probe is offered from the cycle
+after its install, its owed flag clears at the edge after its issue or at
+the edge of its drop, and an entry fires 5 edges after the cycle of its
+last probe, so a self loop whose probes issue at once installs again every
+8 cycles. Where the words leave a choice, the model lets a side whose offer
+is not valid, or whose offer's idle bank the other side takes, issue a
+candidate of another idle bank, and the turn starts one past the bank that
+the side's last candidate took. The model holds no counter writes, and it
+counts a bank conflict for each forced probe that takes a bank from an
+event.
+
+In the cases below, x and w are edges, and a probe issues in cycle c when
+it takes its bank in the cycle that starts at edge c. ``PROBE_WAIT`` is 64
+unless a case gives another value, every threshold is 0, and events go to
+counters that no entry watches unless a case names the counter. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A candidate that returns to the lowest-numbered owed probe of its
+       bank after each issue starves the higher entries of that bank and
+       side while the offer waits on a busy bank. Self loops in entries 0
+       to 11 have their send counters in bank 2 and their receive counters
+       in bank 6. The receive port sends to bank 2 in every even cycle, so
+       the send side issues one loop probe in each odd cycle. Descriptor O
+       is armed into entry 12 at edge x with its send counter in bank 4,
+       which transmit events keep busy up to cycle x + 59. O is the send
+       offer from x + 18 and issues at x + 60, at age 60. Bank 2 is idle in
+       21 cycles from x + 19 to x + 59, and its candidate takes each of
+       them, passing after each issue to the lowest-numbered owed probe.
+       Entries 0 to 4, installed from x + 8 on, take all 21, and the probes
+       of entries 5, 6 and 7, installed at x + 2, x + 4 and x + 6, wait
+       through them. The receive port then sends to bank 2 in every cycle
+       from x + 61 to x + 72, and the three probes are forced at x + 66,
+       x + 68 and x + 70, three bank conflicts. Each probe found idle
+       cycles of its bank within ``PROBE_WAIT``, so interface section 8
+       promises the rates here. Without O the same traffic forces no probe,
+       and none waits more than 29 cycles.
+     - medium
+     - Pass the candidate round-robin. When it issues or leaves, the
+       candidate goes to the next owed probe of its bank and side after it
+       in entry order, so a probe waits at most once for each other owed
+       probe of its bank and side. The owed and bank bits are those used
+       now, and only the start of the search moves. In the review's model
+       the case then forces no probe and no loop probe waits more than 29
+       cycles, and the other trials below are unchanged.
+     - A ``probes`` section with this case, at 32 and at 16 entries, that
+       fails on any count of ``BANK_CONFLICTS``
+   * - G2
+     - The send side takes an idle bank first, by its offer or by a
+       candidate, so a send backlog on one bank holds the receive side's
+       oldest probe until it is forced. Self loops in entries 0 to 7 have
+       their send counters in bank 2 and share receive counter 9 (bank 1),
+       to which the receive port sends in every cycle. Each install
+       therefore sees counter 9 on the bus and owes only a send probe. The
+       transmit port sends to bank 2 in even cycles and to bank 0 in odd
+       cycles, so the loops' probes take bank 2 in each odd cycle, and none
+       waits more than 9 cycles. Descriptor H is armed into entry 8 at edge
+       x with send counter 9 and a receive counter in bank 2, so it owes
+       one receive probe, the only one of its side. Bank 2 is idle in 32
+       cycles from x + 1 to x + 63, and the send side takes all of them.
+       H's probe is forced at x + 64 and takes bank 2 from a transmit
+       event, and H puts at x + 71. Without the loops the probe issues at
+       x + 1. Interface section 7.2 says that a side's oldest owed probe
+       goes in the first idle cycle of its bank, and section 8 promises the
+       rates, since the probe found 32 idle cycles. The words of section
+       7.2 also fail for an entry with both counters in one idle bank,
+       whose receive probe goes a cycle after its send probe (section 10).
+     - medium
+     - Let the offers meet in idle banks as the forced offers do. Of the
+       two sides' offers on one idle bank the older goes, the send probe on
+       equal ages, and a candidate does not take the idle bank of the other
+       side's offer. Both ages are registers, and the compare of the forced
+       offers serves. Section 7.2 should also say that a side whose offer's
+       bank the other side takes issues a candidate of another idle bank.
+       The words now leave that side idle for the cycle, and in the
+       review's model that reading cut the loops of the event-rate case to
+       about 0.88 puts a cycle. With the fix, H's probe issues at x + 11,
+       once it is older than the send offer, and H puts at x + 18.
+     - A ``probes`` section with this case that fails on any bank
+       conflict, and the event-rate section judged for its launch rate as
+       well
+   * - G3
+     - The offer is empty in the cycle after it is dropped or cancelled,
+       and the side's oldest owed probe is then not offered. Installs at
+       edges x - 1, x and x + 1 leave entry 4 owing a send probe O on bank
+       5, entry 9 owing a send probe P on bank 3 and entry 2 owing a send
+       probe on bank 4. Receive events keep bank 5 busy, and transmit
+       events keep bank 3 busy in every cycle but x + 31. O is the send
+       offer. Entry 2's probe issues at x + 2 through the candidate of bank
+       4, so the turn passes to bank 5. An install at x + 30 leaves entry 1
+       owing a send probe on bank 6, and an event on O's counter is loaded
+       onto the bus at x + 30, so O's owed flag clears at x + 31. In cycle
+       x + 31 the offer is not valid, and P becomes the offer only at
+       x + 32. Bank 6 comes first in the turn, so the side issues entry 1's
+       probe in the only idle cycle of bank 3 in P's wait. P is forced at
+       x + 64 and takes bank 3 from a transmit event, where interface
+       section 7.2 has it go at x + 31. An offer that leaves at the edge at
+       which the probe chosen to follow it also leaves is empty in the
+       same way.
+     - low
+     - Replace the offer at the edge at which its owed flag clears, with
+       the tree's choice of the cycle before. The drop and the cancel are
+       known in that cycle from the compare with the update bus and from
+       the fire or ``DISARM`` that clear the flag. They only enable the
+       offer's load, so the tree's path does not grow. In the review's
+       model P then issues at x + 31. Section 7.2 should state the case that
+       remains, in which the probe chosen to follow leaves at the same edge
+       and the oldest owed probe is offered one cycle later.
+     - A ``probes`` section with this case that fails on the bank conflict
+       at x + 64
+   * - G4
+     - Interface section 8 gives a late walk's latency as 14 + d - k + n,
+       where n counts the earlier installs whose probes are served first.
+       A candidate serves the lowest-numbered owed probe of its bank, and
+       the banks take turns, whatever the order of the installs. Entry 5
+       owes an older send probe O on bank 5, which events keep busy, and O
+       is the send offer. Entry 0 installs at edge w - 1 and a late walk W
+       at w into entry 9, each owing a send probe on bank 3, which an event
+       takes in cycle w only. An ``ARM`` installs into entry 1 at w + 1, also owing a send
+       probe on bank 3. Entry 0's probe issues at w + 1 through the
+       candidate of bank 3, which then passes to entry 1, so entry 1's probe
+       issues at w + 2 and W's at w + 3. With n = 1 the latency allows W's
+       probe at w + 2, and W puts a cycle later than section 8 gives.
+     - low
+     - Count in n the probes of the walk's side that issue between its
+       install and its probe, whatever their installs. The round-robin of
+       G1 does not remove the case, because the next entry after the one
+       that issued can hold a later install.
+     - A ``chains`` section with this case, judged against the reworded n
+   * - G5
+     - Interface section 10 says that of the two sides' forced probes on
+       one bank the older goes, but only the two sides' offers are
+       compared. In the case of Q4 the send probe P on bank 4 has been
+       forced since x + 66 and waits behind Q, the older send probe on
+       bank 2, so at x + 68 the receive probe Y, forced from x + 67, takes
+       bank 4 ahead of P. P issues at x + 69, inside the restated bound. A
+       bench that checks the sentence as written fails here, while the test
+       of Q4 expects Y to put before P.
+     - low
+     - Word the rule by each side's next forced probe. Each side issues
+       its forced probes one a cycle, oldest first, and when the two sides'
+       next forced probes want one bank the older goes, the send probe
+       first within one install. Decision D4 states it for offers.
+     - The ``probes`` section of Q4, with Y before P
+   * - G6
+     - A raise of ``PROBE_WAIT`` during a forced wait ends the wait, so the
+       bound counted from the first forced cycle fails. With
+       ``PROBE_WAIT`` 4, entries 0 and 1 install at edge x, each owing a
+       send probe on bank 3, which transmit events keep busy. Entry 0's
+       probe is forced from x + 4 and issues there. Entry 1's probe P is
+       forced from x + 4 as well, with n = 1, so section 10 bounds its issue
+       at x + 6. A ``CONFIG`` write that raises ``PROBE_WAIT`` to 64 applies
+       from cycle x + 5, and P, at age 5, is no longer forced (section
+       9.3). It issues at x + 64, when it is forced again. Section 11 lists
+       this behaviour among the cases that held.
+     - low
+     - Count the bound from the first cycle of the probe's last forced
+       stretch. Q6 moved the count to the first forced cycle for a lowered
+       ``PROBE_WAIT``, and a raise was not checked against the new words.
+     - The ``probes`` section with a ``PROBE_WAIT`` write proposed for Q6,
+       with a raise during a forced wait
+
+The trials below were run in the review's model on the revised design and
+on the design with the fixes of G1, G2 and G3 together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Trial
+     - Revised design
+     - With G1 to G3 fixed
+   * - Case G1: forced probes, bank conflicts, longest wait of a loop probe
+     - 3, 3, 64
+     - 0, 0, 29
+   * - Case G2: cycle of H's probe, bank conflicts
+     - x + 64 (forced), 1
+     - x + 11, 0
+   * - Case G3: cycle of P's probe, bank conflicts
+     - x + 64 (forced), 1
+     - x + 31, 0
+   * - Event-rate case of Q1, 32 loops, 8 seeds: forced probes, longest
+       wait of a probe, puts in the 2,000 cycles
+     - 0, 30 to 34, 1,993 to 1,995
+     - 0, 29 to 32, 1,995 to 1,996
+   * - As above with 16 loops
+     - 0, 13 to 15, 1,995 to 1,997
+     - 0, 13 to 15, 1,995 to 1,997
+   * - Eight loops and X in entry 8 (Q1), 8 install phases: cycles from
+       install to put
+     - 10 to 17
+     - 10 to 17
+   * - 32 successors installed one a cycle with all counters in busy bank
+       4, ``PROBE_WAIT`` 48: put of successor k against ``PROBE_WAIT`` +
+       8 + 2k cycles after its install
+     - within, one at the bound
+     - within, one at the bound
+
+The cases below were worked and held.
+
+* An offer that issues is followed at the next edge by the tree's choice of
+  that cycle, which is offered at once unless it leaves at that edge (G3).
+* The tree's choice cannot issue through a candidate in the cycle in which
+  the offer issues, since a side issues one probe a cycle. While the offer
+  waits, such an issue leaves the offer in place.
+* The entry of the tree's choice cannot install at the edge at which it
+  becomes the offer, since a fire or ``DISARM`` clears its owed flags at
+  least two edges before the entry installs again.
+* A candidate whose entry installs again with a counter in another bank is
+  cleared, and no probe goes to the old bank (the case of Q2).
+* Candidates issue only in banks that no forced probe or counter write
+  takes, so they never delay a forced probe.
+* A forced receive offer takes its bank from a non-forced send probe.
+* A counter write that waits leaves its bank to probes (the case of Q7), and
+  no non-forced probe takes its bank in its grant cycle. The grant depends
+  only on the port registers and the forced offers.
+* A probe of a counter whose write waits reads the value from before the
+  write, which stood after its install (interface section 7.1). An ``ARM``
+  cannot pass the write, which holds the command port (section 4.3).
+* The restated bound held in 6,401 forced waits of 1,100 random runs of the
+  review's model with drops, installs at one edge and an empty offer at the
+  start of a wait (6 to 12 entries, 2 to 4 busy banks, ``PROBE_WAIT`` 2 to
+  16), and was missed 23 times without its 1.
+* The 8-bit ages reach at most 128 + 1 + 63 + 32 = 224 cycles with the empty
+  offer cycle counted.
+* The 31 loops of bench section 2904 at ``PROBE_WAIT`` 1, 4 and 64 put at
+  most 32 cycles apart in the review's model, and the descriptor then armed
+  into entry 31 puts 32 cycles after its install.
+* A fired entry whose ``DISARM`` acts at the pick edge is not picked, takes
+  no credit and reads no successor. Another fired entry can be picked in its
+  place, and the pointer moves past that entry.
+* The 8-cycle bound and the pipeline of specification section 5 are
+  unchanged, because a probe takes only an idle bank or, when forced, a
+  bank conflict that the bound excludes.
+
+The review did not run the RTL or the bench. Its figures come from the
+review's model, whose latencies can differ from the RTL's by a cycle, and
+the model holds no counter writes, so a forced write never enters its n.
