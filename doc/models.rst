@@ -5,22 +5,27 @@ Trigger Engine Ordering Models
 1. Design
 =========
 
-Two Murphi models check the ordering rules of the trigger engine before the
-RTL of the table, walker and counter banks is written. The message model
+Three Murphi models check the ordering rules of the trigger engine before
+the RTL of the table, walker and counter banks is written. The message model
 (``model/message.m``) holds the banks, the armed-trigger table, the walker and
 the launch queue as actors that exchange messages after any delay. The cycle
 model (``model/cycle.m``) holds one counter bank and one entry, edge by edge,
 with the pipeline of the Trigger Engine Specification, section 5, and only
-the stalls and bypasses stated there. Both check the rules of the Trigger
-Engine Interface Specification, sections 4, 5, 7 and 10. ``make model`` runs
-them with Rumur, outside CI.
+the stalls and bypasses stated there. The probe model (``model/probe.m``)
+holds the probe issue of two entries on two counter banks, edge by edge,
+without counter values (section 4.7). The models check the rules of the
+Trigger Engine Interface Specification, sections 4, 5, 7 and 10. ``make
+model`` runs them with Rumur, outside CI.
 
 The cycle model also holds the trigger-word and put-field SRAMs of the chain,
 the walker of release 1.4 with its second read and the holds of release 1.1
-(section 4.2), and the put-field hold of release 1.2 (section 4.4). It runs
-in two configurations. The counter check has counter writes, and the walker
-check has descriptor writes, arms into other entries and the picks and walks
-of other entries.
+(section 4.2), the put-field hold of release 1.2 (section 4.4) and the pick
+that a ``DISARM`` cancels at its edge (section 4.6). It runs in two
+configurations. The counter check has counter writes, and the walker check
+has descriptor writes, arms into other entries and the picks and walks of
+other entries. The probe model holds the probe issue of the release 1.7
+repair, the plan of which the Trigger Engine Design Review, section 11,
+reviews.
 
 Each model has a constant ``PLAN_RULES`` that selects the earlier rules of the
 Trigger Engine Architecture, section 4: probes without an install tag, a
@@ -31,7 +36,11 @@ named property, so that every run also shows that the checks can fail. The
 walker check must also fail with the walker hold of release 1.0
 (``RELEASE_1_0_HOLD``), with the put-field hold of release 1.1
 (``RELEASE_1_1_PUT_HOLD``) and with the one-read walker and forced ``ARM`` of
-releases 1.0 to 1.2 (``RELEASE_1_2_ARM``).
+releases 1.0 to 1.2 (``RELEASE_1_2_ARM``), and the counter check with the
+pick of release 1.4 (``RELEASE_1_4_PICK``). The probe model has no earlier
+rules of the architecture. It must pass with the repaired rules and fail
+with each rule of release 1.4 and with each wording that section 4.7 lists
+as wrong.
 
 2. Properties
 =============
@@ -55,6 +64,8 @@ since its last write                                         the accumulate
 No put of a descriptor disarmed before its     assertion     assertion
 pick, and no install of one disarmed before
 it
+No pick of a descriptor whose ``DISARM`` acts  not modelled  error
+at the pick edge
 A probe result that its install did not        error         error
 issue
 A walk is read in its pick cycle unless a      not modelled  error
@@ -127,10 +138,13 @@ reached fails the run:
 * an ``ARM`` read beside a direct read,
 * a pick paused by a forced put-field write to its own SRAM,
 * a pick of this entry, and one of another entry, while a forced put-field
-  write takes the other SRAM.
+  write takes the other SRAM,
+* a pick of another entry in the cycle in which a ``DISARM`` cancels the
+  pick of this entry.
 
 Both checks must also reach a probe that issues in the cycle of its
-counter's bus word (section 4.3).
+counter's bus word (section 4.3), and a pick that a ``DISARM`` cancels at
+its edge (section 4.6).
 
 3. Message Model
 ================
@@ -177,8 +191,8 @@ A probe result can wait in its queue without bound in this model, so the tag
 needs three values. With two, a result returns two installs later and is
 taken as current. In the cycle model one bit is enough.
 
-4. Cycle Model
-==============
+4. Cycle Models
+===============
 
 4.1 Pipeline and Sizes
 ----------------------
@@ -351,11 +365,23 @@ the model dropped a probe that the hardware issues, and offered a probe one
 cycle earlier after its install than the hardware does. The model now
 follows the Interface Specification, section 7.2. A probe is offered from
 the cycle after its install, because the walker chooses a probe one cycle
-before it offers it. It issues when it wins its bank, or when forced after
-``PROBE_WAIT`` cycles. A bus update of its counter loaded at an edge from the
-install's edge up to the edge before its issue cycle drops it. An update
-loaded at the edge that starts its issue cycle does not, because the entry
-clears its owed probe one edge later.
+before it offers it. It issues in a cycle in which its bank is idle, or when
+forced after ``PROBE_WAIT`` cycles. A bus update of its counter loaded at an
+edge from the install's edge up to the edge before its issue cycle drops it.
+An update loaded at the edge that starts its issue cycle does not, because
+the entry clears its owed probe one edge later.
+
+The bank is idle when no event wants it and no counter write waits for it or
+takes it, as in the repaired intake and the 1.4 intake alike (D23). Finding
+Q7 of the Trigger Engine Design Review, section 11, proposes to leave the
+bank idle while the write waits without its grant. The models do not hold
+that rule.
+
+Forced probes go oldest first, the send probe on equal ages. The two probes
+of the model's one entry come from one install, so they always have equal
+ages and the send probe goes first. The cycle model therefore cannot tell
+the probe rules of release 1.4 from the repaired ones, which need two
+entries and two banks. The probe model holds them (section 4.7).
 
 4.4 Put-Field Hold
 ------------------
@@ -432,40 +458,207 @@ waits for its probe and the put stands 14 cycles after the event (C7). An
 event whose bus word is loaded at edge 6 is taken by the entry's own compare
 at edge 7, and its put stands 6 cycles after it.
 
+4.6 Pick at the Edge of a ``DISARM``
+------------------------------------
+
+A ``DISARM`` in the command register acts at the next edge. The picker
+masks the fire of every entry whose descriptor that ``DISARM`` names, so the
+fire is not picked in that cycle, and neither its put-field read nor its
+walk read is made (D6). The walker and the put-field SRAM are then free for
+other reads, and a fire of another entry can be picked in that cycle (D11).
+A ``DISARM`` of the successor does not mask the pick: the put leaves and no
+successor is installed, as section 7.5 of the Interface Specification says.
+
+The release 1.4 picker took the fire in that cycle, so its put left.
+``RELEASE_1_4_PICK`` puts that pick back, and the counter check stops on a
+pick of a descriptor whose ``DISARM`` acts at its edge (C17).
+
+4.7 Probe Model
+---------------
+
+The probe model holds the probe issue of the release 1.7 repair for two
+entries on two counter banks, edge by edge. A probe is known only by its
+entry, its side (send or receive) and its bank, and the model checks when it
+issues, not what it reads. Each cycle the inputs name the banks that events
+take, and each edge takes one of the inputs listed below.
+
+* A ``WRITE_COUNTER`` to either bank, when none waits.
+* An update of an owed probe's counter, which drops it.
+* A fire or ``DISARM`` of an entry, which cancels its owed probes and frees
+  it. A freed entry can be installed again from the next edge, where the
+  block needs two (D25).
+* One install, or two at one edge, into the lowest free entries. An install
+  owes a send probe, a receive probe or both, each in either bank.
+
+An event that no probe or counter write of its bank can meet is left out,
+since it changes nothing. The sizes are listed below.
+
+==========================  ==================================================
+Item                        Size
+==========================  ==================================================
+Entries                     2
+Counter banks               2
+``PROBE_WAIT``              2 cycles (64 in the block)
+``WRITE_WAIT``              1 cycle (16 in the block)
+Installs at one edge        up to 2, with equal ages
+Ages                        the order of installs, and the age up to
+                            ``PROBE_WAIT``
+==========================  ==================================================
+
+The rules of the repair are held as listed below. The model counts ages as
+an order of installs, which is exact while the block's 8-bit ages do not
+saturate.
+
+===========================  =================================================
+Item                         Rule
+===========================  =================================================
+Offer of a side              Its oldest owed probe, the lower entry on equal
+                             ages. It stays until it issues or is no longer
+                             owed. The oldest owed probe other than the
+                             offer, found in that cycle, is the offer from
+                             the next edge
+Forced offer                 Forced from the cycle in which its age reaches
+                             ``PROBE_WAIT``, and issues only while it is
+                             owed (D22)
+Forced issue                 A forced counter write takes its bank first. Of
+                             two forced offers on one bank the older goes,
+                             the send probe on equal ages. A forced offer
+                             takes its bank ahead of events
+Candidate                    One a bank and side. At each edge it gives way
+                             to the lowest-numbered other owed probe of its
+                             bank and side, and stays if there is none. It
+                             issues only while its entry owes a probe of its
+                             side in that bank (D21)
+Idle bank                    No event, no counter write (waiting or granted)
+                             and no forced probe takes it (D23)
+Issue in an idle bank        A side whose forced offer does not issue takes
+                             the candidate of an idle bank, either bank
+                             first (D24). The receive side takes a bank that
+                             the send side did not take
+Counter write                Granted when no event or forced probe takes its
+                             bank, and forced after ``WRITE_WAIT`` cycles.
+                             The next one comes two edges after the grant
+===========================  =================================================
+
+The properties are listed below with the message that stops the run. A
+probe leaves at an edge when it issued in the cycle before, or is dropped or
+cancelled at that edge.
+
+==============================================  ==============================
+Property                                        Message
+==============================================  ==============================
+A forced probe waits only for a forced counter  forced probe waits behind a
+write of its bank, the older forced offer of    younger forced probe, or
+the other side on its bank, or an older probe   forced probe waits with no
+of its side that is owed or left at the edge    older probe ahead of it
+A side that issues no probe leaves no idle      idle bank left unused by a
+bank in which it owes a probe installed at an   probe of its side
+earlier edge, unless a probe of that bank and
+side left at the edge
+A forced probe issues at most ``PROBE_WAIT`` +  forced probe held past
+1 + n cycles after its install (below)          PROBE_WAIT + 1 + n
+Only an owed probe issues                       probe issued that its entry
+                                                no longer owes
+A probe takes the bank of its counter           probe issued to a bank other
+                                                than that of its counter
+One operation a bank in a cycle                 two probes of one bank in a
+                                                cycle, probe in a bank that
+                                                another operation takes,
+                                                probe in the bank of a
+                                                forced counter write
+==============================================  ==============================
+
+The bound is the one that the Trigger Engine Design Review, section 11, Q4
+and Q6, restates: n counts the forced counter writes of every bank and the
+probes of either side installed at or before its install edge that issue,
+are dropped or are cancelled in the cycles in which it is forced. The model
+checks it at the issue. The bound of the Interface Specification, section
+10, as written does not hold (C14). Without the 1, the restated bound fails
+with three entries, because the offer is empty for a cycle when the age tree
+chose the probe that issues in an idle bank in that cycle (section 5).
+
+The model must reach each of the cases below:
+
+* an older forced receive probe ahead of a forced send probe on one bank,
+* a probe in an idle bank while the forced offer of its side waits,
+* a forced probe that waits for a forced counter write,
+* an idle bank left for one cycle after its candidate left,
+* an offer that is no longer owed.
+
+Each switch below puts back one rule of release 1.4 or one wording of the
+repair plan, and keeps the other rules.
+
+=============================  ============================  =================
+Switch                         Rule put back                 Expected failure
+=============================  ============================  =================
+``RELEASE_1_4_PROBE_ORDER``    forced probes by lowest       forced probe
+                               entry, and a forced send      waits behind a
+                               probe ahead of a forced       younger forced
+                               receive probe of its bank     probe (C18)
+``RELEASE_1_4_PROBE_ISSUE``    one offer a side a cycle,     idle bank left
+                               forced first, else round-     unused by a
+                               robin, issued only in an      probe of its side
+                               idle bank, and a receive      (C19)
+                               offer yields to the send
+                               offer of its bank
+``PROBE_BOUND_AS_WRITTEN``     the bound of the Interface    forced probe held
+                               Specification, section 10,    past PROBE_WAIT +
+                               counting from the install,    1 + n of its bank
+                               with n as written             and side (C14)
+``CANDIDATE_OWED_ONLY``        a candidate checked against   probe issued to a
+                               its entry's owed flag alone   bank other than
+                                                             that of its
+                                                             counter (C15)
+``OFFER_OWED_UNCHECKED``       a forced offer issued in the  probe issued that
+                               cycle after it stops being    its entry no
+                               owed                          longer owes (C16)
+=============================  ============================  =================
+
 5. Results
 ==========
 
-The results below are from one run of ``make model`` with Rumur v2025.02.02
-on two threads, with the release 1.4 walker of section 4.2. A run that must
-fail stops at its first counterexample, after a number of states that varies
-from run to run with two threads. The whole run took 7 minutes 21 seconds,
-while other jobs loaded the machine, and no run came near the 300-second
-limit of ``make model``. After comments in the cycle model were reworded,
-``make model`` ran the cycle model twice more. Both runs gave the same
-passing states, in 151 and 174 seconds and in 159 and 178 seconds, and the
-same failures.
+The results below are from one run of ``make -B model`` with Rumur
+v2025.02.02 on two threads, with the release 1.4 walker of section 4.2, the
+pick of section 4.6 and the probe model of section 4.7. A run that must fail
+stops at its first counterexample, after a number of states that varies from
+run to run with two threads. The whole run took 15 minutes 4 seconds while
+other jobs loaded the machine (load average 6 to 10 on 15 cores). The
+longest run, the walker check, took 220 of the 300 seconds that ``make
+model`` allows.
 
-==============  ==============  ==========  ===========  ========  ==========
-Model           Rules           States      Rules fired  Time (s)  Result
-==============  ==============  ==========  ===========  ========  ==========
-message         specification   2,767,193   12,523,308   18        pass
-cycle, counter  specification   3,477,829   11,403,423   157       pass
-cycle, walker   release 1.4     2,698,758   17,172,118   185       pass
-message         earlier         32,302      85,515       <1        fails, M1
-cycle, counter  earlier         23,041      30,121       <1        fails, C2
-cycle, walker   release 1.0     15,050      34,408       <1        fails, C9
+==============  ================  =========  ===========  ========  ==========
+Model           Rules             States     Rules fired  Time (s)  Result
+==============  ================  =========  ===========  ========  ==========
+message         specification     2,767,193  12,523,308   21        pass
+cycle, counter  specification     3,516,077  11,535,453   201       pass
+cycle, walker   release 1.7       2,698,758  17,218,710   220       pass
+probe           release 1.7       229,698    4,855,710    107       pass
+message         earlier           36,538     96,862       <1        fails, M1
+cycle, counter  earlier           22,727     29,755       1         fails, C2
+cycle, walker   release 1.0       12,783     29,488       <1        fails, C9
                 walker hold
-cycle, walker   release 1.1     730,393     3,024,977    27        fails, C10
-                put hold
-cycle, walker   release 1.2     130         182          <1        fails, C11
+cycle, walker   release 1.1 put   719,107    2,966,246    36        fails, C10
+                hold
+cycle, walker   release 1.2       256        362          <1        fails, C11
                 forced ``ARM``
-==============  ==============  ==========  ===========  ========  ==========
+cycle, counter  release 1.4 pick  230,828    418,785      6         fails, C17
+probe           release 1.4       88,715     654,819      15        fails, C18
+                probe order
+probe           release 1.4       2,813      9,017        <1        fails, C19
+                probe issue
+probe           section 10 bound  252,345    4,101,500    103       fails, C14
+                as written
+probe           plan, candidate   11,695     28,818       1         fails, C15
+probe           plan, offer       12,415     36,715       <1        fails, C16
+==============  ================  =========  ===========  ========  ==========
 
 The failing runs stop on the properties named in ``make model``: a put of a
 descriptor disarmed before its pick (message), a counter write held past its
 bound (counter check), a walk delayed by a hold on another SRAM, a pick
 delayed by a forced put-field write to another SRAM and a walk delayed by a
-forced arm of another SRAM (walker check). The release 1.0 run stops four
+forced arm of another SRAM (walker check), a pick of a descriptor whose
+``DISARM`` acts at its edge (counter check), and in the probe model the
+messages of the switches of section 4.7. The release 1.0 run stops four
 edges into the run, on a pick of another entry whose successor is in SRAM 1
 while a forced ``WRITE_TRIGGER`` holds SRAM 0, because the property of a
 late read covers the picks of other entries as well. C9 is the same case
@@ -475,9 +668,11 @@ until the install edge was corrected. C1 cannot occur now, because a
 effect after the install (section 7.4).
 
 The sizes of the passing runs are listed below against those of the model
-with the release 1.2 walker. The counter check runs the same states as
-before. The walker check gains the ``ARM`` read into another entry and the
-second read. The check of queued walks adds no state.
+with the release 1.2 walker. The counter check ran the same states with both
+walkers. The walker check gains the ``ARM`` read into another entry and the
+second read. The check of queued walks adds no state. With the pick of
+section 4.6 and the counter write of D23 the counter check runs the 3,516,077
+states of the table above, and the walker check the same states as before.
 
 ==============  ==================  ==================
 Check           Release 1.2 walker  Release 1.4 walker
@@ -534,6 +729,29 @@ takes is reported as a late read                                          behind
 (walker check)                                                            delayed walk
 ======================================  =========  ===========  ========  =============
 
+The probe model was also run on the copies below, beside the run of ``make
+model``. Without the 1 of its bound, the check passes with two entries.
+
+======================================  =========  ===========  ========  =============
+Change                                  States     Rules fired  Time (s)  Stops on
+======================================  =========  ===========  ========  =============
+Bound without the 1                     229,698    4,855,710    113       none, passes
+Bound without the 1, three entries      1,338,333  17,063,556   421       forced probe
+                                                                          held past
+                                                                          PROBE_WAIT +
+                                                                          n
+======================================  =========  ===========  ========  =============
+
+In the run with three entries and no 1, entry 0 installs at edge x and
+entries 1 and 2 at edge x + 1, each owing a receive probe in bank 0. An
+event takes bank 0 in cycle x + 1, and an update drops entry 0's probe at
+edge x + 2, so the offer names a probe that is no longer owed in cycle
+x + 2. In that cycle bank 0 is idle and its candidate, entry 1, issues. The
+age tree of that cycle also chose entry 1, which is the offer from edge
+x + 3 and is no longer owed. Entry 2, forced from cycle x + 3, waits there
+while an event takes bank 0, and issues in cycle x + 4, one cycle past
+``PROBE_WAIT`` + n with n = 0. The 1 of the bound covers that cycle.
+
 With the late read of a pick not reported, the release 1.2 walker met the
 8-cycle bound in every state of the walker check, and the run stopped only
 on the three cases of section 2 that need two reads in a cycle. A cover
@@ -565,7 +783,8 @@ The models needed the decisions below where the Interface Specification was
 silent, or for D2 wrong. D7, D9 and D10 are now stated in the Interface
 Specification, sections 7.2, 4.3 and 7.3. D11, D12 and D14 to D17 only
 limit what the cycle model checks. D10, D13 and D16 to D20 were revised or
-added with the walker of release 1.4.
+added with the walker of release 1.4, and D4, D6, D11 and D21 to D25 with
+the probe and pick repair of release 1.7.
 
 ====  =======================================  ================================
 No.   Case                                     Decision
@@ -583,19 +802,24 @@ D3    Bus slot of a counter write              The write waits for a cycle in
                                                When forced it takes the bank
                                                and the slot, and a receive
                                                event to that bank waits
-D4    Forced write and forced probe in one     The write goes first. Forced
-      cycle                                    probes go one a cycle, oldest
-                                               first, with the bound of the
-                                               Interface Specification,
-                                               section 10. With the model's
-                                               one entry a probe issues at
-                                               most PROBE_WAIT + 2 cycles
-                                               after its install and a met
-                                               threshold is reached within
+D4    Forced write and forced probe in one     The write goes first. Each side
+      cycle                                    issues its forced probes one a
+                                               cycle, oldest first, and of two
+                                               forced offers on one bank the
+                                               older goes, with the restated
+                                               bound of section 4.7. With the
+                                               cycle model's one entry a probe
+                                               issues at most PROBE_WAIT + 2
+                                               cycles after its install and a
+                                               met threshold is reached within
                                                PROBE_WAIT + 6 cycles
 D5    Waiting probes of a fired entry          Cancelled at the fire
 D6    ``DISARM`` effect and pick of the same   The disarm wins and no put
-      entry in one cycle                       leaves
+      entry in one cycle                       leaves. The fire is not picked
+                                               in the cycle before the
+                                               ``DISARM`` acts, so neither its
+                                               put fields nor its successor
+                                               are read (section 4.6)
 D7    Bus update of a probe's counter loaded   The probe issues, as the
       at the edge that starts its issue        hardware does (U6, section 4.3)
       cycle
@@ -616,7 +840,9 @@ D11   Pick of another entry                    Never in the cycle of this
                                                pick comes at the edge after
                                                its fire flag unless a forced
                                                put-field write to its own
-                                               SRAM pauses it
+                                               SRAM pauses it or a ``DISARM``
+                                               cancels it. In that cycle a
+                                               pick of another entry can come
 D12   History window of a queued walk          Opens at the bus word loaded
                                                two edges before the walk's
                                                read, so the 8-cycle bound
@@ -662,6 +888,21 @@ D20   Older rules                              Each ``RELEASE`` switch puts
                                                so ``RELEASE_1_0_HOLD`` no
                                                longer runs on the one-read
                                                walker
+D21   Candidate whose entry is installed       Issues only while its entry
+      again with a probe in another bank       owes a probe of its side in
+                                               the candidate's bank (C15)
+D22   Forced offer that is no longer owed      Does not issue, and the next
+                                               oldest owed probe is the offer
+                                               from the next edge (C16)
+D23   Counter write that waits for its bank    Keeps that bank from probes
+                                               in idle bank cycles until it
+                                               is granted, as the repair plan
+                                               and the 1.4 intake do
+D24   Round-robin order of the idle banks of   Either bank may go first in
+      a side                                   any cycle, which covers every
+                                               pointer with two banks
+D25   Entry freed by a fire or ``DISARM``      Can be installed again from
+      (probe model)                            the next edge
 ====  =======================================  ================================
 
 D2 differs from the RTL, which counts every bus word in the install's three
@@ -689,6 +930,15 @@ earlier rules that the specification already fixes. Each must become a
 directed test, which for C6, C7 and M4 checks the amended rule. C8 and C9
 are checked by sections 2600 to 2603 of the ``chains`` run (Trigger Engine
 Verification, section 12). No testbench section checks C10 yet.
+
+C14 shows that the bound of a forced probe in the Interface Specification,
+section 10, is wrong as written for the repaired probe issue, and C15 and
+C16 that the repair plan's owed checks let a probe issue that must not.
+They are the cases of findings Q4, Q2 and Q5 of the Trigger Engine Design
+Review, section 11, in the model's sizes, and each must become a directed
+test of the repaired RTL. C17 to C19 are the three faults of the 1.4 RTL
+that the repair mends, as the model finds them with the release 1.4 rules
+put back.
 
 The edges in the tables of C1 to C8 were taken from the model before the
 install edge was corrected (section 4.5), so every install in them comes one
@@ -730,6 +980,20 @@ C12   release 1.2     the pick of D0 joins the queue behind a walk of
                       held
 C13   release 1.4     the direct read of D1 takes SRAM 1 from a queued walk
       draft           that no command holds
+C14   section 10      a forced receive probe issues ``PROBE_WAIT`` + 3
+                      cycles after its install, where the bound as written
+                      gives ``PROBE_WAIT`` + 2
+C15   repair plan,    a candidate whose entry was installed again issues the
+      candidate       new install's probe in the candidate's bank, which is
+                      not the bank of its counter
+C16   repair plan,    a forced offer issues in the cycle after an update of
+      offer           its counter dropped it
+C17   release 1.4     a fire is picked at the edge at which its ``DISARM``
+      pick            acts
+C18   release 1.4     a forced receive probe waits behind a younger forced
+      probe order     send probe of its bank
+C19   release 1.4     a receive probe waits in an idle cycle of its bank
+      probe issue     while its side offers a probe of a busy bank
 ====  ==============  ======================================================
 
 In the tables below, counters are c0 and c1, ``E c0=2`` is an event that
@@ -1077,12 +1341,124 @@ takes SRAM 1 at edge 7. The walk of D0 then joins the queue, which is a
 conflict on its own SRAM, and it is read one cycle later when no command
 holds SRAM 1.
 
+7.17 C14, bound of a forced probe as written
+--------------------------------------------
+
+Entries 0 and 1 install at edge x, at one edge, so their probes have equal
+ages. Entry 0 owes its send and receive probes in bank 0, and entry 1 only a
+receive probe in bank 1. Events take both banks in cycle x + 1 and bank 1 in
+cycles x + 2 and x + 3. A ``WRITE_COUNTER`` to a counter of bank 0 is
+transferred at edge x + 2. With ``PROBE_WAIT`` 2 and ``WRITE_WAIT`` 1 the
+probe model gives the cycles below, one of the shortest traces. A failing
+run stops on one of them, which varies from run to run.
+
+=====  ============================  ==============  =========================
+Cycle  Bank 0                        Bank 1          Receive side
+=====  ============================  ==============  =========================
+x + 2  send probe of entry 0         event           receive probe of entry 0
+       (forced); the write waits                     loses bank 0 on equal
+                                                     ages; entry 1 waits
+                                                     behind it
+x + 3  forced counter write          event           both wait
+x + 4  receive probe of entry 0      idle            entry 1 waits, as its
+                                                     side issues entry 0
+x + 5                                receive probe
+                                     of entry 1
+=====  ============================  ==============  =========================
+
+The receive probe of entry 1 issues ``PROBE_WAIT`` + 3 cycles after its
+install. As written, n counts only the receive probe of entry 0, which is of
+its side, so the bound is x + 4. The forced write and the send probe of entry
+0 held that probe, and through it entry 1, but they are neither of entry 1's
+bank nor of its side nor of its install. The restated bound counts both (n =
+3, bound x + 6). In the block the case needs two installs at one edge and a
+counter write forced in the cycle after the probes are forced.
+
+7.18 C15, candidate of an entry installed again
+-----------------------------------------------
+
+Entry 0 installs at edge x with a receive probe in bank 1 and is freed at
+edge x + 1 by a fire or ``DISARM``. Bank 1's receive candidate names entry 0
+from edge x + 1 and stays, since no other receive probe of bank 1 is owed.
+Entry 0 installs again at edge x + 2 with its receive probe in bank 0. In
+cycle x + 2 bank 1 is idle and entry 0 owes a receive probe, so the
+candidate issues that probe in bank 1. In the block it is a second
+operation on bank 0 or a read of the wrong counter in bank 1 (Trigger Engine
+Design Review, section 11, Q2). The block frees an entry for two edges
+before it installs it again, and the candidate stays through both. The
+model checks the bank as well (D21).
+
+7.19 C16, forced offer after its drop
+-------------------------------------
+
+Entry 0 installs at edge x with a receive probe in bank 0, and an event
+takes bank 0 in cycle x + 1. An update of the probe's counter drops it at
+edge x + 2, from which its owed flag is clear. The probe is forced in cycle
+x + 2, and the offer still names it until edge x + 3, so it takes bank 0,
+where the Interface Specification, section 10, says that a dropped probe
+does not issue (Trigger Engine Design Review, section 11, Q5). A fire or ``DISARM`` at that
+edge gives the same. The model issues a forced offer only while it is owed
+(D22).
+
+7.20 C17, release 1.4 pick
+--------------------------
+
+The counter check with ``RELEASE_1_4_PICK`` stops at edge 7 of the edges
+below.
+
+====  ==============================  ========================================
+Edge  Ports and commands              Entry
+====  ==============================  ========================================
+1     rx c0                           head ``ARM`` of D0 read
+2     tx c1                           D0 installed, both probes owed
+6     ``DISARM`` D0                   D0 fires
+7                                     the ``DISARM`` acts and D0 is picked
+====  ==============================  ========================================
+
+The ``DISARM`` is transferred at the edge of D0's fire flag and acts at its
+pick edge. The release 1.4 picker takes the fire in the cycle before, so the
+put leaves, as the tests at the ports of the 1.4 RTL found. With the mask of
+section 4.6 the ``DISARM`` frees the entry and no put leaves.
+
+7.21 C18, release 1.4 probe order
+---------------------------------
+
+Entry 0 installs at edge x with its send and receive probes in bank 0, and
+entry 1 at edge x + 1 with a send probe in bank 0. An event takes bank 0 in
+cycle x + 1. In cycle x + 2 the send probe of entry 0 is forced and goes,
+and its receive probe loses bank 0 on equal ages. In cycle x + 3 the send
+probe of entry 1, forced from that cycle, takes bank 0 ahead of the older
+receive probe of entry 0, because the 1.4 intake lets a forced receive
+probe yield to any forced send probe of its bank. The repaired intake gives
+bank 0 to the older probe.
+
+7.22 C19, release 1.4 probe issue
+---------------------------------
+
+Entries 0 and 1 install at edge x, each owing a receive probe, in banks 0
+and 1. From edge x + 1 the receive side offers entry 0's probe. In cycle
+x + 1 an event takes bank 0 and bank 1 is idle, and entry 1's probe waits,
+because the 1.4 intake issues only the one offer of a side. The repaired
+intake issues it from bank 1's candidate.
+
 8. What the Models Leave Out
 ============================
 
 The models leave out the items below. The testbench covers them.
 
-* More than two entries, so an ``ARM`` that waits behind several walks, the
+* In the probe model, more than two entries and two banks, so three probes
+  of one side, the choice of the age tree among more than two, the
+  starvation of a third probe of one bank and side by candidates that give
+  way at every edge (Trigger Engine Design Review, section 11, Q1), and the
+  round-robin order of more than two banks. The probe model holds no counter
+  values, fires, puts or rates, and no change of ``PROBE_WAIT`` during a
+  wait (Q6 of the same review). Its drops and frees may come at any edge,
+  which is more than the block allows. It installs into the lowest free
+  entries only, and one input of an edge excludes the others, so a drop and
+  an install, or a counter write and an install, never share an edge.
+* In the cycle model, more than one entry, so the order of forced probes of
+  several installs, probes that wait while their side serves another bank,
+  an ``ARM`` that waits behind several walks, the
   round-robin pick and fires due in one cycle. The walker check holds the
   picks and walks of other entries only by the SRAMs of their put fields and
   successor, with at most one of them in the queue and two picks in a run, so

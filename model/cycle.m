@@ -11,18 +11,20 @@ const
   LITERAL_HISTORY    : false;
   LATENCY_AS_WRITTEN : false;
 
-  -- Each RELEASE switch puts back one older rule and leaves the others at
-  -- release 1.4. RELEASE_1_0_HOLD holds the walker's reads of every
+  -- Each RELEASE switch puts back one older rule and leaves the others as
+  -- they are now. RELEASE_1_0_HOLD holds the walker's reads of every
   -- trigger-word SRAM for a descriptor write. RELEASE_1_1_PUT_HOLD pauses
   -- every pick for a forced put-field write. RELEASE_1_2_ARM gives the walker
   -- one read a cycle, queued walks first, lets a forced ARM take it and queues
-  -- every pick while the queue holds a walk.
+  -- every pick while the queue holds a walk. RELEASE_1_4_PICK lets a fire
+  -- be picked at the edge at which its DISARM acts.
   -- HELD_LATENCY_AS_WRITTEN checks a walk held on its own SRAM against 8
   -- cycles plus the cycles it was held, from the window opened at its
   -- predecessor's fire.
   RELEASE_1_0_HOLD        : false;
   RELEASE_1_1_PUT_HOLD    : false;
   RELEASE_1_2_ARM         : false;
+  RELEASE_1_4_PICK        : false;
   HELD_LATENCY_AS_WRITTEN : false;
 
   -- WALKER_CHECK takes descriptor writes to either trigger-word or put-field
@@ -288,6 +290,14 @@ end;
 function conflict(k : Sram) : boolean;
 begin
   return (command_holds() | arm_forced()) & command.index = k;
+end;
+
+-- The picker masks the fire of an entry whose descriptor the DISARM in the
+-- command register frees at the next edge.
+function pick_cancelled() : boolean;
+begin
+  return !RELEASE_1_4_PICK & command.opcode = DISARM
+       & entry.state = FIRED & entry.descriptor = command.index;
 end;
 
 function put_forced() : boolean;
@@ -890,8 +900,12 @@ begin
   pick_paused := false;
   if entry.state = FIRED then
     pick_paused := put_held(entry.descriptor);
-    own_pick := !pick_paused;
+    own_pick := !pick_paused & !pick_cancelled();
   endif;
+  cover "pick cancelled by a disarm that acts at its edge"
+    pick_cancelled();
+  cover "pick of another entry in the cycle of a cancelled pick"
+    !WALKER_CHECK | (pick_cancelled() & other_pick(input));
   put_read := false;
   if command.opcode = WRITE_PUT then
     if own_pick then
@@ -1071,6 +1085,9 @@ begin
 
   -- Disarm, on the state before this edge
   if command.opcode = DISARM then
+    if own_pick & entry.descriptor = command.index then
+      error "pick of a descriptor whose disarm acts at its edge";
+    endif;
     disarm(command.index);
     clear_command();
   endif;
@@ -1132,17 +1149,22 @@ begin
   winner_waited := false;
 
   -- A forced write goes ahead of a forced probe, and forced probes go one a
-  -- cycle in slot order.
+  -- cycle, oldest first and the send probe on equal ages. Both probes of the
+  -- one entry come from one install, so their waits are equal.
   if forced then
     winner.valid := true;
     winner.kind := WRITE;
     winner.counter := command.index;
   else
     for t : Slot do
-      if !issued & probe[t].state = WAITING then
+      if probe[t].state = WAITING then
         if probe[t].wait >= PROBE_WAIT then
-          issued := true;
-          issued_slot := t;
+          if !issued then
+            issued := true;
+            issued_slot := t;
+          elsif probe[t].wait > probe[issued_slot].wait then
+            issued_slot := t;
+          endif;
         endif;
       endif;
     end;
@@ -1172,8 +1194,9 @@ begin
       winner.valid := true;
       winner.kind := WRITE;
       winner.counter := command.index;
-    -- A probe is offered the cycle after its install at the earliest.
-    elsif !issued then
+    -- A probe is offered the cycle after its install at the earliest, and
+    -- a counter write that waits keeps its bank from probes.
+    elsif !issued & command.opcode != WRITE_COUNTER then
       for t : Slot do
         if !issued & probe[t].state = WAITING then
           if probe[t].wait >= 1 then
@@ -1505,7 +1528,7 @@ begin
       if put_held(pick_put_sram(input)) then
         return false;
       endif;
-      if entry.state = FIRED & !put_held(entry.descriptor) then
+      if entry.state = FIRED & !put_held(entry.descriptor) & !pick_cancelled() then
         return false;
       endif;
     endif;

@@ -9,20 +9,33 @@ MODEL_RUMUR   := rumur --threads 2 --deadlock-detection stuck --pack-state off
 # Each model must pass with its current rules and fail on the named property
 # with PLAN_RULES set, which shows that its checks can fail. The cycle model
 # also runs as the walker check, which must fail with the release 1.0 walker
-# hold, the release 1.1 put-field hold and the release 1.2 forced ARM.
-MESSAGE_PLAN_ERROR := put of a descriptor disarmed before its pick
-CYCLE_PLAN_ERROR   := counter write held past its bound
-WALKER_1_0_ERROR   := walk delayed by a hold on another SRAM
-PUT_1_1_ERROR      := pick delayed by a forced put-field write to another SRAM
-ARM_1_2_ERROR      := walk delayed by a forced arm of another SRAM
+# hold, the release 1.1 put-field hold and the release 1.2 forced ARM, and
+# its counter check must fail with the release 1.4 pick. The probe model
+# must fail with the release 1.4 probe order and probe issue, with the
+# section 10 bound as written, and with the plan's owed checks of the
+# candidate and the offer.
+MESSAGE_PLAN_ERROR    := put of a descriptor disarmed before its pick
+CYCLE_PLAN_ERROR      := counter write held past its bound
+WALKER_1_0_ERROR      := walk delayed by a hold on another SRAM
+PUT_1_1_ERROR         := pick delayed by a forced put-field write to another SRAM
+ARM_1_2_ERROR         := walk delayed by a forced arm of another SRAM
+PICK_1_4_ERROR        := pick of a descriptor whose disarm acts at its edge
+PROBE_ORDER_1_4_ERROR := forced probe waits behind a younger forced probe
+PROBE_ISSUE_1_4_ERROR := idle bank left unused by a probe of its side
+PROBE_BOUND_ERROR     := forced probe held past PROBE_WAIT + 1 + n of its bank and side
+PROBE_CANDIDATE_ERROR := probe issued to a bank other than that of its counter
+PROBE_OFFER_ERROR     := probe issued that its entry no longer owes
 
 .PHONY: model model-tool
 
 model: $(MODEL_BUILD)/message.pass $(MODEL_BUILD)/cycle.pass \
-       $(MODEL_BUILD)/cycle_walker.pass \
+       $(MODEL_BUILD)/cycle_walker.pass $(MODEL_BUILD)/probe.pass \
        $(MODEL_BUILD)/message_plan.fail $(MODEL_BUILD)/cycle_plan.fail \
        $(MODEL_BUILD)/cycle_walker_1_0.fail $(MODEL_BUILD)/cycle_walker_put_1_1.fail \
-       $(MODEL_BUILD)/cycle_walker_arm_1_2.fail
+       $(MODEL_BUILD)/cycle_walker_arm_1_2.fail $(MODEL_BUILD)/cycle_pick_1_4.fail \
+       $(MODEL_BUILD)/probe_order_1_4.fail $(MODEL_BUILD)/probe_issue_1_4.fail \
+       $(MODEL_BUILD)/probe_bound_as_written.fail $(MODEL_BUILD)/probe_candidate.fail \
+       $(MODEL_BUILD)/probe_offer.fail
 
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found (apt package rumur)"; exit 1; }
@@ -56,6 +69,21 @@ $(MODEL_BUILD)/cycle_walker_arm_1_2.m: $(MODEL_BUILD)/cycle_walker.m
 	sed 's/^\(  RELEASE_1_2_ARM *: \)false;/\1true;/' $< > $@
 	@grep -q '^  RELEASE_1_2_ARM *: true;' $@ || { echo "model: no RELEASE_1_2_ARM switch in $<"; exit 1; }
 
+$(MODEL_BUILD)/cycle_pick_1_4.m: $(MODEL_BUILD)/cycle.m
+	sed 's/^\(  RELEASE_1_4_PICK *: \)false;/\1true;/' $< > $@
+	@grep -q '^  RELEASE_1_4_PICK *: true;' $@ || { echo "model: no RELEASE_1_4_PICK switch in $<"; exit 1; }
+
+# Probe model copies, one switch each
+$(MODEL_BUILD)/probe_order_1_4.m:        PROBE_SWITCH = RELEASE_1_4_PROBE_ORDER
+$(MODEL_BUILD)/probe_issue_1_4.m:        PROBE_SWITCH = RELEASE_1_4_PROBE_ISSUE
+$(MODEL_BUILD)/probe_bound_as_written.m: PROBE_SWITCH = PROBE_BOUND_AS_WRITTEN
+$(MODEL_BUILD)/probe_candidate.m:        PROBE_SWITCH = CANDIDATE_OWED_ONLY
+$(MODEL_BUILD)/probe_offer.m:            PROBE_SWITCH = OFFER_OWED_UNCHECKED
+
+$(MODEL_BUILD)/probe_%.m: $(MODEL_BUILD)/probe.m
+	sed 's/^\(  $(PROBE_SWITCH) *: \)false;/\1true;/' $< > $@
+	@grep -q '^  $(PROBE_SWITCH) *: true;' $@ || { echo "model: no $(PROBE_SWITCH) switch in $<"; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Checkers
 # -----------------------------------------------------------------------------
@@ -74,11 +102,17 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%_checker
 	echo "model: $* passed, $$(grep 'states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
 	@touch $@
 
-$(MODEL_BUILD)/message_plan.fail:         PLAN_ERROR = $(MESSAGE_PLAN_ERROR)
-$(MODEL_BUILD)/cycle_plan.fail:           PLAN_ERROR = $(CYCLE_PLAN_ERROR)
-$(MODEL_BUILD)/cycle_walker_1_0.fail:     PLAN_ERROR = $(WALKER_1_0_ERROR)
-$(MODEL_BUILD)/cycle_walker_put_1_1.fail: PLAN_ERROR = $(PUT_1_1_ERROR)
-$(MODEL_BUILD)/cycle_walker_arm_1_2.fail: PLAN_ERROR = $(ARM_1_2_ERROR)
+$(MODEL_BUILD)/message_plan.fail:           PLAN_ERROR = $(MESSAGE_PLAN_ERROR)
+$(MODEL_BUILD)/cycle_plan.fail:             PLAN_ERROR = $(CYCLE_PLAN_ERROR)
+$(MODEL_BUILD)/cycle_walker_1_0.fail:       PLAN_ERROR = $(WALKER_1_0_ERROR)
+$(MODEL_BUILD)/cycle_walker_put_1_1.fail:   PLAN_ERROR = $(PUT_1_1_ERROR)
+$(MODEL_BUILD)/cycle_walker_arm_1_2.fail:   PLAN_ERROR = $(ARM_1_2_ERROR)
+$(MODEL_BUILD)/cycle_pick_1_4.fail:         PLAN_ERROR = $(PICK_1_4_ERROR)
+$(MODEL_BUILD)/probe_order_1_4.fail:        PLAN_ERROR = $(PROBE_ORDER_1_4_ERROR)
+$(MODEL_BUILD)/probe_issue_1_4.fail:        PLAN_ERROR = $(PROBE_ISSUE_1_4_ERROR)
+$(MODEL_BUILD)/probe_bound_as_written.fail: PLAN_ERROR = $(PROBE_BOUND_ERROR)
+$(MODEL_BUILD)/probe_candidate.fail:        PLAN_ERROR = $(PROBE_CANDIDATE_ERROR)
+$(MODEL_BUILD)/probe_offer.fail:            PLAN_ERROR = $(PROBE_OFFER_ERROR)
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%_checker
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
@@ -88,4 +122,4 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%_checker
 	echo "model: $* fails as expected on '$(PLAN_ERROR)'"
 	@touch $@
 
-.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%_plan.m $(MODEL_BUILD)/%_checker
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%_plan.m $(MODEL_BUILD)/probe_%.m $(MODEL_BUILD)/%_checker
