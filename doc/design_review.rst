@@ -1223,13 +1223,11 @@ findings are listed below.
        promises the rates here. Without O the same traffic forces no probe,
        and none waits more than 29 cycles.
      - medium
-     - Pass the candidate round-robin. When it issues or leaves, the
-       candidate goes to the next owed probe of its bank and side after it
-       in entry order, so a probe waits at most once for each other owed
-       probe of its bank and side. The owed and bank bits are those used
-       now, and only the start of the search moves. In the review's model
-       the case then forces no probe and no loop probe waits more than 29
-       cycles, and the other trials below are unchanged.
+     - Taken, with one start for the whole side. A new candidate is the
+       next owed probe of its bank and side in entry order after the last
+       candidate that the side issued, so the search of every bank starts
+       after that entry. It costs a second search a bank, about 1,500 cells
+       with G2 (Trigger Engine Specification, section 13.3).
      - A ``probes`` section with this case, at 32 and at 16 entries, that
        fails on any count of ``BANK_CONFLICTS``
    * - G2
@@ -1253,16 +1251,8 @@ findings are listed below.
        7.2 also fail for an entry with both counters in one idle bank,
        whose receive probe goes a cycle after its send probe (section 10).
      - medium
-     - Let the offers meet in idle banks as the forced offers do. Of the
-       two sides' offers on one idle bank the older goes, the send probe on
-       equal ages, and a candidate does not take the idle bank of the other
-       side's offer. Both ages are registers, and the compare of the forced
-       offers serves. Section 7.2 should also say that a side whose offer's
-       bank the other side takes issues a candidate of another idle bank.
-       The words now leave that side idle for the cycle, and in the
-       review's model that reading cut the loops of the event-rate case to
-       about 0.88 puts a cycle. With the fix, H's probe issues at x + 11,
-       once it is older than the send offer, and H puts at x + 18.
+     - Taken as proposed, and section 7.2 says that a side whose offer
+       does not go issues a candidate of another idle bank.
      - A ``probes`` section with this case that fails on any bank
        conflict, and the event-rate section judged for its launch rate as
        well
@@ -1285,14 +1275,10 @@ findings are listed below.
        which the probe chosen to follow it also leaves is empty in the
        same way.
      - low
-     - Replace the offer at the edge at which its owed flag clears, with
-       the tree's choice of the cycle before. The drop and the cancel are
-       known in that cycle from the compare with the update bus and from
-       the fire or ``DISARM`` that clear the flag. They only enable the
-       offer's load, so the tree's path does not grow. In the review's
-       model P then issues at x + 31. Section 7.2 should state the case that
-       remains, in which the probe chosen to follow leaves at the same edge
-       and the oldest owed probe is offered one cycle later.
+     - Not taken in release 1.7. Section 7.2 states the cycle without an
+       offer after a drop or cancel. The case needs an idle cycle of a
+       probe's bank that comes only in that one cycle, and a candidate of
+       the bank takes the bank's other idle cycles. Listed as open.
      - A ``probes`` section with this case that fails on the bank conflict
        at x + 64
    * - G4
@@ -1309,10 +1295,8 @@ findings are listed below.
        issues at w + 2 and W's at w + 3. With n = 1 the latency allows W's
        probe at w + 2, and W puts a cycle later than section 8 gives.
      - low
-     - Count in n the probes of the walk's side that issue between its
-       install and its probe, whatever their installs. The round-robin of
-       G1 does not remove the case, because the next entry after the one
-       that issued can hold a later install.
+     - Taken in the wording of section 8: n counts the probes of the walk's
+       side that issue between its install and its own probe.
      - A ``chains`` section with this case, judged against the reworded n
    * - G5
      - Interface section 10 says that of the two sides' forced probes on
@@ -1324,10 +1308,7 @@ findings are listed below.
        bench that checks the sentence as written fails here, while the test
        of Q4 expects Y to put before P.
      - low
-     - Word the rule by each side's next forced probe. Each side issues
-       its forced probes one a cycle, oldest first, and when the two sides'
-       next forced probes want one bank the older goes, the send probe
-       first within one install. Decision D4 states it for offers.
+     - Taken in the wording of section 10.
      - The ``probes`` section of Q4, with Y before P
    * - G6
      - A raise of ``PROBE_WAIT`` during a forced wait ends the wait, so the
@@ -1341,9 +1322,7 @@ findings are listed below.
        9.3). It issues at x + 64, when it is forced again. Section 11 lists
        this behaviour among the cases that held.
      - low
-     - Count the bound from the first cycle of the probe's last forced
-       stretch. Q6 moved the count to the first forced cycle for a lowered
-       ``PROBE_WAIT``, and a raise was not checked against the new words.
+     - Taken in the wording of section 10.
      - The ``probes`` section with a ``PROBE_WAIT`` write proposed for Q6,
        with a raise during a forced wait
 

@@ -325,8 +325,11 @@ every earlier update. A probe waits for a cycle in which its bank is idle. It
 issues anyway after ``PROBE_WAIT`` cycles (64 after reset), which counts as
 a bank conflict for the events it delays. Each side (send or receive) issues
 at most one probe a cycle. A side's oldest owed probe goes in the first idle
-cycle of its bank, and while its bank is busy a probe of another idle bank
-can go. It is dropped when an update of its
+cycle of its bank, unless the other side's oldest owed probe is older and
+wants the same bank (the send probe goes first on equal ages). A side whose
+oldest probe does not go issues a probe of another idle bank, taking the
+probes of each bank in turn. In the cycle after its oldest probe is dropped
+or cancelled, a side issues only such a probe. It is dropped when an update of its
 counter is loaded onto a bus at an edge from its install's edge up to the edge
 before its issue cycle. An update loaded at the edge that starts its issue
 cycle does not drop it (section 10). A probe's value applies only to the
@@ -499,8 +502,8 @@ late install can miss the update of the completing event, and the entry's
 flag is then set by its probe. With the probe's bank idle, the
 event-to-put latency of such a walk is 14 + d - k + n, where the read is d
 cycles late, the completing event came k cycles after the predecessor's,
-and n counts the earlier installs whose probes are still owed after the
-walk's install and are served first, whenever k is less than d, and at most
+and n counts the probes of the walk's side (send or receive) that issue
+between the walk's install and its own probe, whenever k is less than d, and at most
 8 otherwise. With the walker otherwise idle, n is 0 and the latency at most
 16 cycles. A forced ``ARM``'s own install is such an install, so a walk
 that a forced ``ARM`` held takes one cycle more than one that a command
@@ -680,14 +683,14 @@ Where requests meet on one address or resource, the outcome is given below.
        accepted and finds the installed entry.
    * - Forced counter write and forced probe on one bank in one cycle
      - The write goes first. Each side (send or receive) issues its forced
-       probes one a cycle, oldest first, and of the two sides' forced probes
-       on one bank the older goes, the send probe first within one install.
-       A forced probe therefore issues at most 1 + n cycles after the first
-       cycle in which it is forced, which is ``PROBE_WAIT`` + 1 + n cycles
-       after its install while ``PROBE_WAIT`` is unchanged. n counts the
-       forced counter writes during its wait and the probes of either side,
-       installed at or before its install edge, that issue, are dropped or
-       are cancelled during its wait.
+       probes one a cycle, oldest first, and when the two sides' next forced
+       probes want one bank the older goes, the send probe first within one
+       install. A forced probe therefore issues at most 1 + n cycles after
+       the first cycle of its last forced stretch, which is ``PROBE_WAIT`` +
+       1 + n cycles after its install while ``PROBE_WAIT`` is unchanged. n
+       counts the forced counter writes during its wait and the probes of
+       either side, installed at or before its install edge, that issue, are
+       dropped or are cancelled during its wait.
    * - Waiting probes of an entry that fires
      - Cancelled at the fire.
    * - Update of a probe's counter loaded at the edge that starts its issue

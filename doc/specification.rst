@@ -744,7 +744,9 @@ worst, with three (92.0 ps) on its worst path.
 Release 1.6 adds ``trigger_engine_compact``: the 1.4 revised top
 (``trigger_engine_eco_arm``), cycle for cycle, at 850 MHz with the revised
 top's port budgets, in a slot 44.928 um narrower at the same height. Its RTL
-and bench are those of 1.4. The targets that change are listed below.
+and bench are those of the revised top, the 1.4 RTL with the repair of
+section 13. The targets that change are listed below, with the
+utilization of the repaired RTL.
 
 =================================  ====================  ====================
 Target                             Revised top, 1.4      Compact derivative
@@ -753,7 +755,7 @@ Die                                317.088 x 198.000 um  272.160 x 198.000 um
 Die area                           62,783 um² (63,000)   53,888 um² (54,000)
 Core                               312.768 x 193.680 um  267.840 x 193.680 um
 Aspect ratio                       1.601                 1.375
-Utilization at the floorplan       0.50 to 0.54          0.60 to 0.64
+Utilization at the floorplan       0.53 to 0.57          0.62 to 0.66
 Cells, limit                       150,000               116,000
 West pins                          as placed             the same places
 North and south pins               as placed             same edges and order
@@ -922,10 +924,11 @@ script and reach rule unchanged (section 10.2).
 12.8 Utilization
 ----------------
 
-The 1.4 netlist at the revised top's budgets, after the scan swap, has
-46,981 cells of 7,595 um² and the macros 24,719 um², which fill 0.623 of
-the 51,875 um² core. The floorplan check holds this level to the range of
-0.60 to 0.64 at the floorplan, and the floorplan stops above 0.64. Layout
+The repaired RTL (section 13) at the revised top's budgets, after the scan
+swap, has 56,969 cells of 8,518 um² and the macros 24,719 um², which fill
+0.641 of the 51,875 um² core (0.623 with the 1.4 RTL). The floorplan check
+holds this level to the range of 0.62 to 0.66 at the floorplan, and the
+floorplan stops above 0.66. Layout
 adds repair buffers, the clock tree and spares, so the utilization after
 routing is higher (section 12.9).
 
@@ -959,3 +962,86 @@ middle of the west edge takes 60 to 85% of the latency, the SRAM clock
 gates 17 to 26 ps and the leaf nets at most 3.2 ps. Tree cells 60 um apart
 gave the same depth and 6 to 10 ps less latency at 19 ps of setup slack, so
 the level keeps 40 um.
+
+13. Release 1.7
+===============
+
+Release 1.7 repairs three faults of the 1.4 RTL that tests at the ports
+found. The repaired RTL is ``eco/arm/repair.patch`` on the 1.4 copy, and
+every level that carries the 1.4 RTL is laid out again with it. The plan of
+the repair was reviewed and revised (Trigger Engine Design Review, section
+11).
+
+13.1 DISARM at the Pick Edge
+----------------------------
+
+Each entry compares its descriptor with the ``DISARM`` that acts at the
+next edge, to free itself at that edge. The fire picker now takes that
+compare as a mask of its requests, beside the put-field hold, so an entry
+freed at the pick edge is not picked, takes no launch credit and reads no
+successor (Trigger Engine Interface Specification, section 7.5). The compare
+comes from the command register and the entry's descriptor register.
+
+13.2 Probe Issue
+----------------
+
+Each side of the walker (send and receive) issues at most one probe a
+cycle, because the probe return takes one value a side. Each entry counts
+the age of each owed probe from its install in 8 bits. A probe waits at
+most ``PROBE_WAIT`` (128 at most) cycles before it is forced and then at
+most one cycle for each of 63 older probes and each forced counter write,
+which come at least 3 cycles apart, so the age stays under 255.
+
+A side offers its oldest owed probe. A tree of 31 compare-selects over the
+ages finds the oldest owed probe besides the offer, which becomes the offer
+at the edge after the offer issues, is no longer owed or its entry installs
+again. Later installs are younger, so the offer is not replaced otherwise.
+Once its age exceeds ``PROBE_WAIT`` - 1 the offer is forced, and the event
+intake issues it ahead of events. A forced counter write goes first, and of
+the two sides' forced offers on one bank the older goes, the send probe on
+equal ages.
+
+In a cycle in which it is not forced, the offer goes if its bank is idle,
+that is, if no event in the port registers, no counter write that issues and
+no forced probe takes the bank. Of two offers for one idle bank the older
+goes, the send probe on equal ages. Each side also keeps one candidate per
+bank, which stays until it issues, is no longer owed or its entry installs
+again. A new candidate is the next owed probe of its bank and side in entry
+order after the last candidate that the side issued. A side whose offer
+does not go issues the candidate of an idle bank, never the bank of the
+other side's offer, the banks taking turns, and the receive side takes a
+bank that the send side left. The offer goes first because a side issues
+about one probe a cycle when chains run at one put a cycle, and with the
+candidates alone the backlog of a busy bank grew until its probes were
+forced (design review, Q1). The candidates take turns in entry order and
+the offers meet by age, so that neither a low entry nor the send side can
+hold a probe back until it is forced (design review, G1 and G2). Both the
+candidates and the offers come from registers, so the intake's idle banks
+are the late input of the choice.
+
+13.3 Cost and Layout
+--------------------
+
+The cost is listed below, from synthesis of the 1.4 RTL and the repaired RTL
+with the same script at 1,176 ps (build folders of ``make arm-synth`` and
+``make arm-flow``).
+
+=====================================  ==============  ==============
+Part                                   1.4 RTL         Repaired RTL
+=====================================  ==============  ==============
+Whole netlist                          47,124          56,183
+Flops                                  9,001           9,129
+Cell area, standard cells and macros   31,159 um²      32,017 um²
+=====================================  ==============  ==============
+
+The tree takes about 1,700 cells, the candidates about 4,000 and their
+turns in entry order about 1,500 (run repair_layout). The 128 more flops are
+mostly the eighth bit of each age and each side's entry turn. The netlist
+fills 0.554 of the 1.4 core at the floorplan, against 0.539, so the
+floorplan of the levels with the 1.4 outline stops at 0.56 rather than
+0.54, their floorplan check's range is 0.53 to 0.57, and the router's
+reserve is 15%, as on the 1 GHz grade and the compact derivative.
+An ECO of the routed 1.4 databases would add more than 7,000 cells against
+the ceiling of 2,500, so the base, the 1 GHz grade and the compact
+derivative are new runs of their flows, and the revised top is the port ECO
+on the new base.

@@ -3,10 +3,13 @@
 # =============================================================================
 
 # The 1.2 sources stay as they are. The 1.4 RTL and bench are a copy with the
-# walker, put-field and second-read patches applied.
+# walker, put-field and second-read patches applied, and the repair of
+# release 1.7 (DISARM at the pick edge, probes in idle bank cycles, forced
+# probes oldest first) on top.
 ARM_BUILD   ?= build/arm
 ARM_SOURCE   = build/arm/source
-ARM_PATCHES  = $(PUT_PATCHES) eco/arm/rtl.patch $(wildcard eco/arm/tb.patch)
+ARM_PATCHES  = $(PUT_PATCHES) eco/arm/rtl.patch eco/arm/repair.patch $(wildcard eco/arm/tb.patch) \
+               $(wildcard eco/arm/repair_tb.patch)
 ARM_DESIGN   = eco/arm/design.json
 ARM_RTL      = $(addprefix $(ARM_SOURCE)/,$(RTL_FILES))
 ARM_BENCH    = $(ARM_SOURCE)/tb/trigger_engine_tb.sv
@@ -71,9 +74,20 @@ ARM_FLOW_FINAL = $(ARM_FLOW_BUILD)/results/10_final.odb
 arm-flow: $(ARM_FLOW_FINAL)
 
 # The sub-make's own rules build the folder, so it does not take this one.
+# The repair of release 1.7 adds about 7,600 cells in the outline that the
+# NIC top keeps, which the 1.4 RTL filled to 0.539 at the floorplan
+# (specification section 13), so the floorplan of the levels with the
+# 1.4 RTL stops at 0.56 rather than 0.54.
+ARM_FLOORPLAN = FP_MAX_UTILIZATION=0.56
+
+# With the repair, the router's 25% reserve left 13 gcell edges over at
+# global route east of the table, and 15%, as the 1 GHz grade and the
+# compact derivative take, left 2 (run repair_layout).
+ARM_ROUTE = GRT_ADJUSTMENT=0.15
+
 ifneq ($(BUILD),$(ARM_FLOW_BUILD))
 $(ARM_FLOW_FINAL): FORCE $(ARM_SOURCE)/.patched
-	+$(MAKE) --no-print-directory final BUILD=$(ARM_FLOW_BUILD) RTL_FILES="$(ARM_RTL)"
+	+$(MAKE) --no-print-directory final BUILD=$(ARM_FLOW_BUILD) RTL_FILES="$(ARM_RTL)" $(ARM_FLOORPLAN) $(ARM_ROUTE)
 endif
 
 $(ARM_FLOW_BUILD)/final/final.def $(ARM_FLOW_BUILD)/final/final.v: $(ARM_FLOW_FINAL)
