@@ -27,7 +27,7 @@ COMPACT_TIMING = EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAU
 # compact_trial).
 COMPACT_DIE_WIDTH = 272.160
 COMPACT_FLOORPLAN = FP_DIE='0 0 $(COMPACT_DIE_WIDTH) 198.000' FP_CORE='2.160 2.160 270.000 195.840' \
-                    FP_MAX_UTILIZATION=0.64 FP_SRAM_CHANNEL=8 FP_WEST_INTAKE=4 FP_EAST_OUTPUT=2 FP_SOUTH_STRIP=6 \
+                    FP_MAX_UTILIZATION=0.66 FP_SRAM_CHANNEL=8 FP_WEST_INTAKE=4 FP_EAST_OUTPUT=2 FP_SOUTH_STRIP=6 \
                     PDN_M6_PITCH=10.8
 
 # Settings of the derivative's flow that differ from the base's

@@ -44,6 +44,14 @@ save_step eco_3_route
 if {![info exists ::env(ROUTE_HOOK)] || $::env(ROUTE_HOOK) eq ""} {
   error "eco_route.tcl: no repair on extracted wires"
 }
+
+# The spare cells of the frozen base stay tied as they are. Without this the
+# repair gave the spare flops' clock pins tie cells of their own on the
+# release 1.7 revised top, a change of the frozen clock tree.
+set spare_ties [get_nets -quiet spare_*_tie*]
+if {[llength $spare_ties] > 0} {
+  set_dont_touch $spare_ties
+}
 source $::env(ROUTE_HOOK)
 save_step eco_4_repair
 

@@ -73,7 +73,7 @@ FAST_CONFIG      = signoff/$(FAST_LEVEL).toml
 # The grade's whole flow in a folder of its own, on the committed outline,
 # with the revised top's launch pins placed in the floorplan. Their places
 # come from the 1.4 base's floorplan, by the port ECO's own script.
-FAST_FLOW_BUILD = build/fast_flow
+FAST_FLOW_BUILD ?= build/fast_flow
 FAST_FLOW_FINAL = $(FAST_FLOW_BUILD)/results/10_final.odb
 FAST_PIN_MOVES  = $(FAST_BUILD)/launch_pins.tcl
 
@@ -81,27 +81,30 @@ FAST_PIN_MOVES  = $(FAST_BUILD)/launch_pins.tcl
 # - setup is repaired with a margin from the placement on, so that the
 #   repair on the global route's wires has little left to do, and there it
 #   only sizes and buffers: rebuilt logic cones moved into the same channels
-# - the global router keeps 15% of each signal layer for the detailed
+# - the global router keeps 10% of each signal layer for the detailed
 #   router, not 25%: the detailed router closed every edge that the base's
-#   reserve left over
+#   reserve left over, and with the repaired RTL 15% left 18 edges over
+#   and 10% left 3
 # - the tree aims at 50 ps at the registers' clock pins at the slow corner,
-#   which is all that the aim binds, with buffers at most 40 um apart and
+#   which is all that the aim binds, with buffers at most 60 um apart and
 #   sink clusters at most 25 um across to hold the gates' and buffers' pins
 #   (the 1.4 tree, aimed at 60, reached 78.5 ps on a clock gate's pin,
 #   behind a leaf net 54 um across),
 #   and within 20 ps of skew: at 40 ps the trigger-word SRAMs' clock came
-#   64 ps after the table's, on the grade's worst path
+#   64 ps after the table's, on the grade's worst path; with the repaired
+#   RTL, buffers 40 um apart gave a tree 21 to 24 levels deep (632 to
+#   664 ps) and -12.8 ps, and 60 um gave 11 to 14 levels and +15.0 ps
 # - hold repair keeps 40 ps of setup slack on the paths that it delays, so
 #   that its cells go on short branches near their endpoints (in 1.4 three
 #   hold buffers, 92 ps, stood on the worst setup path's startpoint)
 FAST_SETTINGS = SETUP_MARGIN=15 GROUTE_REPAIR_OPTIONS=-skip_pin_swap \
-                GRT_ADJUSTMENT=0.15 CTS_MAX_SLEW=50 CTS_MAX_SKEW=20 CTS_BUFFER_DISTANCE=40 \
+                GRT_ADJUSTMENT=0.10 CTS_MAX_SLEW=50 CTS_MAX_SKEW=20 CTS_BUFFER_DISTANCE=60 \
                 CTS_OPTIONS='-sink_clustering_max_diameter 25' HOLD_REPAIR_OPTIONS='-setup_margin 40'
 
 FAST_FLOW_SOURCE ?= $(FAST_SOURCE)
 FAST_FLOW_RTL     = $(addprefix $(FAST_FLOW_SOURCE)/,$(RTL_FILES))
 FAST_FLOW_ARGS    = BUILD=$(FAST_FLOW_BUILD) RTL_FILES="$(FAST_FLOW_RTL)" FLOW_PIN_MOVES=$(FAST_PIN_MOVES) \
-                    $(FAST_TIMING) $(FAST_SETTINGS) $(FAST_ATTEMPT_SETTINGS)
+                    $(FAST_TIMING) $(FAST_SETTINGS) $(ARM_FLOORPLAN) $(FAST_ATTEMPT_SETTINGS)
 
 # The sub-make takes the places as a plain input.
 ifneq ($(BUILD),$(FAST_FLOW_BUILD))

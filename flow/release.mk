@@ -243,12 +243,12 @@ arm-base-checks: $(ARM_SOURCE)/.patched $(ARM_FLOW_BUILD)/results/2_floorplan.de
 	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
 	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(PUT_BASE_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
-	  $(call level_checks,$(ARM_BASE_LAYOUT),$(ARM_BASE_BUILD)/checks,base)
+	  $(call level_checks,$(ARM_BASE_LAYOUT),$(ARM_BASE_BUILD)/checks,arm)
 
 arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
 	  COMPARE_REFERENCE=$(PUT_ECO_LAYOUT)/final.def FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
-	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,eco)
+	  $(call level_checks,$(ARM_ECO_LAYOUT),$(ARM_ECO_BUILD)/checks,arm_eco)
 	$(MAKE) --no-print-directory arm-eco-views
 
 # The grade is compared with the 1.4 revised top's floorplan. Its launch
@@ -259,7 +259,7 @@ fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan \
 	  RESET_RTL_FILES="$(FAST_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(FAST_FLOW_BUILD)/results/2_floorplan.def \
-	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,eco)
+	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,arm_eco)
 
 # The compact derivative is held to its own floorplan and slot, and compared
 # with the revised top: west pins in the same places, the other pins on the

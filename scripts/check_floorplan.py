@@ -40,6 +40,8 @@ BASE_PIN_SIDES = [
 ]
 ECO_PIN_SIDES = BASE_PIN_SIDES[:-1] + [(r"launch_", "south", 0.5, 1.0)]
 
+# The levels with the release 1.7 RTL fill the same outline to 0.55
+# (specification section 13.3), and keep every other target of it.
 # The compact derivative has its own slot, with the utilization of that
 # slot's outline. Its launch pins are placed in its floorplan, and it has no
 # east strip: the launch stage stands beside the south pins. Its south strip
@@ -49,7 +51,11 @@ LEVELS = {
                 "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
     "eco":     {"sides": ECO_PIN_SIDES, "moved": r"launch_", "utilization": UTILIZATION, "aspect": ASPECT,
                 "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
-    "compact": {"sides": ECO_PIN_SIDES, "moved": None, "utilization": 0.62, "aspect": 272.16 / 198.0,
+    "arm":     {"sides": BASE_PIN_SIDES, "moved": None, "utilization": 0.55, "aspect": ASPECT,
+                "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
+    "arm_eco": {"sides": ECO_PIN_SIDES, "moved": r"launch_", "utilization": 0.55, "aspect": ASPECT,
+                "south_east": SOUTH_EAST_UM, "south_strip": SOUTH_STRIP_UM, "derived_outline": True},
+    "compact": {"sides": ECO_PIN_SIDES, "moved": None, "utilization": 0.64, "aspect": 272.16 / 198.0,
                 "south_east": 0.0, "south_strip": 6.0, "derived_outline": False},
 }
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
