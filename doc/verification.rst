@@ -996,8 +996,10 @@ Late walks              2812     A head's successor S in SRAM x is held by a
                                  behind one queued walk. At k = 0 to 3, S
                                  must put exactly 14 + d - k + n cycles
                                  after its event for k < d, which gives
-                                 17, 16, 16, 18 and 17 at k = 0, and within
-                                 8 for k >= d. These are true conflicts and
+                                 17, 16, 16, 18 and 17 at k = 0 (15, 15,
+                                 15, 16 and 16 with the release 1.7 probe
+                                 order, section 17.2), and within 8 for
+                                 k >= d. These are true conflicts and
                                  stay out of ``event_to_put_cycles``; the
                                  helpers and heads enter it at 8.
 ``ARM`` beside picks    2813     Section 2300 with its loops, held descriptor
@@ -1080,17 +1082,34 @@ RTL.
 Release 1.7 repairs three faults of the 1.4 RTL that tests at its ports
 found: a ``DISARM`` acting at the pick edge of its descriptor let the put
 leave, probes missed the idle cycles of their banks, and forced probes were
-not served oldest first (Trigger Engine Design Review, section 11). The
-testbench patch of the repair (``eco/arm/repair_tb.patch``, applied after
-``eco/arm/tb.patch``) adds five directed procedures, each from a core
-reset. Sections 2900 and 2901 end the ``chains`` run, and sections 2902 to
-2904 end the ``probes`` run. The event-rate case stays out of the
+not served oldest first. The testbench patch of the repair
+(``eco/arm/repair_tb.patch``, applied after ``eco/arm/tb.patch``) changes
+the figure of section 2812 and adds directed procedures, each from a core
+reset. Sections 2900, 2901, 2906 and 2912 to 2914 end the ``chains`` run,
+and sections 2902 to 2905 and 2907 to 2911 end the ``probes`` run, so the
+bench keeps its twelve runs. The event-rate case stays out of the
 ``workload`` run, whose activity gives the power figure. The rules are
 those of the Trigger Engine Interface Specification, sections 7.2, 7.5, 8
-and 10, with the bound on forced probes of section 10, and of decisions D4
-and D6 of the Trigger Engine Ordering Models.
+and 10, and of decisions D4 and D6 of the Trigger Engine Ordering Models.
+Sections 2905 to 2914 are the tests that the Trigger Engine Design Review,
+section 11, proposes for its findings Q1, Q2 and Q4 to Q7 and for the
+``DISARM`` cases that it lists.
 
-The procedures are listed below.
+Every section judges the ports only. A successor installs at the edge at
+which its head's put stands. An ``ARM`` that the walker takes at once is
+installed by the second edge after its transfer (interface specification,
+section 4.3), and the sections take that edge as its install, which can
+only loosen their bounds. A probe issued in cycle c sets its flag within 4
+cycles, and the put stands 2 cycles after the flag. Where the
+specification leaves a choice free, such as which of two probes of one age
+goes first, or whether a forced probe issues in its first forced cycle or
+the next, a section checks the specification's bound and not the cycle that
+the RTL gives.
+
+17.1 Procedures
+---------------
+
+The procedures for the three faults are listed below.
 
 ======================  =======  ============================================
 Procedure               Section  Checks
@@ -1155,50 +1174,234 @@ Loops at a short        2904     At ``PROBE_WAIT`` 1 and 4, 31 self loops
                                  within 128 cycles of its ``ARM``.
 ======================  =======  ============================================
 
-The bench check of the sign-off command ran the twelve runs on the patched
-copy of the 1.4 RTL with these sections (run repair_bench). Every earlier
-section passes. Each new section fails in the way that the faults give, so
-the ``chains`` run fails with 2 errors and the ``probes`` run with 7, as
-listed below.
+The procedures for the review's findings are listed below.
 
-=======  ===============================================  =================
-Section  1.4 RTL                                          Required
-=======  ===============================================  =================
-2900     A launched for the ``DISARM`` at E + 4 in each   no put of A
-         of the 32 entries, and B was not installed
-2901     8 picks lost at each ``WRITE_WAIT``              1
-2902     2,159 cycles (transmit 2,147, receive 2,159),    2,000 cycles, 0
-         ``BANK_CONFLICTS`` 306
-2903     alone 55 cycles; with 32 heads the oldest        56 + 2k
-         successor 87 cycles (bound 56), 16 of 32 over
-2904     ``PROBE_WAIT`` 1: loops in entries 7 to 30 put   128
-         nothing in 338 cycles, entry 31's descriptor
-         after 206 cycles; ``PROBE_WAIT`` 4: from entry
-         10, and after 202 cycles
-=======  ===============================================  =================
+======================  =======  ============================================
+Procedure               Section  Checks
+======================  =======  ============================================
+Probes of an idle bank  2905     Eight self loops with thresholds of 0, loop
+beside eight loops               k in entry k with its send counter in bank
+(Q1)                             k and its receive counter in bank k + 4,
+                                 put one a cycle. X, with both counters in
+                                 bank 4, is armed into entry 8 at each of 8
+                                 phases counted from a put of loop 0, with
+                                 one put in every cycle before the
+                                 ``ARM``. X must put once, within 16 cycles
+                                 of its install.
+Probes of a busy bank   2906     A transmit stream keeps bank 6 busy, and
+after a probe of an              the counters of the watched counter's row
+idle bank (Q2)                   in the other banks hold 100. The first
+                                 ``ARM`` after a core reset has both
+                                 counters on counter 726 (bank 6). Then A,
+                                 in entry 0, has its probe of counter 3
+                                 issued in idle bank 3, and its successor B,
+                                 installed into entry 0, watches counter 14
+                                 (bank 6) on the same side, for the send
+                                 and the receive side. No descriptor may
+                                 put before its counter reaches the
+                                 threshold, ``BANK_CONFLICTS`` must count
+                                 exactly one slot for each forced probe (2,
+                                 1 and 1), the stream's counter must hold
+                                 every increment, and each descriptor must
+                                 put within 8 cycles of the event that
+                                 completes it once the stream has stopped.
+Forced probes of both   2907     A transmit stream keeps bank 2 busy and a
+sides on two busy                receive stream bank 4, and each install
+banks (Q4)                       owes one probe. Receive probes on bank 2
+                                 are installed at x (two), x + 1 and x + 2,
+                                 send probes Q on bank 2 and P on bank 4 at
+                                 x + 3, and receive probe Y on bank 4 at
+                                 x + 4, by five successors and two
+                                 ``ARM`` commands. Each descriptor must put
+                                 within 64 + 1 + n + 7 cycles of its
+                                 install, n counting the other probes
+                                 installed at or before its edge (section
+                                 10), and not before 64, and the receive
+                                 successors must put in the order of their
+                                 installs.
+Dropped forced probe    2908     With ``PROBE_WAIT`` 8, a successor owes one
+(Q5)                             receive probe on bank 4, which a transmit
+                                 stream keeps busy, first forced in cycle
+                                 F. An update of its counter is loaded at
+                                 F - 3 to F + 3, below its threshold and
+                                 then meeting it, so that it fires.
+                                 ``BANK_CONFLICTS`` must read 0 for an
+                                 update at F - 1 or earlier, which drops the
+                                 probe, and 1 for F + 1 or later, and the
+                                 successor must put only when the update
+                                 meets its threshold.
+Two installs at one     2909     A successor and an ``ARM`` install at one
+edge on one busy bank            edge x into entries 7 and 3, and then 3
+(Q6)                             and 7, each owing a send and a receive
+                                 probe on bank 4, which a stream keeps busy.
+                                 Each must put once, more than 64 and at
+                                 most 64 + 1 + 3 + 7 cycles after x.
+``PROBE_WAIT`` lowered  2910     A probe on a busy bank waits under
+during a wait (Q6)               ``PROBE_WAIT`` 64, and a ``CONFIG`` write
+                                 lowers it to 4 when the probe is about 40
+                                 cycles old. The write acts between the
+                                 node's take of the request and its
+                                 response, so the descriptor must put after
+                                 the take and within 2 + 7 cycles of the
+                                 response.
+Waiting counter write   2911     With ``WRITE_WAIT`` 16 and ``PROBE_WAIT``
+beside a probe of its            8, a descriptor owes a send probe on bank
+bank (Q7)                        3 from its install at x, and a
+                                 ``WRITE_COUNTER`` of bank 3 waits behind a
+                                 transmit stream to bank 0 up to x + 11 and
+                                 is then granted, not forced. Receive events
+                                 to bank 3 come at x + 8 to x + 10.
+                                 ``BANK_CONFLICTS`` must read 0, every
+                                 receive event must be taken on its edge,
+                                 and the written value must stand.
+``DISARM`` of the       2912     As in section 2900, with the ``DISARM`` of
+successor at the pick            A's successor B taken at E - 1 to E + 9. A
+                                 must put once, within 8 cycles of its
+                                 event, and B must never stay installed or
+                                 launch when completed.
+Bad ``DISARM`` at the   2913     As above, with a bad ``DISARM`` whose index
+pick                             has bit 11 set and names A in bits 10:0. A
+                                 must put at E + 6, as with no ``DISARM``,
+                                 B must be installed and launch when
+                                 completed, and ``BAD_COMMANDS`` must count
+                                 each one.
+Self loop disarmed at   2914     A links to itself, and its ``DISARM`` is
+its pick                         taken at E - 1 to E + 16 in entry 0, which
+                                 covers its first two pick edges, and at
+                                 E + 4 in entries 1 to 31 behind fillers. No
+                                 put may stand after the edge at which the
+                                 ``DISARM`` acts, the first put must stand
+                                 at E + 6 for a ``DISARM`` taken at E + 5 or
+                                 later, and no entry may stay in use.
+======================  =======  ============================================
 
-The first failing lines of the two runs are these::
+17.2 Late Walks
+---------------
 
-  BENCH ERROR cycle 95270 ring 11203 section 2900: DISARM around the pick: DISARM at E+4, entry 0: A (descriptor 1308) launched 1 times, expected 0 (32 wrong puts of A, 0 wrong STATUS, 0 wrong puts of B in 43 trials)
-  BENCH ERROR cycle 69174 ring 8134 section 2902: 32 loops owing probes beside two events a cycle: 2000 event pairs took 2159 cycles (transmit 2147, receive 2159), expected 2000
+Section 2812 (section 14) times the successor S of a late walk against
+14 + d - k + n cycles. Its five kinds keep their stimulus and their
+strictness: an exact figure for each k < d, and at most 8 otherwise. In
+every kind the installs ahead of S come at most one an edge, each owing its
+probes on a bank of its own (the lanes in banks 1 to 3 and the forced
+``ARM``'s counter in bank 7), and both probes of S are on bank 6. No event
+uses these banks then, so under the order of interface section 7.2 each
+side issues its oldest owed probe in every cycle. S's send probe goes in
+the first cycle in which a probe of S can go, and its receive probe in the
+next, since bank 6 takes one probe a cycle, exactly as with the walker
+otherwise idle. An earlier probe that is still owed at S's install is a
+receive probe on its own bank, and it goes in the cycle of S's send probe.
+No earlier probe holds back either probe of S, whichever side would take
+bank 6 first, so n is 0 in all five kinds, where the 1.4 probe order gives
+2, 1, 1, 2 and 1.
 
-The same run took the draft repair of ``eco/arm/repair.patch`` as it stood
-before its commit. Sections 2900, 2901, 2903 and 2904 pass on it: no put at
-the pick edge in any entry, one pick lost at each ``WRITE_WAIT``,
-successors that put 55 + k cycles after their installs, and loops that put
-at most 35 cycles apart with the descriptor in entry 31 after 35 cycles.
-Section 2902 fails on it with 2,134 cycles and 261 bank conflicts, and the
-exact latencies of section 2812 fail in 7 of its cases, whose successors
-put one or two cycles earlier than the figures of section 14. The new
-sections add 16 us of simulated time to the ``chains`` run and 8 us to
-``probes``, and all twelve runs took 7.7 s of processor time.
+Interface section 8 counts in n the probes of the walk's side that issue
+between the walk's install and its own probe. S owes a probe on each side,
+and on the receive side that count takes in the earlier receive probe,
+which goes in the one cycle that S's own send probe holds on bank 6. That
+cycle is already part of the 14, so the bench counts only the probes that
+hold back a probe of S. The figures that the section requires are listed
+below.
+
+================================================  =  =====  =====  ===========
+Kind                                              d  k = 0  k = 1  1.4 order,
+                                                                   k = 0 and 1
+================================================  =  =====  =====  ===========
+Forced ``ARM``, helper's successor owes probes    1  15     <= 8   17, <= 8
+Forced ``ARM``, helper's successor complete       1  15     <= 8   16, <= 8
+One walk queued ahead, forced ``WRITE_TRIGGER``   1  15     <= 8   16, <= 8
+Two walks queued ahead, forced ``WRITE_LINK``     2  16     15     18, 17
+Held by a forced ``WRITE_LINK``, one walk queued  2  16     15     17, 16
+ahead
+================================================  =  =====  =====  ===========
+
+17.3 Results
+------------
+
+The bench check of the sign-off command ran the twelve runs with this
+patch on the 1.4 RTL and on the 1.4 RTL with ``eco/arm/repair.patch`` as
+committed in ef3261f (run repair_bench). The repaired RTL passes all twelve
+runs, 16 of 16 items. On the 1.4 RTL the ``probes`` run fails with 9 errors
+and the ``chains`` run with 10, and the other ten runs pass. The results of
+the sections are listed below.
+
+=======  ==================================  ==============================
+Section  1.4 RTL                             Repaired RTL
+=======  ==================================  ==============================
+2812     fails at each k < d: 17, 16, 16,    15, 15, 15, 16 and 15, 16 and
+         18 and 17, 17 and 16                15
+2900     A launched for the ``DISARM`` at    no put at the pick edge in any
+         E + 4 in each of the 32 entries     entry
+2901     8 picks lost at each                1
+         ``WRITE_WAIT``
+2902     2,159 cycles, ``BANK_CONFLICTS``    2,000 cycles, 0
+         306
+2903     oldest successor 87 cycles (bound   55 + k
+         56), 16 of 32 over
+2904     loops from entry 7 (``PROBE_WAIT``  every loop at most 35 cycles
+         1) and 10 (4) never put; entry      apart; entry 31 after 35
+         31 after 206 and 202 cycles
+2905     passes, 8 to 14 cycles              passes, 9 to 13 cycles
+2906     passes                              passes
+2907     ``ARM`` at x put 77 cycles after    passes, 71 to 74 cycles; Y
+         its install, bound 73               puts at x + 76, P at x + 77
+2908     passes, 0 0 0 1 1 1 1               passes, 0 0 0 1 1 1 1
+2909     passes, 73 and 74 cycles (bound     passes, 73 and 74 cycles
+         75)
+2910     passes, put 56 cycles after the     passes, put 55 cycles after
+         install                             the install
+2911     ``BANK_CONFLICTS`` 1, a receive     0, put 8 cycles after the
+         event late, put 15 cycles after     install
+         the install
+2912     passes                              passes
+2913     passes                              passes
+2914     a put at each pick edge: E + 4 in   no put after the ``DISARM``
+         all 32 entries and the second       acts
+         pick at E + 12
+=======  ==================================  ==============================
+
+Sections 2905, 2906, 2908 to 2910, 2912 and 2913 pass on the 1.4 RTL as
+well. Their findings concern the candidates and the forced offer of the
+repair, or the wording of the bound, and the two ``DISARM`` cases concern
+the repair's mask of the pick, none of which the 1.4 RTL has. The first
+failing lines of the changed and new sections on the 1.4 RTL are these::
+
+  BENCH ERROR cycle 75625 ring 8893 section 2812: late walk, forced ARM of the walk's SRAM, SRAM 0, k = 0: successor 1304 put 17 cycles after its event, not 15 (d 1, n 0)
+  BENCH ERROR cycle 74293 ring 8736 section 2907: forced probes of both sides on busy banks 2 and 4: descriptor 1309, installed at x + 0, launched 1 times, first 77 cycles after its install (n 1, bound 73) (1 misses in 7 installs)
+  BENCH ERROR cycle 81793 ring 9618 section 2911: waiting WRITE_COUNTER beside a probe of its bank: BANK_CONFLICTS reads 1 and 1 of the receive events planned at x + 9 and x + 10 were taken late, expected 0 and none
+  BENCH ERROR cycle 117856 ring 13859 section 2914: self loop disarmed at its pick: DISARM at E+4, entry 0: loop A (descriptor 1308) launched 1 times, first at E+6 and last at E+6, expected none after E+5 (33 wrong in 49 trials)
+
+The release 1.7 sections bring the ``chains`` run to 145 us of simulated
+time and ``probes`` to 110 us. The twelve runs took 8.8 s of processor time
+on the repaired RTL, the longest, ``chains``, 3.1 s.
+
+17.4 Not Covered
+----------------
 
 The bench holds 32 entries, so the 16-entry cases of the faults are not
-run. Section 2900 disarms the entry's own descriptor only, and not the
-successor at its predecessor's pick edge or a bad ``DISARM`` that names a
-fired descriptor. Section 2902 draws one set of random counters, and
-prints the launch rate during its events without judging it. The bound of
-section 2904 is four times the 35 cycles seen on the draft repair. Section
-2903 judges puts, since a probe's issue cycle is not seen at the ports, and
-no forced counter write enters its n. The cases Q1, Q2 and Q4 to Q7 of the
-Trigger Engine Design Review, section 11, have no section here.
+run, and the event-rate case is run at 32 entries in ``probes`` (section
+2902) only. Section 2902 draws one set of random counters and prints the
+launch rate during its events without judging it. The bound of section
+2904 is four times the 35 cycles seen. Sections 2903, 2907 and 2909 judge
+puts, since a probe's issue cycle is not seen at the ports, and no forced
+counter write enters their n.
+
+The review asked for a monitor that fails on two operations of one bank in
+one cycle for Q2. The ports do not show a bank's operations, so section
+2906 judges the outcomes that such an operation would change: the event
+slots counted, the stream's counter and the fire. The review's case of Q4
+has two installs at each of three edges in a row, which the command port
+cannot give, since it takes a command at the earliest 3 cycles after an
+``ARM``, and section 2907 uses the nearest case. Q and P install at one
+edge on one side, and a forced probe may issue a cycle after it is forced,
+so the order of P and Y, which the review expects with Y first, is printed
+and not judged. Section 2908 allows either count for an update at F,
+since the probe may issue in F or F + 1. Section 2910 cannot see the cycle
+in which the ``CONFIG`` write acts. The node answered 76 cycles after it
+took the request, so the section's bound on the put is loose, and sections
+2203 to 2210 fit the acting cycle of other changes. Section 2911 runs in
+``probes``, not in ``banks`` as the review proposed. Section 2913 sends one
+kind of bad ``DISARM``, with index bit 11 set.
+
+Q3 of the review is a matter of synthesis and timing. The findings of the
+Trigger Engine Design Review, section 12, G1 to G6, have no section of
+their own, and section 2907 prints the order of G5 without judging it.
