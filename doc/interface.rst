@@ -502,16 +502,16 @@ late install can miss the update of the completing event, and the entry's
 flag is then set by its probe. With the probe's bank idle, the
 event-to-put latency of such a walk is 14 + d - k + n, where the read is d
 cycles late, the completing event came k cycles after the predecessor's,
-and n counts the probes of the walk's side (send or receive) that issue
-between the walk's install and its own probe, whenever k is less than d, and at most
-8 otherwise. With the walker otherwise idle, n is 0 and the latency at most
-16 cycles. A forced ``ARM``'s own install is such an install, so a walk
-that a forced ``ARM`` held takes one cycle more than one that a command
-held, and each walk queued ahead can add one. The cases measured gave 16
-and 17 cycles behind a forced ``ARM``, with n of 1 and 2, and 16 to 18
-behind queued walks (Trigger Engine Design Review, sections 6 and 8, W2, A4
-and A8, and Trigger Engine Verification, section 14). A busy bank delays
-the probe further, up to the bound of a forced probe in section 10.
+and n counts the cycles in which another probe of its side issues while
+the bank of one of the walk's probes is idle, whenever k is less than d,
+and at most 8 otherwise. The two probes of a walk with both counters in
+one bank take that bank in two cycles, which 14 covers. With the walker
+otherwise idle, n is 0 and the latency at most 16 cycles. The cases
+measured gave 15 cycles behind a forced ``ARM`` and 15 and 16 behind
+queued walks, with n of 0 (Trigger Engine Design Review, sections 6 and 8,
+W2, A4 and A8, and Trigger Engine Verification, sections 14 and 17). A busy
+bank delays the probe further, up to the bound of a forced probe in
+section 10.
 
 An install at edge i compares the trigger word with the bus updates loaded at
 edges i-3 to i-1, and the entry snoops the bus loaded at edge i onward. The

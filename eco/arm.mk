@@ -81,8 +81,8 @@ arm-flow: $(ARM_FLOW_FINAL)
 ARM_FLOORPLAN = FP_MAX_UTILIZATION=0.56
 
 # With the repair, the router's 25% reserve left 13 gcell edges over at
-# global route east of the table, and 15%, as the 1 GHz grade and the
-# compact derivative take, left 2 (run repair_layout).
+# global route east of the table, and 15%, as the compact derivative takes,
+# leaves none (run repair_layout).
 ARM_ROUTE = GRT_ADJUSTMENT=0.15
 
 ifneq ($(BUILD),$(ARM_FLOW_BUILD))
