@@ -5,11 +5,106 @@ Trigger Engine Release Notes
 The trigger engine is delivered as routed levels, each signed off by the
 whole sign-off command against the same locked limits. Release 1.0
 delivered the base for the current NIC top and the ECO revision for the
-revised top. Every later release adds levels, and the NIC top takes those
-of release 1.5. How each level is built, and the folder it is built in,
+revised top. Every later release adds levels or lays them out again, and the NIC top
+takes those of release 1.7 (README). How each level is built, and the folder it is built in,
 are described in Building the Levels.
 
-1. Release 1.5: the 1 GHz Grade
+1. Release 1.6: the Compact Derivative
+======================================
+
+Release 1.6 adds ``trigger_engine_compact``: the 1.4 revised top, cycle for
+cycle and judged by the 1.4 bench, at 850 MHz with the revised top's
+budgets, pin edges and pin order, in the NIC's next slot of 272.160 x
+198.000 um, 14% less area. Its floorplan is new and was planned from the
+buses that cross each channel before any placement, then reviewed
+(Trigger Engine Specification, section 12; Trigger Engine Design Review,
+section 10). The NIC top takes the levels listed below. The two 1.4 levels
+and the 1 GHz grade are unchanged, and their final DEFs rebuild byte for
+byte those of run release_1_5.
+
+==========================  =========================================  ================================
+Level                       Database                                   Build folder
+==========================  =========================================  ================================
+``trigger_engine_arm``      current top at 850 MHz: the 1.4 RTL with   ``build/trigger_engine_arm``
+                            the spare cells of release 1.2
+``trigger_engine_eco_arm``  revised top at 850 MHz: the port ECO on    ``build/trigger_engine_eco_arm``
+                            the 1.4 base, launch port on the east
+                            half of the south edge
+``trigger_engine_fast``     revised top at 1 GHz, in its slot          ``build/trigger_engine_fast``
+``trigger_engine_compact``  revised top at 850 MHz in the compact      ``build/trigger_engine_compact``
+                            slot, new floorplan and layout
+==========================  =========================================  ================================
+
+All four levels were signed off by ``make signoff RECORD=1
+LEVELS="arm-base arm-eco fast compact"`` on commit 86ea944 and by ``make
+signoff RELEASE=1`` with the same levels on commit 81acd36, each from a
+clean clone beside the locked limits (run release_1_6). Both runs gave 12
+of 12 steps and SIGNOFF PASS at every level, the project's own checks
+passed, and the final DEFs of the earlier levels are those of run
+release_1_5. The derivative's targets against its measured results are
+listed below, beside the 1.4 revised top's (runs release_1_6 and
+release_1_5).
+
+==============================  ==================  ==============  ==============
+Target                          Limit               Compact         1.4 ECO
+==============================  ==================  ==============  ==============
+Die area                        at most 54,000 um²  53,888 um²      62,783 um²
+                                (revised: 63,000)
+Setup at SS, 5% OCV             1176.47 ps          +70.19 ps       +61.30 ps
+Hold at SS, FF                  8 ps uncertainty    +35.51, +12.58  +34.77, +12.83
+Shift mode setup                10 ns               +588.0 ps       +535.1 ps
+Port budgets                    the revised top's   met             met
+Port skew at port registers     5% of the period    17.9 ps         22.1 ps
+Clock-pin slew at TT            60 ps               33.1 ps         41.1 ps
+Clock slew, every tree pin, TT  60 ps (own check)   38.1 ps         59.5 ps
+SLVT share                      at most 32%         9.22%           11.42%
+Static IR drop                  3% per rail         0.97%           0.62%
+Power, workload at TT           \-                  95.4 mW         95.3 mW
+Utilization, floorplan, routed  \-                  62.3%, 65.2%    53.4%, 55.7%
+Routing, DRC                    M2 to M7, M7 bands  0 and 0         0 and 0
+Global route overflow           none                0 gcell edges   3 (missed)
+Wirelength                      \-                  710,264 um      745,881 um
+Cells (spare cells)             116,000             57,748 (1,297)  57,637 (1,510)
+Logic cell to nearest cluster   about 20 um         18.4 um worst   18.3 um worst
+Event to put (1.4 RTL bench)    at most 8 cycles    8 worst         8 worst
+Coverage, lines and branches    90%                 100%, 100%      100%, 100%
+Mutants caught                  26 of 30, 14 of 20  29 and 19       29 and 19
+Sign-off, record and release    SIGNOFF PASS        SIGNOFF PASS    SIGNOFF PASS
+==============================  ==================  ==============  ==============
+
+The worst setup path of the derivative runs from the register ring's access
+address into the status counters' top bits (+70.19 ps), ahead of the update
+bus into an entry's fired flag (+72.76 ps) and counter bank 6's accumulate
+(+75.71 ps). The outline is the NIC's slot, so the derivative's aspect ratio
+(1.375) and starting utilization (0.623) are not the 1.6:1 at 52% from
+which the other levels' outline was derived.
+
+1.1 Closed in Release 1.6
+-------------------------
+
+* The compact derivative is SIGNOFF PASS in the record and release runs
+  (run release_1_6), judged by the unchanged 1.4 bench, with its power from
+  the bench's workload (95.4 mW).
+* The compact derivative fits the 54,000 um² slot, with the revised top's
+  west pin places and the pin edges and order of the others, and its global
+  route leaves no gcell edge over: the plan counts the tracks of each
+  channel, puts the M6 straps at 10.8 um and gives the channel between the
+  SRAM rows 15.6 um (runs compact_trial and compact_layout).
+* The tree's slew aim binds at the registers' clock pins at the slow
+  corner, which the grade's settings and the specification now say (C1).
+  The derivative's tree keeps every tree pin at 38.1 ps at TT, and its
+  latency is split by part: the trunk from the west pin takes 60 to 85%
+  (C2, run compact_layout).
+* The read tree's proof passes again under its committed name (C3, run
+  fast_layout).
+* The hand-off views of the revised top and of the derivative are read back
+  in a one-instance top, which checks their size, pins and edges and their
+  port timing against the flat block and the sign-off (C4,
+  ``make arm-eco-views``, ``make compact-views``).
+* The README is short, with the history in the Trigger Engine Release
+  Notes and every make target in ``flow/README.rst`` (C5).
+
+2. Release 1.5: the 1 GHz Grade
 ===============================
 
 Release 1.5 adds the NIC's 1 GHz speed grade, ``trigger_engine_fast``. It
@@ -88,7 +183,7 @@ put-field SRAMs in the east column, both under the M7 bands reserved for
 the NIC top, with the counter banks and trigger table in the centre and the
 launch pins of the revised top on the east half of the south edge.
 
-1.1 Closed in Release 1.5
+2.1 Closed in Release 1.5
 -------------------------
 
 * The 1 GHz grade is SIGNOFF PASS at 1.000 ns in the record and release
@@ -102,7 +197,7 @@ launch pins of the revised top on the east half of the south edge.
 * The 1.4 levels rebuild unchanged from the shared constraints and flow
   scripts, which now take the period and budgets as settings.
 
-2. Release 1.4: the Second Read
+3. Release 1.4: the Second Read
 ===============================
 
 Release 1.4 gives the walker a second read of the trigger-word SRAMs, so
@@ -207,7 +302,7 @@ top's port ECO moved the 146 launch port cells and rerouted 291 nets.
 The picture shows the 1.4 base with its second read's cells and the spare
 clusters (``make arm-picture``).
 
-2.1 Closed in Release 1.4
+3.1 Closed in Release 1.4
 -------------------------
 
 * A forced ``ARM`` no longer takes the walker. It takes the second read and
@@ -238,7 +333,7 @@ clusters (``make arm-picture``).
   are two paths of +33.49 and +33.51 ps, and run release_1_3 now holds the
   slack check's corner lines.
 
-3. Release 1.3: the Put-Field Hold in Both Layouts
+4. Release 1.3: the Put-Field Hold in Both Layouts
 ==================================================
 
 Release 1.3 delivered the put-field hold of release 1.2 in both layouts.
@@ -298,7 +393,7 @@ rerouted 293.
 
 The picture shows the 1.3 base's spare clusters (``make put-picture``).
 
-3.1 Closed in Release 1.3
+4.1 Closed in Release 1.3
 -------------------------
 
 * The put-field hold of release 1.2 is in both delivered layouts, by a new
@@ -319,7 +414,7 @@ The picture shows the 1.3 base's spare clusters (``make put-picture``).
   attempt are no longer configured. Runs metal_reach, put_patch and
   put_select and the history keep them.
 
-4. Release 1.2: Spare Cells
+5. Release 1.2: Spare Cells
 ===========================
 
 Release 1.2 delivered six databases. They are the base for the current NIC
@@ -366,7 +461,7 @@ and put_bounds). It is in the release 1.3 layouts.
 The picture shows the spare clusters of release 1.2 (``make
 spare-picture``).
 
-4.1 Closed in Release 1.2
+5.1 Closed in Release 1.2
 -------------------------
 
 * Both 1.1 levels passed the release bars (run release_1_1_bars).
@@ -386,7 +481,7 @@ spare-picture``).
   the pipeline text of specification section 5 was one edge late and was
   corrected. The interface specification's install window was right.
 
-5. Release 1.1: the Walker Hold ECO
+6. Release 1.1: the Walker Hold ECO
 ===================================
 
 The four levels of releases 1.0 and 1.1 were rebuilt from a clean clone of
@@ -440,7 +535,7 @@ release_1_1_bars (``make signoff RELEASE=1`` from a clean clone of f39ae93,
 
 The picture shows the walker hold ECO of release 1.1.
 
-5.1 Closed in Release 1.1
+6.1 Closed in Release 1.1
 -------------------------
 
 * Release 1.0 missed the requirement that a completion event reaches its
@@ -458,7 +553,7 @@ The picture shows the walker hold ECO of release 1.1.
   survivor-proof`` (Trigger Engine Verification, section 9.4). Survivor 109,
   which the 1.1 RTL let through the old check, has a better test.
 
-6. Release 1.0: Base and ECO Revision
+7. Release 1.0: Base and ECO Revision
 =====================================
 
 Release 1.0 delivered two databases. The base serves the current NIC top.
