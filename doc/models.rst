@@ -23,9 +23,9 @@ the walker of release 1.4 with its second read and the holds of release 1.1
 that a ``DISARM`` cancels at its edge (section 4.6). It runs in two
 configurations. The counter check has counter writes, and the walker check
 has descriptor writes, arms into other entries and the picks and walks of
-other entries. The probe model holds the probe issue of the release 1.7
-repair, the plan of which the Trigger Engine Design Review, section 11,
-reviews.
+other entries. The probe model holds the probe issue of release 1.7, which
+the Trigger Engine Specification, section 13.2, describes and the Trigger
+Engine Interface Specification, sections 7.2 and 10, states.
 
 Each model has a constant ``PLAN_RULES`` that selects the earlier rules of the
 Trigger Engine Architecture, section 4: probes without an install tag, a
@@ -38,9 +38,9 @@ walker check must also fail with the walker hold of release 1.0
 (``RELEASE_1_1_PUT_HOLD``) and with the one-read walker and forced ``ARM`` of
 releases 1.0 to 1.2 (``RELEASE_1_2_ARM``), and the counter check with the
 pick of release 1.4 (``RELEASE_1_4_PICK``). The probe model has no earlier
-rules of the architecture. It must pass with the repaired rules and fail
-with each rule of release 1.4 and with each wording that section 4.7 lists
-as wrong.
+rules of the architecture. It must pass with the rules of release 1.7 and
+fail with each rule of release 1.4 and with each withdrawn rule or wording
+that section 4.7 lists.
 
 2. Properties
 =============
@@ -144,7 +144,8 @@ reached fails the run:
 
 Both checks must also reach a probe that issues in the cycle of its
 counter's bus word (section 4.3), and a pick that a ``DISARM`` cancels at
-its edge (section 4.6).
+its edge (section 4.6). The counter check must reach a probe that issues
+while a counter write waits for the transmit port's bus slot (section 4.3).
 
 3. Message Model
 ================
@@ -371,11 +372,10 @@ edge from the install's edge up to the edge before its issue cycle drops it.
 An update loaded at the edge that starts its issue cycle does not, because
 the entry clears its owed probe one edge later.
 
-The bank is idle when no event wants it and no counter write waits for it or
-takes it, as in the repaired intake and the 1.4 intake alike (D23). Finding
-Q7 of the Trigger Engine Design Review, section 11, proposes to leave the
-bank idle while the write waits without its grant. The models do not hold
-that rule.
+The bank is idle when no event wants it and no counter write issues in it.
+A counter write that waits for the transmit port's bus slot leaves its bank
+to probes (D23, and finding Q7 of the Trigger Engine Design Review, section
+11).
 
 Forced probes go oldest first, the send probe on equal ages. The two probes
 of the model's one entry come from one install, so they always have equal
@@ -476,11 +476,13 @@ pick of a descriptor whose ``DISARM`` acts at its edge (C17).
 4.7 Probe Model
 ---------------
 
-The probe model holds the probe issue of the release 1.7 repair for two
-entries on two counter banks, edge by edge. A probe is known only by its
-entry, its side (send or receive) and its bank, and the model checks when it
-issues, not what it reads. Each cycle the inputs name the banks that events
-take, and each edge takes one of the inputs listed below.
+The probe model holds the probe issue of release 1.7 for two entries on two
+counter banks, edge by edge. A probe is known only by its entry, its side
+(send or receive) and its bank, and the model checks when it issues, not
+what it reads. Each cycle the inputs name the banks that events take and,
+while a counter write waits, whether the transmit port holds an event,
+which keeps the write from its bus slot. Each edge takes one of the inputs
+listed below.
 
 * A ``WRITE_COUNTER`` to either bank, when none waits.
 * An update of an owed probe's counter, which drops it.
@@ -491,21 +493,26 @@ take, and each edge takes one of the inputs listed below.
   owes a send probe, a receive probe or both, each in either bank.
 
 An event that no probe or counter write of its bank can meet is left out,
-since it changes nothing. The sizes are listed below.
+since it changes nothing. The transmit port's event can be an event of such
+a bank. The sizes are listed below.
 
 ==========================  ==================================================
 Item                        Size
 ==========================  ==================================================
 Entries                     2
 Counter banks               2
-``PROBE_WAIT``              2 cycles (64 in the block)
+``PROBE_WAIT``              3 cycles (64 in the block)
 ``WRITE_WAIT``              1 cycle (16 in the block)
 Installs at one edge        up to 2, with equal ages
 Ages                        the order of installs, and the age up to
                             ``PROBE_WAIT``
 ==========================  ==================================================
 
-The rules of the repair are held as listed below. The model counts ages as
+``PROBE_WAIT`` is 3 because with 2 an older offer is already forced in the
+first cycle in which a younger one is offered, so two offers of different
+ages would never meet on an idle bank.
+
+The rules of release 1.7 are held as listed below. The model counts ages as
 an order of installs, which is exact while the block's 8-bit ages do not
 saturate.
 
@@ -517,27 +524,40 @@ Offer of a side              Its oldest owed probe, the lower entry on equal
                              owed. The oldest owed probe other than the
                              offer, found in that cycle, is the offer from
                              the next edge
+Cycle without an offer       The cycle after the offer is dropped or
+                             cancelled, or after an edge at which the probe
+                             chosen to follow the offer leaves as it becomes
+                             the offer (G3 of the Trigger Engine Design
+                             Review, section 12, open in release 1.7)
 Forced offer                 Forced from the cycle in which its age reaches
                              ``PROBE_WAIT``, and issues only while it is
                              owed (D22)
-Forced issue                 A forced counter write takes its bank first. Of
-                             two forced offers on one bank the older goes,
-                             the send probe on equal ages. A forced offer
-                             takes its bank ahead of events
-Candidate                    One a bank and side. At each edge it gives way
-                             to the lowest-numbered other owed probe of its
-                             bank and side, and stays if there is none. It
-                             issues only while its entry owes a probe of its
-                             side in that bank (D21)
-Idle bank                    No event, no counter write (waiting or granted)
-                             and no forced probe takes it (D23)
-Issue in an idle bank        A side whose forced offer does not issue takes
-                             the candidate of an idle bank, either bank
-                             first (D24). The receive side takes a bank that
-                             the send side did not take
+Forced issue                 A forced counter write takes its bank first and
+                             holds a forced offer of that bank. Of two forced
+                             offers on one bank the older goes, the send
+                             probe on equal ages. A forced offer takes its
+                             bank ahead of events
+Idle bank                    No event, no counter write that issues and no
+                             forced probe takes it. A counter write that
+                             waits leaves its bank idle (D23)
+Offer in an idle bank        An offer that is not forced goes if its bank is
+                             idle. Of two offers for one idle bank the older
+                             goes, the send probe on equal ages
+Candidate                    One a bank and side. It stays until it issues or
+                             is no longer owed, and issues only while its
+                             entry owes a probe of its side in that bank
+                             (D21). The next is the first owed probe of its
+                             bank and side in entry order after the last
+                             candidate that the side issued
+Issue of a candidate         A side whose offer does not go, or that has no
+                             offer, takes the candidate of an idle bank,
+                             either bank first (D24). It never takes the bank
+                             of the other side's offer, and the receive side
+                             takes a bank that the send side left
 Counter write                Granted when no event or forced probe takes its
-                             bank, and forced after ``WRITE_WAIT`` cycles.
-                             The next one comes two edges after the grant
+                             bank and the transmit port holds no event, and
+                             forced after ``WRITE_WAIT`` cycles. The next one
+                             comes two edges after the grant
 ===========================  =================================================
 
 The properties are listed below with the message that stops the run. A
@@ -551,12 +571,20 @@ A forced probe waits only for a forced counter  forced probe waits behind a
 write of its bank, the older forced offer of    younger forced probe, or
 the other side on its bank, or an older probe   forced probe waits with no
 of its side that is owed or left at the edge    older probe ahead of it
+A side's oldest probe, installed at an earlier  oldest probe of a side passed
+edge, goes in an idle cycle of its bank,        over in an idle cycle of its
+unless the other side's oldest probe is older   bank
+(the send probe on equal ages) and wants that
+bank, or the side has no offer and an older
+probe of its side left at the edge
 A side that issues no probe leaves no idle      idle bank left unused by a
 bank in which it owes a probe installed at an   probe of its side
-earlier edge, unless a probe of that bank and
-side left at the edge
-A forced probe issues at most ``PROBE_WAIT`` +  forced probe held past
-1 + n cycles after its install (below)          PROBE_WAIT + 1 + n
+earlier edge, unless the other side's offer or
+(for the receive side) the send side takes it,
+or a probe of that bank and side left at the
+edge
+A forced probe issues at most 1 + n cycles      forced probe held past
+after its first forced cycle (below)            PROBE_WAIT + 1 + n
 Only an owed probe issues                       probe issued that its entry
                                                 no longer owes
 A probe takes the bank of its counter           probe issued to a bank other
@@ -568,25 +596,33 @@ One operation a bank in a cycle                 two probes of one bank in a
                                                 forced counter write
 ==============================================  ==============================
 
-The bound is the one that the Trigger Engine Design Review, section 11, Q4
-and Q6, restates: n counts the forced counter writes of every bank and the
-probes of either side installed at or before its install edge that issue,
-are dropped or are cancelled in the cycles in which it is forced. The model
-checks it at the issue. The bound of the Interface Specification, section
-10, as written does not hold (C14). Without the 1, the restated bound fails
-with three entries, because the offer is empty for a cycle when the age tree
-chose the probe that issues in an idle bank in that cycle (section 5).
+The bound is that of the Interface Specification, section 10. n counts the
+forced counter writes of every bank and the probes of either side installed
+at or before its install edge that issue, are dropped or are cancelled in
+the cycles in which it is forced. ``PROBE_WAIT`` does not change, so the
+first forced cycle is ``PROBE_WAIT`` cycles after the install. The model
+checks the bound at the issue. The earlier wording of section 10, in which n
+counted only the forced writes of its bank and the older probes of its bank,
+its side or its install, does not hold (C14). Without the 1 the bound holds
+with two entries and fails with three, on a cycle without an offer (section
+5).
 
 The model must reach each of the cases below:
 
 * an older forced receive probe ahead of a forced send probe on one bank,
+* an older receive offer ahead of a send offer on an idle bank,
 * a probe in an idle bank while the forced offer of its side waits,
+* a probe of a side whose offer left at the last edge,
+* a probe in the bank of a waiting counter write,
 * a forced probe that waits for a forced counter write,
 * an idle bank left for one cycle after its candidate left,
-* an offer that is no longer owed.
+* an offer that is no longer owed,
+* a candidate chosen after the side's last candidate, past a lower entry
+  that owes a probe of its bank and side.
 
-Each switch below puts back one rule of release 1.4 or one wording of the
-repair plan, and keeps the other rules.
+Each switch below puts back one rule of release 1.4, or one rule or wording
+that release 1.7 withdrew, and keeps the other rules. A withdrawn rule is
+kept as a switch only where a check of the model fails on it.
 
 =============================  ============================  =================
 Switch                         Rule put back                 Expected failure
@@ -601,18 +637,38 @@ Switch                         Rule put back                 Expected failure
                                idle bank, and a receive      (C19)
                                offer yields to the send
                                offer of its bank
-``PROBE_BOUND_AS_WRITTEN``     the bound of the Interface    forced probe held
-                               Specification, section 10,    past PROBE_WAIT +
-                               counting from the install,    1 + n of its bank
-                               with n as written             and side (C14)
-``CANDIDATE_OWED_ONLY``        a candidate checked against   probe issued to a
-                               its entry's owed flag alone   bank other than
-                                                             that of its
-                                                             counter (C15)
+``EARLIER_PROBE_BOUND``        the earlier wording of the    forced probe held
+                               bound of the Interface        past PROBE_WAIT +
+                               Specification, section 10,    1 + n of its bank
+                               counted from the install      and side (C14)
+``PLAN_CANDIDATE``             the repair plan's candidate,  probe issued to a
+                               which gives way at every      bank other than
+                               edge to the lowest-numbered   that of its
+                               other owed probe of its bank  counter (C15)
+                               and side, stays when there
+                               is none and is checked
+                               against the owed flag alone
 ``OFFER_OWED_UNCHECKED``       a forced offer issued in the  probe issued that
                                cycle after it stops being    its entry no
-                               owed                          longer owes (C16)
+                               owed, as the repair plan      longer owes (C16)
+                               words it
+``SEND_SIDE_FIRST``            the send side takes an idle   oldest probe of a
+                               bank, by its offer or a       side passed over
+                               candidate, before the         in an idle cycle
+                               receive side's offer, as the  of its bank (C20)
+                               revised design did before
+                               finding G2
+``WRITE_KEEPS_BANK``           a counter write that waits    idle bank left
+                               keeps its bank from probes,   unused by a
+                               as the repair plan and the    probe of its side
+                               1.4 intake do                 (C21)
 =============================  ============================  =================
+
+The plan's candidate fails through the stale candidate and its owed check.
+Its other half, giving way at every edge, fails no check of the model when
+the candidate is checked against its bank as well (section 5), because the
+starvation that it causes (Q1 of the design review, section 11) needs more
+than two probes of one bank and side.
 
 5. Results
 ==========
@@ -621,35 +677,38 @@ The results below are from one run of ``make -B model`` with Rumur
 v2025.02.02 on two threads, with the release 1.4 walker of section 4.2, the
 pick of section 4.6 and the probe model of section 4.7. A run that must fail
 stops at its first counterexample, after a number of states that varies from
-run to run with two threads. The whole run took 15 minutes 4 seconds while
-other jobs loaded the machine (load average 6 to 10 on 15 cores). The
-longest run, the walker check, took 220 of the 300 seconds that ``make
+run to run with two threads. The whole run took 14 minutes 57 seconds while
+other jobs loaded the machine (load average 12 to 17 on 15 cores). The
+longest run, the walker check, took 231 of the 300 seconds that ``make
 model`` allows.
 
 ==============  ================  =========  ===========  ========  ==========
 Model           Rules             States     Rules fired  Time (s)  Result
 ==============  ================  =========  ===========  ========  ==========
-message         specification     2,767,193  12,523,308   21        pass
-cycle, counter  specification     3,516,077  11,535,453   201       pass
-cycle, walker   release 1.7       2,698,758  17,218,710   220       pass
-probe           release 1.7       229,698    4,855,710    107       pass
+message         specification     2,767,193  12,523,308   22        pass
+cycle, counter  specification     3,477,829  11,403,423   208       pass
+cycle, walker   release 1.7       2,698,758  17,218,710   231       pass
+probe           release 1.7       123,636    3,313,136    86        pass
 message         earlier           36,538     96,862       <1        fails, M1
-cycle, counter  earlier           22,727     29,755       1         fails, C2
-cycle, walker   release 1.0       12,783     29,488       <1        fails, C9
+cycle, counter  earlier           23,146     30,289       <1        fails, C2
+cycle, walker   release 1.0       14,144     32,788       <1        fails, C9
                 walker hold
-cycle, walker   release 1.1 put   719,107    2,966,246    36        fails, C10
+cycle, walker   release 1.1 put   719,475    2,968,253    31        fails, C10
                 hold
 cycle, walker   release 1.2       256        362          <1        fails, C11
                 forced ``ARM``
-cycle, counter  release 1.4 pick  230,828    418,785      6         fails, C17
-probe           release 1.4       88,715     654,819      15        fails, C18
+cycle, counter  release 1.4 pick  204,670    365,092      6         fails, C17
+probe           release 1.4       26,753     512,784      14        fails, C18
                 probe order
-probe           release 1.4       2,813      9,017        <1        fails, C19
+probe           release 1.4       2,651      9,501        <1        fails, C19
                 probe issue
-probe           section 10 bound  252,345    4,101,500    103       fails, C14
-                as written
-probe           plan, candidate   11,695     28,818       1         fails, C15
-probe           plan, offer       12,415     36,715       <1        fails, C16
+probe           earlier section   109,749    2,132,139    63        fails, C14
+                10 bound
+probe           plan, candidate   13,516     42,277       1         fails, C15
+probe           plan, offer       23,264     216,586      7         fails, C16
+probe           send side first   5,360      17,892       <1        fails, C20
+probe           plan, waiting     2,701      10,945       <1        fails, C21
+                write
 ==============  ================  =========  ===========  ========  ==========
 
 The failing runs stop on the properties named in ``make model``: a put of a
@@ -670,9 +729,9 @@ effect after the install (section 7.4).
 The sizes of the passing runs are listed below against those of the model
 with the release 1.2 walker. The counter check ran the same states with both
 walkers. The walker check gains the ``ARM`` read into another entry and the
-second read. The check of queued walks adds no state. With the pick of
-section 4.6 and the counter write of D23 the counter check runs the 3,516,077
-states of the table above, and the walker check the same states as before.
+second read. The check of queued walks adds no state. The pick of section
+4.6 and the counter write of D23 leave both checks with the states of the
+release 1.4 walker.
 
 ==============  ==================  ==================
 Check           Release 1.2 walker  Release 1.4 walker
@@ -729,36 +788,51 @@ takes is reported as a late read                                          behind
 (walker check)                                                            delayed walk
 ======================================  =========  ===========  ========  =============
 
-The probe model was also run on the copies below, beside the run of ``make
-model``. Without the 1 of its bound, the check passes with two entries.
+The probe model was also run on the copies below, on two threads beside
+other runs.
 
 ======================================  =========  ===========  ========  =============
 Change                                  States     Rules fired  Time (s)  Stops on
 ======================================  =========  ===========  ========  =============
-Bound without the 1                     229,698    4,855,710    113       none, passes
-Bound without the 1, three entries      1,338,333  17,063,556   421       forced probe
+Bound without the 1                     123,636    3,313,136    89        none, passes
+Bound without the 1, three entries      1,557,856  41,135,890   1,136     forced probe
                                                                           held past
                                                                           PROBE_WAIT +
                                                                           n
-Three entries                           6,350,000  98,279,706   4,780     none; stopped
+Three entries                           5,530,000  94,513,848   5,318     none; stopped
                                                                           at 5,400 s
+The plan's candidate with the bank      366,156    8,780,372    225       no property;
+check of D21                                                              it misses only
+                                                                          the cover of
+                                                                          the round-
+                                                                          robin rule,
+                                                                          which it lacks
+A new candidate is the lowest-numbered  123,724    3,315,232    87        none, passes
+owed probe of its bank
 ======================================  =========  ===========  ========  =============
 
-The run with three entries and the restated bound did not finish. Its last
-report, at 4,780 seconds, gave the figures above with no error and about
-1.2 million states still queued, and it was stopped at the 90-minute limit
-set for it. The restated bound is therefore checked in full only with two
+The run with three entries did not finish. Its last report, at 5,318
+seconds, gave the figures above with no error and more than a million
+states still queued, and it was stopped at the 90-minute limit set for it.
+The rules of release 1.7 are therefore checked in full only with two
 entries.
 
-In the run with three entries and no 1, entry 0 installs at edge x and
-entries 1 and 2 at edge x + 1, each owing a receive probe in bank 0. An
-event takes bank 0 in cycle x + 1, and an update drops entry 0's probe at
-edge x + 2, so the offer names a probe that is no longer owed in cycle
-x + 2. In that cycle bank 0 is idle and its candidate, entry 1, issues. The
-age tree of that cycle also chose entry 1, which is the offer from edge
-x + 3 and is no longer owed. Entry 2, forced from cycle x + 3, waits there
-while an event takes bank 0, and issues in cycle x + 4, one cycle past
-``PROBE_WAIT`` + n with n = 0. The 1 of the bound covers that cycle.
+In the run with three entries and no 1, entry 0 installs at edge x with a
+receive probe in bank 0, and entries 1 and 2 at edge x + 1 with receive
+probes in banks 1 and 0. Events take bank 0 in cycle x + 1 and both banks in
+cycle x + 2, and an update drops entry 0's probe, the receive offer, at edge
+x + 3. In cycle x + 3 the side has no offer, and bank 1's candidate issues
+entry 1's probe. The age tree of that cycle also chose entry 1, which is the
+offer from edge x + 4 and is no longer owed. Entry 2, forced from cycle
+x + 4, waits there while an event takes bank 0, and issues in cycle x + 5,
+one cycle past ``PROBE_WAIT`` + n with n = 0. This is the second form of
+G3, and the 1 of the bound covers its cycle.
+
+The two copies of the candidate show what two entries cannot. With the
+plan's candidate checked against its bank, giving way at every edge fails no
+property, and a lowest-numbered candidate in place of the round-robin start
+passes. The starvation that findings Q1 and G1 of the Trigger Engine Design
+Review found needs more than two probes of one bank and side.
 
 With the late read of a pick not reported, the release 1.2 walker met the
 8-cycle bound in every state of the walker check, and the run stopped only
@@ -814,8 +888,9 @@ D4    Forced write and forced probe in one     The write goes first. Each side
       cycle                                    issues its forced probes one a
                                                cycle, oldest first, and of two
                                                forced offers on one bank the
-                                               older goes, with the restated
-                                               bound of section 4.7. With the
+                                               older goes, the send probe on
+                                               equal ages, with the bound of
+                                               section 4.7. With the
                                                cycle model's one entry a probe
                                                issues at most PROBE_WAIT + 2
                                                cycles after its install and a
@@ -896,21 +971,32 @@ D20   Older rules                              Each ``RELEASE`` switch puts
                                                so ``RELEASE_1_0_HOLD`` no
                                                longer runs on the one-read
                                                walker
-D21   Candidate whose entry is installed       Issues only while its entry
-      again with a probe in another bank       owes a probe of its side in
-                                               the candidate's bank (C15)
-D22   Forced offer that is no longer owed      Does not issue, and the next
-                                               oldest owed probe is the offer
-                                               from the next edge (C16)
-D23   Counter write that waits for its bank    Keeps that bank from probes
-                                               in idle bank cycles until it
-                                               is granted, as the repair plan
-                                               and the 1.4 intake do
+D21   Candidate whose entry is installed       Leaves at the edge after its
+      again with a probe in another bank       probe stops being owed, before
+                                               the entry can be installed
+                                               again, and issues only while
+                                               its entry owes a probe of its
+                                               side in the candidate's bank
+                                               (C15)
+D22   Forced offer that is no longer owed      Does not issue. The side has
+                                               no offer in that cycle, and
+                                               the oldest owed probe of that
+                                               cycle is the offer from the
+                                               next edge (C16)
+D23   Counter write that waits for its bank    Takes nothing while it waits,
+      or for the transmit port's bus slot      so a probe can take its bank.
+                                               In the write's grant cycle no
+                                               probe that is not forced takes
+                                               its bank (C21)
 D24   Round-robin order of the idle banks of   Either bank may go first in
       a side                                   any cycle, which covers every
                                                pointer with two banks
 D25   Entry freed by a fire or ``DISARM``      Can be installed again from
-      (probe model)                            the next edge
+      (probe model)                            the next edge. Its offer and
+                                               candidates have left by then,
+                                               so the rule that they leave
+                                               when their entry installs
+                                               again is not needed
 ====  =======================================  ================================
 
 D2 differs from the RTL, which counts every bus word in the install's three
@@ -939,14 +1025,17 @@ directed test, which for C6, C7 and M4 checks the amended rule. C8 and C9
 are checked by sections 2600 to 2603 of the ``chains`` run (Trigger Engine
 Verification, section 12). No testbench section checks C10 yet.
 
-C14 shows that the bound of a forced probe in the Interface Specification,
-section 10, is wrong as written for the repaired probe issue, and C15 and
-C16 that the repair plan's owed checks let a probe issue that must not.
-They are the cases of findings Q4, Q2 and Q5 of the Trigger Engine Design
-Review, section 11, in the model's sizes, and each must become a directed
-test of the repaired RTL. C17 to C19 are the three faults of the 1.4 RTL
-that the repair mends, as the model finds them with the release 1.4 rules
-put back.
+C14 shows that the earlier wording of the bound of a forced probe in the
+Interface Specification, section 10, does not hold for the probe issue of
+release 1.7. C15 and C16 show that the repair plan's candidate and offer let
+a probe issue that must not, and C21 that the plan's waiting counter write
+leaves an idle bank unused. They are the cases of findings Q4, Q2, Q5 and
+Q7 of the Trigger Engine Design Review, section 11, in the model's sizes.
+C20 is the case of finding G2 of section 12 of the same review, in which
+the send side took an idle bank ahead of the receive side's oldest probe.
+Each must become a directed test of the repaired RTL. C17 to C19 are the
+three faults of the 1.4 RTL that the repair mends, as the model finds them
+with the release 1.4 rules put back.
 
 The edges in the tables of C1 to C8 were taken from the model before the
 install edge was corrected (section 4.5), so every install in them comes one
@@ -988,8 +1077,8 @@ C12   release 1.2     the pick of D0 joins the queue behind a walk of
                       held
 C13   release 1.4     the direct read of D1 takes SRAM 1 from a queued walk
       draft           that no command holds
-C14   section 10      a forced receive probe issues ``PROBE_WAIT`` + 3
-                      cycles after its install, where the bound as written
+C14   earlier         a forced receive probe issues ``PROBE_WAIT`` + 3
+      section 10      cycles after its install, where the earlier wording
                       gives ``PROBE_WAIT`` + 2
 C15   repair plan,    a candidate whose entry was installed again issues the
       candidate       new install's probe in the candidate's bank, which is
@@ -1002,6 +1091,10 @@ C18   release 1.4     a forced receive probe waits behind a younger forced
       probe order     send probe of its bank
 C19   release 1.4     a receive probe waits in an idle cycle of its bank
       probe issue     while its side offers a probe of a busy bank
+C20   send side       the send side's candidate takes the idle bank of the
+      first           receive side's oldest probe
+C21   repair plan,    a probe waits in an idle cycle of its bank while a
+      waiting write   counter write of that bank waits for its bus slot
 ====  ==============  ======================================================
 
 In the tables below, counters are c0 and c1, ``E c0=2`` is an event that
@@ -1349,64 +1442,71 @@ takes SRAM 1 at edge 7. The walk of D0 then joins the queue, which is a
 conflict on its own SRAM, and it is read one cycle later when no command
 holds SRAM 1.
 
-7.17 C14, bound of a forced probe as written
---------------------------------------------
+7.17 C14, earlier wording of the bound of a forced probe
+--------------------------------------------------------
 
 Entries 0 and 1 install at edge x, at one edge, so their probes have equal
-ages. Entry 0 owes its send and receive probes in bank 0, and entry 1 only a
-receive probe in bank 1. Events take both banks in cycle x + 1 and bank 1 in
-cycles x + 2 and x + 3. A ``WRITE_COUNTER`` to a counter of bank 0 is
-transferred at edge x + 2. With ``PROBE_WAIT`` 2 and ``WRITE_WAIT`` 1 the
-probe model gives the cycles below, one of the shortest traces. A failing
-run stops on one of them, which varies from run to run.
+ages. Entry 0 owes its send and receive probes in bank 1, and entry 1 only a
+receive probe in bank 0. Events take both banks in cycles x + 1 and x + 2
+and bank 0 in cycles x + 3 and x + 4. A ``WRITE_COUNTER`` to a counter of
+bank 1 is transferred at edge x + 3. With ``PROBE_WAIT`` 3 and
+``WRITE_WAIT`` 1 the probe model gives the cycles below. They are the trace
+of the run of section 5, one of the shortest, which also has a counter write
+granted in cycle x that changes nothing. A failing run stops on one of the
+shortest traces, which varies from run to run.
 
 =====  ============================  ==============  =========================
-Cycle  Bank 0                        Bank 1          Receive side
+Cycle  Bank 1                        Bank 0          Receive side
 =====  ============================  ==============  =========================
-x + 2  send probe of entry 0         event           receive probe of entry 0
-       (forced); the write waits                     loses bank 0 on equal
+x + 3  send probe of entry 0         event           receive probe of entry 0
+       (forced); the write waits                     loses bank 1 on equal
                                                      ages; entry 1 waits
                                                      behind it
-x + 3  forced counter write          event           both wait
-x + 4  receive probe of entry 0      idle            entry 1 waits, as its
+x + 4  forced counter write          event           both wait
+x + 5  receive probe of entry 0      idle            entry 1 waits, as its
                                                      side issues entry 0
-x + 5                                receive probe
+x + 6                                receive probe
                                      of entry 1
 =====  ============================  ==============  =========================
 
 The receive probe of entry 1 issues ``PROBE_WAIT`` + 3 cycles after its
-install. As written, n counts only the receive probe of entry 0, which is of
-its side, so the bound is x + 4. The forced write and the send probe of entry
-0 held that probe, and through it entry 1, but they are neither of entry 1's
-bank nor of its side nor of its install. The restated bound counts both (n =
-3, bound x + 6). In the block the case needs two installs at one edge and a
-counter write forced in the cycle after the probes are forced.
+install. In the earlier wording n counts only the receive probe of entry 0,
+which is of its side, so the bound is x + 5. The forced write and the send
+probe of entry 0 held that probe, and through it entry 1, but they are
+neither of entry 1's bank nor of its side nor of its install. The bound of
+section 10 counts both (n = 3, bound x + 7). In the block the case needs two
+installs at one edge and a counter write forced in the cycle after the
+probes are forced.
 
 7.18 C15, candidate of an entry installed again
 -----------------------------------------------
 
-Entry 0 installs at edge x with a receive probe in bank 1 and is freed at
-edge x + 1 by a fire or ``DISARM``. Bank 1's receive candidate names entry 0
-from edge x + 1 and stays, since no other receive probe of bank 1 is owed.
-Entry 0 installs again at edge x + 2 with its receive probe in bank 0. In
-cycle x + 2 bank 1 is idle and entry 0 owes a receive probe, so the
-candidate issues that probe in bank 1. In the block it is a second
-operation on bank 0 or a read of the wrong counter in bank 1 (Trigger Engine
-Design Review, section 11, Q2). The block frees an entry for two edges
-before it installs it again, and the candidate stays through both. The
-model checks the bank as well (D21).
+Entry 0 installs at edge x with a receive probe in bank 0 and is freed at
+edge x + 1 by a fire or ``DISARM``. With the plan's candidate, bank 0's
+receive candidate names entry 0 from edge x + 1 and stays, since no other
+receive probe of bank 0 is owed. Entry 0 installs again at edge x + 2 with
+its receive probe in bank 1. In cycle x + 2 bank 0 is idle and entry 0 owes
+a receive probe, so the candidate issues that probe in bank 0. In the block
+it is a second operation on bank 1 or a read of the wrong counter in bank 0
+(Trigger Engine Design Review, section 11, Q2). The block frees an entry for
+two edges before it installs it again, and the plan's candidate stays
+through both. In release 1.7 the candidate leaves at edge x + 2, because its
+probe was not owed in cycle x + 1, and it issues only in the bank of its
+entry's probe (D21).
 
 7.19 C16, forced offer after its drop
 -------------------------------------
 
-Entry 0 installs at edge x with a receive probe in bank 0, and an event
-takes bank 0 in cycle x + 1. An update of the probe's counter drops it at
-edge x + 2, from which its owed flag is clear. The probe is forced in cycle
-x + 2, and the offer still names it until edge x + 3, so it takes bank 0,
-where the Interface Specification, section 10, says that a dropped probe
-does not issue (Trigger Engine Design Review, section 11, Q5). A fire or ``DISARM`` at that
-edge gives the same. The model issues a forced offer only while it is owed
-(D22).
+Entry 0 installs at edge x with a receive probe in bank 0. A
+``WRITE_COUNTER`` to bank 0 takes the bank in cycle x + 1, and an event
+takes it in cycle x + 2. An update of the probe's counter drops it at edge
+x + 3, from which its owed flag is clear. The probe is forced in cycle
+x + 3, and the offer still names it until edge x + 4, so it takes bank 0,
+where the
+Interface Specification, section 10, says that a dropped probe does not
+issue (Trigger Engine Design Review, section 11, Q5). A fire or ``DISARM``
+at that edge gives the same. The model issues a forced offer only while it
+is owed (D22).
 
 7.20 C17, release 1.4 pick
 --------------------------
@@ -1431,14 +1531,15 @@ section 4.6 the ``DISARM`` frees the entry and no put leaves.
 7.21 C18, release 1.4 probe order
 ---------------------------------
 
-Entry 0 installs at edge x with its send and receive probes in bank 0, and
-entry 1 at edge x + 1 with a send probe in bank 0. An event takes bank 0 in
-cycle x + 1. In cycle x + 2 the send probe of entry 0 is forced and goes,
-and its receive probe loses bank 0 on equal ages. In cycle x + 3 the send
-probe of entry 1, forced from that cycle, takes bank 0 ahead of the older
-receive probe of entry 0, because the 1.4 intake lets a forced receive
-probe yield to any forced send probe of its bank. The repaired intake gives
-bank 0 to the older probe.
+Entry 0 installs at edge x with a receive probe in bank 0, and entry 1 at
+edge x + 1 with a send probe in bank 0. Events take bank 0 in cycles x + 1
+and x + 2. A ``WRITE_COUNTER`` to bank 0 is transferred at edge x + 2, waits
+in cycle x + 2 and is forced in cycle x + 3, when the receive probe of entry
+0 is forced and waits for it. In cycle x + 4 the send probe of entry 1,
+forced from that cycle, takes bank 0 ahead of the older receive probe of
+entry 0, because the 1.4 intake lets a forced receive probe yield to any
+forced send probe of its bank. The repaired intake gives bank 0 to the
+older probe.
 
 7.22 C19, release 1.4 probe issue
 ---------------------------------
@@ -1447,7 +1548,34 @@ Entries 0 and 1 install at edge x, each owing a receive probe, in banks 0
 and 1. From edge x + 1 the receive side offers entry 0's probe. In cycle
 x + 1 an event takes bank 0 and bank 1 is idle, and entry 1's probe waits,
 because the 1.4 intake issues only the one offer of a side. The repaired
-intake issues it from bank 1's candidate.
+intake issues it from bank 1's candidate. Other runs stop on traces of the
+same length, for example one in which the receive side's one offer yields
+to the send offer of its bank while the receive side owes a probe of the
+other, idle bank.
+
+7.23 C20, send side first
+-------------------------
+
+Entries 0 and 1 install at edge x. Entry 0 owes a send probe in bank 0, and
+entry 1 a send and a receive probe in bank 1. A ``WRITE_COUNTER`` to bank 0
+is transferred at edge x + 1 and is granted in cycle x + 1. The send offer,
+entry 0's probe, waits for bank 0, and with the send side first the send
+side issues bank 1's candidate, entry 1's send probe. The receive offer,
+the receive side's oldest probe, then waits in an idle cycle of its bank. In
+release 1.7 the receive offer takes bank 1 and the send candidate keeps off
+it. In finding G2 of the Trigger Engine Design Review, section 12, the same
+lead of the send side held a receive probe until it was forced.
+
+7.24 C21, counter write that keeps its bank
+-------------------------------------------
+
+Entry 0 installs at edge x with a receive probe in bank 0. A
+``WRITE_COUNTER`` to bank 0 is transferred at edge x + 1, and in cycle x + 1
+the transmit port holds an event for another bank, so the write waits for
+its bus slot. No event wants bank 0, but the repair plan keeps the bank
+from probes while the write waits, and the receive side issues nothing. In
+release 1.7 the probe takes bank 0 in cycle x + 1, and the write is forced
+in cycle x + 2 (Trigger Engine Design Review, section 11, Q7).
 
 8. What the Models Leave Out
 ============================
@@ -1455,15 +1583,18 @@ intake issues it from bank 1's candidate.
 The models leave out the items below. The testbench covers them.
 
 * In the probe model, more than two entries and two banks, so three probes
-  of one side, the choice of the age tree among more than two, the
-  starvation of a third probe of one bank and side by candidates that give
-  way at every edge (Trigger Engine Design Review, section 11, Q1), and the
-  round-robin order of more than two banks. The probe model holds no counter
-  values, fires, puts or rates, and no change of ``PROBE_WAIT`` during a
-  wait (Q6 of the same review). Its drops and frees may come at any edge,
-  which is more than the block allows. It installs into the lowest free
-  entries only, and one input of an edge excludes the others, so a drop and
-  an install, or a counter write and an install, never share an edge.
+  of one side, the choice of the age tree among more than two, and the
+  round-robin order of more than two banks. The candidates' round-robin
+  start in entry order is therefore held but not shown to matter, and the
+  starvation of a probe by candidates that give way at every edge or that
+  return to the lowest-numbered probe of their bank (Trigger Engine Design
+  Review, section 11, Q1, and section 12, G1) is not reached (section 5).
+  The probe model holds no counter values, fires, puts, rates or counts of
+  bank conflicts, and no change of ``PROBE_WAIT`` during a wait (Q6 and G6
+  of the same review). Its drops and frees may come at any edge, which is
+  more than the block allows. It installs into the lowest free entries only,
+  and one input of an edge excludes the others, so a drop and an install, or
+  a counter write and an install, never share an edge.
 * In the cycle model, more than one entry, so the order of forced probes of
   several installs, probes that wait while their side serves another bank,
   an ``ARM`` that waits behind several walks, the

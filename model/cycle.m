@@ -1194,9 +1194,10 @@ begin
       winner.valid := true;
       winner.kind := WRITE;
       winner.counter := command.index;
-    -- A probe is offered the cycle after its install at the earliest, and
-    -- a counter write that waits keeps its bank from probes.
-    elsif !issued & command.opcode != WRITE_COUNTER then
+    -- A probe is offered the cycle after its install at the earliest. A
+    -- counter write that waits for the transmit slot leaves the bank idle,
+    -- so a probe can take it.
+    elsif !issued then
       for t : Slot do
         if !issued & probe[t].state = WAITING then
           if probe[t].wait >= 1 then
@@ -1205,6 +1206,8 @@ begin
           endif;
         endif;
       end;
+      cover "probe while a counter write waits for the transmit slot"
+        WALKER_CHECK | (issued & command.opcode = WRITE_COUNTER);
     endif;
 
     if issued then

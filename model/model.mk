@@ -12,8 +12,8 @@ MODEL_RUMUR   := rumur --threads 2 --deadlock-detection stuck --pack-state off
 # hold, the release 1.1 put-field hold and the release 1.2 forced ARM, and
 # its counter check must fail with the release 1.4 pick. The probe model
 # must fail with the release 1.4 probe order and probe issue, with the
-# section 10 bound as written, and with the plan's owed checks of the
-# candidate and the offer.
+# earlier wording of the forced-probe bound, with the repair plan's
+# candidate, offer and waiting write, and with the send side first.
 MESSAGE_PLAN_ERROR    := put of a descriptor disarmed before its pick
 CYCLE_PLAN_ERROR      := counter write held past its bound
 WALKER_1_0_ERROR      := walk delayed by a hold on another SRAM
@@ -25,6 +25,8 @@ PROBE_ISSUE_1_4_ERROR := idle bank left unused by a probe of its side
 PROBE_BOUND_ERROR     := forced probe held past PROBE_WAIT + 1 + n of its bank and side
 PROBE_CANDIDATE_ERROR := probe issued to a bank other than that of its counter
 PROBE_OFFER_ERROR     := probe issued that its entry no longer owes
+PROBE_SEND_ERROR      := oldest probe of a side passed over in an idle cycle of its bank
+PROBE_WRITE_ERROR     := idle bank left unused by a probe of its side
 
 .PHONY: model model-tool
 
@@ -34,8 +36,9 @@ model: $(MODEL_BUILD)/message.pass $(MODEL_BUILD)/cycle.pass \
        $(MODEL_BUILD)/cycle_walker_1_0.fail $(MODEL_BUILD)/cycle_walker_put_1_1.fail \
        $(MODEL_BUILD)/cycle_walker_arm_1_2.fail $(MODEL_BUILD)/cycle_pick_1_4.fail \
        $(MODEL_BUILD)/probe_order_1_4.fail $(MODEL_BUILD)/probe_issue_1_4.fail \
-       $(MODEL_BUILD)/probe_bound_as_written.fail $(MODEL_BUILD)/probe_candidate.fail \
-       $(MODEL_BUILD)/probe_offer.fail
+       $(MODEL_BUILD)/probe_bound_earlier.fail $(MODEL_BUILD)/probe_candidate.fail \
+       $(MODEL_BUILD)/probe_offer.fail $(MODEL_BUILD)/probe_send_first.fail \
+       $(MODEL_BUILD)/probe_write.fail
 
 model-tool:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur not found (apt package rumur)"; exit 1; }
@@ -74,11 +77,13 @@ $(MODEL_BUILD)/cycle_pick_1_4.m: $(MODEL_BUILD)/cycle.m
 	@grep -q '^  RELEASE_1_4_PICK *: true;' $@ || { echo "model: no RELEASE_1_4_PICK switch in $<"; exit 1; }
 
 # Probe model copies, one switch each
-$(MODEL_BUILD)/probe_order_1_4.m:        PROBE_SWITCH = RELEASE_1_4_PROBE_ORDER
-$(MODEL_BUILD)/probe_issue_1_4.m:        PROBE_SWITCH = RELEASE_1_4_PROBE_ISSUE
-$(MODEL_BUILD)/probe_bound_as_written.m: PROBE_SWITCH = PROBE_BOUND_AS_WRITTEN
-$(MODEL_BUILD)/probe_candidate.m:        PROBE_SWITCH = CANDIDATE_OWED_ONLY
-$(MODEL_BUILD)/probe_offer.m:            PROBE_SWITCH = OFFER_OWED_UNCHECKED
+$(MODEL_BUILD)/probe_order_1_4.m:     PROBE_SWITCH = RELEASE_1_4_PROBE_ORDER
+$(MODEL_BUILD)/probe_issue_1_4.m:     PROBE_SWITCH = RELEASE_1_4_PROBE_ISSUE
+$(MODEL_BUILD)/probe_bound_earlier.m: PROBE_SWITCH = EARLIER_PROBE_BOUND
+$(MODEL_BUILD)/probe_candidate.m:     PROBE_SWITCH = PLAN_CANDIDATE
+$(MODEL_BUILD)/probe_offer.m:         PROBE_SWITCH = OFFER_OWED_UNCHECKED
+$(MODEL_BUILD)/probe_send_first.m:    PROBE_SWITCH = SEND_SIDE_FIRST
+$(MODEL_BUILD)/probe_write.m:         PROBE_SWITCH = WRITE_KEEPS_BANK
 
 $(MODEL_BUILD)/probe_%.m: $(MODEL_BUILD)/probe.m
 	sed 's/^\(  $(PROBE_SWITCH) *: \)false;/\1true;/' $< > $@
@@ -110,9 +115,11 @@ $(MODEL_BUILD)/cycle_walker_arm_1_2.fail:   PLAN_ERROR = $(ARM_1_2_ERROR)
 $(MODEL_BUILD)/cycle_pick_1_4.fail:         PLAN_ERROR = $(PICK_1_4_ERROR)
 $(MODEL_BUILD)/probe_order_1_4.fail:        PLAN_ERROR = $(PROBE_ORDER_1_4_ERROR)
 $(MODEL_BUILD)/probe_issue_1_4.fail:        PLAN_ERROR = $(PROBE_ISSUE_1_4_ERROR)
-$(MODEL_BUILD)/probe_bound_as_written.fail: PLAN_ERROR = $(PROBE_BOUND_ERROR)
+$(MODEL_BUILD)/probe_bound_earlier.fail:    PLAN_ERROR = $(PROBE_BOUND_ERROR)
 $(MODEL_BUILD)/probe_candidate.fail:        PLAN_ERROR = $(PROBE_CANDIDATE_ERROR)
 $(MODEL_BUILD)/probe_offer.fail:            PLAN_ERROR = $(PROBE_OFFER_ERROR)
+$(MODEL_BUILD)/probe_send_first.fail:       PLAN_ERROR = $(PROBE_SEND_ERROR)
+$(MODEL_BUILD)/probe_write.fail:            PLAN_ERROR = $(PROBE_WRITE_ERROR)
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%_checker
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \

@@ -16,22 +16,30 @@ const
   RELEASE_1_4_PROBE_ORDER : false;
   RELEASE_1_4_PROBE_ISSUE : false;
 
-  -- PROBE_BOUND_AS_WRITTEN checks the bound of the Interface Specification,
-  -- section 10, as written in place of the restated bound (Trigger Engine
-  -- Design Review, section 11, Q4). CANDIDATE_OWED_ONLY checks a candidate
-  -- against its entry's owed flag alone, and OFFER_OWED_UNCHECKED lets a
-  -- forced offer issue in the cycle after it stops being owed, as the repair
-  -- plan words them.
-  PROBE_BOUND_AS_WRITTEN  : false;
-  CANDIDATE_OWED_ONLY     : false;
-  OFFER_OWED_UNCHECKED    : false;
+  -- Each of the switches below puts back one withdrawn rule or wording.
+  -- EARLIER_PROBE_BOUND checks the forced-probe bound with n counting only
+  -- the forced writes of its bank and the older probes of its bank, side or
+  -- install. PLAN_CANDIDATE gives a candidate way to the lowest-numbered
+  -- other owed probe at every edge, keeps it when there is none, and checks
+  -- it against the owed flag alone. OFFER_OWED_UNCHECKED lets a forced offer
+  -- issue in the cycle after it stops being owed. SEND_SIDE_FIRST lets the
+  -- send side take an idle bank by its offer or a candidate before the
+  -- receive side's offer. WRITE_KEEPS_BANK keeps a waiting counter write's
+  -- bank from probes until the write issues.
+  EARLIER_PROBE_BOUND  : false;
+  PLAN_CANDIDATE       : false;
+  OFFER_OWED_UNCHECKED : false;
+  SEND_SIDE_FIRST      : false;
+  WRITE_KEEPS_BANK     : false;
 
   -- PROBE_WAIT and WRITE_WAIT stand for the CONFIG fields (64 and 16 after
   -- reset), cut down so that forced probes and writes are reached in a few
-  -- cycles.
+  -- cycles. PROBE_WAIT is 3 because with 2 an older offer is forced by the
+  -- first cycle in which a younger one is offered, and two offers of
+  -- different ages would never meet on an idle bank.
   ENTRIES    : 2;
   BANKS      : 2;
-  PROBE_WAIT : 2;
+  PROBE_WAIT : 3;
   WRITE_WAIT : 1;
   DEBT_LIMIT : 2 * ENTRIES + 2;
 
@@ -90,6 +98,9 @@ var
   entry     : array [EntryId] of Entry;
   offer     : array [Side] of Offer;
   candidate : array [Side] of array [Bank] of Offer;
+
+  -- Last candidate that the side issued, or with RELEASE_1_4_PROBE_ISSUE
+  -- its last round-robin offer
   rotate    : array [Side] of EntryId;
   write     : Write;
 
@@ -150,7 +161,7 @@ begin
     return false;
   endif;
   e := candidate[s][b].entry;
-  if CANDIDATE_OWED_ONLY then
+  if PLAN_CANDIDATE then
     return entry[e].state = ARMED & entry[e].owed[s];
   else
     return owes_in_bank(e, s, b);
@@ -247,16 +258,16 @@ begin
 end;
 
 -- Debt of a forced probe: each cycle of its wait adds one, and each counted
--- write or probe takes one off. The restated bound counts every forced
--- counter write and every probe installed at or before its edge that leaves
--- during its wait. As written, the count runs from the install and takes
+-- write or probe takes one off. The bound counts every forced counter write
+-- and every probe installed at or before its edge that leaves during its
+-- wait. In the earlier wording the count runs from the install and takes
 -- only the forced writes of its bank and the older probes of its bank, its
 -- side or its install.
 function tracked(f : EntryId; t : Side) : boolean;
 begin
   if entry[f].state != ARMED | !entry[f].owed[t] then
     return false;
-  elsif PROBE_BOUND_AS_WRITTEN then
+  elsif EARLIER_PROBE_BOUND then
     return true;
   else
     return entry[f].age = PROBE_WAIT;
@@ -265,7 +276,7 @@ end;
 
 function counts(g : EntryId; s : Side; f : EntryId; t : Side) : boolean;
 begin
-  if PROBE_BOUND_AS_WRITTEN then
+  if EARLIER_PROBE_BOUND then
     return ahead(g, s, f, t) & (g = f | s = t | entry[g].bank[s] = entry[f].bank[t]);
   else
     return entry[g].rank <= entry[f].rank;
@@ -419,11 +430,39 @@ begin
   return free >= 2;
 end;
 
+-- Oldest owed probe of a side installed at an earlier edge
+procedure oldest_installed(s : Side; var result : Offer);
+begin
+  result.valid := false;
+  undefine result.entry;
+  for e : EntryId do
+    if entry[e].state = ARMED & entry[e].owed[s] then
+      if entry[e].age >= 1 then
+        if !result.valid then
+          result.valid := true;
+          result.entry := e;
+        elsif ahead_in_side(e, result.entry) then
+          result.entry := e;
+        endif;
+      endif;
+    endif;
+  end;
+end;
+
+function offer_owed(s : Side) : boolean;
+begin
+  if !offer[s].valid then
+    return false;
+  endif;
+  return entry[offer[s].entry].state = ARMED & entry[offer[s].entry].owed[s];
+end;
+
 -- =============================================================================
 -- Clock edge
 -- =============================================================================
 
-procedure edge(events : 0..EVENT_SETS - 1; action : 0..ACTIONS - 1; first_bank : Bank);
+procedure edge(events : 0..EVENT_SETS - 1; slot : 0..1; action : 0..ACTIONS - 1;
+               first_bank : Bank);
 var
   write_forced  : boolean;
   write_issued  : boolean;
@@ -431,9 +470,12 @@ var
   forced_entry  : array [Side] of EntryId;
   issued        : array [Side] of boolean;
   issued_forced : array [Side] of boolean;
+  issued_offer  : array [Side] of boolean;
   issued_entry  : array [Side] of EntryId;
   issued_bank   : array [Side] of Bank;
   busy          : array [Bank] of boolean;
+  held          : array [Bank] of boolean;
+  wants         : array [Side] of boolean;
   b             : Bank;
   o             : Side;
   e             : EntryId;
@@ -444,6 +486,7 @@ var
   credit        : 0..DEBT_LIMIT;
   new_offer     : array [Side] of Offer;
   tree          : Offer;
+  oldest        : array [Side] of Offer;
   new_candidate : array [Side] of array [Bank] of Offer;
   a             : 0..ACTIONS;
   first         : EntryId;
@@ -480,12 +523,14 @@ begin
   for s : Side do
     issued[s] := false;
     issued_forced[s] := false;
+    issued_offer[s] := false;
     undefine issued_entry[s];
     undefine issued_bank[s];
     if has_forced[s] then
       if !(write_forced & write.bank = entry[forced_entry[s]].bank[s]) then
         issued[s] := true;
         issued_forced[s] := true;
+        issued_offer[s] := true;
         issued_entry[s] := forced_entry[s];
         issued_bank[s] := entry[forced_entry[s]].bank[s];
       endif;
@@ -504,15 +549,31 @@ begin
         RELEASE_1_4_PROBE_ORDER | RELEASE_1_4_PROBE_ISSUE | o = SEND;
       issued[o] := false;
       issued_forced[o] := false;
+      issued_offer[o] := false;
       undefine issued_entry[o];
       undefine issued_bank[o];
     endif;
   endif;
 
-  -- Banks that events, counter writes and forced probes take
+  -- A write that is not forced needs the transmit slot and a bank that no
+  -- event or forced probe takes.
+  write_issued := write_forced;
+  if write.state = WAITING & !write_forced then
+    write_issued := !event_on(events, write.bank) & slot = 0;
+    for s : Side do
+      if issued[s] then
+        if issued_bank[s] = write.bank then
+          write_issued := false;
+        endif;
+      endif;
+    end;
+  endif;
+
+  -- Banks that events, counter writes and forced probes take. A write that
+  -- waits takes nothing.
   for k : Bank do
     busy[k] := event_on(events, k);
-    if write.state = WAITING then
+    if write_issued then
       if write.bank = k then
         busy[k] := true;
       endif;
@@ -524,60 +585,84 @@ begin
         endif;
       endif;
     end;
+    held[k] := busy[k];
+    if WRITE_KEEPS_BANK & write.state = WAITING then
+      if write.bank = k then
+        held[k] := true;
+      endif;
+    endif;
   end;
 
-  -- Write that is not forced takes its bank when no event or forced probe
-  -- wants it.
-  write_issued := write_forced;
-  if write.state = WAITING & !write_forced then
-    write_issued := !event_on(events, write.bank);
+  -- Offers in idle bank cycles
+  for s : Side do
+    wants[s] := false;
+    if !issued[s] & offer_owed(s) then
+      e := offer[s].entry;
+      if RELEASE_1_4_PROBE_ISSUE then
+        wants[s] := !held[entry[e].bank[s]] & !forced(e, s);
+      else
+        wants[s] := !held[entry[e].bank[s]];
+      endif;
+    endif;
+  end;
+  if wants[SEND] & wants[RECV] then
+    if entry[offer[SEND].entry].bank[SEND] = entry[offer[RECV].entry].bank[RECV] then
+      if RELEASE_1_4_PROBE_ISSUE | SEND_SIDE_FIRST then
+        wants[RECV] := false;
+      elsif ahead(offer[RECV].entry, RECV, offer[SEND].entry, SEND) then
+        wants[SEND] := false;
+        cover "older receive offer ahead of a send offer on an idle bank"
+          entry[offer[RECV].entry].rank < entry[offer[SEND].entry].rank;
+      else
+        wants[RECV] := false;
+      endif;
+    endif;
+  endif;
+
+  -- Offers go first, then candidates of other idle banks in turn from
+  -- first_bank. A candidate keeps off the bank of the other side's probe,
+  -- so the receive side takes a bank that the send side left. With
+  -- SEND_SIDE_FIRST the send side issues first, by its offer or a
+  -- candidate.
+  if !SEND_SIDE_FIRST then
     for s : Side do
-      if issued[s] then
-        if issued_bank[s] = write.bank then
-          write_issued := false;
-        endif;
+      if wants[s] then
+        issued[s] := true;
+        issued_offer[s] := true;
+        issued_entry[s] := offer[s].entry;
+        issued_bank[s] := entry[offer[s].entry].bank[s];
       endif;
     end;
   endif;
-
-  -- Probes in idle bank cycles
   for s : Side do
-    if !issued[s] then
-      if RELEASE_1_4_PROBE_ISSUE then
-        if offer[s].valid then
-          e := offer[s].entry;
-          if entry[e].state = ARMED & entry[e].owed[s] & !forced(e, s) then
-            b := entry[e].bank[s];
-            lost := busy[b];
-            if s = RECV & offer[SEND].valid then
-              if entry[offer[SEND].entry].state = ARMED & entry[offer[SEND].entry].owed[SEND] then
-                lost := lost | entry[offer[SEND].entry].bank[SEND] = b;
-              endif;
-            endif;
-            if !lost then
-              issued[s] := true;
-              issued_entry[s] := e;
-              issued_bank[s] := b;
-            endif;
+    o := other(s);
+    if SEND_SIDE_FIRST & wants[s] then
+      b := entry[offer[s].entry].bank[s];
+      if !issued[o] | issued_bank[o] != b then
+        issued[s] := true;
+        issued_offer[s] := true;
+        issued_entry[s] := offer[s].entry;
+        issued_bank[s] := b;
+      endif;
+    endif;
+    if !issued[s] & !RELEASE_1_4_PROBE_ISSUE then
+      for step : Bank do
+        b := (first_bank + step) % BANKS;
+        if !issued[s] & !held[b] & candidate_ready(s, b) then
+          if !issued[o] | issued_bank[o] != b then
+            issued[s] := true;
+            issued_entry[s] := candidate[s][b].entry;
+            issued_bank[s] := b;
           endif;
         endif;
-      else
-        for step : Bank do
-          b := (first_bank + step) % BANKS;
-          if !issued[s] & !busy[b] & candidate_ready(s, b) then
-            if s = SEND | !issued[SEND] | issued_bank[SEND] != b then
-              issued[s] := true;
-              issued_entry[s] := candidate[s][b].entry;
-              issued_bank[s] := b;
-            endif;
-          endif;
-        end;
-        if issued[s] then
-          assert entry[issued_entry[s]].bank[s] = issued_bank[s]
-            "probe issued to a bank other than that of its counter";
-          cover "probe in an idle bank while its side's forced probe waits"
-            RELEASE_1_4_PROBE_ORDER | has_forced[s];
-        endif;
+      end;
+      if issued[s] then
+        assert entry[issued_entry[s]].bank[s] = issued_bank[s]
+          "probe issued to a bank other than that of its counter";
+        cover "probe in an idle bank while its side's forced offer waits"
+          RELEASE_1_4_PROBE_ORDER | has_forced[s];
+        cover "probe of a side whose offer left at the last edge"
+          SEND_SIDE_FIRST | WRITE_KEEPS_BANK | (offer[s].valid & !offer_owed(s));
       endif;
     endif;
   end;
@@ -595,6 +680,9 @@ begin
   for s : Side do
     if issued[s] & !issued_forced[s] then
       assert !busy[issued_bank[s]] "probe in a bank that another operation takes";
+      cover "probe in the bank of a waiting counter write"
+        RELEASE_1_4_PROBE_ORDER | RELEASE_1_4_PROBE_ISSUE
+        | (write.state = WAITING & !write_issued & write.bank = issued_bank[s]);
     endif;
     if issued[s] & write_forced then
       assert issued_bank[s] != write.bank "probe in the bank of a forced counter write";
@@ -642,11 +730,14 @@ begin
   end;
 
   -- A side issues a probe in every idle cycle of a bank in which it owes
-  -- one, unless that bank's candidate left at the last edge.
+  -- one, unless the other side's offer takes that bank or that bank's
+  -- candidate left at the last edge. The receive side also leaves the bank
+  -- of a send probe.
   for s : Side do
+    o := other(s);
     if !issued[s] then
       for k : Bank do
-        if !busy[k] & !(s = RECV & issued[SEND] & issued_bank[SEND] = k) then
+        if !busy[k] & !(issued[o] & issued_bank[o] = k & (s = RECV | issued_offer[o])) then
           found := false;
           lost := false;
           for g : EntryId do
@@ -671,13 +762,45 @@ begin
     endif;
   end;
 
+  -- A side's oldest probe goes in an idle cycle of its bank, unless the
+  -- other side's oldest probe is older and wants that bank, or the side
+  -- has no offer because an older probe left at the last edge.
+  for s : Side do
+    oldest_installed(s, oldest[s]);
+  end;
+  for s : Side do
+    o := other(s);
+    if oldest[s].valid then
+      e := oldest[s].entry;
+      b := entry[e].bank[s];
+      if !busy[b] & !(issued[s] & issued_entry[s] = e) then
+        excused := false;
+        if oldest[o].valid then
+          if entry[oldest[o].entry].bank[o] = b & ahead(oldest[o].entry, o, e, s) then
+            excused := true;
+          endif;
+        endif;
+        if !offer_owed(s) then
+          for g : EntryId do
+            if entry[g].left[s] & ahead_in_side(g, e) then
+              excused := true;
+            endif;
+          end;
+        endif;
+        if !excused then
+          error "oldest probe of a side passed over in an idle cycle of its bank";
+        endif;
+      endif;
+    endif;
+  end;
+
   -- Bound of a forced probe
   for f : EntryId do
     for s : Side do
       if tracked(f, s) then
         b := entry[f].bank[s];
         credit := 0;
-        if write_forced & (!PROBE_BOUND_AS_WRITTEN | write.bank = b) then
+        if write_forced & (!EARLIER_PROBE_BOUND | write.bank = b) then
           credit := credit + 1;
         endif;
         for t : Side do
@@ -690,7 +813,7 @@ begin
         take_off(f, s, credit);
         if issued[s] & issued_entry[s] = f then
           credit := 0;
-          if PROBE_BOUND_AS_WRITTEN then
+          if EARLIER_PROBE_BOUND then
             for g : EntryId do
               for t : Side do
                 if entry[g].state = ARMED & entry[g].owed[t] & !(g = f & t = s)
@@ -702,7 +825,7 @@ begin
               end;
             end;
           endif;
-          if PROBE_BOUND_AS_WRITTEN then
+          if EARLIER_PROBE_BOUND then
             assert entry[f].debt[s] - credit <= 1
               "forced probe held past PROBE_WAIT + 1 + n of its bank and side";
           else
@@ -762,20 +885,51 @@ begin
         new_offer[s] := offer[s];
       endif;
 
-      -- A candidate gives way to the lowest-numbered other owed probe of its
-      -- bank and side.
-      for k : Bank do
-        new_candidate[s][k] := candidate[s][k];
-        found := false;
-        for g : EntryId do
-          if !found & owes_in_bank(g, s, k)
-             & !(candidate[s][k].valid & candidate[s][k].entry = g) then
-            found := true;
-            new_candidate[s][k].valid := true;
-            new_candidate[s][k].entry := g;
+      if PLAN_CANDIDATE then
+        -- A candidate gives way to the lowest-numbered other owed probe of
+        -- its bank and side.
+        for k : Bank do
+          new_candidate[s][k] := candidate[s][k];
+          found := false;
+          for g : EntryId do
+            if !found & owes_in_bank(g, s, k)
+               & !(candidate[s][k].valid & candidate[s][k].entry = g) then
+              found := true;
+              new_candidate[s][k].valid := true;
+              new_candidate[s][k].entry := g;
+            endif;
+          end;
+        end;
+      else
+        -- A candidate stays until it issues or is no longer owed. The next
+        -- is the first owed probe of its bank and side after the last
+        -- candidate that the side issued.
+        if issued[s] & !issued_offer[s] then
+          rotate[s] := issued_entry[s];
+        endif;
+        for k : Bank do
+          clear_offer(new_candidate[s][k]);
+          if candidate[s][k].valid then
+            e := candidate[s][k].entry;
+            if owes_in_bank(e, s, k) & !(issued[s] & issued_entry[s] = e) then
+              new_candidate[s][k] := candidate[s][k];
+            endif;
+          endif;
+          if !new_candidate[s][k].valid then
+            for step : EntryId do
+              e := (rotate[s] + 1 + step) % ENTRIES;
+              if !new_candidate[s][k].valid & owes_in_bank(e, s, k)
+                 & !(issued[s] & issued_entry[s] = e) then
+                new_candidate[s][k].valid := true;
+                new_candidate[s][k].entry := e;
+                cover "candidate after the side's last candidate, past a lower entry"
+                  RELEASE_1_4_PROBE_ORDER | SEND_SIDE_FIRST | WRITE_KEEPS_BANK
+                  | (e > 0 & owes_in_bank(0, s, k) & !(issued[s] & issued_entry[s] = 0));
+              endif;
+            end;
           endif;
         end;
-      end;
+      endif;
     endif;
   end;
 
@@ -870,13 +1024,16 @@ begin
 end;
 
 -- Either idle bank may go first, which covers the round-robin order of
--- each side.
-ruleset events : 0..EVENT_SETS - 1; action : 0..ACTIONS - 1; first_bank : Bank do
+-- each side. While a write waits, the transmit port may hold an event of a
+-- bank that the model leaves out, which keeps the write from its slot.
+ruleset events : 0..EVENT_SETS - 1; slot : 0..1; action : 0..ACTIONS - 1;
+        first_bank : Bank do
   rule "clock edge"
-    (first_bank = 0 | choosing) & events_allowed(events) & action_allowed(action)
+    (first_bank = 0 | choosing) & (slot = 0 | (write.state = WAITING & write.wait < WRITE_WAIT))
+    & events_allowed(events) & action_allowed(action)
   ==>
   begin
-    edge(events, action, first_bank);
+    edge(events, slot, action, first_bank);
   end;
 end;
 
