@@ -606,3 +606,32 @@ Worst static drop                 0.62%           0.97%
 The M6 straps stand 10.8 um apart instead of 5.4 um, which raises the
 static drop to 0.97% against the limit of 3%. The M7 straps, which are the
 block's supply pins, run between the bands at 11.968 um.
+
+16. Release 1.7: the Repaired RTL
+=================================
+
+Release 1.7 lays out again the four levels that carry the 1.4 RTL, with the
+repair of three faults at the ports (Trigger Engine Specification, section
+13). Commands, events, puts and registers keep their formats, and the rules
+that changed are those of probes and of a ``DISARM`` at the pick edge
+(Trigger Engine Interface Specification, sections 7.2, 7.5, 8 and 10).
+Outlines, pins, pin order, reserved bands, supplies and port budgets are
+those of release 1.6. Placement, clock trees and wiring are new, so the NIC
+top must read each level's new timing and abstract views (``make
+handoff``). The figures that change are listed below, from the record run
+of release 1.7 (run release_1_7).
+
+======================  ===========  ===========  ===========  ===========
+Figure                  Base         Revised top  1 GHz grade  Compact
+======================  ===========  ===========  ===========  ===========
+Setup at SS             +44.48 ps    +44.48 ps    +20.74 ps         +62.27 ps
+Power, workload at TT   95.9 mW      96.0 mW      113.1 mW        96.0 mW
+Port skew               21.6 ps      21.6 ps      17.9 ps        26.1 ps
+Clock-pin slew at TT    46.0 ps      46.0 ps      25.5 ps        31.9 ps
+Cells                   66,961       66,983       78,028         71,173
+======================  ===========  ===========  ===========  ===========
+
+In the record run the levels' own checks wrote the views of the revised top
+and of the derivative and read them back in a top (``make arm-eco-views``,
+``make compact-views``). The views of the base and of the grade were not
+written or read back in release 1.7.

@@ -18,35 +18,35 @@ trigger_engine,wire_length_um,628829
 trigger_engine_arm,bench_event_to_put_cycles,6
 trigger_engine_arm,bench_launches_per_cycle,1
 trigger_engine_arm,bench_updates_per_cycle,2
-trigger_engine_arm,cell_area_um2,8648.52
+trigger_engine_arm,cell_area_um2,9642.42
 trigger_engine_arm,core_area_um2,60548.8
 trigger_engine_arm,die_area_um2,62783.4
-trigger_engine_arm,excepted_endpoints,27474
+trigger_engine_arm,excepted_endpoints,27858
 trigger_engine_arm,exceptions,14
-trigger_engine_arm,hold_slack_ns,0.012827
+trigger_engine_arm,hold_slack_ns,0.012196
 trigger_engine_arm,max_delays_ns,11
 trigger_engine_arm,period_ns,1.17647
-trigger_engine_arm,power_mw,95.2291
-trigger_engine_arm,setup_slack_ns,0.061297
-trigger_engine_arm,synth_cells,47124
-trigger_engine_arm,timed_endpoints,51112
-trigger_engine_arm,wire_length_um,732919
+trigger_engine_arm,power_mw,95.9383
+trigger_engine_arm,setup_slack_ns,0.044475
+trigger_engine_arm,synth_cells,56159
+trigger_engine_arm,timed_endpoints,51752
+trigger_engine_arm,wire_length_um,847490
 trigger_engine_compact,bench_event_to_put_cycles,6
 trigger_engine_compact,bench_launches_per_cycle,1
 trigger_engine_compact,bench_updates_per_cycle,2
-trigger_engine_compact,cell_area_um2,8717.37
+trigger_engine_compact,cell_area_um2,10048
 trigger_engine_compact,core_area_um2,51851.1
 trigger_engine_compact,die_area_um2,53887.7
-trigger_engine_compact,excepted_endpoints,27474
+trigger_engine_compact,excepted_endpoints,27858
 trigger_engine_compact,exceptions,14
-trigger_engine_compact,hold_slack_ns,0.012583
+trigger_engine_compact,hold_slack_ns,0.012551
 trigger_engine_compact,max_delays_ns,11
 trigger_engine_compact,period_ns,1.17647
-trigger_engine_compact,power_mw,95.4198
-trigger_engine_compact,setup_slack_ns,0.070188
-trigger_engine_compact,synth_cells,46981
-trigger_engine_compact,timed_endpoints,51112
-trigger_engine_compact,wire_length_um,710264
+trigger_engine_compact,power_mw,95.9928
+trigger_engine_compact,setup_slack_ns,0.062265
+trigger_engine_compact,synth_cells,56969
+trigger_engine_compact,timed_endpoints,51752
+trigger_engine_compact,wire_length_um,874318
 trigger_engine_eco,bench_event_to_put_cycles,6
 trigger_engine_eco,bench_launches_per_cycle,1
 trigger_engine_eco,bench_updates_per_cycle,2
@@ -66,19 +66,20 @@ trigger_engine_eco,wire_length_um,637399
 trigger_engine_eco_arm,bench_event_to_put_cycles,6
 trigger_engine_eco_arm,bench_launches_per_cycle,1
 trigger_engine_eco_arm,bench_updates_per_cycle,2
-trigger_engine_eco_arm,cell_area_um2,8648.52
+trigger_engine_eco_arm,cell_area_um2,9644.19
 trigger_engine_eco_arm,core_area_um2,60548.8
 trigger_engine_eco_arm,die_area_um2,62783.4
-trigger_engine_eco_arm,excepted_endpoints,27474
+trigger_engine_eco_arm,eco_cells_added_or_moved,170
+trigger_engine_eco_arm,excepted_endpoints,27858
 trigger_engine_eco_arm,exceptions,14
-trigger_engine_eco_arm,hold_slack_ns,0.012827
+trigger_engine_eco_arm,hold_slack_ns,0.012196
 trigger_engine_eco_arm,max_delays_ns,11
 trigger_engine_eco_arm,period_ns,1.17647
-trigger_engine_eco_arm,power_mw,95.2564
-trigger_engine_eco_arm,setup_slack_ns,0.061297
-trigger_engine_eco_arm,synth_cells,47124
-trigger_engine_eco_arm,timed_endpoints,51112
-trigger_engine_eco_arm,wire_length_um,745881
+trigger_engine_eco_arm,power_mw,95.9608
+trigger_engine_eco_arm,setup_slack_ns,0.044477
+trigger_engine_eco_arm,synth_cells,56159
+trigger_engine_eco_arm,timed_endpoints,51752
+trigger_engine_eco_arm,wire_length_um,856684
 trigger_engine_eco_put,bench_event_to_put_cycles,6
 trigger_engine_eco_put,bench_launches_per_cycle,1
 trigger_engine_eco_put,bench_updates_per_cycle,2
@@ -130,19 +131,19 @@ trigger_engine_eco_walker,wire_length_um,665324
 trigger_engine_fast,bench_event_to_put_cycles,6
 trigger_engine_fast,bench_launches_per_cycle,1
 trigger_engine_fast,bench_updates_per_cycle,2
-trigger_engine_fast,cell_area_um2,9248.79
+trigger_engine_fast,cell_area_um2,10535.9
 trigger_engine_fast,core_area_um2,60548.8
 trigger_engine_fast,die_area_um2,62783.4
-trigger_engine_fast,excepted_endpoints,27474
+trigger_engine_fast,excepted_endpoints,27858
 trigger_engine_fast,exceptions,14
-trigger_engine_fast,hold_slack_ns,0.013545
+trigger_engine_fast,hold_slack_ns,0.012586
 trigger_engine_fast,max_delays_ns,11
 trigger_engine_fast,period_ns,1
-trigger_engine_fast,power_mw,112.426
-trigger_engine_fast,setup_slack_ns,0.020895
-trigger_engine_fast,synth_cells,48049
-trigger_engine_fast,timed_endpoints,51112
-trigger_engine_fast,wire_length_um,756332
+trigger_engine_fast,power_mw,113.14
+trigger_engine_fast,setup_slack_ns,0.020743
+trigger_engine_fast,synth_cells,58576
+trigger_engine_fast,timed_endpoints,51752
+trigger_engine_fast,wire_length_um,892234
 trigger_engine_put,bench_event_to_put_cycles,6
 trigger_engine_put,bench_launches_per_cycle,1
 trigger_engine_put,bench_updates_per_cycle,2
