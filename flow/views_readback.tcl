@@ -28,9 +28,11 @@ foreach liberty $::env(VIEWS_CELL_LIBERTY) {
 
 if {$mode eq "flat"} {
   read_def $::env(VIEWS_DEF)
+  # The parasitics come before the constraints, as in sign-off, because the
+  # constraints choose their reference register by its arrival.
+  read_spef $::env(VIEWS_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
-  read_spef $::env(VIEWS_SPEF)
 
   # The budgets count from the register that the constraints chose as
   # reference. Its early and late arrivals are what a top must add.
