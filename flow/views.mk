@@ -67,9 +67,19 @@ test-views-check: $(VIEWS_FLAT_TIMING)
 # Levels
 # =============================================================================
 
-# The views of the 1.4 revised top and of the compact derivative, written
-# by their hand-off targets, against their own sign-off runs
-.PHONY: arm-eco-views compact-views
+# The views of the repaired 1.4 base, of its revised top, of the 1 GHz
+# grade and of the compact derivative, written by their hand-off targets,
+# against their own sign-off runs. The base takes the constraints' own
+# budgets, the grade its period and budgets.
+.PHONY: arm-base-views arm-eco-views fast-views compact-views
+
+arm-base-views: arm-base-handoff
+	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(ARM_BASE_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(ARM_BASE_DESIGN) \
+	  VIEWS_BUDGETS=
+
+fast-views: fast-handoff
+	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(FAST_LEVEL_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(FAST_LEVEL) \
+	  VIEWS_BUDGETS="$(FAST_TIMING)"
 
 arm-eco-views: arm-eco-handoff
 	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(ARM_ECO_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
