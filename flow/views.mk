@@ -11,6 +11,7 @@ VIEWS_FLAT_DEF    ?= $(VIEWS_LEVEL_BUILD)/final/final.def
 VIEWS_DIE_DEF     ?= $(VIEWS_FLAT_DEF)
 VIEWS_DIE         ?=
 VIEWS_EDGES       ?=
+VIEWS_PLAN        ?= revised
 VIEWS_FLAT        ?= $(SIGNOFF_OUT)/$(ARM_ECO_DESIGN)
 VIEWS_BUDGETS     ?= EVENT_INPUT_PS=$(ECO_EVENT_INPUT_PS) LAUNCH_OUTPUT_PS=$(ECO_LAUNCH_OUTPUT_PS)
 VIEWS_WORK        ?= build/views_check/$(notdir $(VIEWS_LEVEL_BUILD))
@@ -47,7 +48,7 @@ views-check: $(VIEWS_FLAT_TIMING)
 	@mkdir -p $(VIEWS_WORK)
 	@rm -f $(VIEWS_WORK)/top.v $(VIEWS_WORK)/top.tsv
 	python3 scripts/check_views.py abstract $(VIEWS_ARGS) --verilog $(VIEWS_WORK)/top.v \
-	  $(if $(VIEWS_DIE),--die $(VIEWS_DIE),--def $(VIEWS_DIE_DEF)) $(if $(VIEWS_EDGES),--edges $(VIEWS_EDGES))
+	  $(if $(VIEWS_DIE),--die $(VIEWS_DIE),--def $(VIEWS_DIE_DEF)) $(if $(VIEWS_EDGES),--edges $(VIEWS_EDGES),--plan $(VIEWS_PLAN))
 	VIEWS_MODE=top VIEWS_LEF=$(VIEWS_LEF) VIEWS_MODEL=$(VIEWS_MODEL) VIEWS_VERILOG=$(VIEWS_WORK)/top.v \
 	  VIEWS_TOP=views_top VIEWS_SDC=$(SDC_FUNC) VIEWS_CELL_LIBERTY="$(LIBERTY_SLOW)" \
 	  VIEWS_LATENCY=$(VIEWS_FLAT_TIMING) VIEWS_OUTPUT=$(VIEWS_WORK)/top.tsv $(VIEWS_BUDGETS) \
@@ -75,7 +76,7 @@ test-views-check: $(VIEWS_FLAT_TIMING)
 
 arm-base-views: arm-base-handoff
 	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(ARM_BASE_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(ARM_BASE_DESIGN) \
-	  VIEWS_BUDGETS=
+	  VIEWS_BUDGETS= VIEWS_PLAN=base
 
 fast-views: fast-handoff
 	$(MAKE) --no-print-directory views-check VIEWS_LEVEL_BUILD=$(FAST_LEVEL_BUILD) VIEWS_FLAT=$(SIGNOFF_OUT)/$(FAST_LEVEL) \

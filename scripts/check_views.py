@@ -8,12 +8,17 @@ import json
 import re
 import sys
 
-# The pin plan of the release 1.4 ECO levels. A pin of no listed prefix fails.
-EDGES = {
+# Pin plans by pin name or prefix; a pin of no listed prefix fails. The
+# revised top, the grade and the derivative have the launch port on the east
+# half of the south edge, the base on the east edge (Trigger Engine
+# Integration Notes, section 3).
+REVISED_EDGES = {
     "clk": "west", "rst_n": "west", "cmd_": "west", "ring_": "west", "scan_": "west",
     "tx_event_": "north", "rx_event_": "north",
     "launch_": "south east",
 }
+BASE_EDGES = dict(REVISED_EDGES, launch_="east")
+PLANS = {"revised": REVISED_EDGES, "base": BASE_EDGES}
 
 # The model is written from the same layout and parasitics as the flat
 # timing, so the two differ only by table interpolation and by the port
@@ -212,7 +217,7 @@ def write_top(path, top, macro, lef_pins):
 # =============================================================================
 
 def abstract(arguments):
-    edges = json.load(open(arguments.edges)) if arguments.edges else EDGES
+    edges = json.load(open(arguments.edges)) if arguments.edges else PLANS[arguments.plan]
     size, lef_pins = read_lef(arguments.lef, arguments.macro)
     liberty_pins = read_liberty(arguments.liberty, arguments.macro)
     if arguments.die:
@@ -294,6 +299,7 @@ def main():
     parser.add_argument("--die", help="WIDTHxHEIGHT in microns, instead of the DEF's DIEAREA")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--edges", help="JSON object of pin name or prefix to edge")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="revised", help="pin plan, unless --edges")
     parser.add_argument("--verilog")
     parser.add_argument("--flat")
     parser.add_argument("--model")

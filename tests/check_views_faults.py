@@ -70,6 +70,7 @@ FAULTS = [
     ("launch pin in the west half", "lef", launch_south_west, "pin launch_valid at x 40.02 is not in the east half"),
     ("launch arc 200 ps slower", "liberty", slow_launch, "FAIL launch_out: model slack"),
     ("timing model missing", "missing", None, "No such file or directory"),
+    ("revised views against the base plan", "plan", None, "pin launch_valid is on the south edge, expected east"),
 ]
 
 
@@ -91,8 +92,11 @@ def main():
         work = os.path.join(arguments.work, re.sub(r"\W+", "_", name))
         os.makedirs(work, exist_ok=True)
         views = {"lef": arguments.lef, "liberty": arguments.liberty}
+        plan = "revised"
         if view == "missing":
             views["liberty"] = os.path.join(work, "absent.lib")
+        elif view == "plan":
+            plan = "base"
         else:
             planted = plant(texts[view])
             if planted == texts[view]:
@@ -105,7 +109,7 @@ def main():
 
         run = subprocess.run(["make", "--no-print-directory", "views-check", f"VIEWS_LEF={views['lef']}",
                               f"VIEWS_MODEL={views['liberty']}", f"VIEWS_WORK={work}",
-                              f"VIEWS_FLAT_TIMING={arguments.flat_timing}"],
+                              f"VIEWS_FLAT_TIMING={arguments.flat_timing}", f"VIEWS_PLAN={plan}"],
                              cwd=ROOT, capture_output=True, text=True)
         log = run.stdout + run.stderr
         with open(os.path.join(work, "check.log"), "w") as channel:
