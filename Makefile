@@ -308,6 +308,7 @@ include flow/layout.mk
 -include eco/spare.mk
 -include eco/put.mk
 -include eco/arm.mk
+-include flow/bench16.mk
 -include eco/fast.mk
 -include eco/compact.mk
 include flow/release.mk
