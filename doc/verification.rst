@@ -1377,11 +1377,21 @@ on the repaired RTL, the longest, ``chains``, 3.1 s.
 17.4 Not Covered
 ----------------
 
-The bench holds 32 entries, so the 16-entry cases of the faults are not
-run, and the event-rate case is run at 32 entries in ``probes`` (section
-2902) only. Section 2902 draws one set of random counters and prints the
-launch rate during its events without judging it. The bound of section
-2904 is four times the 35 cycles seen. Sections 2903, 2907 and 2909 judge
+The bench holds 32 entries. ``make bench-16`` runs it at 16 on a copy of
+the RTL and bench with ``ENTRIES`` and ``TABLE_ENTRIES`` at 16 and with
+programs made for 16 entries (run bench_16). There the repaired RTL passes
+``probes`` (section 2902 at 2,000 cycles and no bank conflict), and
+``workload``, ``samebank``, ``table`` and ``chains`` fail on both RTLs in
+sections that assume 24 or more entries (the 24 chains of the generator's
+workload, the entry groups of section 2500, the entries of section 2704
+and the 18 and 26 entries of sections 2801, 2803 and 2804). ``chains``
+stops at 20 errors in section 2801, so its release 1.7 sections were seen
+at 16 entries only in a diagnostic run with the limit raised, where they
+passed. The sections that assume 24 or more entries are judged at 32
+entries only. The event-rate case is run in ``probes`` (section 2902) only.
+Section 2902 draws one set of random counters and prints the launch rate
+during its events without judging it. The bound of section 2904 is four
+times the 35 cycles seen. Sections 2903, 2907 and 2909 judge
 puts, since a probe's issue cycle is not seen at the ports, and no forced
 counter write enters their n.
 
