@@ -85,11 +85,14 @@ if {$mode eq "top"} {
 # Worst slack by group
 # =============================================================================
 
+# The model has no reconvergence credit, so the worst path of a group is
+# the one of least slack without its credit, which need not be the path of
+# least slack.
 foreach {group direction ports} $groups {
   set worst {}
-  foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max -group_path_count 1 \
-                  -endpoint_path_count 1] {
-    if {$worst eq "" || [$path slack] < [$worst slack]} {
+  foreach path [find_timing_paths -$direction [get_ports $ports] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {$worst eq "" || [$path slack] - [$path check_crpr] < [$worst slack] - [$worst check_crpr]} {
       set worst $path
     }
   }
