@@ -238,12 +238,14 @@ put-eco-checks:
 
 # The arm levels are compared with the 1.3 floorplan, which is the 1.2 one.
 # Their floorplan check reads the 1.4 base's own floorplan, because a
-# release of the arm levels alone builds no 1.0 base.
+# release of the arm levels alone builds no 1.0 base. Each level's hand-off
+# views are read back in a top.
 arm-base-checks: $(ARM_SOURCE)/.patched $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k checks check-floorplan compare-floorplan test-compare-floorplan \
 	  RESET_RTL_FILES="$(ARM_RTL)" COMPARE_REFERENCE=$(PUT_BASE_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(ARM_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(ARM_BASE_LAYOUT),$(ARM_BASE_BUILD)/checks,arm)
+	$(MAKE) --no-print-directory arm-base-views
 
 arm-eco-checks: $(ARM_FLOW_BUILD)/results/2_floorplan.def
 	$(MAKE) --no-print-directory -k layout-checks check-floorplan compare-floorplan \
@@ -260,6 +262,7 @@ fast-checks: $(FAST_SOURCE)/.patched $(FAST_FLOW_BUILD)/results/2_floorplan.def
 	  RESET_RTL_FILES="$(FAST_RTL)" COMPARE_REFERENCE=$(ARM_ECO_LAYOUT)/final.def \
 	  FLOORPLAN_DEF=$(FAST_FLOW_BUILD)/results/2_floorplan.def \
 	  $(call level_checks,$(FAST_LAYOUT),$(FAST_LEVEL_BUILD)/checks,arm_eco)
+	$(MAKE) --no-print-directory fast-views
 
 # The compact derivative is held to its own floorplan and slot, and compared
 # with the revised top: west pins in the same places, the other pins on the
