@@ -618,20 +618,26 @@ that changed are those of probes and of a ``DISARM`` at the pick edge
 Outlines, pins, pin order, reserved bands, supplies and port budgets are
 those of release 1.6. Placement, clock trees and wiring are new, so the NIC
 top must read each level's new timing and abstract views (``make
-handoff``). The figures that change are listed below, from the record run
-of release 1.7 (run release_1_7).
+handoff``). The figures that change are listed below, from the record and
+release-bar runs of release 1.7, which gave the same figures (run
+release_1_7).
 
 ======================  ===========  ===========  ===========  ===========
 Figure                  Base         Revised top  1 GHz grade  Compact
 ======================  ===========  ===========  ===========  ===========
-Setup at SS             +44.48 ps    +44.48 ps    +20.74 ps         +62.27 ps
-Power, workload at TT   95.9 mW      96.0 mW      113.1 mW        96.0 mW
-Port skew               21.6 ps      21.6 ps      17.9 ps        26.1 ps
-Clock-pin slew at TT    46.0 ps      46.0 ps      25.5 ps        31.9 ps
-Cells                   66,961       66,983       78,028         71,173
+Setup at SS             +44.48 ps    +44.48 ps    +20.74 ps    +62.27 ps
+Power, workload at TT   95.9 mW      96.0 mW      113.1 mW     96.0 mW
+Port skew               21.6 ps      21.6 ps      17.9 ps      26.1 ps
+Clock-pin slew at TT    46.0 ps      46.0 ps      25.5 ps      31.9 ps
+Cells                   66,961       66,983       78,028       71,173
 ======================  ===========  ===========  ===========  ===========
 
-In the record run the levels' own checks wrote the views of the revised top
-and of the derivative and read them back in a top (``make arm-eco-views``,
-``make compact-views``). The views of the base and of the grade were not
-written or read back in release 1.7.
+Each level's own checks write its views and read the LEF and the SS model
+back in a one-instance top (``make arm-base-views``, ``arm-eco-views``,
+``fast-views``, ``compact-views``). On the release-bar run's layouts every
+port group of the model comes within 3.9 ps of the flat block at the base,
+the revised top and the grade, and within 9.3 ps at the derivative,
+against a tolerance of 10 ps (run release_1_7). The model carries no
+reconvergence credit, so it is pessimistic by up to 36 ps on an output
+whose register shares the tree with the register from which the budgets
+count.

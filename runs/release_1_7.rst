@@ -30,14 +30,27 @@ Record, grade again    1355403  ``signoff run signoff/trigger_engine_fast.toml
                                 out-of-memory killer: SIGNOFF PASS, 29 of 29 items, in 4,622 s, with its figures written by --record.
 CI                     bb1bc8d  ``.ci/run`` from a clean clone with an empty
                                 home folder: 15 of 15 steps passed in 2,006 s
+Release                9fc2d69  ``make signoff RELEASE=1 LEVELS="arm-base
+                                arm-eco fast compact"`` from a new clean
+                                clone with an empty build and home folder:
+                                12 of 12 steps passed in 203 minutes,
+                                SIGNOFF PASS at all four levels (30 of 30
+                                items each, the record comparison included)
+                                and every own check passing
+Views                  fde4a4d  ``make arm-base-views arm-eco-views
+                                fast-views compact-views`` in the release
+                                run's clone and build: VIEWS CHECK PASS at
+                                all four levels (table below)
 =====================  =======  =============================================
 
 The grade's sign-off of the record run was killed 355 s in, after its
 equivalence check, when a CI run started beside the two sign-offs of the
 grade and the derivative and the machine ran out of memory. The grade was
 then signed off again alone, from the same layout. The release-bar run
-(``make signoff RELEASE=1``) was not made in this release's session, so the
-levels are signed off by the record run only.
+was made on 9fc2d69, which holds the record's rows and the fix of the
+views read-back (section 3), and it ran alone on the machine. Its final
+DEFs are byte for byte those of the record run at all four levels, and its
+sign-off figures are the record's.
 
 2. Results
 ==========
@@ -78,11 +91,12 @@ sign-offs of the grade and the derivative (47 GB). It was started again
 alone in the same clone, with the same layout, and wrote its figures with
 ``--record``: SIGNOFF PASS, 29 of 29 items, in 4,622 s, with its figures written by --record.
 
-The derivative's own checks passed every floorplan, scan and comparison
-check, and the views read-back checked its abstract view (LEF size, pins,
-edges), but failed its timing part. The model's slack of every input group
-was 33.8 to 34.2 ps above the flat block's on the views' parasitics, and of
-every output group 16.1 to 16.2 ps below, over the check's 10 ps:
+The derivative's own checks in the record run passed every floorplan,
+scan and comparison check, and the views read-back checked its abstract
+view (LEF size, pins, edges), but failed its timing part. The model's slack
+of every input group was 33.8 to 34.2 ps above the flat block's on the
+views' parasitics, and of every output group 16.1 to 16.2 ps below, over
+the check's 10 ps:
 ::
 
    FAIL command_in: model slack 191.4 ps (+0.0 ps credit) is +34.2 ps from
@@ -91,15 +105,64 @@ every output group 16.1 to 16.2 ps below, over the check's 10 ps:
      the flat 202.5 ps, over 10 ps
    VIEWS CHECK FAIL (timing)
 
-The offsets are the same in every group, which points at the clock's
-latency in the model against the flat block's propagated tree rather than
-at one port. The cause was not found in this session, and the derivative's
-views are not released as checked. The revised top's views passed the
-same check in the same run.
+The constraints choose the register from which the port budgets count by
+its clock arrival. The read-back's flat block read the constraints before
+the views' parasitics, so its budgets counted from the register chosen on
+unextracted timing (a descriptor register of entry 18, 419.0 ps late at
+SS), while its latency line, taken after the parasitics, named the
+register that sign-off chooses (a stage operand register of bank 3,
+394.1 ps late), and the model's top was set from that line. On the revised
+top the two registers lie a few picoseconds apart, so its check passed.
+Commit 9fc2d69 reads the parasitics first. On the record run's views the
+derivative's groups then agree within 5.6 to 9.3 ps and the revised top's
+within 2.6 to 3.9 ps.
 
-4. Not Run
+The views of the base and of the grade were then written and read back
+(``arm-base-views`` and ``fast-views``, 7e48c23 and 3e5e179, the base
+against its own pin plan with the launch port on the east edge). The grade
+passed. The base's ``launch_out`` failed at -11.5 ps: the model's worst
+port was ``launch_valid`` at 366.1 ps, and the flat block's worst was
+``launch_data[72]`` at 395.6 ps with 17.9 ps of reconvergence credit,
+while the flat path of ``launch_valid`` (399.8 ps) takes 35.6 ps of credit,
+since its register shares the tree with the reference register down to
+the ninth level. The model has no credit, so the check compared two
+ports. Commit 77461a1 takes as a group's flat path the one of least slack
+without its credit. With it the base's ``launch_out`` compares
+``launch_valid`` on both sides, 2.0 ps apart. The views check's eight
+planted faults are caught with both changes (``make test-views-check`` in
+the record run's clone and build).
+
+4. Views Read-Back
+==================
+
+The views of the four levels, written from the release-bar run's layouts
+and read back with the check of fde4a4d, are listed below. Each figure is
+the model's slack, with the flat path's reconvergence credit added, less
+the flat block's, on the views' SS parasitics (tolerance 10 ps), and last
+the model's output slacks against the sign-off's (from -50 to +10 ps).
+
+===================  ========  ===========  ========  ==============
+Group                Base      Revised top  Grade     Compact
+===================  ========  ===========  ========  ==============
+``command_in``       +3.2      +3.9         +2.8      +9.3
+``command_out``      +1.9      +2.6         +1.6      +5.7
+``event_in``         +3.2      +3.9         +2.8      +9.3
+``event_ready_out``  +2.1      +2.7         +1.6      +5.6
+``launch_out``       +2.0      +2.9         +1.5      +5.6
+``launch_ready_in``  -0.2      +3.9         +2.7      +8.9
+Against sign-off     -12.4 to  -34.4 to     -37.0 to  -19.4 to -48.1
+                     -38.2     -37.5        -41.2
+===================  ========  ===========  ========  ==============
+
+The derivative's input groups come within 0.7 ps of the tolerance. Its
+worst input paths end at registers clocked 9 ps before the reference
+register, and the one-instance top gives every register the reference's
+clock, so the model reads that much better.
+
+5. Not Run
 ==========
 
-The release-bar run (``make signoff RELEASE=1``) was not made, so the
-levels are signed off by the record run only. The hand-off views of the
-base and of the grade were not written or read back.
+The release-bar run's own checks read back the views of the revised top
+and of the derivative with the read-back of 9fc2d69. The read-back of the
+base and of the grade, and the change of 77461a1, came after that run, and
+were run on its views (section 4), not within a release-bar run.

@@ -40,5 +40,5 @@ compact_trial,1.4 RTL in the compact slot (272.160 x 198.000 um),8_groute,38.8,0
 compact_layout,1.4 RTL in the compact slot (trigger_engine_compact),spare_3_final,59.2,0.0,13.0,0,0,57748,8717.4,0.652,scan ports at the locked catch-all budgets; spare stage 85 clusters 1297 cells worst reach 18.4 um; development sign-off: setup +70.19 hold +35.51/+12.58 IR 0.97% 95.42 mW; all checks pass but record; own checks and views read-back pass; tree at 60 um between cells not taken
 release_1_6,1.4 RTL in the compact slot (trigger_engine_compact) with the 1.4 levels and the 1 GHz grade,spare_3_final,59.2,0.0,13.0,0,0,57748,8717.4,0.652,release 1.6 from clean clones beside the lock; make signoff RECORD=1 LEVELS=arm-base arm-eco fast compact on 86ea944 12 of 12 in 66 min and RELEASE=1 on 81acd36 12 of 12 in 68 min (a first RELEASE=1 run on 30d47e7 stopped when the disk filled in the revised top's checks); SIGNOFF PASS at all four levels; earlier final DEFs byte for byte those of release_1_5; views read-back passes on the revised top and the derivative
 repair_bench,release 1.7 repair bench sections on the 1.4 and repaired RTL,bench,,,,,,,,,sections 2900-2914 in probes and chains and section 2812 at n = 0 (15 and 16 cycles); 1.4 RTL fails probes (9 errors) and chains (10) with 2812 2900-2904 2907 2911 and 2914 failing; repair of ef3261f passes all twelve runs (event_to_put_cycles 8; true conflicts 16) in 8.8 s of processor time
-release_1_7,repaired 1.4 RTL at the four levels (trigger_engine_arm eco_arm fast compact),spare_3_final,44.5,0.0,12.2,0,0,66961,9642.4,0.573,record run make signoff RECORD=1 LEVELS=arm-base arm-eco fast compact on 1355403 from a clean clone: 10 of 12 steps in 167 min; SIGNOFF PASS at the base (+44.48 ps) revised top (+44.48 ps; ECO 22 added 148 moved) and compact (+62.27 ps); grade sign-off killed by the out-of-memory killer beside a CI run and run again alone; compact views read-back timing part failed (+34/-16 ps); release-bar run not made
+release_1_7,repaired 1.4 RTL at the four levels (trigger_engine_arm eco_arm fast compact),spare_3_final,44.5,0.0,12.2,0,0,66961,9642.4,0.573,record run make signoff RECORD=1 LEVELS=arm-base arm-eco fast compact on 1355403 from a clean clone: 10 of 12 steps in 167 min; SIGNOFF PASS at the base (+44.48 ps) revised top (+44.48 ps; ECO 22 added 148 moved) and compact (+62.27 ps); grade sign-off killed by the out-of-memory killer beside a CI run and run again alone; compact views read-back timing part failed (+34/-16 ps); release-bar run make signoff RELEASE=1 on 9fc2d69 from a new clean clone: 12 of 12 in 203 min with SIGNOFF PASS at all four levels and every own check passing (final DEFs byte for byte the record's); views read-back fixed (parasitics before constraints 9fc2d69; credit of the compared path 77461a1) and passing at all four levels on fde4a4d
 bench_16,release 1.7 bench at ENTRIES=16 on the repaired and 1.4 RTL,bench,,,,,,,,,make bench-16 and bench-16-before on 3e5e179 with programs made for 16 entries; repaired RTL passes 8 of 12 runs and 1.4 RTL 7; workload samebank table and chains fail on both on bench assumptions of 24 or 32 entries (sections 0 2500 2704 2801 2803 2804); the 1.4 RTL also fails probes (2902-2904 2907 2911; 2902 at 2002 cycles and BANK_CONFLICTS 4) and 2812 2900 2901 2914 in chains as at 32; no fault of the repaired RTL at 16 entries
