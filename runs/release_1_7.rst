@@ -46,8 +46,23 @@ Views                  fde4a4d  ``make arm-base-views arm-eco-views
 The grade's sign-off of the record run was killed 355 s in, after its
 equivalence check, when a CI run started beside the two sign-offs of the
 grade and the derivative and the machine ran out of memory. The grade was
-then signed off again alone, from the same layout. The release-bar run
-was made on 9fc2d69, which holds the record's rows and the fix of the
+then signed off again alone, from the same layout. The release-bar run's
+summary is shown below.
+::
+
+   arm-base-signoff     PASS  SIGNOFF PASS trigger_engine_arm: 30 passed
+   arm-eco-signoff      PASS  SIGNOFF PASS trigger_engine_eco_arm: 30 passed
+   fast-signoff         PASS  SIGNOFF PASS trigger_engine_fast: 30 passed
+   compact-signoff      PASS  SIGNOFF PASS trigger_engine_compact: 30 passed
+   arm-base-checks      PASS
+   arm-eco-checks       PASS
+   fast-checks          PASS
+   compact-checks       PASS
+   12 passed, 0 failed
+
+The four layout steps passed as well, and each sign-off gave antenna,
+rebuilt, levels and faults as not applicable. The release-bar run was made
+on 9fc2d69, which holds the record's rows and the fix of the
 views read-back (section 3), and it ran alone on the machine. Its final
 DEFs are byte for byte those of the record run at all four levels, and its
 sign-off figures are the record's.
