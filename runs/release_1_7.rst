@@ -37,6 +37,8 @@ Release                9fc2d69  ``make signoff RELEASE=1 LEVELS="arm-base
                                 SIGNOFF PASS at all four levels (30 of 30
                                 items each, the record comparison included)
                                 and every own check passing
+CI                     fde4a4d  ``.ci/run`` from a clean clone with an empty
+                                home folder: 15 of 15 steps passed in 1,969 s
 Views                  fde4a4d  ``make arm-base-views arm-eco-views
                                 fast-views compact-views`` in the release
                                 run's clone and build: VIEWS CHECK PASS at
