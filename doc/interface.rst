@@ -228,9 +228,9 @@ the bound in the ``CONFIG`` register (16 after reset).
   pick's successor is not read from the ``ARM``'s trigger-word SRAM. It waits
   at most ``WRITE_WAIT`` cycles. When forced, it takes the queue read ahead of
   the queued walks, and holds the walker's direct read of its own
-  trigger-word SRAM for that cycle (section 7.3). ``cmd_ready`` is high again
-  2 edges after the ``ARM``'s transfer when the walker takes it at once, and
-  at most ``WRITE_WAIT`` + 3 edges after it otherwise.
+  trigger-word SRAM for that cycle (section 7.3). The next command is
+  transferred 3 cycles after the ``ARM`` when the walker takes it at once,
+  and at most ``WRITE_WAIT`` + 3 cycles after it otherwise.
 * A ``DISARM`` takes effect at the edge after its transfer.
 
 One exception to the order of transfer concerns a ``WRITE_COUNTER`` followed
