@@ -463,8 +463,8 @@ Head arm to install             at most 6 cycles after the walker takes it
 ==============================  ================================================
 
 The rates hold for a workload in which every probe finds an idle cycle of its
-bank or is dropped within ``PROBE_WAIT`` cycles, and in which no counter or
-descriptor write is forced. Each forced probe or forced counter write costs
+bank in which its side issues no other probe, or is dropped within
+``PROBE_WAIT`` cycles, and in which no counter or descriptor write is forced. Each forced probe or forced counter write costs
 one event slot. A forced put-field write costs one pick only when every
 fired entry is in its put-field SRAM.
 
