@@ -183,3 +183,34 @@ The release-bar run's own checks read back the views of the revised top
 and of the derivative with the read-back of 9fc2d69. The read-back of the
 base and of the grade, and the change of 77461a1, came after that run, and
 were run on its views (section 4), not within a release-bar run.
+
+6. Interface Corrections
+========================
+
+Issue 43 reported two statements of the Interface Specification that tests
+at the ports of the release 1.7 RTL found false. Both were corrected in the
+documents alone (a3efc59, b19b7be). No RTL, test or layout changed, and no
+run was made for them here.
+
+Section 4.3 said that ``cmd_ready`` is high again 2 edges after an ``ARM``
+that the walker takes at once. The issue's trials found that a ``DISARM``
+offered from the edge after such an ``ARM`` transfers 3 edges after it and
+never 2, at 32 and 16 entries, and that behind a queued walk a forced
+``ARM`` lets the next command transfer ``WRITE_WAIT`` + 3 edges after it
+(``WRITE_WAIT`` 2, 6 and 12). The item now says that the next command is
+transferred 3 cycles after the ``ARM`` when the walker takes it at once,
+and at most ``WRITE_WAIT`` + 3 cycles after it otherwise.
+
+Section 8 let the rates hold whenever every probe finds an idle cycle of
+its bank. Each side issues at most one probe a cycle (section 7.2), so two
+send probes whose banks are idle in the same single cycle cannot both take
+it. In the issue's case the older one put 6 cycles after that cycle, the
+younger waited until it was forced and put 55 cycles after it, and
+``BANK_CONFLICTS`` read 1. The condition now asks for an idle cycle of the
+probe's bank in which its side issues no other probe. The comment of bench
+section 2902, which gave the old condition as its premise, states the new
+one.
+
+The bench's own bound on the command after an ``ARM`` is ``WRITE_WAIT`` +
+10 cycles, and no section checks the 3 cycles after an ``ARM`` taken at
+once. Both are listed in the README.
